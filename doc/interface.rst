@@ -1,0 +1,407 @@
+===============================================
+Seacliff-PBUF Port and Register Interface
+===============================================
+
+Seacliff-PBUF (level ``pbuf``) buffers the packets of one network port. Receive
+packets arrive from the link layer, are translated to a host address and are
+written to host memory by AXI4 write bursts. Transmit descriptors arrive from the
+queue engine, their payloads are read from host memory by AXI4 read bursts and
+are sent to the link layer. Both directions move one 256-bit beat per cycle at
+once. This document states what is seen at the ports, fully enough to verify the
+block from them.
+
+1. Conventions
+==============
+
+A transfer on a stream takes place at a rising clock edge at which ``valid`` and
+``ready`` are both high. A beat of 32 bytes carries byte ``i`` in bits
+``8i+7:8i``. Fields marked reserved are ignored on inputs and driven as zero on
+outputs. A cycle is one period of ``clk`` unless ``qclk`` is named.
+
+Every stream, inbound and outbound, keeps the ready/valid hold rules of "Testing
+Plan: Hardware Queue, Rotating Arbiter, Ready/Valid Link", Part 3. Once ``valid``
+is high it stays high, with every payload signal stable, until the transfer.
+``ready`` may rise and fall freely and never waits for ``valid``. The block
+requires the same of every stream that it receives, and its behaviour is
+undefined otherwise.
+
+2. Ports
+========
+
+The table below lists every port. Directions are seen from the block.
+
+===================== ===== ========= ======= ===================================================
+Port                  Dir   Width     Clock   Function
+===================== ===== ========= ======= ===================================================
+``clk``               in    1                 Core clock, 943 ps
+``qclk``              in    1                 Queue clock, 1250 ps, asynchronous to ``clk``
+``rst_n``             in    1         async   Core reset, active low
+``qrst_n``            in    1         async   Queue reset, active low
+``lrx_valid``         in    1         clk     Receive beat offered
+``lrx_ready``         out   1         clk     Receive beat accepted
+``lrx_data``          in    256       clk     Receive beat
+``lrx_sop``           in    1         clk     First beat of a packet
+``lrx_eop``           in    1         clk     Last beat of a packet
+``lrx_count``         in    13        clk     Packet length in bytes, valid with ``lrx_sop``
+``ltx_valid``         out   1         clk     Transmit beat offered
+``ltx_ready``         in    1         clk     Transmit beat accepted
+``ltx_data``          out   256       clk     Transmit beat
+``ltx_sop``           out   1         clk     First beat of a packet
+``ltx_eop``           out   1         clk     Last beat of a packet
+``ltx_count``         out   13        clk     Packet length in bytes, held on every beat
+``m_axi_awvalid``     out   1         clk     Write address
+``m_axi_awready``     in    1         clk
+``m_axi_awaddr``      out   64        clk
+``m_axi_awlen``       out   8         clk
+``m_axi_wvalid``      out   1         clk     Write data
+``m_axi_wready``      in    1         clk
+``m_axi_wdata``       out   256       clk
+``m_axi_wstrb``       out   32        clk
+``m_axi_wlast``       out   1         clk
+``m_axi_bvalid``      in    1         clk     Write response
+``m_axi_bready``      out   1         clk
+``m_axi_bresp``       in    2         clk
+``m_axi_arvalid``     out   1         clk     Read address
+``m_axi_arready``     in    1         clk
+``m_axi_araddr``      out   64        clk
+``m_axi_arlen``       out   8         clk
+``m_axi_rvalid``      in    1         clk     Read data
+``m_axi_rready``      out   1         clk
+``m_axi_rdata``       in    256       clk
+``m_axi_rresp``       in    2         clk
+``m_axi_rlast``       in    1         clk
+``qdesc_valid``       in    1         qclk    Transmit descriptor offered
+``qdesc_ready``       out   1         qclk    Transmit descriptor accepted
+``qdesc_data``        in    64        qclk    Transmit descriptor
+``qcpl_valid``        out   1         qclk    Completion offered
+``qcpl_ready``        in    1         qclk    Completion accepted
+``qcpl_data``         out   64        qclk    Completion
+``scan_en``           in    1                 Scan shift enable, low in function mode
+``scan_in``           in    16                Scan chain inputs
+``scan_out``          out   16                Scan chain outputs
+===================== ===== ========= ======= ===================================================
+
+The AXI signals that never change are not ports. Each direction uses one ID, so
+the responses of one direction return in request order. AxSIZE is 32 bytes,
+AxBURST is INCR, and the integration notes give the values to tie.
+
+3. Receive packets
+==================
+
+3.1 Header
+----------
+
+A packet is ``lrx_count`` bytes long and takes ``ceil(count / 32)`` beats, from a
+beat with ``lrx_sop`` to a beat with ``lrx_eop``. Its first eight bytes are the
+header, laid out as the table below gives. The header is part of the packet, and
+a data packet is written to host memory whole, header included.
+
+========= ============ ==========================================================
+Bits      Field        Meaning
+========= ============ ==========================================================
+3:0       ``type``     1: data packet. 12: configuration packet. Others: invalid
+12:4      ``index``    Translation entry, window in 12:10 and page in 9:4
+15:13     reserved
+27:16     ``offset``   Byte offset of the packet in the host page
+31:28     reserved
+47:32     ``tag``      Returned in the completion or acknowledgement
+63:48     reserved
+========= ============ ==========================================================
+
+3.2 Data packets
+----------------
+
+``lrx_sop`` is read only on the first beat after an end beat, or after a reset.
+Beats between an end beat and the next beat with ``lrx_sop`` are dropped, and a
+start beat inside a packet counts as an ordinary beat.
+
+The header is checked in the order ``TYPE``, ``OFF``, ``COUNT``, ``CROSS``,
+``MISS``, ``PERM``. The first check that fails decides the completion status,
+and the packet is dropped with no host-bus traffic. The table below gives the
+status codes.
+
+===== ============ =============================================================
+Code  Status       Condition
+===== ============ =============================================================
+0     ``OK``       Packet written, and its write response was OKAY
+1     ``TYPE``     ``type`` is neither 1 nor 12
+2     ``COUNT``    ``count`` is below 128 or above 4096
+3     ``CROSS``    ``offset + count`` is above 4096 (the packet would cross a 4 KB host page)
+4     ``MISS``     The translation entry is not valid
+5     ``PERM``     The entry does not allow writes (bit 0 clear)
+6     ``LENGTH``   The end beat came before or after beat ``ceil(count / 32)``
+7     ``HOSTERR``  The write response was SLVERR or DECERR
+8     ``OFF``      Receive is disabled (``CONTROL`` bit 0 clear)
+===== ============ =============================================================
+
+Configuration packets are served while receive is disabled. A packet that passes the header checks is written as
+one burst. ``m_axi_awaddr`` is the entry's host page base plus ``offset`` (a
+64-bit sum, unaligned allowed), and ``m_axi_awlen`` is
+``ceil((awaddr mod 32 + count) / 32) - 1``. Byte ``i`` of the packet is host byte
+``awaddr + i``. ``m_axi_wstrb`` marks exactly the packet's bytes, and the data of
+a byte whose strobe is low is undefined. ``m_axi_wlast`` is high on the last beat
+of the burst.
+
+The count rules the burst. If ``lrx_eop`` comes before beat ``ceil(count / 32)``,
+the missing bytes are sent with their strobes low and the status is ``LENGTH``.
+If it comes later, the beats after beat ``ceil(count / 32)`` are dropped up to and
+including the end beat, and the status is ``LENGTH``. ``LENGTH`` takes precedence
+over ``HOSTERR``. A header failure takes precedence over both.
+
+3.3 Configuration packets
+-------------------------
+
+A configuration packet is one beat with ``lrx_sop`` and ``lrx_eop`` both high and
+``count`` equal to 32. It carries one write, laid out as the table below gives.
+
+========= ============ ==========================================================
+Bits      Field        Meaning
+========= ============ ==========================================================
+3:0       ``type``     12
+7:4       ``op``       0: table write. 1: register write. Others: invalid
+16:8      ``address``  Table index, or register number
+31:17     reserved
+47:32     ``tag``      Returned in the acknowledgement
+63:48     reserved
+127:64    ``value``    Entry or register value
+255:128   reserved
+========= ============ ==========================================================
+
+Every configuration packet is acknowledged on ``ltx`` (Section 5.2). A packet
+whose ``op`` or register number is invalid, or whose register value is out of
+range, is acknowledged with status 1 and changes nothing. A packet whose count is
+not 32 or which does not end on its first beat is acknowledged with status 2 and
+changes nothing. Its beats up to the end beat are dropped.
+
+Writes take effect in packet order on ``lrx``. A data packet whose header is
+transferred after a configuration packet's header is translated with that write
+applied. A transmit descriptor accepted on ``qdesc`` after the acknowledgement of
+a write has been transferred on ``ltx`` is translated with that write applied.
+For a descriptor accepted earlier, the order is free.
+
+4. Translation table and registers
+==================================
+
+4.1 Translation entries
+-----------------------
+
+The table holds 512 entries of 64 bits, written by table writes. The table below
+gives an entry's fields.
+
+========= ============ ==========================================================
+Bits      Field        Meaning
+========= ============ ==========================================================
+63:12     ``page``     Host page number, so the page base is ``page * 4096``
+11:3      reserved     Stored, not used
+2         ``valid``    Entry valid
+1         ``read``     Transmit reads allowed
+0         ``write``    Receive writes allowed
+========= ============ ==========================================================
+
+A core reset clears every ``valid`` bit. The rest of an entry is undefined until
+written.
+
+4.2 Registers
+-------------
+
+The table below gives the registers. Register values are 64 bits, and bits not
+named are reserved.
+
+====== ================ ======= ==================================================
+Number Name             Reset   Fields
+====== ================ ======= ==================================================
+0      ``CONTROL``      3       Bit 0: receive enable. Bit 1: transmit enable
+1      ``RX_PAGE_CAP``  48      Bits 6:0: pages that receive may hold, 17 to 111
+====== ================ ======= ==================================================
+
+Transmit may hold ``128 - RX_PAGE_CAP`` pages. A value of ``RX_PAGE_CAP``
+outside 17 to 111 is rejected with status 1. A cap below the pages that a
+direction holds stops its new allocations until it holds fewer. Clearing
+``CONTROL`` bit 1 completes every transmit descriptor taken afterwards with
+status ``OFF``, with no host-bus traffic.
+
+5. Transmit
+===========
+
+5.1 Descriptors
+---------------
+
+A descriptor on ``qdesc_data`` asks for ``count`` bytes of host memory to be sent
+as one link packet. Its fields are given in the table below.
+
+========= ============ ==========================================================
+Bits      Field        Meaning
+========= ============ ==========================================================
+15:0      ``tag``      Returned in the completion
+24:16     ``index``    Translation entry
+31:25     reserved
+43:32     ``offset``   Byte offset in the host page
+47:44     reserved
+60:48     ``count``    Bytes to send
+63:61     reserved
+========= ============ ==========================================================
+
+The descriptor is checked in the order ``OFF``, ``COUNT``, ``CROSS``, ``MISS``,
+``PERM`` (the entry must allow reads, bit 1), with the codes of Section 3.2. A
+descriptor that fails is completed with that status and causes no host-bus or
+link traffic. Otherwise one read burst is issued, with ``m_axi_araddr`` the
+entry's page base plus ``offset`` and ``m_axi_arlen`` equal to
+``ceil((araddr mod 32 + count) / 32) - 1``. Host byte ``araddr + i`` becomes
+byte ``i`` of the packet. ``m_axi_rlast`` is not checked, since the block counts
+the beats.
+
+The packet is sent on ``ltx`` once all its beats have been received. If any beat
+of the burst has a response other than OKAY, the packet is not sent and the
+descriptor completes with ``HOSTERR``. ``ltx_count`` equals the descriptor's
+count on every beat of the packet, and the bytes of the last beat beyond the
+count are zero.
+
+5.2 Acknowledgements
+--------------------
+
+Each configuration packet is answered by a one-beat packet on ``ltx`` with
+``ltx_sop``, ``ltx_eop`` and ``ltx_count`` of 32, laid out as the table below
+gives. Acknowledgements are sent in configuration packet order, between transmit
+packets, never inside one. Their order against transmit packets is free.
+
+========= ============ ==========================================================
+Bits      Field        Meaning
+========= ============ ==========================================================
+3:0       ``type``     10
+7:4       ``op``       As received
+16:8      ``address``  As received
+47:32     ``tag``      As received
+51:48     ``status``   0: written. 1: invalid op, register or value. 2: length
+127:64    ``value``    As received
+others    zero
+========= ============ ==========================================================
+
+6. Completions
+==============
+
+Each data packet and each descriptor produces exactly one completion on
+``qcpl_data``, with the fields of the table below, unless a reset drops it
+(Section 8). A receive completion follows the packet's write response, or its
+header check if it was dropped. A transmit completion follows the transfer of the
+packet's last beat on ``ltx``, or its check if it failed.
+
+========= ============ ==========================================================
+Bits      Field        Meaning
+========= ============ ==========================================================
+15:0      ``tag``      The packet's or descriptor's tag
+28:16     ``count``    The packet's or descriptor's count as received
+31:29     reserved
+35:32     ``status``   Section 3.2
+62:36     reserved
+63        ``tx``       0: receive packet. 1: transmit descriptor
+========= ============ ==========================================================
+
+Completions of one direction are in packet or descriptor order. The order
+between the two directions is free.
+
+7. Resources shared between requests
+====================================
+
+The table below gives the outcome wherever two requests can meet on one address
+or resource.
+
+======================================= =============================================================
+Meeting                                 Outcome
+======================================= =============================================================
+Two receive packets, same host bytes    Written in packet order, so the later packet's bytes remain
+Receive write and transmit read, same   Free. The read returns what host memory holds when it reads
+host bytes
+Configuration write and data packet,    Packet order on ``lrx`` (Section 3.3)
+same entry
+Configuration write and descriptor,     Free unless the descriptor is accepted after the
+same entry                              acknowledgement is transferred (Section 3.3)
+Receive and transmit lookups, same      Round robin. When both wait, the direction that was served
+cycle                                   less recently goes first, so a lookup waits at most one
+                                        lookup of the other direction
+Receive and transmit pages              Each direction holds at most its cap (Section 4.2), so
+                                        neither can starve the other
+Acknowledgement and transmit packet     Between packets, in either order
+Receive and transmit completions        Free order between directions
+======================================= =============================================================
+
+8. Resets
+=========
+
+Both resets are asserted asynchronously and released synchronously inside the
+block. Each must be held low for at least 8 cycles of ``clk`` and 8 cycles of
+``qclk``, which is 10 ns in function mode and 80 ns in shift mode. That covers
+the two-stage reset synchronizers, the clock gates' latches and the first steps
+of the queue flush. A core reset may be applied only while the host bus is idle
+or itself in reset, because AXI cannot abandon a burst.
+
+The table below gives what each reset does.
+
+================================ ==================================================================
+Event                            Behaviour at the ports
+================================ ==================================================================
+``rst_n`` low                    From the assertion on, ``lrx_ready``, ``ltx_valid``, every AXI
+                                 ``valid`` and ``m_axi_bready`` and ``m_axi_rready`` are low until
+                                 the core has left reset. Every packet, descriptor, completion and
+                                 acknowledgement in the core is lost, the translation entries
+                                 become invalid and the registers return to their reset values.
+                                 Both queues are flushed.
+``qrst_n`` low                   Both queues are flushed. The core keeps running, and its link and
+                                 host-bus traffic continues. The completions of every descriptor
+                                 that the core took before the flush began are dropped, although
+                                 their packets are still sent. Receive completions made after the
+                                 flush are delivered.
+Either reset, queue side         From the assertion of either reset until both sides have finished
+                                 the flush, ``qdesc_ready`` is low, and ``qcpl_valid`` is low once
+                                 no completion is on offer. Descriptors and completions held in the
+                                 queues are lost.
+``rst_n`` alone, offered         A completion already offered on ``qcpl`` while ``qrst_n`` is high
+completion                       is held, with its data, until ``qcpl_ready`` takes it. The flush
+                                 then completes and ``qcpl_valid`` stays low until it has.
+================================ ==================================================================
+
+After the last reset of a pair is released, ``lrx_ready`` rises within 8 cycles
+and ``qdesc_ready`` within 16 cycles of ``qclk``. A descriptor offered while a
+core reset alone is in progress waits, since ``qdesc_ready`` is low, and is taken
+after the flush.
+
+9. Performance
+==============
+
+9.1 Rate
+--------
+
+Receive accepts one beat per cycle, and transmit sends one beat per cycle, both
+at once, for packets of 128 to 4096 bytes at 32-byte aligned host offsets, while
+the host accepts every beat and the host round trip is within the bound below.
+An unaligned packet may need one more beat on the host bus than on the link, and
+then the link rate falls by that beat.
+
+``OUTSTANDING`` host-bus transactions of each direction are tracked. The host
+round trip is counted at the pins, from the AW handshake to the B handshake for
+a write and from the AR handshake to the first R handshake for a read. A
+tracker slot is held for the round trip plus at most 8 cycles. Full rate on
+128-byte packets holds while that sum is at most ``4 * OUTSTANDING`` cycles, so
+the round trip may be up to ``4 * OUTSTANDING - 8`` cycles.
+
+9.2 Receive latency
+-------------------
+
+Without contention for the table and with the host ready, ``m_axi_awvalid`` for a
+packet rises at most 6 cycles after its header beat is transferred on ``lrx``,
+and the first ``m_axi_wvalid`` of the packet at most 2 cycles after that. An
+idle cycle inside the previous packet, followed by back-to-back packets, keeps
+both bounds. A transmit lookup in the same cycle can add one cycle to the first.
+
+9.3 Bench figures
+-----------------
+
+The testbench prints the figures of the table below, each from its own run.
+
+======================== ============ ============================================================
+Figure                   Bound        Measure
+======================== ============ ============================================================
+``rx_rate_pct``          at least 99  Beats accepted on ``lrx`` per cycle over the workload window
+``tx_rate_pct``          at least 99  Beats sent on ``ltx`` per cycle over the same window
+``aw_latency_cycles``    at most 6    Worst header transfer to ``m_axi_awvalid``, latency run
+``w_lag_cycles``         at most 2    Worst ``m_axi_awvalid`` to first ``m_axi_wvalid``, latency run
+======================== ============ ============================================================

@@ -1,0 +1,176 @@
+===============================================
+Seacliff-PBUF Unit Boundaries
+===============================================
+
+The top level ``pbuf`` holds only instances and wires. This document gives the
+signals between its units and the cycle on which each is valid, so that each
+unit can be built and read alone. Sizes and codes are those of ``pbuf_pkg``. All
+signals are on ``clk`` unless ``qclk`` is named. ``reset`` is the active-high
+synchronous core reset from the core reset synchronizer.
+
+1. Conventions
+==============
+
+A cycle ``t`` runs from edge ``t`` to edge ``t+1``. A request "in cycle t" is
+held on its wires during cycle ``t`` and acts at edge ``t+1``. A request that has
+a grant is held, fields stable, until the cycle in which it is granted. Requests
+and write data between units are driven from flip-flops through at most a few
+gates, because every such wire may be long.
+
+2. Buffer ``buf_banks``
+=======================
+
+The buffer holds 1024 slots of 32 bytes in four bank pairs. Slot ``s`` of page
+``g`` lies in pair ``s mod 4`` at row ``2g + (s div 4)``, so its row address is
+``{g, s[2]}`` and its pair is ``s[1:0]``. ``phase`` counts cycles modulo 4 from
+reset. Port ``k`` reaches pair ``(phase + k) mod 4``: a request made in a cycle
+in which ``phase`` is ``p`` goes to that pair, whose macros act at the next edge.
+Read data is valid on the port's data output in the second cycle after the
+request cycle, from a register inside the buffer.
+
+The table below gives the ports.
+
+========== ==== =========================== ========================================
+Port k     Who  Request                     Data
+========== ==== =========================== ========================================
+0 link     rx   ``lw_en``, ``lw_row[7:0]``  ``lw_data[255:0]`` with the request
+write           
+1 link     tx   ``lr_en``, ``lr_row[7:0]``  ``lr_data[255:0]`` two cycles later
+read-out
+2 host     tx   ``hf_en``, ``hf_row[7:0]``  ``hf_data[255:0]`` with the request
+fill
+3 host     rx   ``hr_en``, ``hr_row[7:0]``  ``hr_data[255:0]`` two cycles later
+read-out
+========== ==== =========================== ========================================
+
+``phase[1:0]`` is an output, driven from a register. A client keeps its own
+phase counter or registers the next request from ``phase + 1``.
+
+3. Page allocator ``page_alloc``
+================================
+
+The free list holds the page numbers not in use, 0 to 127 after reset. Each
+direction ``d`` (``rx`` or ``tx``) has the signals of the table below.
+
+======================== ===== ====================================================
+Signal                   Dir   Meaning
+======================== ===== ====================================================
+``d_page_valid``         out   A page is offered to the direction (registered)
+``d_page[6:0]``          out   The offered page (registered)
+``d_page_take``          in    Take the offered page in this cycle. A new page
+                               may be offered from the next cycle on
+``d_link_en``            in    Write the chain: next of ``d_link_from`` is
+``d_link_from[6:0]``     in    ``d_link_to``, at the next edge
+``d_link_to[6:0]``       in
+``d_next_query[6:0]``    in    Page whose next link is read
+``d_next[6:0]``          out   Its next link, combinational from the table
+``d_free_en``            in    Return ``d_free_page`` to the free list
+``d_free_page[6:0]``     in
+======================== ===== ====================================================
+
+A page is offered to a direction only while it holds fewer pages than its cap,
+counting the offered page as held. ``rx_page_cap[6:0]`` comes from ``cfg_regs``,
+and transmit's cap is ``128 - rx_page_cap``. A freed page counts against its
+direction until the free. Both directions may take and free a page in the same
+cycle.
+
+4. Translation ``xlate``
+========================
+
+The table has a receive port and a transmit port, served by a round-robin
+arbiter. When both request in one cycle, the port not granted last time wins.
+
+============================ ===== ==================================================
+Signal                       Dir   Meaning
+============================ ===== ==================================================
+``rx_req``                   in    Receive lookup or table write
+``rx_write``                 in    A table write of ``rx_value`` to ``rx_index``
+``rx_index[8:0]``            in
+``rx_offset[11:0]``          in
+``rx_value[63:0]``           in
+``rx_grant``                 out   Combinational, in the request cycle
+``rx_resp_valid``            out   Three cycles after the grant cycle (registered)
+``rx_addr[63:0]``            out   Page base plus offset
+``rx_status[1:0]``           out   ``LOOKUP_OK``, ``_MISS`` or ``_PERM`` (write bit)
+``tx_req``                   in    Transmit lookup
+``tx_index[8:0]``            in
+``tx_offset[11:0]``          in
+``tx_grant``                 out   Combinational, in the request cycle
+``tx_resp_valid``            out   Three cycles after the grant cycle (registered)
+``tx_addr[63:0]``            out
+``tx_status[1:0]``           out   Read bit for ``PERM``
+============================ ===== ==================================================
+
+A table write is answered like a lookup, with status ``LOOKUP_OK``. A lookup
+granted after a write sees it. Entry bit 2 goes to the valid flip-flops, which
+``reset`` clears.
+
+5. Registers and acknowledgements ``cfg_regs``
+==============================================
+
+``rx_dma`` decodes configuration packets. It sends a register write to
+``cfg_regs`` and a table write to ``xlate``, and pushes one acknowledgement for
+each packet. ``cfg_regs`` holds a four-entry acknowledgement queue that
+``tx_dma`` empties.
+
+============================ ===== ==================================================
+Signal                       Dir   Meaning
+============================ ===== ==================================================
+``reg_write_en``             in    Write ``reg_value`` to ``reg_number``
+``reg_number[8:0]``          in
+``reg_value[63:0]``          in
+``reg_accept``               out   Combinational: the number and value are legal
+``rx_enable``                out   ``CONTROL`` bit 0
+``tx_enable``                out   ``CONTROL`` bit 1
+``rx_page_cap[6:0]``         out
+``ack_push``                 in    From ``rx_dma``, only while ``ack_full`` is low
+``ack_full``                 out
+``ack_in_*``                 in    ``op[3:0]``, ``address[8:0]``, ``tag[15:0]``,
+                                   ``status[3:0]``, ``value[63:0]``
+``ack_valid``                out   Head of the queue, to ``tx_dma``
+``ack_out_*``                out   Same fields
+``ack_take``                 in    From ``tx_dma``
+============================ ===== ==================================================
+
+6. Completions ``cpl_gen``
+==========================
+
+``axi_wr`` offers receive completions in packet order, and ``tx_dma`` offers
+transmit completions in descriptor order. ``cpl_gen`` formats them and pushes
+them into the completion queue.
+
+============================ ===== ==================================================
+Signal                       Dir   Meaning
+============================ ===== ==================================================
+``rx_cpl_valid``             in    Receive completion offered (ready/valid)
+``rx_cpl_ready``             out
+``rx_cpl_tag[15:0]``         in
+``rx_cpl_count[12:0]``       in
+``rx_cpl_status[3:0]``       in
+============================ ===== ==================================================
+
+7. Wrappers
+===========
+
+The wrappers below hide every kit cell and macro. Register names inside them are
+fixed, because the scan flow finds the synchronizers' first stages by name.
+
+==================== ===============================================================================
+Wrapper              Ports
+==================== ===============================================================================
+``sram_256x128``     ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[127:0]``,
+                     ``read_data[127:0]``. Instance ``u_sram`` of ``fakeram_256x128``
+``sram_256x64``      As above with 64-bit data. Instance ``u_sram`` of ``fakeram_256x64``
+``rf_64x64``         ``write_clk``, ``write_enable``, ``write_address[5:0]``, ``write_data[63:0]``,
+                     ``read_clk``, ``read_enable``, ``read_address[5:0]``, ``read_data[63:0]``.
+                     Instance ``u_regfile`` of ``fakeregfile_64x64``
+``clock_gate``       ``clk``, ``enable``, ``force_on`` (the domain's reset), ``test_enable``
+                     (``scan_en``), ``gated_clk``
+``sync_cell``        Parameter ``WIDTH``. ``clk``, ``d``, ``q``. Registers ``first_stage`` and
+                     ``second_stage``, no reset
+``reset_sync``       ``clk``, ``reset_n_async``, ``reset`` (active high). Registers
+                     ``first_stage`` and ``second_stage``, asynchronously cleared, not scanned
+==================== ===============================================================================
+
+Read data of a macro is valid in the cycle after its read, and holds until the
+next read. A write leaves the read data unchanged.
