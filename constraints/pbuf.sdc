@@ -1,0 +1,152 @@
+# ---------------------------------------------------------------
+# pbuf.sdc  Clocks, port budgets and crossings by mode
+# ---------------------------------------------------------------
+
+# SIGNOFF_MODE selects func or shift. Without it the layout flow gets
+# the functional clocks with scan_en left free, so that placement and
+# repair see both the capture and the shift paths.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+    error "pbuf.sdc: unknown mode $mode"
+}
+
+# ---------------------------------------------------------------
+# Clocks (ps)
+# ---------------------------------------------------------------
+if {$mode eq "shift"} {
+    set clk_period  10000
+    set qclk_period 10000
+} else {
+    set clk_period  943
+    set qclk_period 1250
+}
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name qclk -period $qclk_period [get_ports qclk]
+
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -setup 38 [get_clocks qclk]
+set_clock_uncertainty -hold  8  [get_clocks {clk qclk}]
+
+# ---------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------
+if {$mode eq "func"} {
+    # Functional mode holds the scan enable low, so only capture paths are timed
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Shift mode holds the scan enable high, so only the chains are timed
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------
+# Drivers and loads (fF)
+# ---------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ---------------------------------------------------------------
+# On-chip variation
+# ---------------------------------------------------------------
+# The layout flow reads a copy of this file from its own folder.
+if {[info exists ::env(PBUF_ROOT)]} {
+    source $::env(PBUF_ROOT)/constraints/ocv.sdc
+} else {
+    source [file join [file dirname [info script]] ocv.sdc]
+}
+
+# ---------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------
+# Budgets count from the mean clock arrival at the registers once the
+# tree is built, and from the ideal clock before it.
+source /opt/signoff/sdc.tcl
+set clk_ref  [at_mean_arrival clk]
+set qclk_ref [at_mean_arrival qclk]
+
+if {$mode eq "shift"} {
+    set link_budget  [expr {0.4 * $clk_period}]
+    set axi_budget   [expr {0.4 * $clk_period}]
+    set queue_budget [expr {0.4 * $qclk_period}]
+} else {
+    set link_budget  380
+    set axi_budget   470
+    set queue_budget 560
+}
+set clk_test_budget  [expr {0.4 * $clk_period}]
+set qclk_test_budget [expr {0.4 * $qclk_period}]
+
+# Link streams, west edge
+set link_in  [get_ports {lrx_* ltx_*} -filter "direction == input"]
+set link_out [get_ports {lrx_* ltx_*} -filter "direction == output"]
+set_input_delay  {*}$clk_ref -max $link_budget $link_in
+set_input_delay  {*}$clk_ref -min 0            $link_in
+set_output_delay {*}$clk_ref -max $link_budget $link_out
+set_output_delay {*}$clk_ref -min 0            $link_out
+
+# Host bus master, east edge
+set axi_in  [get_ports m_axi_* -filter "direction == input"]
+set axi_out [get_ports m_axi_* -filter "direction == output"]
+set_input_delay  {*}$clk_ref -max $axi_budget $axi_in
+set_input_delay  {*}$clk_ref -min 0           $axi_in
+set_output_delay {*}$clk_ref -max $axi_budget $axi_out
+set_output_delay {*}$clk_ref -min 0           $axi_out
+
+# Queue engine, north edge
+set queue_in  [get_ports {qdesc_* qcpl_*} -filter "direction == input"]
+set queue_out [get_ports {qdesc_* qcpl_*} -filter "direction == output"]
+set_input_delay  {*}$qclk_ref -max $queue_budget $queue_in
+set_input_delay  {*}$qclk_ref -min 0             $queue_in
+set_output_delay {*}$qclk_ref -max $queue_budget $queue_out
+set_output_delay {*}$qclk_ref -min 0             $queue_out
+
+# Resets, south-west corner
+set_input_delay {*}$clk_ref  -max $clk_test_budget  [get_ports rst_n]
+set_input_delay {*}$clk_ref  -min 0                 [get_ports rst_n]
+set_input_delay {*}$qclk_ref -max $qclk_test_budget [get_ports qrst_n]
+set_input_delay {*}$qclk_ref -min 0                 [get_ports qrst_n]
+
+# Scan, south edge: chains 0 to 7 shift on clk, 8 to 15 on qclk
+set clk_scan  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set qclk_scan [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set clk_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set qclk_scan_out [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay  {*}$clk_ref  -max $clk_test_budget  $clk_scan
+set_input_delay  {*}$clk_ref  -min 0                 $clk_scan
+set_input_delay  {*}$qclk_ref -max $qclk_test_budget $qclk_scan
+set_input_delay  {*}$qclk_ref -min 0                 $qclk_scan
+set_output_delay {*}$clk_ref  -max $clk_test_budget  $clk_scan_out
+set_output_delay {*}$clk_ref  -min 0                 $clk_scan_out
+set_output_delay {*}$qclk_ref -max $qclk_test_budget $qclk_scan_out
+set_output_delay {*}$qclk_ref -min 0                 $qclk_scan_out
+
+# scan_en reaches the flops and clock gates of both domains
+set_input_delay {*}$clk_ref  -max $clk_test_budget  [get_ports scan_en]
+set_input_delay {*}$clk_ref  -min 0                 [get_ports scan_en]
+set_input_delay {*}$qclk_ref -max $qclk_test_budget [get_ports scan_en] -add_delay
+set_input_delay {*}$qclk_ref -min 0                 [get_ports scan_en] -add_delay
+
+# ---------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------
+# clk and qclk are asynchronous and meet only inside the two-clock
+# queues, where Gray pointers and the flush handshake enter two-flop
+# synchronizers. Each such path is bounded to one core period, so a
+# pointer settles within one capture edge, and its hold check is
+# dropped because the synchronizer samples at any phase.
+set crossing_bound 943
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks qclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks qclk] -to [get_clocks clk]
+# Hold is meaningless between asynchronous clocks; the bound above stays
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks qclk]
+set_false_path -hold -from [get_clocks qclk] -to [get_clocks clk]
+
+# The resets are asserted asynchronously and released through the
+# two-flop reset synchronizers of their own domain. Their wires get the
+# same one-period bound, and no removal check, for the same reason.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n qrst_n}]
+# Removal at the synchronizers is absorbed by their second stage
+set_false_path -hold -from [get_ports {rst_n qrst_n}]

@@ -1,0 +1,77 @@
+# ---------------------------------------------------------------
+# config.mk  ORFS settings for pbuf on ASAP7
+# ---------------------------------------------------------------
+# PBUF_ROOT and PBUF_BUILD come from the top Makefile.
+
+export DESIGN_NAME     = pbuf
+export DESIGN_NICKNAME = pbuf
+export PLATFORM        = asap7
+
+# ---------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------
+export PBUF_MACROS     = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+export ASAP7_USE_VT    = LVT SLVT
+export CORNER          = WC
+export ADDITIONAL_LEFS = $(foreach macro,$(PBUF_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(PBUF_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(PBUF_ROOT)/flow/load_hook.tcl
+
+# The platform bars scan flops and clock gates, which the design needs.
+# DFFHQx4 has no scan twin. Override outranks the platform's later
+# assignment of the same variable.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(PBUF_BUILD)/synth/pbuf.v
+export SDC_FILE            = $(PBUF_ROOT)/constraints/pbuf.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+# Utilization counts standard cells and macros; the aspect ratio is
+# height over width, for a die 1.4 times as wide as it is high.
+export CORE_UTILIZATION      = 46
+export CORE_ASPECT_RATIO     = 0.714
+export CORE_MARGIN           = 2
+export MACRO_PLACEMENT_TCL   = $(PBUF_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export PBUF_CHANNEL_UM       = 16
+export PBUF_TABLE_X          = 0.78
+export PBUF_TABLE_CHANNEL_UM = 10
+export PBUF_QUEUE_X          = 0.42
+export PBUF_QUEUE_CHANNEL_UM = 8
+export PDN_TCL               = $(PBUF_ROOT)/flow/pdn.tcl
+export PBUF_M5_WIDTH         = 0.408
+export PBUF_M5_ROW_PITCH     = 2.16
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL   = $(PBUF_ROOT)/flow/pins.tcl
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5 M7
+export PBUF_QUEUE_PIN_SPAN_UM = 30
+export PBUF_CLOCK_CORNER_UM   = 12
+export PLACE_DENSITY          = 0.60
+
+# ---------------------------------------------------------------
+# Power estimate
+# ---------------------------------------------------------------
+export PBUF_IR_ACTIVITY       = 0.2
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

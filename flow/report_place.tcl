@@ -1,0 +1,50 @@
+# ---------------------------------------------------------------
+# report_place.tcl  Timing, area and Vt share of the placed design
+# ---------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set build  $::env(PBUF_BUILD)
+set report [open $build/report_place.txt w]
+
+# Slack by corner
+foreach corner $::env(CORNERS) {
+    puts $report [format "setup  %-5s wns %9.1f ps  tns %11.1f ps" $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner]]
+}
+foreach corner $::env(CORNERS) {
+    puts $report [format "hold   %-5s wns %9.1f ps  tns %11.1f ps" $corner \
+        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+
+# Cells and Vt share
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cells 0
+set slvt  0
+set area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $size}]
+        continue
+    }
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts $report [format "cells  %d  area %.1f um2  macros %.1f um2  core %.1f um2  utilization %.1f%%" \
+    $cells $area $macro_area $core_area [expr {100.0 * ($area + $macro_area) / $core_area}]]
+puts $report [format "slvt   %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $report
+
+# Worst paths at the slow corner
+report_checks -path_delay max -scene slow -group_path_count 10 -format end > $build/report_place_ends.txt
+report_checks -path_delay max -scene slow -group_path_count 5 -fields {fanout} > $build/report_place_paths.txt

@@ -1,0 +1,50 @@
+# ---------------------------------------------------------------
+# check_constraints.tcl  Empty SDC queries and unconstrained ends
+# ---------------------------------------------------------------
+# Reads the committed SDC in the mode that SIGNOFF_MODE names, on the
+# placed design, and fails on any object query that finds nothing and
+# on any gap that check_setup reports.
+
+set mode    $::env(CHECK_MODE)
+set build   $::env(PBUF_BUILD)
+set empties {}
+
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command ::checked_$command
+    proc ::$command {args} [string map [list @ $command] {
+        set found [::checked_@ {*}$args]
+        if {![llength $found] && "-quiet" ni $args} {
+            lappend ::empties "@ $args"
+        }
+        return $found
+    }]
+}
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+
+set failed 0
+foreach query $empties {
+    puts "check_constraints $mode FAIL matches nothing: $query"
+    set failed 1
+}
+
+set setup_file $build/check_setup_$mode.txt
+check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints \
+    -multiple_clock -loops -generated_clocks > $setup_file
+set text [string trim [read [set channel [open $setup_file]]]]
+close $channel
+if {$text ne ""} {
+    foreach line [lrange [split $text \n] 0 19] {
+        puts "check_constraints $mode FAIL $line"
+    }
+    set failed 1
+}
+
+if {$failed} {
+    exit 1
+}
+puts "check_constraints $mode PASS"
