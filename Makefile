@@ -62,7 +62,7 @@ $(BUILD)/synth.done: $(KEYS)/synth.key
 floorplan: $(BUILD)/floorplan.done
 
 $(KEYS)/floorplan.key: $(BUILD)/synth.done FORCE
-	@$(call update_key,$@,$(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk flow/load_hook.tcl flow/macros.tcl flow/pdn.tcl tools/tools.mk,)
+	@$(call update_key,$@,$(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk flow/load_hook.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl tools/tools.mk,)
 
 $(BUILD)/floorplan.done: $(KEYS)/floorplan.key
 	rm -rf $(BUILD)/orfs

@@ -123,30 +123,37 @@ set_output_delay {*}$clk_ref  -min 0                 $clk_scan_out
 set_output_delay {*}$qclk_ref -max $qclk_test_budget $qclk_scan_out
 set_output_delay {*}$qclk_ref -min 0                 $qclk_scan_out
 
-# scan_en reaches the flops and clock gates of both domains
-set_input_delay {*}$clk_ref  -max $clk_test_budget  [get_ports scan_en]
-set_input_delay {*}$clk_ref  -min 0                 [get_ports scan_en]
-set_input_delay {*}$qclk_ref -max $qclk_test_budget [get_ports scan_en] -add_delay
-set_input_delay {*}$qclk_ref -min 0                 [get_ports scan_en] -add_delay
+# scan_en, on clk like the chains' first half
+set_input_delay {*}$clk_ref -max $clk_test_budget [get_ports scan_en]
+set_input_delay {*}$clk_ref -min 0                [get_ports scan_en]
 
 # ---------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------
 # clk and qclk are asynchronous and meet only inside the two-clock
-# queues, where Gray pointers and the flush handshake enter two-flop
-# synchronizers. Each such path is bounded to one core period, so a
-# pointer settles within one capture edge, and its hold check is
-# dropped because the synchronizer samples at any phase.
+# queues, where each Gray pointer bit enters the first stage of a
+# two-flop synchronizer. These paths are bounded to one core period,
+# so that all bits of a pointer settle within one capture edge.
 set crossing_bound 943
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks qclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks qclk] -to [get_clocks clk]
-# Hold is meaningless between asynchronous clocks; the bound above stays
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks qclk]
-set_false_path -hold -from [get_clocks qclk] -to [get_clocks clk]
+set sync_inputs [get_pins *.first_stage*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -to $sync_inputs
+# A synchronizer samples at any phase of its input, so no hold check
+set_false_path -hold -to $sync_inputs
 
-# The resets are asserted asynchronously and released through the
-# two-flop reset synchronizers of their own domain. Their wires get the
-# same one-period bound, and no removal check, for the same reason.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n qrst_n}]
-# Removal at the synchronizers is absorbed by their second stage
-set_false_path -hold -from [get_ports {rst_n qrst_n}]
+# Each reset also clears the other domain's half of both queues, through
+# that domain's reset synchronizer. Those paths cross clocks and get the
+# same bound; the reset's own domain keeps its recovery and removal checks.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]  -to [get_clocks qclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports qrst_n] -to [get_clocks clk]
+# Removal into the other domain is absorbed by its synchronizer
+set_false_path -hold -from [get_ports rst_n]  -to [get_clocks qclk]
+set_false_path -hold -from [get_ports qrst_n] -to [get_clocks clk]
+
+if {$mode eq "flow"} {
+    # While scan_en is free it reaches the qclk flops as a clk input. It
+    # is static whenever the clocks run, so a bound stands in for a
+    # check between the two clocks.
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks qclk]
+    # Hold between asynchronous clocks has no meaning for a static input
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks qclk]
+}
