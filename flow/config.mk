@@ -53,7 +53,7 @@ export PBUF_QUEUE_CHANNEL_UM = 8
 export PRE_FLOORPLAN_TCL     = $(PBUF_ROOT)/flow/scan_swap.tcl
 export PBUF_SCAN_EXCLUDE     = *.first_stage*
 export PDN_TCL               = $(PBUF_ROOT)/flow/pdn.tcl
-export PBUF_M5_WIDTH         = 0.408
+export PBUF_M5_WIDTH         = 0.504
 export PBUF_M5_ROW_PITCH     = 2.16
 
 # ---------------------------------------------------------------

@@ -44,7 +44,7 @@ set north_count [expr {int(($core_uy - $row_uy - $m6_clear) / $m6_pitch)}]
 # their current through M5 alone, from the M6 straps at its edges.
 proc strap_sets {layer width dense sparse lx ux core_lx core_ux} {
     set west_count  [expr {int(($lx - $core_lx) / $sparse)}]
-    set row_count   [expr {int(($ux - $lx) / $dense)}]
+    set row_count   [expr {int(ceil(($ux - $core_lx - $west_count * $sparse) / $dense))}]
     set east_start  [expr {$west_count * $sparse + $row_count * $dense}]
     set east_count  [expr {int(($core_ux - $core_lx - $east_start) / $sparse)}]
     add_pdn_stripe -grid core -layer $layer -width $width -pitch $sparse -offset 0.3 -number_of_straps $west_count
@@ -69,7 +69,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 10.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 # Vias at the default cut pitch break the V6 and V8 spacing rules
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
