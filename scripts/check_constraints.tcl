@@ -9,15 +9,34 @@ set mode    $::env(CHECK_MODE)
 set build   $::env(PBUF_BUILD)
 set empties {}
 
+# Each pattern of a query is tried on its own, so that one dead pattern
+# in a list is caught too.
+proc checked_query {command arguments} {
+    set options  {}
+    set patterns {}
+    for {set i 0} {$i < [llength $arguments]} {incr i} {
+        set word [lindex $arguments $i]
+        if {$word in {-filter -of_objects -hsc}} {
+            lappend options $word [lindex $arguments [incr i]]
+        } elseif {[string match -* $word]} {
+            lappend options $word
+        } else {
+            lappend patterns {*}$word
+        }
+    }
+    if {"-quiet" ni $options && "-of_objects" ni $options} {
+        foreach pattern $patterns {
+            if {![llength [::checked_$command {*}$options $pattern]]} {
+                lappend ::empties "$command $options $pattern"
+            }
+        }
+    }
+    return [::checked_$command {*}$arguments]
+}
+
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::$command ::checked_$command
-    proc ::$command {args} [string map [list @ $command] {
-        set found [::checked_@ {*}$args]
-        if {![llength $found] && "-quiet" ni $args} {
-            lappend ::empties "@ $args"
-        }
-        return $found
-    }]
+    proc ::$command {args} "checked_query $command \$args"
 }
 
 source $::env(SCRIPTS_DIR)/util.tcl
