@@ -79,7 +79,7 @@ $(BUILD)/floorplan.done: $(KEYS)/floorplan.key
 place: $(BUILD)/place.done
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	@$(call update_key,$@,$(KEYS)/floorplan.key flow/config.mk flow/pins.tcl,)
+	@$(call update_key,$@,$(KEYS)/floorplan.key flow/config.mk flow/pins.tcl flow/report_place.tcl,)
 
 $(BUILD)/place.done: $(KEYS)/place.key $(BUILD)/floorplan.done
 	rm -f $(ORFS_RESULTS)/3_*

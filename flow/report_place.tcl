@@ -45,6 +45,20 @@ puts $report [format "cells  %d  area %.1f um2  macros %.1f um2  core %.1f um2  
 puts $report [format "slvt   %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 close $report
 
+# ---------------------------------------------------------------
 # Worst paths at the slow corner
-report_checks -path_delay max -scene slow -group_path_count 10 -format end > $build/report_place_ends.txt
-report_checks -path_delay max -scene slow -group_path_count 5 -fields {fanout} > $build/report_place_paths.txt
+# ---------------------------------------------------------------
+# Depth counts the cells between launch and capture.
+set worst [open $build/report_place_worst.txt w]
+puts $worst [format "%9s  %5s  %-50s %s" slack depth startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 20 -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path_end points] {
+        lappend cells [get_full_name [[get_property $point pin] instance]]
+    }
+    puts $worst [format "%9.1f  %5d  %-50s %s" [get_property $path_end slack] \
+        [expr {max(0, [llength [lsort -unique $cells]] - 2)}] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+close $worst
+report_checks -path_delay max -scene slow -group_path_count 5 -sort_by_slack -fields {fanout} > $build/report_place_paths.txt
