@@ -107,7 +107,7 @@ $(BUILD)/groute.done: $(KEYS)/groute.key $(BUILD)/place.done
 ir: $(BUILD)/ir.done
 
 $(KEYS)/ir.key: $(KEYS)/place.key FORCE
-	@$(call update_key,$@,$(KEYS)/place.key flow/ir.tcl scripts/power_sources.tcl,)
+	@$(call update_key,$@,$(KEYS)/place.key flow/load_hook.tcl flow/ir.tcl scripts/power_sources.tcl,)
 
 $(BUILD)/ir.done: $(KEYS)/ir.key $(BUILD)/place.done
 	$(call pnr_script,scripts/power_sources.tcl,power_sources)

@@ -13,11 +13,6 @@ foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-
-# The platform gives M8 and M9 no resistance; these are the
-# extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 
 set activity $::env(PBUF_IR_ACTIVITY)

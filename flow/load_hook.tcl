@@ -6,4 +6,10 @@
 # read again here from the committed constraints.
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the grid
+# analysis; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 source $::env(PBUF_ROOT)/constraints/ocv.sdc
