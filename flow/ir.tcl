@@ -28,6 +28,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+report_power > $::env(PBUF_BUILD)/report_ir_power.txt
+
 # ---------------------------------------------------------------
 # Drop by net
 # ---------------------------------------------------------------
