@@ -579,7 +579,8 @@ module axi_wr
     if (!rd_started) begin
       read_row = {start_page, 1'b0};
     end else if (crossing) begin
-      read_row = {rx_next, 1'b0};
+      // A beat written in this same cycle is not linked yet: take its page
+      read_row = {avail_none ? wr_page : rx_next, 1'b0};
     end else begin
       read_row = {rd_page, rd_slot[2]};
     end

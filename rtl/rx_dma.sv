@@ -102,7 +102,6 @@ module rx_dma
   logic                  in_sop;
   logic                  in_eop;
   logic [COUNT_BITS-1:0] in_count;
-  logic                  in_clk;
   logic                  expect_sop;
   logic                  in_start;
   logic                  in_config;
@@ -119,15 +118,8 @@ module rx_dma
     end
   end
 
-  clock_gate u_in_gate (
-    .clk         (clk),
-    .enable      (ready_q),
-    .force_on    (reset),
-    .test_enable (scan_en),
-    .gated_clk   (in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
+  // Port inputs go straight to flip-flops on the free-running clock
+  always_ff @(posedge clk) begin
     in_data  <= lrx_data;
     in_sop   <= lrx_sop;
     in_eop   <= lrx_eop;
