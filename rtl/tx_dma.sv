@@ -289,7 +289,8 @@ module tx_dma
   logic [COUNT_BITS-1:0] looked_count  [LOOKED_DEPTH];
   logic [3:0]            looked_status [LOOKED_DEPTH];
   logic [7:0]            looked_len    [LOOKED_DEPTH];
-  logic [PAGES_BITS-1:0] looked_pages  [LOOKED_DEPTH];
+  logic [PAGES_BITS-1:0] looked_last   [LOOKED_DEPTH];
+  logic                  looked_ok     [LOOKED_DEPTH];
   logic [63:0]           looked_addr   [LOOKED_DEPTH];
   logic [1:0]            looked_write_index;
   logic [1:0]            looked_read_index;
@@ -302,7 +303,8 @@ module tx_dma
     logic [COUNT_BITS-1:0] count;
     logic [3:0]            status;
     logic [7:0]            len;
-    logic [PAGES_BITS-1:0] pages;
+    logic [PAGES_BITS-1:0] last;
+    logic                  ok;
     logic [63:0]           addr;
 
     clock_gate u_entry_gate (
@@ -318,7 +320,8 @@ module tx_dma
       count  <= lookup_count[3];
       status <= looked_status_in;
       len    <= lookup_len[3];
-      pages  <= lookup_pages[3];
+      last   <= lookup_pages[3] - 1'b1;
+      ok     <= looked_status_in == STATUS_OK;
       addr   <= tx_addr;
     end
 
@@ -326,7 +329,8 @@ module tx_dma
     assign looked_count[i]  = count;
     assign looked_status[i] = status;
     assign looked_len[i]    = len;
-    assign looked_pages[i]  = pages;
+    assign looked_last[i]   = last;
+    assign looked_ok[i]     = ok;
     assign looked_addr[i]   = addr;
   end
 
@@ -353,7 +357,6 @@ module tx_dma
   // ---------------------------------------------------------------
 
   logic                  reserve_ok;
-  logic [PAGES_BITS-1:0] reserve_pages;
   logic [PAGES_BITS-1:0] reserved;
   logic [PAGE_BITS-1:0]  reserve_last;
   logic                  reserve_final;
@@ -361,9 +364,8 @@ module tx_dma
 
   // Every page of a packet is taken, chained and handed to the fill side
   // before its read request, so the R data always has room.
-  assign reserve_ok    = looked_status[looked_read_index] == STATUS_OK;
-  assign reserve_pages = looked_pages[looked_read_index];
-  assign reserve_final = reserved == reserve_pages - 1'b1;
+  assign reserve_ok    = looked_ok[looked_read_index];
+  assign reserve_final = reserved == looked_last[looked_read_index];
   assign page_taken    = looked_valid & reserve_ok & tx_page_valid & fill_page_ready
                        & (~reserve_final | fetch_ready);
 
@@ -401,6 +403,7 @@ module tx_dma
   logic [3:0]            stored_status_q [STORED_DEPTH];
   logic [1:0]            stored_start_q  [STORED_DEPTH];
   logic [PAGE_BITS-1:0]  stored_page_q   [STORED_DEPTH];
+  logic [7:0]            stored_beats_q  [STORED_DEPTH];
   logic [2:0]            stored_used;
   logic [2:0]            stored_used_next;
   logic [1:0]            stored_write_index;
@@ -414,6 +417,7 @@ module tx_dma
     logic [3:0]            status;
     logic [1:0]            start;
     logic [PAGE_BITS-1:0]  page;
+    logic [7:0]            beats;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -429,6 +433,7 @@ module tx_dma
       status <= stored_status;
       start  <= stored_start;
       page   <= stored_page;
+      beats  <= 8'((stored_count + COUNT_BITS'(31)) >> 5);
     end
 
     assign stored_tag_q[i]    = tag;
@@ -436,6 +441,7 @@ module tx_dma
     assign stored_status_q[i] = status;
     assign stored_start_q[i]  = start;
     assign stored_page_q[i]   = page;
+    assign stored_beats_q[i]  = beats;
   end
 
   // The sender registers its push, so ready keeps one entry in hand
@@ -479,7 +485,7 @@ module tx_dma
   assign head_start  = stored_start_q[stored_read_index];
   assign head_page   = stored_page_q[stored_read_index];
   assign head_packet = (head_status == STATUS_OK) | (head_status == STATUS_HOSTERR);
-  assign head_beats  = 8'((head_count + COUNT_BITS'(31)) >> 5);
+  assign head_beats  = stored_beats_q[stored_read_index];
 
   logic                  reading;
   logic [7:0]            slot;
