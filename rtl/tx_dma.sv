@@ -756,12 +756,22 @@ module tx_dma
     .gated_clk   (out_clk)
   );
 
+  // Framing bits have a reset, so that no control output is unknown
   always_ff @(posedge out_clk) begin
-    ltx_data   <= beat_data[beat_read_index];
-    ltx_sop    <= beat_sop[beat_read_index];
-    ltx_eop    <= beat_eop[beat_read_index];
-    ltx_count  <= beat_count[beat_read_index];
-    out_packet <= beat_packet[beat_read_index];
+    if (reset) begin
+      ltx_sop    <= 1'b0;
+      ltx_eop    <= 1'b0;
+      out_packet <= 1'b0;
+    end else begin
+      ltx_sop    <= beat_sop[beat_read_index];
+      ltx_eop    <= beat_eop[beat_read_index];
+      out_packet <= beat_packet[beat_read_index];
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    ltx_data  <= beat_data[beat_read_index];
+    ltx_count <= beat_count[beat_read_index];
   end
 
   assign ltx_valid = out_valid & ~reset;
