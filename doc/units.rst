@@ -147,7 +147,20 @@ Signal                       Dir   Meaning
 ``rx_cpl_tag[15:0]``         in
 ``rx_cpl_count[12:0]``       in
 ``rx_cpl_status[3:0]``       in
+``tx_cpl_valid``             in    Transmit completion offered (ready/valid)
+``tx_cpl_ready``             out
+``tx_cpl_tag[15:0]``         in
+``tx_cpl_count[12:0]``       in
+``tx_cpl_status[3:0]``       in
+``tx_desc_taken``            in    One cycle after ``tx_dma`` takes a descriptor
+``queue_flush``              in    ``read_flush`` of the descriptor queue
 ============================ ===== ==================================================
+
+While ``queue_flush`` is high, ``cpl_gen`` holds receive completions back and
+clears its staging register. The number of descriptors taken and not yet
+completed when the flush ends is the number of coming transmit completions that
+it drops. Transmit completions come in descriptor order, so every dropped one
+belongs to a descriptor taken before the flush, however many flushes follow.
 
 7. Wrappers
 ===========
@@ -174,3 +187,68 @@ Wrapper              Ports
 
 Read data of a macro is valid in the cycle after its read, and holds until the
 next read. A write leaves the read data unchanged.
+
+8. Transmit read path ``tx_dma`` and ``axi_rd``
+===============================================
+
+``tx_dma`` checks a descriptor, takes its pages and hands its read request to
+``axi_rd``. A descriptor that failed a check is handed over as well, with its
+status and no pages, so that its record keeps its place. ``axi_rd`` returns one
+record for each descriptor, in order, once a packet's last beat has been
+written to the buffer. The pushes of the table below act at the edge that ends
+the cycle in which they are high, and each is made only while the receiver's
+registered ready is high.
+
+============================ ===== ==================================================
+Signal                       Dir   Meaning (seen from ``axi_rd``)
+============================ ===== ==================================================
+``fetch_push``               in    A read request
+``fetch_ready``              out   Room for a request (registered)
+``fetch_addr[63:0]``         in    Host address, from the table
+``fetch_len[7:0]``           in    AR length
+``fetch_count[12:0]``        in
+``fetch_tag[15:0]``          in
+``fetch_status[3:0]``        in    Check result, anything but ``OK`` means no read
+``fill_page_push``           in    One reserved page, in the order taken
+``fill_page_ready``          out   Room for a page (registered)
+``fill_page[6:0]``           in
+``stored_push``              out   A record (registered)
+``stored_ready``             in    Room for two records (registered)
+``stored_tag[15:0]``         out
+``stored_count[12:0]``       out
+``stored_status[3:0]``       out   ``OK``, ``HOSTERR`` or the check result
+``stored_start[1:0]``        out   Start slot of the packet
+``stored_page[6:0]``         out   First page of the packet
+``readout_done``             in    Link read-out issued a packet's last beat
+============================ ===== ==================================================
+
+``tx_dma`` takes ``ceil((3 + beats) / 8)`` pages for a packet of ``beats`` link
+beats, chains them and pushes them to ``axi_rd`` before its request. ``axi_rd``
+uses them in that order and skips the last one when the start slot leaves it
+unused, and link read-out frees that page through the chain.
+
+9. Two-clock queues ``cdc_queue``
+=================================
+
+Each queue has a write side and a read side. The table below gives the ports of
+the read side. The write side has the same, with the names starting
+``write_``, except that it has no flush output.
+
+============================ ===== ==================================================
+Port                         Dir   Meaning
+============================ ===== ==================================================
+``read_clk``                 in
+``read_reset``               in    Reset of the read side's domain (synchronized)
+``write_reset_n``            in    Reset pin of the other domain
+``read_valid``               out   Head word offered (ready/valid)
+``read_ready``               in
+``read_data[63:0]``          out
+``read_flush``               out   Either reset, as seen in this domain
+============================ ===== ==================================================
+
+Each side passes the other domain's reset pin through a ``reset_sync`` of its
+own clock, so either reset stops both ports and clears both pointers from its
+assertion until both resets have been released in that domain. A read side with
+``HOLD_OFFER`` set keeps a word already offered until it is taken when only the
+other side is reset.
+
