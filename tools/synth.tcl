@@ -58,6 +58,10 @@ set_reset_inputs {rst_n qrst_n}
 read_rtl -top $::env(SYNTH_TOP) $::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# gatesyn keeps no margin of its own for what layout loses. A late
+# derate 5% over the layout's leaves that room; it is synthesis only.
+set_timing_derate -late 1.10
+
 synthesize -stages $out_dir/stages
 
 # ---------------------------------------------------------------
