@@ -53,8 +53,9 @@ export PBUF_QUEUE_CHANNEL_UM = 8
 export PRE_FLOORPLAN_TCL     = $(PBUF_ROOT)/flow/scan_swap.tcl
 export PBUF_SCAN_EXCLUDE     = *.first_stage*
 export PDN_TCL               = $(PBUF_ROOT)/flow/pdn.tcl
-export PBUF_M5_WIDTH         = 0.504
+export PBUF_M5_WIDTH         = 0.696
 export PBUF_M5_ROW_PITCH     = 2.16
+export PBUF_M5_PITCH         = 3.24
 
 # ---------------------------------------------------------------
 # Placement

@@ -63,7 +63,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch -offset 0.5          -number_of_straps $south_count
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch -offset $north_start -number_of_straps $north_count
-strap_sets M5 $::env(PBUF_M5_WIDTH) $::env(PBUF_M5_ROW_PITCH) 5.4 $row_lx $row_ux $core_lx $core_ux
+strap_sets M5 $::env(PBUF_M5_WIDTH) $::env(PBUF_M5_ROW_PITCH) $::env(PBUF_M5_PITCH) $row_lx $row_ux $core_lx $core_ux
 strap_sets M7 0.544 5.4 10.8 $row_lx $row_ux $core_lx $core_ux
 add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 10.0 -offset 2.0
