@@ -10,6 +10,7 @@ module cdc_queue #(
   input  logic         write_clk,
   input  logic         write_reset,
   input  logic         read_reset_n,
+  input  logic         write_hold,
   input  logic         write_valid,
   output logic         write_ready,
   input  logic [63:0]  write_data,
@@ -20,7 +21,8 @@ module cdc_queue #(
   output logic         read_valid,
   input  logic         read_ready,
   output logic [63:0]  read_data,
-  output logic         read_flush
+  output logic         read_flush,
+  output logic         read_holding
 );
 
   localparam int ADDRESS_BITS = 6;
@@ -125,7 +127,9 @@ module cdc_queue #(
   end
 
   // Ready counts the word in the input register and one more
-  // transfer, so that the registered ready never overfills.
+  // transfer, so that the registered ready never overfills. It also
+  // stays low while the other queue still holds a word offered at a
+  // reset, because the flush only ends once that word is taken.
   assign write_used      = write_pointer - read_pointer_seen;
   assign write_committed = {1'b0, write_used} + {{POINTER_BITS{1'b0}}, in_valid}
                          + {{POINTER_BITS{1'b0}}, write_ready_q};
@@ -134,7 +138,7 @@ module cdc_queue #(
     if (write_flush) begin
       write_ready_q <= 1'b0;
     end else begin
-      write_ready_q <= write_committed < (POINTER_BITS + 1)'(DEPTH);
+      write_ready_q <= (write_committed < (POINTER_BITS + 1)'(DEPTH)) & ~write_hold;
     end
   end
 
@@ -172,6 +176,8 @@ module cdc_queue #(
   logic                    out_load;
   logic                    out_clk;
   logic                    drop_offer;
+  logic                    holding;
+  logic                    holding_q;
 
   reset_sync u_read_peer_reset (
     .clk           (read_clk),
@@ -256,10 +262,27 @@ module cdc_queue #(
   end
 
   // Output register. With HOLD_OFFER a word already offered when the
-  // other side resets stays until it is taken, to keep the hold rule.
-  assign out_can_load = (stage_count != 3'd0) & ~read_flush;
+  // other side resets stays until it is taken, to keep the hold rule,
+  // and the next word waits a cycle longer than the other queue's ready.
+  assign out_can_load = (stage_count != 3'd0) & ~read_flush & ~holding & ~holding_q;
   assign out_load     = out_can_load & (~out_valid | read_ready);
   assign drop_offer   = HOLD_OFFER ? read_reset : read_flush;
+
+  always_ff @(posedge read_clk) begin
+    if (read_reset || !HOLD_OFFER) begin
+      holding   <= 1'b0;
+      holding_q <= 1'b0;
+    end else begin
+      holding_q <= holding;
+      if (read_ready) begin
+        holding <= 1'b0;
+      end else if (read_peer_reset && out_valid) begin
+        holding <= 1'b1;
+      end
+    end
+  end
+
+  assign read_holding = holding;
 
   always_ff @(posedge read_clk) begin
     if (drop_offer) begin
