@@ -232,7 +232,8 @@ unused, and link read-out frees that page through the chain.
 
 Each queue has a write side and a read side. The table below gives the ports of
 the read side. The write side has the same, with the names starting
-``write_``, except that it has no flush output.
+``write_``, except that it has no flush output and takes ``write_hold`` in place
+of ``read_holding``.
 
 ============================ ===== ==================================================
 Port                         Dir   Meaning
@@ -244,11 +245,15 @@ Port                         Dir   Meaning
 ``read_ready``               in
 ``read_data[63:0]``          out
 ``read_flush``               out   Either reset, as seen in this domain
+``read_holding``             out   A word offered at the other side's reset is held
+``write_hold``               in    Keeps the write side's ready low
 ============================ ===== ==================================================
 
 Each side passes the other domain's reset pin through a ``reset_sync`` of its
 own clock, so either reset stops both ports and clears both pointers from its
 assertion until both resets have been released in that domain. A read side with
 ``HOLD_OFFER`` set keeps a word already offered until it is taken when only the
-other side is reset.
+other side is reset. The flush then ends only when that word is taken, so the
+top connects ``read_holding`` of the completion queue to ``write_hold`` of the
+descriptor queue, and ties the completion queue's ``write_hold`` low.
 
