@@ -39,7 +39,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 # Utilization counts standard cells and macros; the aspect ratio is
 # height over width, for a die 1.4 times as wide as it is high.
 export CORE_UTILIZATION      = 46
-export CORE_ASPECT_RATIO     = 0.714
+export CORE_ASPECT_RATIO     = 0.708
 export CORE_MARGIN           = 2
 export MACRO_PLACEMENT_TCL   = $(PBUF_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO      = 2 2
