@@ -34,6 +34,7 @@ module axi_wr
   output logic                  hr_en,
   output logic [ROW_BITS-1:0]   hr_row,
   input  logic [BEAT_BITS-1:0]  hr_data,
+  output logic                  rd_issue,
 
   // Pages
   output logic [PAGE_BITS-1:0]  rx_next_query,
@@ -559,7 +560,17 @@ module axi_wr
   logic                 free_old;
   logic                 free_last;
   logic                 free_pending;
+  logic                 free_now;
+  logic                 defer_valid;
+  logic [PAGE_BITS-1:0] defer_page;
+  logic                 defer_take;
+  logic                 cross_last;
   logic [ROW_BITS-1:0]  read_row;
+
+  // A last beat read across a page boundary returns two pages: the one
+  // left behind at once and the fresh one from a deferred register, so
+  // that read-out moves on to the next packet without a lost cycle.
+  assign cross_last = crossing & beat_last;
 
   always_comb begin
     issue_read = 1'b0;
@@ -567,7 +578,7 @@ module axi_wr
     if (!rd_started) begin
       issue_read = have_start & beat_ready & (start_slot == phase) & credit;
     end else if (more_reads) begin
-      issue_read = beat_ready & (rd_slot[1:0] == phase) & credit;
+      issue_read = beat_ready & (rd_slot[1:0] == phase) & credit & ~(cross_last & defer_valid);
     end else begin
       issue_pad = total_known & (rd_beat <= total_last) & credit;
     end
@@ -586,16 +597,17 @@ module axi_wr
     end
   end
 
-  // One page is returned per cycle. A crossing returns the page left
-  // behind; a last beat read in a fresh page returns that page a cycle later.
+  // One page is returned per cycle, read-out's own first
   assign free_old     = issue_read & crossing;
   assign free_last    = issue_read & beat_last & ~crossing;
   assign free_pending = ~issue_read & rd_started & ~more_reads & rd_page_held;
+  assign free_now     = free_old | free_last | free_pending;
+  assign defer_take   = defer_valid & ~free_now;
 
   always_comb begin
     done = 1'b0;
     if (issue_read) begin
-      done = free_last & total_known & (total_last == rd_beat);
+      done = beat_last & total_known & (total_last == rd_beat);
     end else if (issue_pad) begin
       done = (total_last == rd_beat);
     end else if (rd_started && !more_reads) begin
@@ -609,13 +621,14 @@ module axi_wr
       rd_started   <= 1'b0;
       rd_beat      <= '0;
       rd_page_held <= 1'b0;
+      defer_valid  <= 1'b0;
       avail        <= '0;
       hr_en        <= 1'b0;
       rx_free_en   <= 1'b0;
     end else begin
       avail      <= avail + (SLOT_BITS+1)'(lw_en) - (SLOT_BITS+1)'(hr_en);
       hr_en      <= issue_read;
-      rx_free_en <= free_old | free_last | free_pending;
+      rx_free_en <= free_now | defer_valid;
       if (done) begin
         rd_seq     <= rd_seq + 1'b1;
         rd_started <= 1'b0;
@@ -625,9 +638,14 @@ module axi_wr
         rd_beat    <= rd_beat + 8'd1;
       end
       if (issue_read) begin
-        rd_page_held <= ~free_last | crossing;
+        rd_page_held <= ~beat_last;
       end else if (free_pending) begin
         rd_page_held <= 1'b0;
+      end
+      if (issue_read && cross_last) begin
+        defer_valid <= 1'b1;
+      end else if (defer_take) begin
+        defer_valid <= 1'b0;
       end
     end
   end
@@ -643,12 +661,15 @@ module axi_wr
         rd_slot <= rd_slot + 3'd1;
       end
     end
-    if (free_old) begin
+    if (issue_read && cross_last) begin
+      defer_page <= read_row[ROW_BITS-1:1];
+    end
+    if (free_old || free_pending) begin
       rx_free_page <= rd_page;
     end else if (free_last) begin
       rx_free_page <= read_row[ROW_BITS-1:1];
     end else begin
-      rx_free_page <= rd_page;
+      rx_free_page <= defer_page;
     end
   end
 
@@ -668,6 +689,8 @@ module axi_wr
       tag_valid <= {tag_valid[1:0], issue};
     end
   end
+
+  assign rd_issue = tag_valid[0];
 
   always_ff @(posedge clk) begin
     tag_read    <= {tag_read[1:0], issue_read};

@@ -109,6 +109,7 @@ module pbuf
   logic                   hr_en;
   logic [ROW_BITS-1:0]    hr_row;
   logic [BEAT_BITS-1:0]   hr_data;
+  logic                   rd_issue;
 
   // Pages
   logic                   rx_page_valid;
@@ -391,7 +392,7 @@ module pbuf
     .pkt_release      (pkt_release),
     .resp_lookup      (resp_lookup),
     .resp_seq         (resp_seq),
-    .hr_en            (hr_en),
+    .rd_issue         (rd_issue),
     .wr_first         (wr_first),
     .wr_last          (wr_last),
     .wr_seq           (wr_seq),
@@ -424,6 +425,7 @@ module pbuf
     .hr_en            (hr_en),
     .hr_row           (hr_row),
     .hr_data          (hr_data),
+    .rd_issue         (rd_issue),
     .rx_next_query    (rx_next_query),
     .rx_next          (rx_next),
     .rx_free_en       (rx_free_en),

@@ -71,7 +71,7 @@ module rx_dma
   output logic [2:0]            resp_seq,
 
   // Link-write progress for the read-out
-  input  logic                  hr_en,
+  input  logic                  rd_issue,
   output logic                  wr_first,
   output logic                  wr_last,
   output logic [2:0]            wr_seq,
@@ -433,11 +433,13 @@ module rx_dma
   // Plans for the writer, indexed like the records
   logic [PACKETS-1:0] plan_store;
   logic [7:0]         plan_beats [PACKETS];
+  logic [7:0]         plan_burst_last [PACKETS];
 
   always_ff @(posedge clk) begin
     if (record) begin
       plan_store[header_seq[2:0]] <= (header_status == STATUS_OK);
       plan_beats[header_seq[2:0]] <= data_beats;
+      plan_burst_last[header_seq[2:0]] <= 8'(last_byte >> 5);
     end
   end
 
@@ -581,11 +583,14 @@ module rx_dma
   logic [PAGE_BITS-1:0]  w_page;
   logic [2:0]            w_slot;
   logic                  w_length_error;
-  logic [1:0]            last_pair;
-  logic [SLOT_BITS:0]    beats_waiting;
+  logic [7:0]            w_burst_last;
+  logic [1:0]            start_pair;
+  logic [SLOT_BITS:0]    readout_work;
   logic                  wrote_last;
-  logic                  read_last;
-  logic                  buffer_empty;
+  logic [7:0]            extra_last;
+  logic                  issued_last;
+  logic                  readout_idle;
+  logic [7:0]            trailing;
 
   // Plan of the writer's next packet, from the table or from the header
   // being decoded in this same cycle
@@ -593,11 +598,13 @@ module rx_dma
   logic                  plan_ready;
   logic                  next_store;
   logic [7:0]            next_beats;
+  logic [7:0]            next_burst;
 
   assign plan_bypass = record & (header_seq == write_seq);
   assign plan_ready  = (header_seq != write_seq) | plan_bypass;
   assign next_store  = plan_bypass ? (header_status == STATUS_OK) : plan_store[write_seq[2:0]];
   assign next_beats  = plan_bypass ? data_beats : plan_beats[write_seq[2:0]];
+  assign next_burst  = plan_bypass ? 8'(last_byte >> 5) : plan_burst_last[write_seq[2:0]];
 
   logic head_data_start;
   logic head_config_start;
@@ -620,11 +627,13 @@ module rx_dma
 
   assign store_body = w_store & ~w_config & (w_index < w_beats);
 
-  // While earlier beats still wait for read-out, a packet continues in the
-  // pair after the previous packet's last beat, so that read-out runs on
-  // without a gap. Otherwise it starts in the pair reached now.
-  assign buffer_empty  = ((beats_waiting + (SLOT_BITS+1)'(wrote_last)) == (SLOT_BITS+1)'(read_last));
-  assign start_pair_ok = buffer_empty | (phase == last_pair + 2'd1);
+  // While read-out still has work on earlier packets, a packet starts in
+  // the pair that read-out reaches when it gets there: after the previous
+  // packet's last beat and the burst beats that follow it without a read.
+  // Otherwise it starts in the pair reached now.
+  assign readout_idle  = ((readout_work + (SLOT_BITS+1)'(wrote_last) + (SLOT_BITS+1)'(extra_last))
+                          == (SLOT_BITS+1)'(issued_last));
+  assign start_pair_ok = readout_idle | (phase == start_pair);
   assign can_start     = plan_ready & rx_page_valid & start_pair_ok;
   assign can_body      = (phase == w_slot[1:0]) & ((w_slot != 3'd0) | rx_page_valid);
 
@@ -660,6 +669,16 @@ module rx_dma
   assign length_error_next = (w_length_error & ~head_data_start) | early_end | late_beat;
 
   assign current_seq = head_data_start ? write_seq : w_seq;
+  // Burst beats after the last stored one, which read-out issues without a
+  // read. Packets that failed a header check get none.
+  always_comb begin
+    if (head_data_start) begin
+      trailing = next_store ? next_burst : 8'd0;
+    end else begin
+      trailing = w_store ? w_burst_last - w_index : 8'd0;
+    end
+  end
+
   assign wr_first    = head_data_start;
   assign wr_last  = head_data_start ? (head_eop | ~next_store) : (head_eop | (w_index == w_beats - 8'd1));
   assign wr_seq   = current_seq[2:0];
@@ -700,8 +719,9 @@ module rx_dma
 
   always_ff @(posedge clk) begin
     if (head_data_start && can_start) begin
-      w_beats <= next_beats;
-      w_index <= 8'd1;
+      w_beats      <= next_beats;
+      w_burst_last <= next_burst;
+      w_index      <= 8'd1;
       w_seq   <= write_seq;
       w_page  <= rx_page;
       w_slot  <= {1'b0, phase} + 3'd1;
@@ -725,17 +745,20 @@ module rx_dma
   // write decision off the counter
   always_ff @(posedge clk) begin
     if (reset) begin
-      last_pair     <= 2'd0;
+      start_pair    <= 2'd0;
       wrote_last    <= 1'b0;
-      read_last     <= 1'b0;
-      beats_waiting <= '0;
+      extra_last    <= '0;
+      issued_last   <= 1'b0;
+      readout_work  <= '0;
     end else begin
       if (lw_en) begin
-        last_pair <= phase;
+        start_pair <= phase + 2'd1 + (wr_last ? trailing[1:0] : 2'd0);
       end
-      wrote_last    <= lw_en;
-      read_last     <= hr_en;
-      beats_waiting <= beats_waiting + (SLOT_BITS+1)'(wrote_last) - (SLOT_BITS+1)'(read_last);
+      wrote_last   <= lw_en;
+      extra_last   <= (lw_en & wr_last) ? trailing : '0;
+      issued_last  <= rd_issue;
+      readout_work <= readout_work + (SLOT_BITS+1)'(wrote_last) + (SLOT_BITS+1)'(extra_last)
+                    - (SLOT_BITS+1)'(issued_last);
     end
   end
 
@@ -759,6 +782,6 @@ module rx_dma
     p_used <= 4'(PACKETS));
 
   a_buffer_bounded: assert property (@(posedge clk) disable iff (reset)
-    beats_waiting <= (SLOT_BITS+1)'(PAGES * 8));
+    readout_work <= (SLOT_BITS+1)'(PAGES * 8 + 256));
 
 endmodule
