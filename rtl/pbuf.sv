@@ -222,6 +222,7 @@ module pbuf
   logic                   desc_ready;
   logic [63:0]            desc_data;
   logic                   desc_flush;
+  logic                   cpl_holding;
   logic                   tx_desc_taken;
   logic                   rx_cpl_valid;
   logic                   rx_cpl_ready;
@@ -595,7 +596,9 @@ module pbuf
     .cpl_data      (cpl_data)
   );
 
-  // Descriptors: queue engine side on qclk, core side on clk
+  // Descriptors: queue engine side on qclk, core side on clk. The queue
+  // stays closed while the completion queue still holds an offered word.
+  /* verilator lint_off PINCONNECTEMPTY */
   cdc_queue #(
     .HOLD_OFFER (1'b0)
   ) u_desc_queue (
@@ -603,6 +606,7 @@ module pbuf
     .write_clk     (qclk),
     .write_reset   (qreset),
     .read_reset_n  (rst_n),
+    .write_hold    (cpl_holding),
     .write_valid   (qdesc_valid),
     .write_ready   (qdesc_ready),
     .write_data    (qdesc_data),
@@ -612,8 +616,10 @@ module pbuf
     .read_valid    (desc_valid),
     .read_ready    (desc_ready),
     .read_data     (desc_data),
-    .read_flush    (desc_flush)
+    .read_flush    (desc_flush),
+    .read_holding  ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Completions: core side on clk, queue engine side on qclk. A
   // completion already offered stays through a core reset alone. The
@@ -626,6 +632,7 @@ module pbuf
     .write_clk     (clk),
     .write_reset   (reset),
     .read_reset_n  (qrst_n),
+    .write_hold    (1'b0),
     .write_valid   (cpl_valid),
     .write_ready   (cpl_ready),
     .write_data    (cpl_data),
@@ -635,7 +642,8 @@ module pbuf
     .read_valid    (qcpl_valid),
     .read_ready    (qcpl_ready),
     .read_data     (qcpl_data),
-    .read_flush    ()
+    .read_flush    (),
+    .read_holding  (cpl_holding)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
