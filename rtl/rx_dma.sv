@@ -84,7 +84,7 @@ module rx_dma
   output logic [SEQ_BITS-1:0]   open_seq
 );
 
-  localparam int FIFO_DEPTH   = 6;
+  localparam int FIFO_DEPTH   = 7;
   localparam int HEADER_DEPTH = 2;
   localparam int LOOKUP_DEPTH = 2;
   localparam int PTR_BITS     = 3;
@@ -308,10 +308,12 @@ module rx_dma
     assign hq_eop[i]         = eop_q;
   end
 
-  // Ready for the cycle after next, counting the beat that may still arrive
+  // Ready for the next cycle, counting the beat in the input register and
+  // the one that may still arrive, and no pop, which keeps the writer's
+  // decision off this path
   logic ready_next;
 
-  assign ready_next = ((4'(fifo_count_next) + 4'(ready_q)) < 4'(FIFO_DEPTH))
+  assign ready_next = ((4'(fifo_count) + 4'(in_valid) + 4'(ready_q)) < 4'(FIFO_DEPTH))
                     & (hq_count_next == 2'd0);
 
   always_ff @(posedge clk) begin
@@ -631,8 +633,11 @@ module rx_dma
   // the pair that read-out reaches when it gets there: after the previous
   // packet's last beat and the burst beats that follow it without a read.
   // Otherwise it starts in the pair reached now.
-  assign readout_idle  = ((readout_work + (SLOT_BITS+1)'(wrote_last) + (SLOT_BITS+1)'(extra_last))
-                          == (SLOT_BITS+1)'(issued_last));
+  // The lagged counts in full are work + wrote + extra == issued, with at
+  // most one issue a cycle; written out so that no adder sits on the path.
+  assign readout_idle  = (extra_last == '0)
+                       & (((readout_work == '0) & (wrote_last == issued_last))
+                        | ((readout_work == (SLOT_BITS+1)'(1)) & ~wrote_last & issued_last));
   assign start_pair_ok = readout_idle | (phase == start_pair);
   assign can_start     = plan_ready & rx_page_valid & start_pair_ok;
   assign can_body      = (phase == w_slot[1:0]) & ((w_slot != 3'd0) | rx_page_valid);
