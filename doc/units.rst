@@ -257,3 +257,52 @@ other side is reset. The flush then ends only when that word is taken, so the
 top connects ``read_holding`` of the completion queue to ``write_hold`` of the
 descriptor queue, and ties the completion queue's ``write_hold`` low.
 
+
+10. Receive path ``rx_dma`` and ``axi_wr``
+==========================================
+
+``rx_dma`` decodes each header in the cycle after its transfer and sends one
+record for every packet that is not a configuration packet, in packet order.
+The record is registered and arrives the cycle after the decode. Up to eight
+records are open at once; ``axi_wr`` frees one when the last beat of its packet
+leaves the W stage, and the intake counts the frees. A record is indexed by the
+low three bits of a six-bit packet sequence number that both units count
+alike. The table below gives the signals.
+
+============================ ===== ==================================================
+Signal                       Dir   Meaning (seen from ``axi_wr``)
+============================ ===== ==================================================
+``pkt_push``                 in    A record (registered)
+``pkt_tag[15:0]``            in
+``pkt_count[12:0]``          in    Count as received
+``pkt_status[3:0]``          in    ``OK`` or the first header check that failed
+``pkt_lookup``               in    A lookup was asked for (type 1)
+``pkt_shift[4:0]``           in    Offset mod 32
+``pkt_last_beat[7:0]``       in    Burst beats minus one, the AW length
+``pkt_end_lane[4:0]``        in    Last byte lane of the last burst beat
+``pkt_release``              out   A record was freed (registered)
+``resp_lookup``              in    The lookup result now on ``rx_resp_valid`` is
+                                   a packet's, not a table write's
+``resp_seq[2:0]``            in    Its record
+``lw_en``                    in    The link-write request, read as written
+``wr_first``, ``wr_last``    in    With ``lw_en``: the packet's first beat, its
+                                   last stored beat
+``wr_seq[2:0]``              in    With ``lw_en``: the record
+``wr_page[6:0]``             in    With ``lw_en``: the page written
+``wr_slot[1:0]``             in    With ``wr_first``: the start slot
+``end_valid``                in    The end beat of a data packet was taken
+``end_seq[5:0]``             in    Its sequence number (registered)
+``end_length_error``         in    Its byte count disagreed with its end beat
+``open_valid``, ``open_seq`` in    A data packet whose end beat is still to come
+``rd_issue``                 out   Read-out issued a burst beat, with or without
+                                   a buffer read (registered)
+============================ ===== ==================================================
+
+Read-out reads a beat at the earliest one cycle after it was written, when port
+3 reaches the same pair. A packet's first beat therefore goes to the pair that
+port 0 reaches in that cycle only while read-out has no work left on earlier
+packets. Otherwise it goes to the pair that read-out reaches once it has read
+the previous packet's last stored beat and issued the burst beats that follow
+it without a read, which ``rx_dma`` counts from ``rd_issue``. A packet whose
+header check failed stores its first beat only, and read-out issues that beat
+alone.
