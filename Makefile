@@ -1,9 +1,6 @@
 # ---------------------------------------------------------------
 # Makefile  pbuf implementation flow
 # ---------------------------------------------------------------
-# A stage reruns only when the contents of its inputs change: each
-# stage has a key file, a hash of its inputs and of the key before it,
-# which is rewritten only when that hash moves.
 
 include tools/tools.mk
 
@@ -25,6 +22,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
        PBUF_ROOT=$(CURDIR) PBUF_BUILD=$(CURDIR)/$(BUILD) $(ORFS_TOOLS)
 
+# Each stage has a key: a hash of its inputs' contents and of the key
+# before it. A key file is rewritten only when that hash moves, so a
+# stage reruns on a change of content, never on a new date alone.
 # $(call update_key,KEY,FILES,TEXT)
 update_key = mkdir -p $(KEYS); \
              { sha256sum $(2) /dev/null; echo '$(3)'; } | sed 's|  $(CURDIR)/|  |' | sha256sum > $(1).new; \

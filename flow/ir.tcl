@@ -1,10 +1,6 @@
 # ---------------------------------------------------------------
 # ir.tcl  First static IR estimate of the placed design
 # ---------------------------------------------------------------
-# Typical corner, the bump feed points of power_sources.tcl, and the
-# assumed SRAM power, since the macros have no power model. Without a
-# workload dump every net toggles at a flat rate, so the figures are
-# estimates.
 
 define_corners typ
 foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
@@ -15,6 +11,9 @@ read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# Without a workload dump every net toggles at one flat rate, and the
+# SRAMs, which have no power model, take their assumed power, so the
+# figures are estimates.
 set activity $::env(PBUF_IR_ACTIVITY)
 set_power_activity -global -activity $activity
 set_power_activity -input  -activity $activity

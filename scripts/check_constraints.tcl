@@ -1,9 +1,6 @@
 # ---------------------------------------------------------------
 # check_constraints.tcl  Empty SDC queries and unconstrained ends
 # ---------------------------------------------------------------
-# Reads the committed SDC in the mode that SIGNOFF_MODE names, on the
-# placed design, and fails on any object query that finds nothing and
-# on any gap that check_setup reports.
 
 set mode    $::env(CHECK_MODE)
 set build   $::env(PBUF_BUILD)
