@@ -24,7 +24,7 @@ module axi_wr
   output logic                  m_axi_wlast,
   input  logic                  m_axi_bvalid,
   output logic                  m_axi_bready,
-  // Only bit 1 is read: it marks SLVERR and DECERR
+  // Only bit 1 is read, which marks SLVERR and DECERR
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]            m_axi_bresp,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -162,7 +162,7 @@ module axi_wr
     assign here_last    = lw_en & wr_last & (wr_seq == INDEX'(i));
     assign here_release = release_event & (release_index == INDEX'(i));
 
-    // Flags; a release clears every one
+    // Flags, all cleared by a release
     always_ff @(posedge clk) begin
       if (reset) begin
         p_created[i]      <= 1'b0;
@@ -567,7 +567,7 @@ module axi_wr
   logic                 cross_last;
   logic [ROW_BITS-1:0]  read_row;
 
-  // A last beat read across a page boundary returns two pages: the one
+  // A last beat read across a page boundary returns two pages, the one
   // left behind at once and the fresh one from a deferred register, so
   // that read-out moves on to the next packet without a lost cycle.
   assign cross_last = crossing & beat_last;
@@ -590,14 +590,15 @@ module axi_wr
     if (!rd_started) begin
       read_row = {start_page, 1'b0};
     end else if (crossing) begin
-      // A beat written in this same cycle is not linked yet: take its page
+      // A beat written in this same cycle is not linked yet, so its page
+      // comes from the writer
       read_row = {avail_none ? wr_page : rx_next, 1'b0};
     end else begin
       read_row = {rd_page, rd_slot[2]};
     end
   end
 
-  // One page is returned per cycle, read-out's own first
+  // One page is returned per cycle, read-out's own ahead of a deferred one
   assign free_old     = issue_read & crossing;
   assign free_last    = issue_read & beat_last & ~crossing;
   assign free_pending = ~issue_read & rd_started & ~more_reads & rd_page_held;

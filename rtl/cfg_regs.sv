@@ -12,7 +12,7 @@ module cfg_regs
   // Register writes
   input  logic                 reg_write_en,
   input  logic [8:0]           reg_number,
-  // The registers use bits 6:0 at most; the rest is reserved
+  // The registers use bits 6:0 at most, and the rest is reserved
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]          reg_value,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -50,7 +50,7 @@ module cfg_regs
   logic [PAGE_BITS-1:0] cap_value;
   logic                 cap_legal;
 
-  // Only the named fields count; reserved bits are ignored
+  // Reserved bits are ignored
   assign cap_value = reg_value[PAGE_BITS-1:0];
   assign cap_legal = (cap_value >= PAGE_CAP_MIN) & (cap_value <= PAGE_CAP_MAX);
 

@@ -70,7 +70,7 @@ module page_alloc
   logic [PAGE_BITS-1:0]   rx_fetched;
   logic [PAGE_BITS-1:0]   tx_fetched;
 
-  // The caps are registered here; a register write takes a cycle longer
+  // The caps are registered here, so a register write takes a cycle longer
   always_ff @(posedge clk) begin
     if (reset) begin
       rx_cap <= COUNT_WIDTH'(RX_PAGE_CAP_RESET);

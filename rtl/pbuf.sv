@@ -596,7 +596,7 @@ module pbuf
     .cpl_data      (cpl_data)
   );
 
-  // Descriptors: queue engine side on qclk, core side on clk. The queue
+  // Descriptors, queue engine side on qclk and core side on clk. The queue
   // stays closed while the completion queue still holds an offered word.
   /* verilator lint_off PINCONNECTEMPTY */
   cdc_queue #(
@@ -621,7 +621,7 @@ module pbuf
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Completions: core side on clk, queue engine side on qclk. A
+  // Completions, core side on clk and queue engine side on qclk. A
   // completion already offered stays through a core reset alone. The
   // core learns of a flush from the descriptor queue alone.
   /* verilator lint_off PINCONNECTEMPTY */

@@ -128,7 +128,7 @@ module rx_dma
 
   assign in_valid = in_valid_raw & in_taken;
 
-  // Start of packet: sop counts only on the first beat after an end beat
+  // A sop counts only on the first beat after an end beat
   assign in_start  = in_valid & expect_sop & in_sop;
   assign in_config = in_start & (in_data[3:0] == TYPE_CONFIG);
 
@@ -353,7 +353,7 @@ module rx_dma
   assign config_form_ok = (src_count == COUNT_BITS'(BEAT_BYTES)) & src_eop;
   assign needs_slot     = src_is_data | (src_is_config & config_form_ok & (src_op == OP_TABLE));
 
-  // Header checks in the order of the specification
+  // Header checks, the first failure decides
   logic [3:0]            header_status;
   logic [COUNT_BITS:0]   end_offset;
   logic [COUNT_BITS:0]   last_byte;
@@ -490,7 +490,8 @@ module rx_dma
 
   assign lq_nonempty = (lq_count != 2'd0);
 
-  // The queue head asks first; a fresh header asks directly when it is empty
+  // The queue head asks first, and a fresh header asks directly when the
+  // queue is empty
   assign rx_req       = lq_nonempty | (decode & needs_slot);
   assign rx_write     = lq_nonempty ? lq_write[lq_rd]  : src_is_config;
   assign rx_index     = lq_nonempty ? lq_index[lq_rd]  : (src_is_config ? src_address : src_index);
@@ -630,11 +631,13 @@ module rx_dma
   assign store_body = w_store & ~w_config & (w_index < w_beats);
 
   // While read-out still has work on earlier packets, a packet starts in
-  // the pair that read-out reaches when it gets there: after the previous
-  // packet's last beat and the burst beats that follow it without a read.
+  // the pair that read-out reaches when it gets there, which is after the
+  // previous packet's last beat and the burst beats that follow it without
+  // a read.
   // Otherwise it starts in the pair reached now.
-  // The lagged counts in full are work + wrote + extra == issued, with at
-  // most one issue a cycle; written out so that no adder sits on the path.
+  //
+  // In full the test is work + wrote + extra == issued. With at most one
+  // issue a cycle it is written out, so that no adder sits on the path.
   assign readout_idle  = (extra_last == '0)
                        & (((readout_work == '0) & (wrote_last == issued_last))
                         | ((readout_work == (SLOT_BITS+1)'(1)) & ~wrote_last & issued_last));
@@ -668,7 +671,7 @@ module rx_dma
   assign rx_link_from = w_page;
   assign rx_link_to   = rx_page;
 
-  // Byte count rules: an early end beat and beats past the count
+  // Early end beats and beats past the count
   assign early_end         = head_eop & (head_data_start ? next_store : (store_body & (w_index != w_beats - 8'd1)));
   assign late_beat         = head_body & w_store & ~w_config & ~store_body;
   assign length_error_next = (w_length_error & ~head_data_start) | early_end | late_beat;
@@ -746,8 +749,8 @@ module rx_dma
     end
   end
 
-  // Beats written and not yet read out, counted a cycle late to keep the
-  // write decision off the counter
+  // Read-out work left, counted a cycle late to keep the write decision
+  // off the counter
   always_ff @(posedge clk) begin
     if (reset) begin
       start_pair    <= 2'd0;

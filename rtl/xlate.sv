@@ -9,7 +9,7 @@ module xlate
   input  logic                  reset,
   input  logic                  scan_en,
 
-  // Receive port: lookups and table writes
+  // Receive port, lookups and table writes
   input  logic                  rx_req,
   input  logic                  rx_write,
   input  logic [INDEX_BITS-1:0] rx_index,
@@ -20,7 +20,7 @@ module xlate
   output logic [63:0]           rx_addr,
   output logic [1:0]            rx_status,
 
-  // Transmit port: lookups
+  // Transmit port, lookups only
   input  logic                  tx_req,
   input  logic [INDEX_BITS-1:0] tx_index,
   input  logic [11:0]           tx_offset,
