@@ -5,7 +5,7 @@
 package pbuf_pkg;
 
   // Sizes
-  localparam int OUTSTANDING  = 32;
+  localparam int OUTSTANDING  = 16;
   localparam int PAGES        = 128;
   localparam int PAGE_BITS    = 7;
   localparam int ENTRIES      = 512;
