@@ -49,7 +49,7 @@ module axi_rd
   localparam int TRACKER_BITS  = $clog2(OUTSTANDING);
   localparam int FILL_DEPTH    = 8;
   localparam int RECORD_DEPTH  = 4;
-  localparam int PAGE_DEPTH    = 64;
+  localparam int PAGE_DEPTH    = PAGES;
   localparam int SLOT_BITS     = 8;
 
   // ---------------------------------------------------------------
@@ -571,6 +571,9 @@ module axi_rd
   // ---------------------------------------------------------------
   // Reserved pages
   // ---------------------------------------------------------------
+
+  // Room for every page, so that only the page cap limits how far
+  // transmit reads ahead while the link is stalled.
 
   localparam int PAGE_INDEX_BITS = $clog2(PAGE_DEPTH);
 
