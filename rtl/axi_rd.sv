@@ -254,7 +254,7 @@ module axi_rd
   end
 
   // The packet at the head is copied out of the tracker queue, which
-  // keeps the 32-way select away from the realignment.
+  // keeps the tracker select away from the realignment.
   logic                  active_valid;
   logic [3:0]            active_status;
   logic [TAG_BITS-1:0]   active_tag;
