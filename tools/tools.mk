@@ -31,6 +31,9 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 SIM_EXE   = poppy
 EQUIV_EXE = eqcheck
 
+# $(call sim_netlist,FILE_LIST,TOP): a gate-level run without timing
+sim_netlist = $(SIM_EXE) sim -f $(1) --top $(2) -nospecify
+
 # ---------------------------------------------------------------
 # Versions
 # ---------------------------------------------------------------
