@@ -33,12 +33,17 @@ update_key = mkdir -p $(KEYS); \
 # $(call pnr_script,SCRIPT,LOG): a script in the ORFS environment
 pnr_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) > $(LOGS)/$(2).log 2>&1
 
+# $(call report_stage,STAGE)
+report_stage = REPORT_STAGE=$(1) $(call pnr_script,flow/report_stage.tcl,report_$(1))
+
 # $(call write_def,ODB,DEF)
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$(notdir $(2)).log 2>&1
 
-.PHONY: all synth floorplan place groute ir ci-flow checks check-constraints check-layout \
-        check-floorplan test-check-floorplan power-sources versions clean FORCE
-all: groute
+.PHONY: all synth floorplan place groute ir cts grt drt final ci-flow checks check-constraints \
+        check-layout check-floorplan test-check-floorplan power-sources versions clean FORCE \
+        gds lef lib netlist spef sdc image signoff own-checks test-own-checks check-scan \
+        check-final-floorplan check-clocks check-slvt check-ir
+all: final
 
 # ---------------------------------------------------------------
 # Synthesis
@@ -62,7 +67,7 @@ $(BUILD)/synth.done: $(KEYS)/synth.key
 floorplan: $(BUILD)/floorplan.done
 
 $(KEYS)/floorplan.key: $(BUILD)/synth.done FORCE
-	@$(call update_key,$@,$(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk flow/load_hook.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl tools/tools.mk,)
+	@$(call update_key,$@,$(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk flow/load_hook.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_rows.tcl tools/tools.mk,)
 
 $(BUILD)/floorplan.done: $(KEYS)/floorplan.key
 	rm -rf $(BUILD)/orfs
@@ -79,16 +84,174 @@ $(BUILD)/floorplan.done: $(KEYS)/floorplan.key
 place: $(BUILD)/place.done
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	@$(call update_key,$@,$(KEYS)/floorplan.key flow/config.mk flow/pins.tcl flow/report_place.tcl,)
+	@$(call update_key,$@,$(KEYS)/floorplan.key flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/report_stage.tcl,)
 
 $(BUILD)/place.done: $(KEYS)/place.key $(BUILD)/floorplan.done
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS) do-place > $(LOGS)/orfs_place.log 2>&1
 	cp $(ORFS_RESULTS)/3_place.odb $(BUILD)/place.odb
 	$(call write_def,$(CURDIR)/$(BUILD)/place.odb,$(CURDIR)/$(BUILD)/place.def)
-	$(call pnr_script,flow/report_place.tcl,report_place)
-	cat $(BUILD)/report_place.txt
+	$(call report_stage,place)
+	cat $(BUILD)/scan_chains.txt $(BUILD)/report_place.txt
 	touch $@
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+cts: $(BUILD)/cts.done
+
+$(KEYS)/cts.key: $(KEYS)/place.key FORCE
+	@$(call update_key,$@,$(KEYS)/place.key $(SDC_FILES) flow/clock_tree.tcl flow/clock_join.tcl,)
+
+$(BUILD)/cts.done: $(KEYS)/cts.key $(BUILD)/place.done
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-cts > $(LOGS)/orfs_cts.log 2>&1
+	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	$(call write_def,$(CURDIR)/$(BUILD)/cts.odb,$(CURDIR)/$(BUILD)/cts.def)
+	$(call report_stage,cts)
+	cat $(BUILD)/clock_join.txt $(BUILD)/report_cts.txt
+	touch $@
+
+# ---------------------------------------------------------------
+# Global route with repair, then detailed route and fill cells
+# ---------------------------------------------------------------
+grt: $(BUILD)/grt.done
+
+$(KEYS)/grt.key: $(KEYS)/cts.key FORCE
+	@$(call update_key,$@,$(KEYS)/cts.key,)
+
+$(BUILD)/grt.done: $(KEYS)/grt.key $(BUILD)/cts.done
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-grt > $(LOGS)/orfs_grt.log 2>&1
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(BUILD)/grt.odb
+	$(call write_def,$(CURDIR)/$(BUILD)/grt.odb,$(CURDIR)/$(BUILD)/grt.def)
+	$(call report_stage,grt)
+	sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/orfs_grt.log | tail -16
+	cat $(BUILD)/report_grt.txt
+	touch $@
+
+drt: $(BUILD)/drt.done
+
+$(KEYS)/drt.key: $(KEYS)/grt.key FORCE
+	@$(call update_key,$@,$(KEYS)/grt.key flow/route_repair.tcl,)
+
+$(BUILD)/drt.done: $(KEYS)/drt.key $(BUILD)/grt.done
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LOGS)/orfs_drt.log 2>&1
+	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/route.odb
+	$(call write_def,$(CURDIR)/$(BUILD)/route.odb,$(CURDIR)/$(BUILD)/route.def)
+	touch $@
+
+# ---------------------------------------------------------------
+# Final database, DEF, netlist, SPEF and merged GDS
+# ---------------------------------------------------------------
+final: $(BUILD)/final.done
+
+$(KEYS)/final.key: $(KEYS)/drt.key FORCE
+	@$(call update_key,$@,$(KEYS)/drt.key,)
+
+$(BUILD)/final.done: $(KEYS)/final.key $(BUILD)/drt.done
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) do-finish > $(LOGS)/orfs_final.log 2>&1
+	$(ORFS) do-gds > $(LOGS)/orfs_gds.log 2>&1
+	for view in odb def v spef gds; do cp $(ORFS_RESULTS)/6_final.$$view $(BUILD)/final.$$view; done
+	$(call report_stage,final)
+	cat $(BUILD)/report_final.txt
+	touch $@
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+VIEWS := $(BUILD)/views
+
+gds netlist spef: $(BUILD)/final.done
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final.$(patsubst netlist,v,$@) $(VIEWS)/pbuf.$(patsubst netlist,v,$@)
+	@echo "$@: $(VIEWS)/pbuf.$(patsubst netlist,v,$@)"
+
+lef sdc: $(BUILD)/final.done
+	VIEW_KIND=$@ $(call pnr_script,flow/views.tcl,views_$@)
+	@echo "$@: $(VIEWS)/pbuf.$@"
+
+# One corner a session
+lib: $(BUILD)/final.done
+	for corner in slow fast; do \
+	    VIEW_KIND=lib $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	        RUN_LOG_NAME_STEM=views_lib_$$corner > $(LOGS)/views_lib_$$corner.log 2>&1; \
+	    echo "lib: $(VIEWS)/pbuf_$$corner.lib"; \
+	done
+
+# ---------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------
+# The router draws no picture, so OpenROAD reads its DEF.
+image: $(BUILD)/final.done
+	IMAGE_DEF=$(CURDIR)/$(BUILD)/final.def IMAGE_FILE=$(CURDIR)/$(BUILD)/layout.png \
+	    PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+	cp $(BUILD)/layout.png doc/layout.png
+
+# ---------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------
+# The command runs whole, then the project's own checks. Each result
+# goes to build/flow/own_checks.txt, and the target fails if any failed.
+SIGNOFF_OUT := build/signoff/pbuf
+OWN         := $(BUILD)/own_checks.txt
+
+signoff: $(BUILD)/final.done
+	rm -f $(OWN)
+	signoff run signoff/pbuf.toml -j $(THREADS) > $(BUILD)/signoff_run.txt 2>&1; \
+	    echo "signoff exit $$?" >> $(OWN); tail -1 $(BUILD)/signoff_run.txt >> $(OWN)
+	$(MAKE) --no-print-directory -k own-checks || true
+	cat $(OWN)
+	! grep -q "FAIL\|signoff exit [^0]" $(OWN)
+
+own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir
+
+# Scan shift through every chain of the final netlist
+check-scan: $(BUILD)/final.done
+	python3 scripts/scan_bench.py --chains $(or $(SCAN_CHAINS),$(BUILD)/scan_chains.txt) \
+	    --netlist $(BUILD)/final.v --models tb/models/*.sv --platform $(PLATFORM_DIR) --out $(BUILD)/scan_sim
+	cd $(BUILD)/scan_sim && $(call sim_netlist,files.f,scan_tb) > ../logs/scan_shift.log 2>&1; \
+	    status=$$?; grep "^scan_shift" ../logs/scan_shift.log | tee -a $(abspath $(OWN)); \
+	    if [ $$status -ne 0 ]; then echo "scan_shift FAIL simulator exit $$status" | tee -a $(abspath $(OWN)); exit 1; fi
+
+# Utilization, outline, pins and macros of the final layout
+check-final-floorplan: $(BUILD)/final.done
+	CHECK_STAGE=start CHECK_DESIGN=$(CURDIR)/$(BUILD)/floorplan.odb \
+	    $(call pnr_script,scripts/check_floorplan.tcl,check_floorplan_start) || true
+	CHECK_DESIGN=$(CURDIR)/$(BUILD)/final.odb $(call pnr_script,scripts/check_floorplan.tcl,check_floorplan_final) || true
+	grep -h "^check_floorplan" $(LOGS)/check_floorplan_start.log $(LOGS)/check_floorplan_final.log | tee -a $(OWN)
+	grep -q "^check_floorplan PASS" $(LOGS)/check_floorplan_final.log
+
+# Skew and insertion delay of every sink, each mode and corner
+check-clocks: $(BUILD)/final.done
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	    CHECK_MODE=$$mode CHECK_DESIGN=$(CURDIR)/$(BUILD)/final.odb CHECK_SPEF=$(CURDIR)/$(BUILD)/final.spef \
+	        $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
+	        RUN_LOG_NAME_STEM=check_clocks_$${mode}_$$corner > $(LOGS)/check_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep "^check_clocks" $(LOGS)/check_clocks_$${mode}_$$corner.log | tee -a $(OWN) \
+	        || { echo "check_clocks $$mode $$corner FAIL no result" | tee -a $(OWN); status=1; }; \
+	done; done; exit $$status
+
+check-slvt: $(BUILD)/final.done
+	python3 scripts/check_slvt.py $(BUILD)/final.v | tee -a $(OWN)
+
+# Drop maps of both rails at 1.25 times the workload's power
+check-ir:
+	mkdir -p $(BUILD)/ir_maps
+	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --out $(BUILD)/ir_maps \
+	    --die $$(python3 scripts/die_size.py $(BUILD)/final.def) | tee -a $(OWN)
+
+# Each own check must reject its bad input under tests/cases.
+test-own-checks:
+	if python3 scripts/check_slvt.py tests/cases/check_slvt/slvt_heavy.v; then exit 1; fi
+	if python3 scripts/ir_map.py --ir tests/cases/ir_map --out /tmp --die 30 20; then exit 1; fi
+	if CHECK_MODE=func CORNERS=slow CHECK_SINKS=tests/cases/check_clocks/late_macro.tsv \
+	    tclsh scripts/check_clocks.tcl; then exit 1; fi
+	if $(MAKE) --no-print-directory check-scan OWN=/dev/null SCAN_CHAINS=tests/cases/check_scan/short_chain.txt; then exit 1; fi
+	@echo "test-own-checks: every check rejected its bad input"
 
 # ---------------------------------------------------------------
 # Global route for congestion, and a first static IR estimate

@@ -109,11 +109,11 @@ set_input_delay {*}$clk_ref  -min 0                 [get_ports rst_n]
 set_input_delay {*}$qclk_ref -max $qclk_test_budget [get_ports qrst_n]
 set_input_delay {*}$qclk_ref -min 0                 [get_ports qrst_n]
 
-# Scan, south edge: chains 0 to 7 shift on clk, 8 to 15 on qclk
-set clk_scan  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set qclk_scan [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set clk_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set qclk_scan_out [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+# Scan, south edge: chains 0 to 14 shift on clk, chain 15 on qclk
+set clk_scan      [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set qclk_scan     [get_ports {scan_in[15]}]
+set clk_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set qclk_scan_out [get_ports {scan_out[15]}]
 set_input_delay  {*}$clk_ref  -max $clk_test_budget  $clk_scan
 set_input_delay  {*}$clk_ref  -min 0                 $clk_scan
 set_input_delay  {*}$qclk_ref -max $qclk_test_budget $qclk_scan
@@ -123,7 +123,7 @@ set_output_delay {*}$clk_ref  -min 0                 $clk_scan_out
 set_output_delay {*}$qclk_ref -max $qclk_test_budget $qclk_scan_out
 set_output_delay {*}$qclk_ref -min 0                 $qclk_scan_out
 
-# scan_en, on clk like the chains' first half
+# scan_en, on clk like all chains but one
 set_input_delay {*}$clk_ref -max $clk_test_budget [get_ports scan_en]
 set_input_delay {*}$clk_ref -min 0                [get_ports scan_en]
 
@@ -150,10 +150,15 @@ set_false_path -hold -from [get_ports rst_n]  -to [get_clocks qclk]
 set_false_path -hold -from [get_ports qrst_n] -to [get_clocks clk]
 
 if {$mode eq "flow"} {
+    # scan_en changes only in shift mode, where both clocks run at 10 ns,
+    # so its paths get ten core cycles while the layout flow times both
+    # modes at once.
+    set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold  9  -from [get_ports scan_en] -to [get_clocks clk]
     # While scan_en is free it reaches the qclk flops as a clk input. It
-    # is static whenever the clocks run, so a bound stands in for a
-    # check between the two clocks.
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks qclk]
+    # is static whenever the clocks run, so a bound of one shift period
+    # stands in for a check between the two clocks.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks qclk]
     # Hold between asynchronous clocks has no meaning for a static input
     set_false_path -hold -from [get_ports scan_en] -to [get_clocks qclk]
 }

@@ -53,9 +53,12 @@ export PBUF_QUEUE_CHANNEL_UM = 8
 export PRE_FLOORPLAN_TCL     = $(PBUF_ROOT)/flow/scan_swap.tcl
 export PBUF_SCAN_EXCLUDE     = *.first_stage*
 export PDN_TCL               = $(PBUF_ROOT)/flow/pdn.tcl
-export PBUF_M5_WIDTH         = 0.696
-export PBUF_M5_ROW_PITCH     = 2.16
+export PBUF_M5_WIDTH         = 0.504
+export PBUF_M5_ROW_PITCH     = 5.4
 export PBUF_M5_PITCH         = 3.24
+export PBUF_PAD_ROWS         = 8
+export PBUF_PAD_WIDTH        = 0.160
+export POST_PDN_TCL          = $(PBUF_ROOT)/flow/pdn_rows.tcl
 
 # ---------------------------------------------------------------
 # Placement
@@ -66,6 +69,28 @@ export IO_PLACER_V            = M5 M7
 export PBUF_QUEUE_PIN_SPAN_UM = 30
 export PBUF_CLOCK_CORNER_UM   = 12
 export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PBUF_ROOT)/flow/scan_stitch.tcl
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+# clock_tree.tcl builds the trunks and trees itself, so the stage's own
+# call only keeps them. The port budgets are read again after the tree,
+# and clock_join.tcl repairs against them.
+export PRE_CTS_TCL            = $(PBUF_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL           = $(PBUF_ROOT)/flow/clock_join.tcl
+export CTS_ARGS               = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PBUF_SDC               = $(PBUF_ROOT)/constraints/pbuf.sdc
+export PBUF_TREE_SKEW_PS      = 40
+
+# ---------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------
+# Times in ps. The SRAM inputs need 50 ps of hold, which their Liberty
+# states; the margin covers the change from estimated to extracted wires.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
 
 # ---------------------------------------------------------------
 # Power estimate
@@ -78,3 +103,4 @@ export PBUF_IR_ACTIVITY       = 0.2
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export POST_DETAIL_ROUTE_TCL = $(PBUF_ROOT)/flow/route_repair.tcl

@@ -7,6 +7,10 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Clock wires are estimated as M5, where the trees run, in place of the
+# platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+
 # The platform gives M8 and M9 no resistance, which stops the grid
 # analysis; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -40,8 +40,7 @@ set south_count [expr {int(($row_ly - $m6_clear - $core_ly) / $m6_pitch)}]
 set north_start [expr {$row_uy + $m6_clear - $core_ly}]
 set north_count [expr {int(($core_uy - $row_uy - $m6_clear) / $m6_pitch)}]
 
-# M5 and M7 are densest over the row's width. The row's macros draw
-# their current through M5 alone, from the M6 straps at its edges.
+# M5 and M7 are densest over the row's width.
 proc strap_sets {layer width dense sparse lx ux core_lx core_ux} {
     set west_count  [expr {int(($lx - $core_lx) / $sparse)}]
     set row_count   [expr {int(ceil(($ux - $core_lx - $west_count * $sparse) / $dense))}]
@@ -63,6 +62,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch -offset 0.5          -number_of_straps $south_count
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch -offset $north_start -number_of_straps $north_count
+
+# Landing rows over the bank row, eight a rail, where M7 feeds M5 over
+# the macros and in the pair channels. pdn_rows.tcl cuts them at the
+# pairs' backs once the grid stands.
+set row_pitch [expr {($row_uy - $row_ly) / $::env(PBUF_PAD_ROWS)}]
+add_pdn_stripe -grid core -layer M6 -width $::env(PBUF_PAD_WIDTH) -pitch $row_pitch \
+    -offset [expr {$row_ly - $core_ly + $row_pitch / 4}] -number_of_straps $::env(PBUF_PAD_ROWS)
 strap_sets M5 $::env(PBUF_M5_WIDTH) $::env(PBUF_M5_ROW_PITCH) $::env(PBUF_M5_PITCH) $row_lx $row_ux $core_lx $core_ux
 strap_sets M7 0.544 5.4 10.8 $row_lx $row_ux $core_lx $core_ux
 add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.0 -offset 2.0

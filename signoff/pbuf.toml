@@ -2,7 +2,7 @@
 # pbuf.toml  Sign-off configuration of the pbuf level
 # ---------------------------------------------------------------
 
-include = "signoff/pbuf.limits.toml"
+include = ["signoff/pbuf.limits.toml", "flow/power_sources.toml"]
 design  = "design.json"
 
 [files]

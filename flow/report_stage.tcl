@@ -1,13 +1,40 @@
 # ---------------------------------------------------------------
-# report_place.tcl  Timing, area and Vt share of the placed design
+# report_stage.tcl  Timing, area and Vt share of one stage
 # ---------------------------------------------------------------
+# REPORT_STAGE names the stage: place, cts, grt, route or final.
 
+set stage $::env(REPORT_STAGE)
+set files {
+    place {3_place.odb   3_place.sdc}
+    cts   {4_cts.odb     4_cts.sdc}
+    grt   {5_1_grt.odb   5_1_grt.sdc}
+    route {5_route.odb   5_route.sdc}
+    final {6_final.odb   6_final.sdc}
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+load_design {*}[dict get $files $stage]
+
+switch $stage {
+    place {
+        estimate_parasitics -placement
+    }
+    cts {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+    }
+    grt {
+        set_propagated_clock [all_clocks]
+        read_guides $::env(RESULTS_DIR)/route.guide
+        estimate_parasitics -global_routing
+    }
+    default {
+        set_propagated_clock [all_clocks]
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+    }
+}
 
 set build  $::env(PBUF_BUILD)
-set report [open $build/report_place.txt w]
+set report [open $build/report_$stage.txt w]
 
 # Slack by corner
 foreach corner $::env(CORNERS) {
@@ -43,13 +70,29 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 puts $report [format "cells  %d  area %.1f um2  macros %.1f um2  core %.1f um2  utilization %.1f%%" \
     $cells $area $macro_area $core_area [expr {100.0 * ($area + $macro_area) / $core_area}]]
 puts $report [format "slvt   %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# Clock latency once a tree stands, latest corner
+if {$stage ne "place"} {
+    foreach clock {clk qclk} {
+        set pins [all_registers -clock $clock -clock_pins]
+        set latest 0.0
+        set earliest 1e9
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            set latest   [expr {max($latest, $arrival)}]
+            set earliest [expr {min($earliest, $arrival)}]
+        }
+        puts $report [format "clock  %-5s latency %6.1f to %6.1f ps, spread %5.1f ps over %d pins" \
+            $clock $earliest $latest [expr {$latest - $earliest}] [llength $pins]]
+    }
+}
 close $report
 
 # ---------------------------------------------------------------
 # Worst paths at the slow corner
 # ---------------------------------------------------------------
 # Depth counts the cells between launch and capture.
-set worst [open $build/report_place_worst.txt w]
+set worst [open $build/report_${stage}_worst.txt w]
 puts $worst [format "%9s  %5s  %-50s %s" slack depth startpoint endpoint]
 foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 20 -sort_by_slack] {
     set cells {}
@@ -61,4 +104,5 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
         [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 close $worst
-report_checks -path_delay max -scene slow -group_path_count 5 -sort_by_slack -fields {fanout} > $build/report_place_paths.txt
+report_checks -path_delay max -scene slow -group_path_count 5 -sort_by_slack -fields {fanout} > $build/report_${stage}_paths.txt
+report_checks -path_delay min -scene fast -group_path_count 5 -sort_by_slack -fields {fanout} > $build/report_${stage}_hold.txt

@@ -1,0 +1,121 @@
+# ---------------------------------------------------------------
+# clock_join.tcl  SRAM clocks onto the tree, budgets, repair
+# ---------------------------------------------------------------
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+proc arrival_of {inst_name pin_name} {
+    get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise
+}
+
+# Clock buffers and sinks below a net, through buffers and gates
+proc tree_below {net} {
+    set buffers {}
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend buffers $inst
+                    lappend pending [$output getNet]
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    list $buffers $sinks
+}
+
+# ---------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------
+# Each macro joins the net of the nearest tree buffer whose output
+# leads the mean register arrival by 20 to 40 ps, so that the macro is
+# clocked slightly early. That helps its read path and its 50 ps input
+# hold, and stays inside the skew target.
+set early_lo 20.0
+set early_hi 40.0
+set report [open $::env(PBUF_BUILD)/clock_join.txt w]
+foreach entry $::pbuf_macro_clocks {
+    lassign $entry inst_name pin_name root_name
+    lassign [tree_below [$block findNet $root_name]] buffers sinks
+    set total 0.0
+    foreach sink $sinks {
+        set total [expr {$total + [arrival_of [[$sink getInst] getName] CLK]}]
+    }
+    set mean [expr {$total / [llength $sinks]}]
+
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    # Candidates rank by the lead of their output, allowing about 0.05 ps
+    # per um of wire to the pin, and by distance at 1 ps for 5 um. The
+    # first whose measured lead falls in the window is kept, else the
+    # nearest miss.
+    set ranked {}
+    foreach buffer $buffers {
+        if {[string match clk_trunk_* [$buffer getName]]} continue
+        if {[string match ICG* [[$buffer getMaster] getName]]} continue
+        set lead [expr {$mean - [arrival_of [$buffer getName] Y]}]
+        lassign [$buffer getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+        set aim [expr {($early_lo + $early_hi) / 2 + 0.05 * $distance}]
+        lappend ranked [list [expr {abs($lead - $aim) + 0.2 * $distance}] $buffer]
+    }
+    if {![llength $ranked]} {
+        error "clock_join.tcl: no tree buffer under $root_name for $inst_name/$pin_name"
+    }
+    set best {}
+    set best_miss 1e9
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+        set buffer [lindex $entry 1]
+        $iterm connect [[$buffer findITerm Y] getNet]
+        estimate_parasitics -placement
+        set lead [expr {$mean - [arrival_of $inst_name $pin_name]}]
+        set miss [expr {$lead < $early_lo ? $early_lo - $lead : ($lead > $early_hi ? $lead - $early_hi : 0.0)}]
+        $iterm disconnect
+        if {$miss < $best_miss} {
+            set best_miss $miss
+            set best $buffer
+        }
+        if {$miss == 0.0} break
+    }
+    $iterm connect [[$best findITerm Y] getNet]
+    set ::pbuf_joined($inst_name/$pin_name) [list $best $mean]
+}
+
+estimate_parasitics -placement
+foreach key [lsort [array names ::pbuf_joined]] {
+    lassign $::pbuf_joined($key) buffer mean
+    lassign [split $key /] inst_name pin_name
+    puts $report [format "%-40s %-5s on %-28s %7.1f ps, registers %7.1f ps, early by %5.1f ps" \
+        $inst_name $pin_name [$buffer getName] [arrival_of $inst_name $pin_name] $mean \
+        [expr {$mean - [arrival_of $inst_name $pin_name]}]]
+}
+close $report
+
+# ---------------------------------------------------------------
+# Port budgets against the built tree
+# ---------------------------------------------------------------
+set ::clock_tree_built 1
+source $::env(PBUF_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
