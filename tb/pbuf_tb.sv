@@ -1376,6 +1376,24 @@ module pbuf_tb;
         fail("qcpl_valid high with the completion queue empty");
     end
 
+    // Completions behind write responses and sent packets, with the
+    // completion queue full
+    qcpl_hold = 1;
+    for (int i = 0; i < 80; i++) begin
+      send_packet(rx_entries[i % 4], 32 * (i % 120), 128);
+      send_descriptor(tx_entries[i % 4], 32 * (i % 120), 128);
+    end
+    wait_cycles(1200);
+    for (int i = 0; i < 4; i++) begin
+      wait_qcycles(1);
+      qcpl_hold = 0;
+      wait_qcycles(1);
+      qcpl_hold = 1;
+      wait_qcycles(40);
+    end
+    qcpl_hold = 0;
+    drain(6000, "completions behind responses");
+
     // Descriptor queue: full, pops at full with a push offered, wrap
     ar_hold = 1;
     first = qdesc_count;
@@ -1441,11 +1459,13 @@ module pbuf_tb;
   // the idle bound of 6, and a descriptor's acceptance-to-AR time by
   // one cycle over the worst seen with the table idle.
   task automatic test_fairness();
-    int receive_idle;
-    int transmit_idle;
-    int spare[$];
+    int         receive_idle;
+    int         transmit_idle;
+    int         spare[$];
+    logic [8:0] missing;
 
     set_up_entries(4, 4);
+    missing = new_index();
     for (int i = 0; i < 8; i++)
       spare.push_back(new_index());
 
@@ -1474,6 +1494,19 @@ module pbuf_tb;
       fail($sformatf("a receive lookup waited: header to AW took %0d cycles", aw_latency_max));
     if (ar_latency_max > transmit_idle + 1)
       fail($sformatf("a transmit lookup waited: descriptor to AR took %0d cycles against %0d idle", ar_latency_max, transmit_idle));
+
+    // Back-to-back transmit lookups against data packets at full rate.
+    // Descriptors to an invalid entry each take a lookup and nothing
+    // else, so transmit asks for the table as often as it can.
+    clear_timing();
+    for (int i = 0; i < 160; i++)
+      send_descriptor(missing, 0, 128);
+    for (int i = 0; i < 60; i++)
+      send_packet(rx_entries[i % 4], 32 * i, 128);
+    drain(8000, "transmit lookups against data packets");
+    $display("fairness: against back-to-back transmit lookups, worst %0d cycles to AW", aw_latency_max);
+    if (aw_latency_max > 6 + 1)
+      fail($sformatf("a receive lookup waited behind transmit lookups: header to AW took %0d cycles", aw_latency_max));
 
     // Table writes every cycle against descriptors
     clear_timing();
