@@ -1,0 +1,6 @@
+# ---------------------------------------------------------------
+# sim.mk  Four-state simulator command for the project's checks
+# ---------------------------------------------------------------
+
+# {files} is a file list and {seed} a number, filled in by the caller
+four_state_command = $(SIM_EXE) sim -f {files} --top pbuf_tb --seed {seed}
