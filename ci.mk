@@ -1,0 +1,44 @@
+# ---------------------------------------------------------------
+# ci.mk  Checks run on every landing
+# ---------------------------------------------------------------
+
+include tools/sim.mk
+
+CI_OUT       := build/ci
+CI_THREADS   ?= 8
+CI_FUNCTION  := lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function ci-early check-four-state test-check-four-state
+
+# ---------------------------------------------------------------
+# RTL and bench
+# ---------------------------------------------------------------
+# Function, coverage and mutants on the RTL alone
+ci-function:
+	mkdir -p $(CI_OUT)
+	signoff run signoff/pbuf.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function -j $(CI_THREADS)
+
+# Every bench run in four states, with no control output unknown after reset
+check-four-state:
+	python3 scripts/four_state.py --command "$(four_state_command)" --out $(CI_OUT)/four_state
+
+# The check must fail on RTL whose write address valid has lost its reset
+test-check-four-state:
+	rm -rf $(CI_OUT)/four_state_case
+	mkdir -p $(CI_OUT)/four_state_case/rtl
+	cp rtl/*.sv $(CI_OUT)/four_state_case/rtl/
+	cd $(CI_OUT)/four_state_case && patch -p1 -s < $(CURDIR)/tests/cases/four_state/unreset_awvalid.patch
+	if python3 scripts/four_state.py --rtl-dir $(CI_OUT)/four_state_case/rtl --command "$(four_state_command)" \
+	        --out $(CI_OUT)/four_state_case/runs > $(CI_OUT)/four_state_case/result.txt; then \
+	    echo "four_state accepted RTL with an unknown control output"; exit 1; \
+	fi
+	grep -m1 "FAIL" $(CI_OUT)/four_state_case/result.txt
+
+# ---------------------------------------------------------------
+# Layout through global placement
+# ---------------------------------------------------------------
+# Constraints and taps on the placed design
+ci-early: ci-flow
+	signoff run signoff/pbuf.toml --early $(BUILD)/place.def --out $(CI_OUT)/early -j $(CI_THREADS)
+
+ci: ci-function check-four-state test-check-four-state ci-flow equiv ci-early
