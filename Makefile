@@ -84,7 +84,7 @@ $(BUILD)/floorplan.done: $(KEYS)/floorplan.key
 place: $(BUILD)/place.done
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	@$(call update_key,$@,$(KEYS)/floorplan.key flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/report_stage.tcl,)
+	@$(call update_key,$@,$(KEYS)/floorplan.key flow/config.mk flow/pins.tcl flow/scan_stitch.tcl,)
 
 $(BUILD)/place.done: $(KEYS)/place.key $(BUILD)/floorplan.done
 	rm -f $(ORFS_RESULTS)/3_*
@@ -188,7 +188,7 @@ lib: $(BUILD)/final.done
 image: $(BUILD)/final.done
 	IMAGE_DEF=$(CURDIR)/$(BUILD)/final.def IMAGE_FILE=$(CURDIR)/$(BUILD)/layout.png \
 	    PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
 	cp $(BUILD)/layout.png doc/layout.png
 
 # ---------------------------------------------------------------
@@ -210,16 +210,19 @@ signoff: $(BUILD)/final.done
 own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir
 
 # Scan shift through every chain of the final netlist
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_OUT    ?= $(BUILD)/scan_sim
+
 check-scan: $(BUILD)/final.done
-	python3 scripts/scan_bench.py --chains $(or $(SCAN_CHAINS),$(BUILD)/scan_chains.txt) \
-	    --netlist $(BUILD)/final.v --models tb/models/*.sv --platform $(PLATFORM_DIR) --out $(BUILD)/scan_sim
-	cd $(BUILD)/scan_sim && $(call sim_netlist,files.f,scan_tb) > ../logs/scan_shift.log 2>&1; \
-	    status=$$?; grep "^scan_shift" ../logs/scan_shift.log | tee -a $(abspath $(OWN)); \
+	python3 scripts/scan_bench.py --chains $(SCAN_CHAINS) \
+	    --netlist $(BUILD)/final.v --models tb/models/*.sv --platform $(PLATFORM_DIR) --out $(SCAN_OUT)
+	cd $(SCAN_OUT) && $(call sim_netlist,files.f,scan_tb) > scan_shift.log 2>&1; \
+	    status=$$?; grep "^scan_shift" scan_shift.log | tee -a $(abspath $(OWN)); \
 	    if [ $$status -ne 0 ]; then echo "scan_shift FAIL simulator exit $$status" | tee -a $(abspath $(OWN)); exit 1; fi
 
 # Utilization, outline, pins and macros of the final layout
 check-final-floorplan: $(BUILD)/final.done
-	CHECK_STAGE=start CHECK_DESIGN=$(CURDIR)/$(BUILD)/floorplan.odb \
+	CHECK_STAGE=start CHECK_DESIGN=$(CURDIR)/$(ORFS_RESULTS)/2_1_floorplan.odb \
 	    $(call pnr_script,scripts/check_floorplan.tcl,check_floorplan_start) || true
 	CHECK_DESIGN=$(CURDIR)/$(BUILD)/final.odb $(call pnr_script,scripts/check_floorplan.tcl,check_floorplan_final) || true
 	grep -h "^check_floorplan" $(LOGS)/check_floorplan_start.log $(LOGS)/check_floorplan_final.log | tee -a $(OWN)
@@ -247,10 +250,12 @@ check-ir:
 # Each own check must reject its bad input under tests/cases.
 test-own-checks:
 	if python3 scripts/check_slvt.py tests/cases/check_slvt/slvt_heavy.v; then exit 1; fi
-	if python3 scripts/ir_map.py --ir tests/cases/ir_map --out /tmp --die 30 20; then exit 1; fi
+	mkdir -p $(BUILD)/cases
+	if python3 scripts/ir_map.py --ir tests/cases/check_ir --out $(BUILD)/cases --die 30 20; then exit 1; fi
 	if CHECK_MODE=func CORNERS=slow CHECK_SINKS=tests/cases/check_clocks/late_macro.tsv \
 	    tclsh scripts/check_clocks.tcl; then exit 1; fi
-	if $(MAKE) --no-print-directory check-scan OWN=/dev/null SCAN_CHAINS=tests/cases/check_scan/short_chain.txt; then exit 1; fi
+	if $(MAKE) --no-print-directory check-scan OWN=/dev/null SCAN_CHAINS=tests/cases/check_scan/short_chain.txt \
+	    SCAN_OUT=$(BUILD)/cases/scan_sim; then exit 1; fi
 	@echo "test-own-checks: every check rejected its bad input"
 
 # ---------------------------------------------------------------

@@ -132,9 +132,9 @@ set_input_delay {*}$clk_ref -min 0                [get_ports scan_en]
 # ---------------------------------------------------------------
 # clk and qclk are asynchronous and meet only inside the two-clock
 # queues, where each Gray pointer bit enters the first stage of a
-# two-flop synchronizer. These paths are bounded to one core period,
-# so that all bits of a pointer settle within one capture edge.
-set crossing_bound 943
+# two-flop synchronizer. These paths are bounded to one core period of
+# the mode, so that all bits of a pointer settle within one capture edge.
+set crossing_bound $clk_period
 set sync_inputs [get_pins *.first_stage*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -to $sync_inputs
 # A synchronizer samples at any phase of its input, so no hold check

@@ -9,22 +9,32 @@ proc arrival_of {inst_name pin_name} {
     get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise
 }
 
-# Clock buffers and sinks below a net, through buffers and gates
+# Clock buffers and sinks below a net. Sinks are taken through clock
+# gates too, for the mean arrival; buffers only up to the first gate,
+# since a macro must stay on its own, ungated clock.
 proc tree_below {net} {
     set buffers {}
     set sinks {}
-    set pending [list $net]
+    set pending [list [list $net 0]]
     while {[llength $pending]} {
-        set pending [lassign $pending current]
+        set pending [lassign $pending entry]
+        lassign $entry current gated
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] || [string match ICG* $master]} {
-                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-                if {[$output getNet] ne "NULL"} {
-                    lappend buffers $inst
-                    lappend pending [$output getNet]
+            if {[string match ICG* $master]} {
+                set output [[$inst findITerm GCLK] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending [list $output 1]
+                }
+            } elseif {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    if {!$gated} {
+                        lappend buffers $inst
+                    }
+                    lappend pending [list $output $gated]
                 }
             } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
                 lappend sinks $iterm
@@ -58,18 +68,17 @@ foreach entry $::pbuf_macro_clocks {
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    # Candidates rank by the lead of their output, allowing about 0.05 ps
-    # per um of wire to the pin, and by distance at 1 ps for 5 um. The
-    # first whose measured lead falls in the window is kept, else the
-    # nearest miss.
+    # Candidates rank by the lead of their output, aimed near the
+    # window's top since the macro's load and wire take some of it back,
+    # and by distance at 1 ps for 5 um. The first whose measured lead
+    # falls in the window is kept, else the nearest miss.
     set ranked {}
     foreach buffer $buffers {
         if {[string match clk_trunk_* [$buffer getName]]} continue
-        if {[string match ICG* [[$buffer getMaster] getName]]} continue
         set lead [expr {$mean - [arrival_of [$buffer getName] Y]}]
         lassign [$buffer getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
-        set aim [expr {($early_lo + $early_hi) / 2 + 0.05 * $distance}]
+        set aim [expr {$early_hi - 5.0 + 0.05 * $distance}]
         lappend ranked [list [expr {abs($lead - $aim) + 0.2 * $distance}] $buffer]
     }
     if {![llength $ranked]} {
@@ -77,7 +86,7 @@ foreach entry $::pbuf_macro_clocks {
     }
     set best {}
     set best_miss 1e9
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
         set buffer [lindex $entry 1]
         $iterm connect [[$buffer findITerm Y] getNet]
         estimate_parasitics -placement

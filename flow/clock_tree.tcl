@@ -121,11 +121,11 @@ foreach channel $channels {
 
 # The builder starts at the clock pins and keeps the trunks, so the
 # branches behind the clock gates are balanced with the rest. SLVT
-# buffers keep the insertion delay under 350 ps at SS (340 ps, against
-# 400 ps in LVT).
+# buffers take the insertion delay at SS from about 400 ps in LVT to
+# about 350 ps.
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+    -root_buf BUFx24_ASAP7_75t_SL \
     -max_skew $::env(PBUF_TREE_SKEW_PS) \
     -no_inverters
 

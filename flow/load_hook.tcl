@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# load_hook.tcl  Wire values and derates for every stage
+# load_hook.tcl  Wire values, derates and repair settings
 # ---------------------------------------------------------------
 # ORFS sources this right after each stage's SDC. That SDC is written
 # back by the timer, which drops set_timing_derate, so the derates are
@@ -17,3 +17,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 source $::env(PBUF_ROOT)/constraints/ocv.sdc
+
+# Every port keeps its buffer through the repairs, which would otherwise
+# take out input buffers that gain no time.
+set_opt_config -keep_port_buffers 1

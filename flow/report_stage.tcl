@@ -27,9 +27,16 @@ switch $stage {
         read_guides $::env(RESULTS_DIR)/route.guide
         estimate_parasitics -global_routing
     }
-    default {
+    route {
         set_propagated_clock [all_clocks]
         extract_parasitics -ext_model_file $::env(RCX_RULES)
+    }
+    final {
+        # One read for each corner, or the fast corner keeps the slow wires
+        set_propagated_clock [all_clocks]
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+        }
     }
 }
 

@@ -7,8 +7,8 @@
 set skew_limit      80.0
 set insertion_limit 350.0
 set mode   $::env(CHECK_MODE)
-set corner $::env(CORNERS)
-set label  "check_clocks $mode $corner"
+set scene  $::env(CORNERS)
+set label  "check_clocks $mode $scene"
 
 # ---------------------------------------------------------------
 # Arrivals at every sink
@@ -39,8 +39,9 @@ if {[info exists ::env(CHECK_SINKS)]} {
 
     foreach clock {clk qclk} {
         set pins [all_registers -clock $clock -clock_pins]
-        foreach inst [get_cells -filter "is_macro == 1"] {
-            foreach pin [get_pins -quiet [lmap name {clk wclk rclk} {string cat [get_full_name $inst] / $name}]] {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach pin [get_pins -quiet [lmap name {clk wclk rclk} {string cat [$inst getName] / $name}]] {
                 if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
                     lappend pins $pin
                 }
@@ -51,7 +52,7 @@ if {[info exists ::env(CHECK_SINKS)]} {
         }
     }
 
-    set table [open $::env(PBUF_BUILD)/clock_sinks_${mode}_$corner.tsv w]
+    set table [open $::env(PBUF_BUILD)/clock_sinks_${mode}_$scene.tsv w]
     puts $table "clock\tpin\tarrival_ps"
     foreach sink $sinks {
         puts $table [join $sink \t]

@@ -275,13 +275,18 @@ if {$intruders == 0} {
 # Power-only layers
 # ---------------------------------------------------------------
 set high 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach layer [$wire getLayers] {
-        if {[$layer getName] in $power_only} {
-            incr high
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            if {[[$decoder getLayer] getName] in $power_only} {
+                incr high
+                break
+            }
         }
     }
 }
@@ -289,6 +294,113 @@ if {$high} {
     fail "$high signal nets on $power_only"
 } else {
     pass "no signal wire on $power_only"
+}
+
+# ---------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------
+# Each chain is traced from its scan_in port through SI pins, across
+# buffers and inverter pairs, to a scan_out port: 15 balanced chains on clk and one
+# on qclk, every scan flop in exactly one, no synchronizer first stage.
+proc loads_through_buffers {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+                foreach term [$inst getITerms] {
+                    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend pending [$term getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_port_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return {} }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { return {} }
+        set net [$input getNet]
+    }
+    return {}
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+if {$scan_flops} {
+    set stitched 0
+    set lengths {}
+    set chain_fail 0
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set net [$block findNet "scan_in\[$chain\]"]
+        set length 0
+        set domain [expr {$chain < 15 ? "clk" : "qclk"}]
+        set end {}
+        while {$net ne "NULL"} {
+            set next [loads_through_buffers $net]
+            if {[llength $next] != 1} {
+                fail "chain $chain splits or stops after $length flops ([llength $next] loads)"
+                set chain_fail 1
+                break
+            }
+            lassign [lindex $next 0] kind object
+            if {$kind eq "port"} {
+                set end $object
+                break
+            }
+            incr length
+            if {[string match *first_stage* [$object getName]]} {
+                fail "chain $chain passes the synchronizer first stage [$object getName]"
+                set chain_fail 1
+            }
+            if {[clock_port_of $object] ne $domain} {
+                fail "chain $chain holds [$object getName], which is not on $domain"
+                set chain_fail 1
+                break
+            }
+            set net [[$object findITerm QN] getNet]
+        }
+        if {$end ne "scan_out\[$chain\]"} {
+            fail "chain $chain ends at '$end', not scan_out\[$chain\]"
+            set chain_fail 1
+        }
+        lappend lengths $length
+        incr stitched $length
+    }
+    set clk_lengths [lrange $lengths 0 14]
+    if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
+        fail "clk chains range from [tcl::mathfunc::min {*}$clk_lengths] to [tcl::mathfunc::max {*}$clk_lengths] flops"
+        set chain_fail 1
+    }
+    if {$stitched != $scan_flops} {
+        fail "$stitched of $scan_flops scan flops are in chains"
+        set chain_fail 1
+    }
+    if {!$chain_fail} {
+        pass "16 chains: 15 on clk of [lindex $clk_lengths 0] flops, one on qclk of [lindex $lengths 15], all $scan_flops scan flops"
+    }
+} else {
+    pass "no scan flops, no chains to trace"
 }
 
 if {$failed} {

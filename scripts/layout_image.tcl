@@ -1,8 +1,7 @@
 # ---------------------------------------------------------------
 # layout_image.tcl  Small picture of the final layout
 # ---------------------------------------------------------------
-# Run in openroad -gui with QT_QPA_PLATFORM=offscreen; IMAGE_DEF and
-# IMAGE_FILE name the layout and the picture.
+# IMAGE_DEF and IMAGE_FILE name the layout and the picture.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -13,18 +12,20 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible false
+# At this size the supply straps and signal wires would hide the
+# floorplan, so this session's copy keeps only the clock wires. A
+# session without a display cannot hide layers.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
-# The supply straps on M8 and M9 would hide the rest
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-
-set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 420.0}] $::env(IMAGE_FILE)
+set height [ord::dbu_to_microns [[$block getBBox] getDY]]
+save_image -resolution [expr {$height / 360.0}] $::env(IMAGE_FILE)

@@ -3,8 +3,10 @@
 # ---------------------------------------------------------------
 # Bumps stand on a 50 um pitch from (25, 25) um at the die's lower
 # left; the one at (i, j) is VDD where i + j is even. A bump feeds
-# only its own net's M9 straps inside its 20 um landing, at their
-# crossings with its net's M8 straps.
+# only its own net's M9 straps inside its 20 um landing. The pad
+# touches those straps along the whole landing, so each strap gets a
+# feed point every 2 um there; a point per crossing alone would make
+# the bump a needle and overstate the spreading drop.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 2_floorplan.odb 2_floorplan.sdc
@@ -12,6 +14,7 @@ load_design 2_floorplan.odb 2_floorplan.sdc
 set pitch   50.0
 set first   25.0
 set landing 20.0
+set step    2.0
 set volts   {VDD 0.7 VSS 0.0}
 
 set block [ord::get_db_block]
@@ -48,8 +51,8 @@ for {set i 0} {$first + $i * $pitch < $die_w} {incr i} {
         set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
         foreach x $straps($net_name,M9) {
             if {abs($x - $bx) > $half} continue
-            foreach y $straps($net_name,M8) {
-                if {abs($y - $by) > $half} continue
+            for {set y [expr {$by - $half}]} {$y <= $by + $half + 1e-6} {set y [expr {$y + $step}]} {
+                if {$y < 0 || $y > $die_h} continue
                 lappend points($net_name) [list $x $y]
             }
         }

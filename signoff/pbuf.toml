@@ -5,10 +5,14 @@
 include = ["signoff/pbuf.limits.toml", "flow/power_sources.toml"]
 design  = "design.json"
 
+# The layout flow's build folder; -D flow=FOLDER judges another run
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/pbuf.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth/pbuf.v"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
 
 # ---------------------------------------------------------------
 # Modes
@@ -46,3 +50,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after placement"
+
+# ---------------------------------------------------------------
+# Crossings between clk and qclk
+# ---------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cpl_queue.read_gray", "u_cpl_queue.write_gray", "u_desc_queue.read_gray", "u_desc_queue.write_gray"]
+reason = "Gray-coded queue pointers, each bit through a two-stage synchronizer of the reading clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["qrst_n"]
+to     = ["u_cpl_queue.u_write_peer_reset.first_stage", "u_cpl_queue.u_write_peer_reset.second_stage", "u_desc_queue.u_read_peer_reset.first_stage", "u_desc_queue.u_read_peer_reset.second_stage"]
+reason = "a queue reset also clears the core side of both queues, asserted at once and released through a clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_cpl_queue.u_read_peer_reset.first_stage", "u_cpl_queue.u_read_peer_reset.second_stage", "u_desc_queue.u_write_peer_reset.first_stage", "u_desc_queue.u_write_peer_reset.second_stage"]
+reason = "a core reset also clears the queue side of both queues, asserted at once and released through a qclk reset synchronizer"
