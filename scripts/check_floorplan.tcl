@@ -314,7 +314,7 @@ proc loads_through_buffers {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|HB|INV)} $master]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 foreach term [$inst getITerms] {
                     if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend pending [$term getNet] }
                 }

@@ -1,0 +1,31 @@
+=================
+pbuf layout runs
+=================
+
+1. Runs
+=======
+
+The table below lists every layout run that decided something. Timing
+is the flow's own report of the last stage reached (slow corner for
+setup, both corners for hold), overflow is the global route's after the
+clock tree and its repairs, and the DRC count is the router's. Area is
+the standard-cell area and the utilization with the macros. Each run
+has a record beside this file.
+
+=== ========================== ============= ======== ======== =============== ======== ======= =================
+Run Commit                     Stage reached WNS (ps) TNS (ps) Hold SS/FF (ps) Overflow DRC     Area
+=== ========================== ============= ======== ======== =============== ======== ======= =================
+1   before e4185fa             global route  -224.8   -107,261 -180.5/-106.8   758      not run 14,506 um2, 51.4%
+2   before e4185fa             GDS           +53.3    0        met at sign-off 790      0       14,397 um2, 51.2%
+3   e4185fa, 10 ns shift bound GDS           +55.0    0        +33.5/+14.2     187      0       14,364 um2, 51.1%
+=== ========================== ============= ======== ======== =============== ======== ======= =================
+
+Runs 1 and 2 ran from the working tree before the flow's first commit.
+Run 1 stopped at the global route's report, and its figures are those of
+the clock-tree and global-route stages.
+
+2. Records
+==========
+
+The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst`` and
+``r03_row_grid.rst``.
