@@ -177,7 +177,7 @@ lef sdc: $(BUILD)/final.done
 lib: $(BUILD)/final.done
 	for corner in slow fast; do \
 	    VIEW_KIND=lib $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	        RUN_LOG_NAME_STEM=views_lib_$$corner > $(LOGS)/views_lib_$$corner.log 2>&1; \
+	        RUN_LOG_NAME_STEM=views_lib_$$corner > $(LOGS)/views_lib_$$corner.log 2>&1 || exit 1; \
 	    echo "lib: $(VIEWS)/pbuf_$$corner.lib"; \
 	done
 
@@ -196,6 +196,9 @@ image: $(BUILD)/final.done
 # ---------------------------------------------------------------
 # The command runs whole, then the project's own checks. Each result
 # goes to build/flow/own_checks.txt, and the target fails if any failed.
+# The checks judge the last final layout as it stands and rebuild
+# nothing, so that a source edited meanwhile cannot start a new layout
+# under them.
 SIGNOFF_OUT := build/signoff/pbuf
 OWN         := $(BUILD)/own_checks.txt
 
@@ -213,7 +216,8 @@ own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_OUT    ?= $(BUILD)/scan_sim
 
-check-scan: $(BUILD)/final.done
+check-scan:
+	@test -f $(BUILD)/final.done || { echo "check-scan FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
 	python3 scripts/scan_bench.py --chains $(SCAN_CHAINS) \
 	    --netlist $(BUILD)/final.v --models tb/models/*.sv --platform $(PLATFORM_DIR) --out $(SCAN_OUT)
 	cd $(SCAN_OUT) && $(call sim_netlist,files.f,scan_tb) > scan_shift.log 2>&1; \
@@ -221,7 +225,8 @@ check-scan: $(BUILD)/final.done
 	    if [ $$status -ne 0 ]; then echo "scan_shift FAIL simulator exit $$status" | tee -a $(abspath $(OWN)); exit 1; fi
 
 # Utilization, outline, pins and macros of the final layout
-check-final-floorplan: $(BUILD)/final.done
+check-final-floorplan:
+	@test -f $(BUILD)/final.done || { echo "check-final-floorplan FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
 	CHECK_STAGE=start CHECK_DESIGN=$(CURDIR)/$(ORFS_RESULTS)/2_1_floorplan.odb \
 	    $(call pnr_script,scripts/check_floorplan.tcl,check_floorplan_start) || true
 	CHECK_DESIGN=$(CURDIR)/$(BUILD)/final.odb $(call pnr_script,scripts/check_floorplan.tcl,check_floorplan_final) || true
@@ -229,7 +234,8 @@ check-final-floorplan: $(BUILD)/final.done
 	grep -q "^check_floorplan PASS" $(LOGS)/check_floorplan_final.log
 
 # Skew and insertion delay of every sink, each mode and corner
-check-clocks: $(BUILD)/final.done
+check-clocks:
+	@test -f $(BUILD)/final.done || { echo "check-clocks FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	    CHECK_MODE=$$mode CHECK_DESIGN=$(CURDIR)/$(BUILD)/final.odb CHECK_SPEF=$(CURDIR)/$(BUILD)/final.spef \
 	        $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
@@ -238,7 +244,8 @@ check-clocks: $(BUILD)/final.done
 	        || { echo "check_clocks $$mode $$corner FAIL no result" | tee -a $(OWN); status=1; }; \
 	done; done; exit $$status
 
-check-slvt: $(BUILD)/final.done
+check-slvt:
+	@test -f $(BUILD)/final.done || { echo "check-slvt FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
 	python3 scripts/check_slvt.py $(BUILD)/final.v | tee -a $(OWN)
 
 # Drop maps of both rails at 1.25 times the workload's power

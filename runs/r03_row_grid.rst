@@ -46,9 +46,35 @@ b986794; it was not rerun on this netlist. The hottest cells of Run 3
 are clock gates just north of pair 1's channel (100, 150 um and
 125, 157 um), so the sparser M5 raised the drop there.
 
-3. What is open
+3. Sign-off
+===========
+
+The whole sign-off command ran on this layout. It passed 20 checks,
+among them slack (all modes and corners), clocks, parasitics, routing,
+DRC, LVS, grid and macros. The failures and their causes are below.
+
+::
+
+   FAIL  equiv   fail macros: 6 of 1550 macro inputs differ from the synthesised
+                 netlist: u_xlate.u_low.u_sram/clk, u_xlate.u_high.u_sram/clk, ...
+   FAIL  gatesim fail final/test=workload: ... completion 1d287e4fb94fb588 has
+                 reserved bits set
+   FAIL  electrical  fail port_buffers: 1 ports meet logic with no buffer or
+                 pad between: m_axi_rvalid
+   FAIL  crossings   fail unlisted/func: 36 crossings with no [[crossing]] entry
+   FAIL  structure   fail unread_input: m_axi_bresp[0], m_axi_rlast
+
+The SRAM clock join searched the tree through the clock gates, so six
+macro clock pins landed on gated branches. That changed the function,
+which equivalence, the gate-level bench and the workload (and with it
+power and IR) all caught. The join now takes only buffers of the macro's
+own ungated clock. A repair had removed the buffer at ``m_axi_rvalid``,
+and every port now keeps its buffer. The crossing entries now list the
+Gray pointers and the two reset crossings. The two unread inputs are
+left so by the RTL, and no layout change covers them.
+
+4. What is open
 ===============
 
-The remaining overflow is on M6 (101) and M4 (48), again at the north
-end of pair 1's channel. The sign-off run of this layout gives the
-drop at the workload's power; the flow's estimate uses a flat activity.
+The remaining overflow is on M6 (101) and M4 (48), at the north end of
+pair 1's channel. The record check needs ``runs/signoff.csv``.
