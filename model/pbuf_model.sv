@@ -450,17 +450,21 @@ package pbuf_model;
     // Strobes mark exactly the packet's bytes that came in on lrx.
     // The beat is consumed even when it differs, so that one fault is
     // reported once.
-    function string write_beat(logic [255:0] data, logic [31:0] strb, bit last, output bit first);
+    function string write_beat(logic [255:0] data, logic [31:0] strb, bit last, output bit first,
+                               output realtime header_time);
       rx_packet p;
       int       base;
       int       i;
       bit       in_range;
       string    message = "";
-      first = 0;
+      first       = 0;
+      header_time = -1;
       if (w_queue.size() == 0)
         return "W beat with no packet to write";
       p     = w_queue[0];
       first = (p.w_beats == 0);
+      if (first)
+        header_time = p.header_time;
       base  = int'(p.awaddr[4:0]);
       for (int k = 0; k < BEAT_BYTES && message == ""; k++) begin
         i        = p.w_beats * BEAT_BYTES + k - base;

@@ -858,11 +858,21 @@ module pbuf_tb;
   // Test 2: latency
   // ---------------------------------------------------------------
 
+  // A packet that finds no earlier packet waiting in the buffer starts
+  // in the pair that link write reaches, so its first W comes a fixed
+  // time after its header, whatever the phase of the rotation.
+  function automatic void check_w_latency(string what, int expected);
+    if (w_latency_min != expected || w_latency_max != expected)
+      fail($sformatf("%s: header to first W valid took %0d to %0d cycles, expected %0d at every phase",
+                     what, w_latency_min, w_latency_max, expected));
+  endfunction
+
   // Offsets stay aligned in the back-to-back part, since an unaligned
   // packet takes one more W beat than link beats and would queue the
   // next packet's W behind it.
   task automatic test_latency();
     int packets = 0;
+    int isolated;
 
     set_up_entries(4, 0);
     clear_timing();
@@ -874,6 +884,8 @@ module pbuf_tb;
       packets++;
     end
     drain(4000, "isolated packets");
+    isolated = w_latency_min;
+    check_w_latency("isolated packets", isolated);
 
     // An idle cycle inside a packet, then back-to-back packets
     for (int k = 0; k < 8; k++) begin
@@ -886,6 +898,24 @@ module pbuf_tb;
       end
     end
     drain(6000, "back-to-back packets");
+
+    // The longest packet, then pairs zero to three idle cycles apart.
+    // Host read-out takes a beat one cycle after link write, so the
+    // second packet of a pair finds the first gone, or with no gap
+    // starts in the pair after its last beat, which is the pair reached.
+    // Either way its first beat never waits. Offsets and counts stay
+    // aligned, so that no burst beat trails the last link beat.
+    w_latency_min = 1 << 30;
+    w_latency_max = 0;
+    send_packet(rx_entries[0], 0, 4096, 24);
+    packets++;
+    for (int k = 0; k < 16; k++) begin
+      send_packet(rx_entries[k % 4], 32 * (k % 8), 128 + 32 * (k % 4), 24);
+      send_packet(rx_entries[(k + 1) % 4], pick_offset(128, 1), 128, k / 4);
+      packets += 2;
+    end
+    drain(6000, "packets after a gap");
+    check_w_latency("packets after a 4 KB packet and a short gap", isolated);
 
     $display("FIGURE aw_latency_cycles %0d", aw_latency_max);
     $display("FIGURE w_lag_cycles %0d", w_lag_max);

@@ -144,11 +144,20 @@ module pbuf_tb_host (
   function automatic void accept_write_beat();
     write_beat_t beat;
     bit          first;
+    realtime     header_time;
     int          lag;
+    int          latency;
     beat.data = wdata;
     beat.strb = wstrb;
     write_beats.push_back(beat);
-    check(model.write_beat(wdata, wstrb, wlast, first));
+    check(model.write_beat(wdata, wstrb, wlast, first, header_time));
+    if (header_time >= 0) begin
+      latency = cycles_between(header_time, w_start);
+      if (latency < w_latency_min)
+        w_latency_min = latency;
+      if (latency > w_latency_max)
+        w_latency_max = latency;
+    end
     if (first) begin
       lag = 0;
       if (aw_starts.size() > 0)

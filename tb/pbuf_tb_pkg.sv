@@ -110,6 +110,8 @@ package pbuf_tb_pkg;
 
   int  aw_latency_max;
   int  w_lag_max;
+  int  w_latency_min;
+  int  w_latency_max;
   int  ar_latency_max;
   int  latency_samples;
   int  write_trip_min;
@@ -120,6 +122,8 @@ package pbuf_tb_pkg;
   function automatic void clear_timing();
     aw_latency_max  = 0;
     w_lag_max       = 0;
+    w_latency_min   = 1 << 30;
+    w_latency_max   = 0;
     ar_latency_max  = 0;
     latency_samples = 0;
     write_trip_min  = 1 << 30;
