@@ -204,8 +204,8 @@ OWN         := $(BUILD)/own_checks.txt
 
 signoff: $(BUILD)/final.done
 	rm -f $(OWN)
-	signoff run signoff/pbuf.toml -j $(THREADS) > $(BUILD)/signoff_run.txt 2>&1; \
-	    echo "signoff exit $$?" >> $(OWN); tail -1 $(BUILD)/signoff_run.txt >> $(OWN)
+	status=0; signoff run signoff/pbuf.toml -j $(THREADS) > $(BUILD)/signoff_run.txt 2>&1 || status=$$?; \
+	    echo "signoff exit $$status" >> $(OWN); tail -1 $(BUILD)/signoff_run.txt >> $(OWN)
 	$(MAKE) --no-print-directory -k own-checks || true
 	cat $(OWN)
 	! grep -q "FAIL\|signoff exit [^0]" $(OWN)
