@@ -1,0 +1,92 @@
+# ---------------------------------------------------------------
+# equiv.mk  Equivalence of the netlists against the RTL
+# ---------------------------------------------------------------
+# Included at the end of the top Makefile, after tools.mk.
+
+EQUIV_BUILD  := build/equiv
+EQUIV_JOB    := tools/equiv_job.yaml
+EQUIV_WALL   := 240
+EQUIV_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+
+# Slow-corner views as synthesis reads them, the SRAMs last
+EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                 $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(foreach macro,$(EQUIV_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+equiv_comma := ,
+equiv_empty :=
+equiv_space := $(equiv_empty) $(equiv_empty)
+EQUIV_LIB_LIST = $(subst $(equiv_space),$(equiv_comma) ,$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))
+
+.PHONY: equiv equiv-synth test-equiv
+
+# ---------------------------------------------------------------
+# One check
+# ---------------------------------------------------------------
+# $(call equiv_run,NAME,REFERENCE_OPTIONS,NETLIST_COMMAND)
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real folder with its inputs in in/. The
+# reference is the RTL read without optimisation. The synthesis stages
+# guide the search; nothing in them is taken on trust. eqcheck's exit
+# status goes to the file status: 0 equivalent, 1 a difference, 2 no
+# answer, 3 and up a refused input or job.
+define equiv_run
+	rm -rf $(EQUIV_BUILD)/$(1)
+	mkdir -p $(EQUIV_BUILD)/$(1)/in
+	test -n "$(EQUIV_MACROS)" || { echo "equiv: design.json lists no macros"; exit 1; }
+	test $(words $(EQUIV_LIBS)) -eq $(words 1 2 3 4 5 6 7 8 9 10 $(EQUIV_MACROS)) || \
+	    { echo "equiv: $(words $(EQUIV_LIBS)) libraries found in $(PLATFORM_DIR)/lib/NLDM"; exit 1; }
+	for lib in $(EQUIV_LIBS); do test -f $$lib || { echo "equiv: no $$lib"; exit 1; }; done
+	test -d $(BUILD)/synth/stages || { echo "equiv: no synthesis stages in $(BUILD)/synth/stages"; exit 1; }
+	$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(2) --threads $(THREADS) \
+	    --findings $(EQUIV_BUILD)/$(1)/in/findings.txt -o $(EQUIV_BUILD)/$(1)/in/ref.v \
+	    $(abspath $(RTL_FILES)) > $(EQUIV_BUILD)/$(1)/reference.log 2>&1
+	if grep "SV-276" $(EQUIV_BUILD)/$(1)/reference.log | grep -v "rx_dma.sv:.* read of fifo_"; then \
+	    echo "equiv: a read past an end that the reason for golden_x does not cover"; exit 1; fi
+	$(3)
+	sed -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@HINTS@|$(realpath $(BUILD)/synth/stages)|" \
+	    -e "s|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|; s|@WALL@|$(EQUIV_WALL)|" \
+	    $(EQUIV_JOB) > $(EQUIV_BUILD)/$(1)/job.yaml
+	cd -P $(EQUIV_BUILD)/$(1); \
+	    status=0; \
+	    timeout --kill-after=30 $$(( $(EQUIV_WALL) + 60 )) $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || status=$$?; \
+	    echo $$status > status; \
+	    { grep -h "Verdict:" run.log | sed 's/^.*\] Verdict/Verdict/' || echo "no verdict in run.log"; } > verdict.txt; \
+	    python3 -c 'import json; report = json.load(open("report.json")); r = report["resources"]; \
+	        print(report["why"] or report["end"]); \
+	        print("%.0f s, %.0f s of CPU, %.1f GB peak" % (r["wall_s"], r["cpu_s"], r["peak_rss_mb"] / 1024))' \
+	        >> verdict.txt 2>/dev/null || echo "no resources in report.json" >> verdict.txt; \
+	    echo "eqcheck exit $$status" >> verdict.txt; \
+	    sed 's/^/equiv $(1): /' verdict.txt
+endef
+
+# $(call equiv_placed,NAME,FAULT_SCRIPT)
+equiv_placed = EQUIV_DB=$(CURDIR)/$(BUILD)/place.odb EQUIV_NETLIST=$(CURDIR)/$(EQUIV_BUILD)/$(1)/in/net.v \
+               EQUIV_FAULT=$(2) $(PNR_RUN) tools/equiv_netlist.tcl > $(EQUIV_BUILD)/$(1)/netlist.log 2>&1
+
+# ---------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------
+# The placed design, the last netlist of the CI flow. The stitched
+# scan outputs leave it and the reference alike.
+equiv: $(BUILD)/place.done
+	$(call equiv_run,place,--remove-port scan_out,$(call equiv_placed,place,))
+	test "$$(cat $(EQUIV_BUILD)/place/status)" = 0
+
+# The synthesized netlist under the same job, to tell a fault of the
+# layout from one of the settings
+equiv-synth: $(BUILD)/synth.done
+	$(call equiv_run,synth,,cp $(BUILD)/synth/$(TOP).v $(EQUIV_BUILD)/synth/in/net.v)
+	test "$$(cat $(EQUIV_BUILD)/synth/status)" = 0
+
+# One gate of the placed netlist turned into its complement. The test
+# passes only when the check ends in a difference. eqcheck took over
+# three minutes to find it, where the proof takes a quarter of one,
+# hence the longer budget.
+test-equiv: EQUIV_WALL := 600
+test-equiv: $(BUILD)/place.done
+	$(call equiv_run,broken,--remove-port scan_out,$(call equiv_placed,broken,$(CURDIR)/tests/cases/equiv/broken_gate.tcl))
+	grep -h "^broken_gate" $(EQUIV_BUILD)/broken/netlist.log
+	test "$$(cat $(EQUIV_BUILD)/broken/status)" = 1 || \
+	    { echo "test-equiv: FAIL, the broken gate did not end in a difference"; exit 1; }
+	@echo "test-equiv: PASS, the broken gate ended in a difference"
