@@ -207,6 +207,9 @@ signoff: $(BUILD)/final.done
 	status=0; signoff run signoff/pbuf.toml -j $(THREADS) > $(BUILD)/signoff_run.txt 2>&1 || status=$$?; \
 	    echo "signoff exit $$status" >> $(OWN); tail -1 $(BUILD)/signoff_run.txt >> $(OWN)
 	$(MAKE) --no-print-directory -k own-checks || true
+	$(MAKE) --no-print-directory test-own-checks > $(LOGS)/test_own_checks.log 2>&1 \
+	    && echo "test-own-checks PASS every check rejected its bad input" >> $(OWN) \
+	    || echo "test-own-checks FAIL a check accepted its bad input" >> $(OWN)
 	cat $(OWN)
 	! grep -q "FAIL\|signoff exit [^0]" $(OWN)
 
@@ -220,8 +223,8 @@ check-scan:
 	@test -f $(BUILD)/final.done || { echo "check-scan FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
 	python3 scripts/scan_bench.py --chains $(SCAN_CHAINS) \
 	    --netlist $(BUILD)/final.v --models tb/models/*.sv --platform $(PLATFORM_DIR) --out $(SCAN_OUT)
-	cd $(SCAN_OUT) && $(call sim_netlist,files.f,scan_tb) > scan_shift.log 2>&1; \
-	    status=$$?; grep "^scan_shift" scan_shift.log | tee -a $(abspath $(OWN)); \
+	cd $(SCAN_OUT) && status=0 && { $(call sim_netlist,files.f,scan_tb) > scan_shift.log 2>&1 || status=$$?; }; \
+	    { grep "^scan_shift" scan_shift.log || true; } | tee -a $(abspath $(OWN)); \
 	    if [ $$status -ne 0 ]; then echo "scan_shift FAIL simulator exit $$status" | tee -a $(abspath $(OWN)); exit 1; fi
 
 # Utilization, outline, pins and macros of the final layout
