@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------
 
 include tools/sim.mk
+include tools/equiv.mk
 
 CI_OUT       := build/ci
 CI_THREADS   ?= 8
