@@ -70,3 +70,11 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_cpl_queue.u_read_peer_reset.first_stage", "u_cpl_queue.u_read_peer_reset.second_stage", "u_desc_queue.u_write_peer_reset.first_stage", "u_desc_queue.u_write_peer_reset.second_stage"]
 reason = "a core reset also clears the queue side of both queues, asserted at once and released through a qclk reset synchronizer"
+
+# ---------------------------------------------------------------
+# Inputs that the specification leaves unread
+# ---------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bresp[0]", "m_axi_rlast"]
+reason = "OKAY and EXOKAY both count as success and SLVERR and DECERR both as HOSTERR, so only bresp bit 1 decides; read bursts are counted in beats from arlen, so rlast is not checked"
