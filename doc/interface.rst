@@ -296,8 +296,11 @@ Bits      Field        Meaning
 63        ``tx``       0: receive packet. 1: transmit descriptor
 ========= ============ ==========================================================
 
-Completions of one direction are in packet or descriptor order. The order
-between the two directions is free.
+Completions of one direction are in packet or descriptor order. When
+completions of both directions are waiting to enter the completion queue, they
+enter it alternately, so that neither direction waits behind more than one
+completion of the other. Beyond that, the order between the two directions is
+free.
 
 7. Resources shared between requests
 ====================================
@@ -321,7 +324,7 @@ cycle                                   less recently goes first, so a lookup wa
 Receive and transmit pages              Each direction holds at most its cap (Section 4.2), so
                                         neither can starve the other
 Acknowledgement and transmit packet     Between packets, in either order
-Receive and transmit completions        Free order between directions
+Receive and transmit completions        Alternate while both wait (Section 6)
 ======================================= =============================================================
 
 8. Resets
