@@ -56,6 +56,7 @@ export PDN_TCL               = $(PBUF_ROOT)/flow/pdn.tcl
 export PBUF_M5_WIDTH         = 0.504
 export PBUF_M5_ROW_PITCH     = 5.4
 export PBUF_M5_PITCH         = 3.24
+export PBUF_M7_PITCH         = 5.4
 export PBUF_PAD_ROWS         = 8
 export PBUF_PAD_WIDTH        = 0.160
 export POST_PDN_TCL          = $(PBUF_ROOT)/flow/pdn_rows.tcl

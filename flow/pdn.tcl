@@ -70,7 +70,7 @@ set row_pitch [expr {($row_uy - $row_ly) / $::env(PBUF_PAD_ROWS)}]
 add_pdn_stripe -grid core -layer M6 -width $::env(PBUF_PAD_WIDTH) -pitch $row_pitch \
     -offset [expr {$row_ly - $core_ly + $row_pitch / 4}] -number_of_straps $::env(PBUF_PAD_ROWS)
 strap_sets M5 $::env(PBUF_M5_WIDTH) $::env(PBUF_M5_ROW_PITCH) $::env(PBUF_M5_PITCH) $row_lx $row_ux $core_lx $core_ux
-strap_sets M7 0.544 5.4 10.8 $row_lx $row_ux $core_lx $core_ux
+strap_sets M7 0.544 5.4 $::env(PBUF_M7_PITCH) $row_lx $row_ux $core_lx $core_ux
 add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 10.0 -offset 2.0
 

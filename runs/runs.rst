@@ -12,15 +12,16 @@ clock tree and its repairs, and the DRC count is the router's. Area is
 the standard-cell area and the utilization with the macros. Each run
 has a record beside this file.
 
-=== =========================== ============= ======== ======== =============== ======== ======= =================
-Run Commit                      Stage reached WNS (ps) TNS (ps) Hold SS/FF (ps) Overflow DRC     Area
-=== =========================== ============= ======== ======== =============== ======== ======= =================
-1   before e4185fa              global route  -224.8   -107,261 -180.5/-106.8   758      not run 14,506 um2, 51.4%
-2   before e4185fa              GDS           +53.3    0        met at sign-off 790      0       14,397 um2, 51.2%
-3   e4185fa, 10 ns shift bound  GDS           +55.0    0        +33.5/+14.2     187      0       14,364 um2, 51.1%
-4   128d883                     GDS, sign-off +51.5    0        +26.8/+13.5     235      0       14,536 um2, 51.4%
-5   be80152 and mouth blockages global route  -23.6    -47.1    +25.9/+14.5     253      not run 14,433 um2, 51.2%
-=== =========================== ============= ======== ======== =============== ======== ======= =================
+=== =========================== ============== ======== ======== =============== ======== ======= =================
+Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps) Overflow DRC     Area
+=== =========================== ============== ======== ======== =============== ======== ======= =================
+1   before e4185fa              global route   -224.8   -107,261 -180.5/-106.8   758      not run 14,506 um2, 51.4%
+2   before e4185fa              GDS            +53.3    0        met at sign-off 790      0       14,397 um2, 51.2%
+3   e4185fa, 10 ns shift bound  GDS            +55.0    0        +33.5/+14.2     187      0       14,364 um2, 51.1%
+4   128d883                     GDS, sign-off  +51.5    0        +26.8/+13.5     235      0       14,536 um2, 51.4%
+5   be80152 and mouth blockages global route   -23.6    -47.1    +25.9/+14.5     253      not run 14,433 um2, 51.2%
+6   055bfb9 and M7 pitch 5.4    GDS, power, IR +34.5    0        +28.8/+13.2     238      0       14,756 um2, 51.8%
+=== =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
 Run 1 stopped at the global route's report, and its figures are those of
@@ -33,5 +34,5 @@ judges only rules that stock blocks do not break.
 ==========
 
 The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
-``r03_row_grid.rst``, ``r04_first_signoff.rst`` and
-``r05_mouth_blockages.rst``.
+``r03_row_grid.rst``, ``r04_first_signoff.rst``,
+``r05_mouth_blockages.rst`` and ``r06_north_m7.rst``.
