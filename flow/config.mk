@@ -36,11 +36,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 # ---------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------
-# Utilization counts standard cells and macros; the aspect ratio is
-# height over width, for a die 1.4 times as wide as it is high.
-export CORE_UTILIZATION      = 46
-export CORE_ASPECT_RATIO     = 0.708
-export CORE_MARGIN           = 2
+# The outline is fixed at what 46% utilization, an aspect of 0.708 and
+# a 2 um margin gave the netlist of 19d8e53, so that a later netlist
+# cannot move the bumps' feed points or the macros.
+export DIE_AREA              = 0 0 279.845 199.298
+export CORE_AREA             = 2.052 2.160 277.830 197.100
 export MACRO_PLACEMENT_TCL   = $(PBUF_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO      = 2 2
 export MACRO_ROWS_HALO_X     = 2
@@ -48,8 +48,11 @@ export MACRO_ROWS_HALO_Y     = 2
 export PBUF_CHANNEL_UM       = 16
 export PBUF_TABLE_X          = 0.78
 export PBUF_TABLE_CHANNEL_UM = 10
-export PBUF_QUEUE_X          = 0.42
 export PBUF_QUEUE_CHANNEL_UM = 8
+# The queue pair's channel stands at x = 100 um, halfway between the
+# VDD bump at 75 um and the VSS bump at 125 um, so that neither rail
+# feeds a register file from 50 um away.
+export PBUF_QUEUE_X          = 0.3552
 export PRE_FLOORPLAN_TCL     = $(PBUF_ROOT)/flow/scan_swap.tcl
 export PBUF_SCAN_EXCLUDE     = *.first_stage*
 export PDN_TCL               = $(PBUF_ROOT)/flow/pdn.tcl
@@ -57,6 +60,10 @@ export PBUF_M5_WIDTH         = 0.504
 export PBUF_M5_ROW_PITCH     = 5.4
 export PBUF_M5_PITCH         = 3.24
 export PBUF_M7_PITCH         = 5.4
+export PBUF_M8_WIDTH         = 2.0
+export PBUF_M9_WIDTH         = 2.0
+export PBUF_QUEUE_M5_WIDTH   = 0.312
+export PBUF_QUEUE_M5_PITCH   = 1.08
 export PBUF_PAD_ROWS         = 8
 export PBUF_PAD_WIDTH        = 0.160
 export POST_PDN_TCL          = $(PBUF_ROOT)/flow/pdn_rows.tcl

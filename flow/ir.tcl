@@ -11,19 +11,22 @@ read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
-# Without a workload dump every net toggles at one flat rate, and the
-# SRAMs, which have no power model, take their assumed power, so the
+# Without a workload dump every net toggles at one flat rate, so the
 # figures are estimates.
 set activity $::env(PBUF_IR_ACTIVITY)
 set_power_activity -global -activity $activity
 set_power_activity -input  -activity $activity
 
+# The SRAMs' assumed power comes on top of their Liberty power, as at
+# sign-off. Setting it alone would drop the Liberty part, which is most
+# of a register file's 7 mW.
 set macro_mw {fakeram_256x128 4.0 fakeram_256x64 2.0 fakeregfile_64x64 2.0}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_mw $master]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] * 1e-3}]
+        set liberty_w [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$liberty_w + [dict get $macro_mw $master] * 1e-3}]
     }
 }
 

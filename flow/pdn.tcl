@@ -71,8 +71,8 @@ add_pdn_stripe -grid core -layer M6 -width $::env(PBUF_PAD_WIDTH) -pitch $row_pi
     -offset [expr {$row_ly - $core_ly + $row_pitch / 4}] -number_of_straps $::env(PBUF_PAD_ROWS)
 strap_sets M5 $::env(PBUF_M5_WIDTH) $::env(PBUF_M5_ROW_PITCH) $::env(PBUF_M5_PITCH) $row_lx $row_ux $core_lx $core_ux
 strap_sets M7 0.544 5.4 $::env(PBUF_M7_PITCH) $row_lx $row_ux $core_lx $core_ux
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $::env(PBUF_M8_WIDTH) -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $::env(PBUF_M9_WIDTH) -pitch 10.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
@@ -87,5 +87,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------
 # Macro supply pins are M4 bars across the whole macro; the M5 straps
 # above them take the current.
+#
+# A queue register file draws as much as a bank on a tenth of its area,
+# and the row pitch left it one M5 strap a rail. Its own grid puts M5
+# over it at a fine pitch, so that every bar meets several straps.
+define_pdn_grid -name queues -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid queues -layer M5 -width $::env(PBUF_QUEUE_M5_WIDTH) \
+    -pitch $::env(PBUF_QUEUE_M5_PITCH) -offset 0.3
+add_pdn_connect -grid queues -layers {M4 M5}
+add_pdn_connect -grid queues -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}

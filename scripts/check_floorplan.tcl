@@ -20,6 +20,8 @@ proc um {value} {
 # ---------------------------------------------------------------
 set utilization  46.0
 set aspect       1.4
+set die_area     {0 0 279.845 199.298}
+set core_area    {2.052 2.160 277.830 197.100}
 set signal_top   M7
 set pin_layers   {M2 M3 M4 M5 M6 M7}
 set power_only   {M8 M9}
@@ -39,8 +41,10 @@ set sides {
 # ---------------------------------------------------------------
 # Flow settings
 # ---------------------------------------------------------------
-if {$::env(CORE_UTILIZATION) != $utilization} {
-    fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not $utilization"
+foreach {name frozen} [list DIE_AREA $die_area CORE_AREA $core_area] {
+    if {![info exists ::env($name)] || [lmap value $::env($name) {format %.3f $value}] ne [lmap value $frozen {format %.3f $value}]} {
+        fail "$name is [expr {[info exists ::env($name)] ? $::env($name) : {unset}}], not the frozen $frozen"
+    }
 }
 if {$::env(MAX_ROUTING_LAYER) ne $signal_top} {
     fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not $signal_top"
@@ -50,7 +54,7 @@ foreach layer [concat $::env(IO_PLACER_H) $::env(IO_PLACER_V)] {
         fail "pin layer $layer lies outside $pin_layers"
     }
 }
-pass "settings: utilization $::env(CORE_UTILIZATION), signals up to $::env(MAX_ROUTING_LAYER), pins on $::env(IO_PLACER_H) $::env(IO_PLACER_V)"
+pass "settings: outline $::env(DIE_AREA), core $::env(CORE_AREA), signals up to $::env(MAX_ROUTING_LAYER), pins on $::env(IO_PLACER_H) $::env(IO_PLACER_V)"
 
 # ---------------------------------------------------------------
 # Design
@@ -97,6 +101,11 @@ if {abs($ratio - $aspect) > 0.03} {
     fail [format "die is %.3f times as wide as high, target %.1f" $ratio $aspect]
 } else {
     pass [format "die %.3f x %.3f um, %.3f to 1" [um [$die dx]] [um [$die dy]] $ratio]
+}
+set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [um $value]}]
+set frozen_die [lmap value $die_area {format %.3f $value}]
+if {$outline ne $frozen_die} {
+    fail "die $outline, not the frozen $frozen_die"
 }
 
 # ---------------------------------------------------------------
