@@ -42,7 +42,7 @@ write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) $(FLOW_HOME)/scripts/write_de
 .PHONY: all synth floorplan place groute ir cts grt drt final ci-flow checks check-constraints \
         check-layout check-floorplan test-check-floorplan power-sources versions clean FORCE \
         gds lef lib netlist spef sdc image signoff own-checks test-own-checks check-scan \
-        check-final-floorplan check-clocks check-slvt check-ir
+        check-final-floorplan check-clocks check-slvt check-ir own-four-state
 all: final
 
 # ---------------------------------------------------------------
@@ -184,11 +184,13 @@ lib: $(BUILD)/final.done
 # ---------------------------------------------------------------
 # Layout picture
 # ---------------------------------------------------------------
-# The router draws no picture, so OpenROAD reads its DEF.
+# The router draws no picture, so KLayout reads its DEF: macros grey,
+# flops and clock gates blue, buffers orange, other logic green, fill
+# and taps dark.
 image: $(BUILD)/final.done
-	IMAGE_DEF=$(CURDIR)/$(BUILD)/final.def IMAGE_FILE=$(CURDIR)/$(BUILD)/layout.png \
-	    PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+	IMAGE_DEF=$(CURDIR)/$(BUILD)/final.def IMAGE_FILE=$(CURDIR)/$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	    klayout -zz -r scripts/layout_image.py > $(LOGS)/layout_image.log 2>&1
+	grep "^layout_image" $(LOGS)/layout_image.log
 	cp $(BUILD)/layout.png doc/layout.png
 
 # ---------------------------------------------------------------
@@ -202,9 +204,12 @@ image: $(BUILD)/final.done
 SIGNOFF_OUT := build/signoff/pbuf
 OWN         := $(BUILD)/own_checks.txt
 
+# SIGNOFF_ARGS passes options through, such as --record.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/final.done
 	rm -f $(OWN)
-	status=0; signoff run signoff/pbuf.toml -j $(THREADS) > $(BUILD)/signoff_run.txt 2>&1 || status=$$?; \
+	status=0; signoff run signoff/pbuf.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.txt 2>&1 || status=$$?; \
 	    echo "signoff exit $$status" >> $(OWN); tail -1 $(BUILD)/signoff_run.txt >> $(OWN)
 	$(MAKE) --no-print-directory -k own-checks || true
 	$(MAKE) --no-print-directory test-own-checks > $(LOGS)/test_own_checks.log 2>&1 \
@@ -213,7 +218,7 @@ signoff: $(BUILD)/final.done
 	cat $(OWN)
 	! grep -q "FAIL\|signoff exit [^0]" $(OWN)
 
-own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir
+own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state
 
 # Scan shift through every chain of the final netlist
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
@@ -257,6 +262,13 @@ check-ir:
 	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --out $(BUILD)/ir_maps \
 	    --die $$(python3 scripts/die_size.py $(BUILD)/final.def) | tee -a $(OWN)
 
+# Every bench run in four states, through the landing check of ci.mk
+own-four-state:
+	mkdir -p $(LOGS)
+	status=0; $(MAKE) --no-print-directory check-four-state CI_OUT=$(BUILD)/ci > $(LOGS)/four_state.log 2>&1 || status=$$?; \
+	    { grep "^four_state" $(LOGS)/four_state.log || true; } | tee -a $(OWN); \
+	    if [ $$status -ne 0 ]; then echo "four_state FAIL make exit $$status" | tee -a $(OWN); exit 1; fi
+
 # Each own check must reject its bad input under tests/cases.
 test-own-checks:
 	if python3 scripts/check_slvt.py tests/cases/check_slvt/slvt_heavy.v; then exit 1; fi
@@ -266,6 +278,7 @@ test-own-checks:
 	    tclsh scripts/check_clocks.tcl; then exit 1; fi
 	if $(MAKE) --no-print-directory check-scan OWN=/dev/null SCAN_CHAINS=tests/cases/check_scan/short_chain.txt \
 	    SCAN_OUT=$(BUILD)/cases/scan_sim; then exit 1; fi
+	$(MAKE) --no-print-directory test-check-four-state CI_OUT=$(BUILD)/cases/ci
 	@echo "test-own-checks: every check rejected its bad input"
 
 # ---------------------------------------------------------------
@@ -345,3 +358,5 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(KEYS) $(LOGS) $(BUILD)/*.done $(BUILD)/*.odb $(BUILD)/*.def
 
 FORCE:
+
+include ci.mk

@@ -1,0 +1,97 @@
+# ---------------------------------------------------------------
+# layout_image.py  Picture of the placed cells and macros
+# ---------------------------------------------------------------
+
+import os
+
+import pya
+
+WIDTH_PX = 800
+
+# Class, fill colour and the masters that fall in it; the first match wins
+CLASSES = [
+    ("macros",  0x9a9a9a, ("fake",)),
+    ("fill",    0x1c1c28, ("FILLER", "DECAP", "TAPCELL")),
+    ("flops",   0x3d7be0, ("DFF", "SDF", "ICG", "DLL")),
+    ("buffers", 0xf0a030, ("BUF", "HB")),
+    ("logic",   0x40b060, ("",)),
+]
+
+lef_dir = os.environ["PLATFORM_DIR"] + "/lef/"
+lef_names = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+             "fakeram_256x128.lef", "fakeram_256x64.lef", "fakeregfile_64x64.lef"]
+
+# Placement only: each cell is its outline, with no wires, pins or
+# blockages. The cells name GDS views of their own (FOREIGN), so their
+# outlines are taken from the LEF.
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.lef_files = [lef_dir + name for name in lef_names]
+lefdef.produce_cell_outlines = True
+lefdef.macro_resolution_mode = 1
+lefdef.cell_outline_layer = "OUTLINE"
+for switch in ("routing", "special_routing", "pins", "lef_pins", "obstructions", "blockages", "labels",
+               "via_geometry"):
+    setattr(lefdef, "produce_" + switch, False)
+
+placed = pya.Layout()
+placed.read(os.environ["IMAGE_DEF"], options)
+top = placed.top_cell()
+
+# ---------------------------------------------------------------
+# One layer a class
+# ---------------------------------------------------------------
+picture = pya.Layout()
+picture.dbu = placed.dbu
+canvas = picture.create_cell(top.name)
+layers = {name: picture.layer(index, 0, name) for index, (name, _, _) in enumerate(CLASSES)}
+
+# Vias come in as cells too, and are left out.
+counts = {name: 0 for name, _, _ in CLASSES}
+for inst in top.each_inst():
+    master = inst.cell.name
+    if "ASAP7" not in master and not master.startswith("fake"):
+        continue
+    for name, _, prefixes in CLASSES:
+        if any(master.startswith(prefix) for prefix in prefixes):
+            canvas.shapes(layers[name]).insert(inst.bbox())
+            counts[name] += 1
+            break
+
+die = top.bbox()
+outline = picture.layer(len(CLASSES), 0, "die")
+canvas.shapes(outline).insert(die)
+
+# ---------------------------------------------------------------
+# Drawing
+# ---------------------------------------------------------------
+# Classes go through a GDS beside the picture, which the view reads
+stem = os.path.splitext(os.environ["IMAGE_FILE"])[0]
+picture.write(stem + ".gds")
+
+view = pya.LayoutView()
+view.load_layout(stem + ".gds", True)
+view.max_hier()
+view.set_config("background-color", "#000000")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.add_missing_layers()
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current().dup()
+    number = node.source_layer
+    if number < len(CLASSES):
+        node.fill_color = CLASSES[number][1]
+        node.frame_color = CLASSES[number][1]
+        node.dither_pattern = 0
+    else:
+        node.frame_color = 0xffffff
+        node.dither_pattern = 1
+    node.width = 1
+    view.set_layer_properties(layer, node)
+    layer.next()
+
+view.zoom_box(die.to_dtype(picture.dbu))
+height_px = round(WIDTH_PX * die.height() / die.width())
+view.save_image(os.environ["IMAGE_FILE"], WIDTH_PX, height_px)
+print("layout_image " + ", ".join(f"{count} {name}" for name, count in counts.items()))
