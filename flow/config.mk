@@ -48,11 +48,8 @@ export MACRO_ROWS_HALO_Y     = 2
 export PBUF_CHANNEL_UM       = 16
 export PBUF_TABLE_X          = 0.78
 export PBUF_TABLE_CHANNEL_UM = 10
+export PBUF_QUEUE_X          = 0.42
 export PBUF_QUEUE_CHANNEL_UM = 8
-# The queue pair's channel stands at x = 100 um, halfway between the
-# VDD bump at 75 um and the VSS bump at 125 um, so that neither rail
-# feeds a register file from 50 um away.
-export PBUF_QUEUE_X          = 0.3552
 export PRE_FLOORPLAN_TCL     = $(PBUF_ROOT)/flow/scan_swap.tcl
 export PBUF_SCAN_EXCLUDE     = *.first_stage*
 export PDN_TCL               = $(PBUF_ROOT)/flow/pdn.tcl
