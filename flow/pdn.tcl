@@ -88,7 +88,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro supply pins are M4 bars across the whole macro; the M5 straps
 # above them take the current.
 #
-# A queue register file draws as much as a bank on a tenth of its area,
+# A queue register file draws as much as a bank on a sixth of its area,
 # and the row pitch left it one M5 strap a rail. Its own grid puts M5
 # over it at a fine pitch, so that every bar meets several straps.
 define_pdn_grid -name queues -voltage_domains CORE -macro -cells fakeregfile_64x64 \
