@@ -47,6 +47,8 @@ package pbuf_model;
     logic [15:0]  tag;
     logic [12:0]  count;
     realtime      header_time;
+    realtime      end_time = -1;
+    realtime      b_time = -1;
     logic [3:0]   status;
     bit           decided;
     bit           burst;
@@ -87,6 +89,8 @@ package pbuf_model;
     bit           read_error;
     bit           read_done;
     bit           sent;
+    realtime      sent_time = -1;
+    realtime      read_done_time = -1;
     bit           ar_optional;
     int           flush_group;
 
@@ -102,6 +106,13 @@ package pbuf_model;
         if (option_status[i] != STATUS_OK)
           return 1;
       return 0;
+    endfunction
+
+    // Count and offset fail whatever the table and registers hold
+    function bit fails_alone();
+      int count  = int'(desc[60:48]);
+      int offset = int'(desc[43:32]);
+      return count < 128 || count > 4096 || offset + count > 4096;
     endfunction
 
     function bit allows(logic [3:0] status);
@@ -311,6 +322,8 @@ package pbuf_model;
         data_beat(data, eop, now);
 
       if (eop) begin
+        if (current != null)
+          current.end_time = now;
         in_packet = 0;
         current   = null;
       end
@@ -493,6 +506,7 @@ package pbuf_model;
         return $sformatf("B for tag %h before its last W beat", p.tag);
       void'(b_queue.pop_front());
       p.b_seen = 1;
+      p.b_time = now;
       if (now > p.due)
         p.due = now;
       if (resp != RESP_OKAY && p.status == STATUS_OK)
@@ -659,7 +673,7 @@ package pbuf_model;
       return $sformatf("AR %h len %0d with no descriptor to read", addr, len);
     endfunction
 
-    function string read_beat(logic [255:0] data, logic [1:0] resp);
+    function string read_beat(logic [255:0] data, logic [1:0] resp, realtime now);
       tx_descriptor d;
       int           base;
       if (r_queue.size() == 0)
@@ -676,7 +690,8 @@ package pbuf_model;
       d.r_beats++;
       if (d.r_beats > int'(d.arlen)) begin
         void'(r_queue.pop_front());
-        d.read_done = 1;
+        d.read_done      = 1;
+        d.read_done_time = now;
         if (d.read_error) begin
           d.status = STATUS_HOSTERR;
           foreach (ltx_queue[i])
@@ -693,7 +708,7 @@ package pbuf_model;
     // Link transmit
     // ---------------------------------------------------------------
 
-    function string transmit_packet(byte unsigned bytes[], int count);
+    function string transmit_packet(byte unsigned bytes[], int count, realtime now);
       tx_descriptor d;
       if (ltx_queue.size() == 0)
         return $sformatf("ltx packet of %0d bytes with no descriptor read", count);
@@ -703,7 +718,8 @@ package pbuf_model;
         return $sformatf("ltx packet for tag %h before its last R beat", d.tag);
       end
       void'(ltx_queue.pop_front());
-      d.sent = 1;
+      d.sent      = 1;
+      d.sent_time = now;
       tx_packets_sent++;
       if (count != d.count)
         return $sformatf("ltx packet for tag %h: count %0d, expected %0d", d.tag, count, d.count);
@@ -745,24 +761,35 @@ package pbuf_model;
     // ---------------------------------------------------------------
 
     function string completion(logic [63:0] data);
+      realtime earliest;
+      return take_completion(data, earliest);
+    endfunction
+
+    // Earliest is the last port event that the completion follows, so it
+    // cannot have entered the completion queue before then.
+    function string take_completion(logic [63:0] data, output realtime earliest);
       logic [15:0] tag    = data[15:0];
       logic [12:0] count  = data[28:16];
       logic [3:0]  status = data[35:32];
+      earliest = -1;
       completions++;
       if (data[31:29] != 0 || data[62:36] != 0)
         return $sformatf("completion %h has reserved bits set", data);
       if (data[63])
-        return transmit_completion(tag, count, status);
-      return receive_completion(tag, count, status);
+        return transmit_completion(tag, count, status, earliest);
+      return receive_completion(tag, count, status, earliest);
     endfunction
 
-    function string receive_completion(logic [15:0] tag, logic [12:0] count, logic [3:0] status);
+    function string receive_completion(logic [15:0] tag, logic [12:0] count, logic [3:0] status,
+                                       output realtime earliest);
       rx_packet p;
+      earliest = -1;
       while (rx_cpl_queue.size() > 0 && rx_cpl_queue[0].optional && rx_cpl_queue[0].tag != tag)
         void'(rx_cpl_queue.pop_front());
       if (rx_cpl_queue.size() == 0)
         return $sformatf("receive completion tag %h with no packet outstanding", tag);
       p = rx_cpl_queue.pop_front();
+      earliest = p.burst ? p.b_time : p.header_time;
       if (tag != p.tag || count != p.count)
         return $sformatf("receive completion tag %h count %0d, expected tag %h count %0d", tag, count, p.tag, p.count);
       if (!p.complete_ready())
@@ -772,13 +799,20 @@ package pbuf_model;
       return "";
     endfunction
 
-    function string transmit_completion(logic [15:0] tag, logic [12:0] count, logic [3:0] status);
+    function string transmit_completion(logic [15:0] tag, logic [12:0] count, logic [3:0] status,
+                                        output realtime earliest);
       tx_descriptor d;
+      earliest = -1;
       if (dropped_tag.exists(tag) && (tx_cpl_queue.size() == 0 || tx_cpl_queue[0].tag != tag))
         return $sformatf("transmit completion tag %h of a descriptor taken before a queue flush", tag);
       if (tx_cpl_queue.size() == 0)
         return $sformatf("transmit completion tag %h with no descriptor outstanding", tag);
       d = tx_cpl_queue.pop_front();
+      earliest = d.accepted;
+      if (status == STATUS_OK && d.sent)
+        earliest = d.sent_time;
+      else if (status == STATUS_HOSTERR && d.read_done)
+        earliest = d.read_done_time;
       if (tag != d.tag || count != d.count)
         return $sformatf("transmit completion tag %h count %0d, expected tag %h count %0d", tag, count, d.tag, d.count);
       if (!d.resolved) begin
@@ -800,6 +834,36 @@ package pbuf_model;
       if (status == STATUS_HOSTERR && !d.read_done)
         return $sformatf("transmit completion tag %h before its last R beat", tag);
       return "";
+    endfunction
+
+    // The time from which the next completion of a direction has had every
+    // port event that it follows, or -1 while it has not. A receive packet
+    // dropped at its header counts from its end beat, which the design may
+    // wait for. A failed descriptor counts from its acceptance only where
+    // its count or offset fails it, since a table check may see later writes.
+    function realtime next_due(bit transmit);
+      if (transmit) begin
+        tx_descriptor d;
+        if (tx_cpl_queue.size() == 0)
+          return -1;
+        d = tx_cpl_queue[0];
+        if (d.read_done && d.read_error)
+          return d.read_done_time;
+        if (d.sent)
+          return d.sent_time;
+        if (d.fails_alone())
+          return d.accepted;
+        return -1;
+      end
+      else begin
+        rx_packet p;
+        if (rx_cpl_queue.size() == 0)
+          return -1;
+        p = rx_cpl_queue[0];
+        if (p.optional || !p.complete_ready() || p.end_time < 0)
+          return -1;
+        return (p.due > p.end_time) ? p.due : p.end_time;
+      end
     endfunction
 
     // ---------------------------------------------------------------

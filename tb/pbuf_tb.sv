@@ -274,6 +274,7 @@ module pbuf_tb;
     rst_n = 0;
     core_was_reset = 1;
     flushing = 1;
+    merge_armed = 0;
     check(model.core_reset(offered, qcpl_data));
     lrx_queue.delete();
     lrx_abort = 1;
@@ -283,6 +284,7 @@ module pbuf_tb;
     step_clear_of_edges();
     qrst_n = 0;
     flushing = 1;
+    merge_armed = 0;
     queue_was_reset = 1;
     held_completion = 0;
     model.queue_reset();
@@ -729,6 +731,7 @@ module pbuf_tb;
     release_queue_reset();
     release_core_reset();
     wait (!flushing);
+    arm_merge_check($realtime);
     wait_cycles(4);
   endtask
 
@@ -1549,6 +1552,47 @@ module pbuf_tb;
     if (ar_latency_max > transmit_idle + 1)
       fail($sformatf("a transmit lookup waited behind table writes: descriptor to AR took %0d cycles against %0d idle",
                      ar_latency_max, transmit_idle));
+
+    alternating_completions();
+  endtask
+
+  // Completions of both directions with both backed up. One-beat packets
+  // and descriptors below 128 bytes fail their count check at once, so
+  // each direction makes completions faster than a queue engine that
+  // takes one in two, and a direction that the merge shuts out keeps its
+  // input stalled long enough for the merge check to see it.
+  bit feeding;
+
+  task automatic feed_failing_work();
+    while (feeding) begin
+      if (lrx_queue.size() < 8)
+        push_beats(data_header(TYPE_DATA, rx_entries[$urandom % 4], 0, rx_tag++), 1 + $urandom % 32, 1);
+      if (qdesc_queue.size() < 8)
+        send_descriptor(tx_entries[$urandom % 4], 0, $urandom % 128);
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic alternating_completions();
+    int backed_up_cycles = 1600;
+
+    clear_merge_figures();
+    qcpl_hold = 1;
+    feeding   = 1;
+    fork
+      feed_failing_work();
+    join_none
+    wait_lrx_stall();
+    wait_qdesc_full();
+    qcpl_hold      = 0;
+    qcpl_ready_pct = 50;
+    wait_cycles(backed_up_cycles);
+    feeding        = 0;
+    qcpl_ready_pct = 100;
+    drain(8000, "completions of both directions");
+
+    $display("fairness: %0d receive and %0d transmit completions from full queues, %0d of them known to wait at the merge",
+             merge_taken_count[RECEIVE], merge_taken_count[TRANSMIT], merge_heads_waited);
   endtask
 
   // ---------------------------------------------------------------

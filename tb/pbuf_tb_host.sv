@@ -286,7 +286,7 @@ module pbuf_tb_host (
           if (trip > read_trip_max)
             read_trip_max = trip;
         end
-        check(model.read_beat(rdata, rresp));
+        check(model.read_beat(rdata, rresp, now));
         r_index++;
         if (r_index > int'(burst.len)) begin
           r_index = 0;

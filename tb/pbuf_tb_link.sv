@@ -58,6 +58,7 @@ module pbuf_tb_link (
         lrx_headers++;
       model.link_beat(lrx_data, lrx_sop, lrx_eop, lrx_count, $realtime);
     end
+    watch_merge(RECEIVE, rst_n && lrx_valid && !lrx_ready, model.next_due(0), $realtime);
 
     if (lrx_abort) begin
       lrx_abort = 0;
@@ -101,7 +102,7 @@ module pbuf_tb_link (
       byte unsigned packet[] = new[count];
       for (int i = 0; i < count; i++)
         packet[i] = bytes[i];
-      check(model.transmit_packet(packet, count));
+      check(model.transmit_packet(packet, count, $realtime));
     end
     in_packet = 0;
   endfunction

@@ -25,8 +25,9 @@ module pbuf_tb_queue (
 
   // The queue engine shares qrst_n, so its valid and ready fall as
   // soon as that reset is asserted.
-  logic  offer;
-  logic  accept;
+  logic     offer;
+  logic     accept;
+  realtime  earliest;
 
   assign qdesc_valid = offer && qrst_n;
   assign qcpl_ready  = accept && qrst_n;
@@ -67,11 +68,15 @@ module pbuf_tb_queue (
           fail($sformatf("held completion changed from %h to %h", held_data, qcpl_data));
         held_completion = 0;
       end
-      else
-        check(model.completion(qcpl_data));
+      else begin
+        check(model.take_completion(qcpl_data, earliest));
+        merge_taken(qcpl_data[63] ? TRANSMIT : RECEIVE, earliest, now, qcpl_data[15:0]);
+      end
     end
     else if (flushing && qrst_n && qcpl_valid && !held_completion)
       fail($sformatf("completion %h offered during the queue flush", qcpl_data));
+
+    watch_merge(TRANSMIT, rst_n && qrst_n && qdesc_valid && !qdesc_ready, model.next_due(1), now);
 
     // Descriptor source
     if (!qrst_n || qdesc_abort) begin
