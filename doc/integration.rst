@@ -43,7 +43,9 @@ Signal                       Value        Reason
 ============================ ============ ================================================
 
 ``BID`` and ``RID`` are not read. ``RLAST`` is a port but is not checked, since
-the block counts the beats of each burst.
+the block counts the beats of each burst. Of ``BRESP`` only bit 1 is read, so
+OKAY and EXOKAY both count as success. With ``AWLOCK`` and ``ARLOCK`` tied to 0
+the slave never returns EXOKAY.
 
 2.2 What the slave must accept
 ------------------------------
@@ -64,9 +66,12 @@ or descriptor with the status ``HOSTERR``. Nothing is retried.
 
 Full rate on 128-byte packets holds while the host round trip at the pins is at
 most ``4 x OUTSTANDING - 8`` cycles, from the AW handshake to the B handshake
-and from the AR handshake to the first R handshake. At the current
-``OUTSTANDING`` of 32 that is 120 cycles. The value follows the first synthesis,
-and the specification then states it.
+and from the AR handshake to the first R handshake. ``OUTSTANDING`` is 16, set
+at the first synthesis, so the round trip may be up to 56 cycles. Beyond that
+the rate on 128-byte packets falls to about ``64 / (round trip + 8)`` of full
+rate. The bench measured 44.9% at a round trip of 136 cycles ("Seacliff-PBUF
+Specification", Section 16.3). Longer packets need fewer transactions per beat
+and tolerate a longer round trip.
 
 3. Link layer
 =============
@@ -89,9 +94,10 @@ of ``lrx``.
 The ports ``qdesc_`` and ``qcpl_`` are on the north edge and run on ``qclk``,
 which is asynchronous to ``clk``. Descriptors are 64 bits wide, and each
 produces exactly one completion unless a reset drops it. Completions of one
-direction keep their order, and the order between receive and transmit
-completions is free. The formats are given in "Seacliff-PBUF Port and Register
-Interface", Sections 5 and 6.
+direction keep their order. When completions of both directions are waiting,
+they enter the completion queue alternately, so neither direction waits behind
+more than one completion of the other. The formats are given in "Seacliff-PBUF
+Port and Register Interface", Sections 5 and 6.
 
 5. Clocks and resets
 ====================
@@ -115,7 +121,9 @@ Pin         Function mode     Shift mode       Function
 The insertion delay of the block's clock trees is at most 350 ps at every
 corner, and their skew at most 80 ps, so that the link layer and the PCIe
 controller can be balanced to them. The timing model gives the actual figures.
-The block's constraints leave the outside of each interface 380 ps of the
+In the last recorded layout with a clock check (Run 6 of "pbuf layout runs")
+the core clock's insertion delay at SS was 347.6 ps and its skew 71.2 ps. The block's
+constraints leave the outside of each interface 380 ps of the
 period on the link ports, 470 ps on the AXI ports and 560 ps on the queue
 engine's ports, counted from the mean clock arrival at the block's port
 registers. The neighbouring logic and the wires to the block must fit in those
@@ -138,6 +146,11 @@ reset controller must keep the rules below.
 * At power-up both resets are asserted together.
 * A queue reset (``qrst_n``) alone may be applied at any time.
 
+The two resets need no order between them. Each reset pin reaches the other
+clock domain inside the block, through a reset synchronizer of that domain on
+each side of both two-clock queues, so either reset clears both queues from its
+assertion on.
+
 After the last reset is released, ``lrx_ready`` rises within 8 cycles of ``clk``
 and ``qdesc_ready`` within 16 cycles of ``qclk``. A core reset clears the
 translation table's valid bits and returns the registers to their reset values,
@@ -147,9 +160,11 @@ packets can be delivered.
 5.3 What the queue engine sees
 ------------------------------
 
-Either reset flushes both two-clock queues. From the assertion until the flush
-has ended, ``qdesc_ready`` is low, and ``qcpl_valid`` is low once no completion
-is on offer. The table below gives what the queue engine sees after each reset.
+Either reset clears both two-clock queues. From the assertion of either reset,
+``qdesc_ready`` is low until both resets have been released in the ``qclk``
+domain. A queue reset takes ``qcpl_valid`` low at once, and a core reset alone
+offers no new completion. The table below gives what the queue engine sees
+after each reset.
 
 =================== ==========================================================
 Reset               Seen by the queue engine
@@ -157,20 +172,22 @@ Reset               Seen by the queue engine
 Core reset alone    Descriptors in the queue or in the core are lost with no
                     completion, and so are the completions of receive packets
                     in flight. A completion already on offer stays offered,
-                    with its data, until ``qcpl_ready`` takes it. No port
+                    with its data, until ``qcpl_ready`` takes it, and
+                    ``qdesc_ready`` stays low until one cycle after that
+                    transfer. No port
                     signals the reset, so the queue engine must learn of it
                     from the reset controller and treat every descriptor
                     without a completion as lost.
 Queue reset alone   The queue engine is reset with it. Descriptors that the
                     core had already taken are still sent on ``ltx``, but their
                     completions are dropped, however many queue resets come in
-                    a row. Receive completions made after the flush are
+                    a row. Receive completions made after the reset are
                     delivered, including those of packets received before it.
 Both resets         Everything in flight is lost, and the block starts empty.
 =================== ==========================================================
 
 A descriptor offered while a core reset alone is in progress is not taken,
-since ``qdesc_ready`` is low. It is taken after the flush.
+since ``qdesc_ready`` is low. It is taken once the reset has been released.
 
 6. Power
 ========
@@ -178,43 +195,49 @@ since ``qdesc_ready`` is low. It is taken after the flush.
 The block has one supply, VDD at 0.7 V nominal, and its ground VSS. Both come
 from bumps on a 50 um pitch across the block, in a checkerboard. The bump at
 (25 + 50i, 25 + 50j) um from the lower-left corner of the block is VDD where
-i + j is even and VSS where it is odd. At the estimated outline of about
-258 x 184 um this gives 20 bumps, 10 for each net. The final outline, fixed at
-the first synthesis, sets the final count.
+i + j is even and VSS where it is odd. The die of 279.8 x 199.3 um, fixed at the
+RTL freeze ("Run record: RTL freeze"), holds 24 bumps, 12 for each net.
 
 The block's power grid is built for this map. Each copy must therefore be
 placed unrotated and unmirrored, with its lower-left corner 25 um below and to
 the left of a VDD bump of the chip's grid. A mirrored copy would not meet the
-chip's grid at the estimated outline, whose width is not a multiple of 50 um.
+chip's grid, since the die's width is not a multiple of 50 um.
 
 M8 and M9 carry only the block's grid, and M1 to M7 its signals, so no chip
 signal may be routed across the block. The block's static drop limit of 3% per
 rail at 1.25 times the workload's power counts from its bump landings down to
 its cells. The drop in the bumps, the package and the chip's supply network
-comes on top and must be budgeted by the chip.
+comes on top and must be budgeted by the chip. The block does not meet its own
+limit yet. In Run 6 of "pbuf layout runs" the drop on VDD reached 4.47% at 1.25
+times, at the two queue register files against the north edge, with a workload
+power of 118.8 mW ("Seacliff-PBUF Specification", Section 14.2). The grid has
+been strengthened over those register files since, and no run record holds its
+drop yet. Every drop and power figure rests on the assumed SRAM power and is an
+estimate.
 
 7. Scan
 =======
 
 The scan ports are on the south edge. The table below gives them.
 
-================== ===== ==========================================================
-Port               Dir   Function
-================== ===== ==========================================================
-``scan_en``        in    High in shift mode, low in function mode
-``scan_in[7:0]``   in    Chain inputs, chains shifting on ``clk``
-``scan_in[15:8]``  in    Chain inputs, chains shifting on ``qclk``
-``scan_out[7:0]``  out   Chain outputs, chains shifting on ``clk``
-``scan_out[15:8]`` out   Chain outputs, chains shifting on ``qclk``
-================== ===== ==========================================================
+=================== ===== ==========================================================
+Port                Dir   Function
+=================== ===== ==========================================================
+``scan_en``         in    High in shift mode, low in function mode
+``scan_in[14:0]``   in    Chain inputs, chains shifting on ``clk``
+``scan_in[15]``     in    Chain input, the chain shifting on ``qclk``
+``scan_out[14:0]``  out   Chain outputs, chains shifting on ``clk``
+``scan_out[15]``    out   Chain output, the chain shifting on ``qclk``
+=================== ===== ==========================================================
 
 The block has 16 chains, each in one clock domain, and shifts at 100 MHz with
-both clocks at 10 ns. A ``clk`` chain holds about 1,750 flip-flops (estimate),
-and the ``qclk`` chains are far shorter. The length of each chain is given with
-the netlist. Every stage inverts, because the kit's scan flip-flops have only an
-inverted output, so a chain of odd length delivers its input inverted.
+both clocks at 10 ns. In Run 4 each ``clk`` chain held 1,396 flip-flops and the
+``qclk`` chain 453. The lengths follow the netlist and are given with it. Every
+stage inverts, because the kit's scan flip-flops have only an inverted output,
+so a chain of odd length, such as the ``qclk`` chain of Run 4, delivers its
+input inverted.
 
-The first stages of the synchronizers and both stages of the reset
+The first stages of the Gray pointer synchronizers and both stages of the reset
 synchronizers are not on any chain. ``rst_n`` and ``qrst_n`` must therefore be
 held high through scan shift and capture, so that the reset synchronizers keep
 the logic out of reset. ``scan_en`` high also opens every clock gate of the
@@ -224,22 +247,23 @@ block. In shift mode every port's budget is 40% of the 10 ns period.
 =================
 
 Each hand-off view is built by a make target from the block's final layout, as
-the table below gives. The targets come with the routed flow and do not exist
-yet.
+the table below gives, and written to the build folder. No recorded run has
+built these views yet.
 
 ============ ================= =================================================
 View         Target            Contents
 ============ ================= =================================================
 GDS          ``make gds``      Layout of the block with the macros merged in
-LEF          ``make lef``      Abstract with pins, blockages and the power grid's
-                               top straps
-Liberty      ``make lib``      Timing model at SS and at FF, function mode
+LEF          ``make lef``      Abstract with the pins and the blockages of the
+                               layers that the block uses
+Liberty      ``make lib``      Timing models at SS and at FF, function mode,
+                               with extracted parasitics
 Netlist      ``make netlist``  Final Verilog netlist with the scan chains
 SPEF         ``make spef``     Parasitics extracted from the final layout
-SDC          ``make sdc``      Constraints of both modes
-All          ``make handoff``  Every view above
+SDC          ``make sdc``      Function-mode constraints with propagated clocks
 ============ ================= =================================================
 
-The timing model is written without the ports' driving cells, so that the
-chip's own drivers are counted once. The drop maps of both rails at 1.25 times
-the workload's power are delivered with these views.
+The timing models are written without the ports' driving cells, so that the
+chip's own drivers are counted once. The shift mode's constraints are those of
+the block's constraint file with the mode set to shift. The drop maps of both
+rails at 1.25 times the workload's power are written by ``make signoff``.

@@ -15,9 +15,9 @@ directions move one 256-bit beat per cycle at the same time. The chip holds two
 copies of the block, one for each port, so it is hardened once and placed twice.
 
 The block is one hardened level, implemented flat in ASAP7. The table below
-gives its main figures. Cell counts, areas and outline figures in this
-specification are estimates until the first synthesis, whose figures will
-replace them.
+gives its main figures. Each measured figure in this specification names the
+run that gave it, and the layout runs and their records are listed in "pbuf
+layout runs".
 
 ========================== ===================================================
 Item                       Value
@@ -27,18 +27,34 @@ Queue clock ``qclk``       1250 ps (800 MHz), asynchronous to ``clk``
 Data path                  256 bits, one beat a cycle in each direction
 Buffer                     32 KB, 128 pages of 256 bytes, in four bank pairs
 Translation table          512 entries of 64 bits
-Host-bus trackers          ``OUTSTANDING`` = 32 in each direction (Section 8)
+Host-bus trackers          ``OUTSTANDING`` = 16 in each direction (Section 8)
 SRAM macros                12
-Standard cells             about 50,000 (estimate)
-Core outline               about 258 x 184 um at 46% utilization (estimate)
+Standard cells             57,380 after synthesis, 64,965 placed, 90,797 in
+                           the final layout (Section 12.1)
+Die                        279.8 x 199.3 um, 1.404:1, fixed at the RTL freeze
+                           (Section 12.1)
 ========================== ===================================================
 
-Every output port is driven straight from a flip-flop, and every input other
-than a ``ready`` goes straight to one. A ``ready`` input drives the load enable
-of its stream's output register through one gate, so a stream moves one beat per
-cycle and holds its beat while ``ready`` is low. No combinational path runs from
-an input to an output. Every stream keeps the ready/valid hold rules of "Testing
-Plan: Hardware Queue, Rotating Arbiter, Ready/Valid Link", Part 3.
+The design is about 15% larger than the 50,000 cells that were planned. The
+registers of the elastic queues, the write queue and the allocator's free list
+and page links outnumber the plan's estimate, and no value of ``OUTSTANDING``
+brings the count down to the plan (Section 8).
+
+Every output port is driven from a flip-flop, and every data input goes
+straight to one. A ``ready`` input drives the load enable of its stream's
+output register through one gate, within the port budget, so a stream moves one
+beat per cycle and holds its beat while ``ready`` is low. A ``valid`` input is
+combined with the block's own registered ``ready`` at its input register. No
+combinational path runs from an input to an output.
+
+The ``ready`` and ``valid`` outputs are the one exception to a bare flip-flop.
+Each passes one AND gate after its output flip-flop, driven by the reset of the
+logic behind the port (``rst_n`` for the link and AXI ports, either reset for
+``qdesc_ready``, and ``qrst_n`` for ``qcpl_valid``). That reset is asserted
+asynchronously, so no port offers or accepts a transfer from the moment a reset
+is asserted, before any clock edge. Every stream keeps the ready/valid hold
+rules of "Testing Plan: Hardware Queue, Rotating Arbiter, Ready/Valid Link",
+Part 3.
 
 What is seen at the ports and registers is specified in "Seacliff-PBUF Port and
 Register Interface". The signals between units are given in "Seacliff-PBUF Unit
@@ -64,11 +80,13 @@ Clock     Function mode   Shift    Setup        Hold         Registers
 ========= =============== ======== ============ ============ ===================================
 
 The two clocks meet only inside the two two-clock queues (``cdc_queue``). The
-Gray-coded pointers and the flush request and acknowledgement are the only
-signals that cross, each through a two-stage synchronizer (``sync_cell``). Every
-crossing path is bounded to one core period of 943 ps, so that the bits of one
-pointer reach the first stage within one capture period of each other and only
-one of them can be seen changing.
+Gray-coded read and write pointers are the only data that cross, each bit
+through a two-stage synchronizer (``sync_cell``) of the reading clock. Each
+reset pin also reaches the other clock domain, through a reset synchronizer of
+that domain in each queue (Section 9.1). Every crossing path is bounded to one
+core period of the mode (943 ps in function mode, 10 ns in shift mode), so that
+the bits of one pointer reach the first stage within one capture period of each
+other and only one of them can be seen changing.
 
 Setup is timed at ASAP7 SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
 derates on cells and nets. The SRAM views are typical only, so the macros carry
@@ -80,46 +98,45 @@ a 10% derate instead. Power and IR drop are taken at TT (0.7 V).
 The block has two modes. In function mode (``func``) ``scan_en`` is low and the
 clocks run at their function periods. In shift mode (``shift``) ``scan_en`` is
 high and both clocks run at 10 ns (100 MHz). Setup and hold are met in both
-modes, and in shift mode every port budget is 40% of the period.
+modes, and in shift mode every port budget is 40% of the period. The layout
+flow times both modes at once, with ``scan_en`` left free (Section 11.2).
 
 2.3 Resets
 ----------
 
 ``rst_n`` resets the core and ``qrst_n`` the queue engine's side of the two
 queues. Each is asserted asynchronously and released through a two-stage reset
-synchronizer of its own domain (``reset_sync``), built of non-scan flip-flops
-with an asynchronous clear. All other logic uses the active-high synchronous
-reset that the synchronizer gives, because ASAP7 scan flip-flops have no
+synchronizer (``reset_sync``), built of non-scan flip-flops with an
+asynchronous clear. The block has six of them. One gives the core reset on
+``clk`` and one the queue reset on ``qclk``. Inside each two-clock queue, each
+side has one more, which passes the other domain's reset pin through a
+synchronizer of its own clock. All other logic uses the active-high synchronous
+reset that a synchronizer gives, because ASAP7 scan flip-flops have no
 asynchronous reset. The ``clock_gate`` wrapper forces its gate open while its
 domain's reset is asserted, so that every synchronous reset reaches its
-registers whatever the gate's enable holds. While the core is in reset, every
-core port holds its ``ready`` and ``valid`` outputs low. Either reset flushes
-both two-clock queues (Section 9).
+registers whatever the gate's enable holds.
 
 Each reset must be held low for at least 8 cycles of ``clk`` and 8 cycles of
 ``qclk``, which is 10 ns in function mode and 80 ns in shift mode. The table
-below gives the steps that must be complete before the reset is released, each
-in cycles of the clock named.
+below gives the steps that must be complete before the reset is released.
 
 ===================================================================== =========================
 Step                                                                  Cycles
 ===================================================================== =========================
-Reset synchronizer output asserted                                    0 (asynchronous)
+Every reset synchronizer of the reset's pin asserts its output        0 (asynchronous)
 Clock gate latches take the forced enable                             1 of the reset's clock
 First gated edge applies the synchronous reset                        1 of the reset's clock
-Flush request through the other domain's synchronizer, at any phase   3 of the other clock
-Other side registers the request and starts its flush                 1 of the other clock
+Other domain's side of each queue clears its pointers (ungated)       1 of the other clock
 ===================================================================== =========================
 
-The longest chain is therefore 2 cycles of the reset's own clock and 4 of the
-other. For a core reset in function mode that is 2 x 943 + 4 x 1250 = 6.9 ns,
-and for a queue reset 2 x 1250 + 4 x 943 = 6.3 ns, both within 10 ns. In shift
-mode it is 6 cycles of 10 ns against 80 ns. No register needs more than one
-clearing edge, because data registers without a reset are always qualified by a
-valid bit that has one. ``qdesc_ready`` is low from the assertion itself, and
-``qcpl_valid`` as soon as no completion is on offer (Section 9), so neither port
-waits for this chain. The rest of the flush runs after the release, and
-``qdesc_ready`` stays low until it has finished.
+The longest chain is therefore 2 cycles of the slower clock, 2.5 ns in
+function mode and 20 ns in shift mode, well within the minimum length. No
+register needs more than one clearing edge, because data registers without a
+reset are always qualified by a valid bit that has one. No handshake runs
+between the domains, so neither side waits for the other to start. On release,
+each synchronizer lets its reset go two edges of its own clock after the pin
+rises, and the two sides of a queue resume independently. The pointers of a
+side stay at zero until both resets have been released in its domain.
 
 A core reset may be applied only while the host bus is idle or itself in reset.
 Idle means that every AW and AR that the block has issued has had its B response
@@ -141,23 +158,27 @@ Unit             Function
 ================ ==============================================================
 ``buf_banks``    Four bank pairs of ``sram_256x128`` (low and high 16 bytes of a
                  beat) and their four ports on a fixed rotation
-``rx_dma``       Receive stream intake, header snoop (type, window, page index,
-                 offset), link write, configuration decode
-``axi_wr``       AW issue, host read-out, W realignment to the byte offset, B
-                 tracking with ``OUTSTANDING`` slots
-``tx_dma``       Descriptor intake, read request, link read-out, ``ltx_``
-                 framing, acknowledgement merge
-``axi_rd``       AR issue, R realignment, host fill, ``OUTSTANDING`` read slots
+``rx_dma``       Receive stream intake, header decode and checks, lookup
+                 requests, link write, configuration decode
+``axi_wr``       Packet records, host read-out, AW issue, W realignment to the
+                 byte offset, B tracking with ``OUTSTANDING`` slots, receive
+                 completions
+``tx_dma``       Descriptor intake and checks, lookup, page reservation, link
+                 read-out, ``ltx_`` framing, acknowledgement merge, transmit
+                 completions
+``axi_rd``       AR issue with ``OUTSTANDING`` trackers, R realignment, host
+                 fill
 ``xlate``        Translation table on two ``sram_256x64``, 512 valid bits in
-                 flip-flops, round-robin arbiter, check and 64-bit address add
+                 flip-flops, round-robin arbiter, check and address
 ``page_alloc``   Free list of 128 pages, page chains and the caps of both
                  directions
 ``cfg_regs``     Registers written by configuration packets, acknowledgement
                  queue
-``cpl_gen``      Completion records of both directions, drop of stale transmit
-                 completions
+``cpl_gen``      Completion records of both directions, alternating merge,
+                 drop of stale transmit completions
 ``cdc_queue``    Two-clock queue on ``rf_64x64``, Gray pointers, synchronizers
-                 and the flush handshake, used twice
+                 and the other domain's reset synchronizer on each side, used
+                 twice
 Wrappers         ``sram_256x128``, ``sram_256x64``, ``rf_64x64``, ``clock_gate``,
                  ``sync_cell``, ``reset_sync``
 ================ ==============================================================
@@ -200,8 +221,9 @@ read-out one cycle after host fill, so a read-out can follow its writer beat for
 beat. A port moves its next beat only in a cycle in which it reaches that beat's
 pair. Consecutive beats of a packet lie in consecutive pairs, so once a port has
 moved a packet's first beat it moves one beat every cycle. Each port has at
-least four beats of elasticity beyond its pipeline, so realigning to the
-rotation after a bubble costs latency and never rate.
+least four beats of elasticity beyond its pipeline (the intake's seven-beat
+queue, the W queue and the fill and link beat queues of eight), so realigning
+to the rotation after a bubble costs latency and never rate.
 
 4.3 Start slot
 --------------
@@ -210,12 +232,14 @@ The start slot (0 to 3) of a packet is the pair of its first beat, and it is kep
 with the packet. The two writing ports, link write and host fill, choose it by
 the rule below.
 
-* While no earlier packet of the same direction is waiting in the buffer, a
-  packet starts in the pair that the port reaches in the cycle its first beat is
-  ready, so the first beat never waits.
-* While an earlier packet is still waiting, a packet starts in the pair after the
-  previous packet's last beat, and its first beat waits up to three cycles for
-  that pair.
+* While the read-out port of the same direction has no work left on earlier
+  packets, a packet starts in the pair that the writing port reaches in the
+  cycle its first beat is ready, so the first beat never waits.
+* Otherwise a packet starts in the pair that follows the previous packet. For
+  receive that is the pair that host read-out reaches once it has read the
+  previous packet's last stored beat and issued the burst beats that follow it
+  without a read. For transmit it is the pair after the previous packet's last
+  beat. The first beat waits up to three cycles for that pair.
 
 The second case keeps the stored packets of a backlog contiguous in the
 rotation, so the read-out port moves from one packet's last beat to the next
@@ -236,34 +260,51 @@ backlog, where read-out sets the rate and the elasticity absorbs the wait.
 The header beat carries the type, the translation index (window and page), the
 byte offset in the host page and a tag. Its checks and their order are given in
 "Seacliff-PBUF Port and Register Interface", Section 3.2. The table below gives
-the pipeline from the transfer of the header beat on ``lrx`` at edge 0.
+the pipeline of a packet that finds the table free and host read-out idle,
+from the transfer of its header beat on ``lrx`` at edge 0. The header is
+decoded and checked in cycle 0, when the arbiter also grants its lookup and the
+link writer and host read-out both take its first beat.
 
 ====== =============================================== ===========================================
 Edge   Header and address                              Data
 ====== =============================================== ===========================================
-1      Input register, decode                          Input register
-2      Arbiter grant, table address register           Link write to the start slot
-3      Table read                                      Host read-out request for the start slot
-4      Entry, check, 64-bit add, register              Read data register after the pair selection
-5      AW register (AW valid)                          Byte shift, W register (first W valid)
+0      Header transfer loads the input register        Input register
+1      Table address register, packet record           Link write of the header beat to the
+                                                       start slot, host read-out request
+                                                       register for the same slot
+2      Table read                                      Bank read, one cycle after the link write
+3      Valid bit, permission check and address         Read data register, after the pair
+       (page number above the 12-bit offset) register  selection chain
+4      AW register after the decision (AW valid)       W register after the byte shift (first W
+                                                       valid)
 ====== =============================================== ===========================================
 
-Host read-out starts on a packet before its translation is known. Its W beats
-wait in a W queue until the packet's AW has issued, and a packet that fails a
-check is read out and dropped with no host-bus traffic. Its completion keeps its
-place in packet order behind earlier B responses.
+Such a packet therefore has AW valid and its first W valid both 4 cycles after
+its header transfer. The ``fairness`` run measured 4 cycles from header to AW
+for packets sent alone. Host read-out starts on a packet before its translation
+is known, in the same cycle as its link write at the earliest. Its W beats wait
+in the W queue until the packet is decided, and a packet that fails a check is
+read out and dropped with no host-bus traffic. A packet that fails a header
+check (``TYPE``, ``OFF``, ``COUNT`` or ``CROSS``) stores its first beat only. One
+that fails its lookup (``MISS`` or ``PERM``) is stored whole and read out. The
+completion of a dropped packet keeps its place in packet order behind earlier B
+responses.
+
+The decision of a packet that passes waits until host read-out has started on
+it, because the first W follows that start by four edges. The AW therefore comes
+at edge 4 or two cycles after the read-out start, whichever is later, and the
+first W four edges after the read-out start. An idle cycle inside the previous
+packet makes link write wait up to three cycles for its next pair, and so does
+the start-slot rule while read-out still has work on an earlier packet. In that
+worst case the header is written and read out from cycle 3, the AW comes at
+edge 5 and the first W at edge 7. A transmit lookup in the same cycle can delay
+the grant by one cycle, which moves the AW to edge 5 with the first W beside it.
 
 The limits are AW valid at most 6 cycles after the header transfer and the first
 W valid at most 2 cycles after AW valid ("Seacliff-PBUF Port and Register
-Interface", Section 9.2). With the table free, the pipeline gives both at
-edge 5. An idle cycle inside the previous
-packet makes the link write port wait up to three cycles for its next pair, and
-so does the start-slot rule while an earlier packet is waiting. Either way the
-header of the next packet is written at edge 5 at the latest, and its first W is
-valid at edge 8. The AW therefore issues at the later of edge 5 and two cycles
-before its first W. In that worst case the AW comes at edge 6 and the first W at
-edge 8, which keeps both limits. A transmit lookup in the same cycle can delay
-the grant by one cycle.
+Interface", Section 9.2). The ``latency`` run measured a worst case of 5 and 2
+(``aw_latency_cycles`` and ``w_lag_cycles``, Section 16.3), both in the packets
+behind a packet with an idle cycle inside it.
 
 5.2 Byte count and configuration
 --------------------------------
@@ -278,29 +319,37 @@ which AXI requires.
 A configuration packet (type 12) carries one table or register write. It passes
 through the receive lookup slot in packet order, so every later data packet sees
 the write. Each configuration packet is acknowledged by a one-beat packet on
-``ltx`` (type 10), sent between transmit packets.
+``ltx`` (type 10), sent between transmit packets. Acknowledgements wait in a
+queue of four in ``cfg_regs``, and the intake holds the next configuration
+header while that queue is full.
 
 A receive completion is written after the packet's B response, or after its
-header check if it was dropped. Completions of one direction keep packet order,
-and the order between the two directions is free.
+decision if it was dropped. Completions of one direction keep packet order.
+When completions of both directions wait to enter the completion queue,
+``cpl_gen`` takes them alternately ("Seacliff-PBUF Port and Register
+Interface", Section 6).
 
 6. Transmit path
 ================
 
 A descriptor crosses the descriptor queue into the core and is checked for
 ``OFF``, ``COUNT`` and ``CROSS``. Its lookup then gives ``MISS``, ``PERM`` or the
-host address. A descriptor that passes reserves its pages (Section 7) before its
-AR issues, so a read never waits for buffer space once its data returns. The R
-beats are realigned from ``araddr mod 32`` to packet order and written through
-the host fill port, with the start-slot rule of Section 4.3.
+host address. A descriptor that failed a check takes the same three pipeline
+stages as a lookup, so that every descriptor keeps its order. A descriptor that
+passes reserves its pages (Section 7) before its AR issues, so a read never
+waits for buffer space once its data returns. The R beats are realigned from
+``araddr mod 32`` to packet order and written through the host fill port, with
+the start-slot rule of Section 4.3.
 
 A packet is sent on ``ltx`` once its last beat is stored, through the link
 read-out port. A read error therefore never truncates a link packet. If any beat
 had a response other than OKAY, the packet is not sent and the descriptor
 completes with ``HOSTERR``. ``ltx_count`` is held on every beat, and the bytes of
 the last beat beyond the count are zero. Acknowledgements are merged between
-packets, never inside one. The transmit completion follows the transfer of the
-packet's last beat on ``ltx``, in descriptor order.
+packets, never inside one, and one that is waiting goes ahead of the next
+packet. The transmit completion follows the transfer of the packet's last beat
+on ``ltx``, in descriptor order, and alternates with receive completions while
+both wait.
 
 7. Page budget
 ==============
@@ -309,11 +358,14 @@ The 128 pages are shared between the two directions through the free list and
 the page chains of ``page_alloc``. A page returns to the free list once the
 read-out port of its direction has read its last slot. A packet of ``b`` beats
 needs at most ``ceil((3 + b) / 8)`` pages at the worst start slot, which is 17
-for a 4 KB packet and 1 for a 128-byte packet.
+for a 4 KB packet and 1 for a 128-byte packet. Transmit reserves that many
+before its read. Receive takes its pages as link write reaches them.
 
 Each direction may hold at most its cap. ``RX_PAGE_CAP`` sets the receive cap,
 from 17 to 111 with a reset value of 48, and transmit may hold the rest, 80 at
-reset. The range keeps room for one 4 KB packet in each direction. The table
+reset. The range keeps room for one 4 KB packet in each direction. The
+allocator keeps one page on offer to each direction and a spare behind it, so
+that a page can be taken in every cycle, and both count as held. The table
 below gives the cases that set the reset value.
 
 =============================== ================= =============================================
@@ -322,7 +374,8 @@ Case                            Pages             Outcome
 Receive backlog at a cap of 96  transmit 32       One 4 KB read at a time, about 48% of
                                                   transmit full rate
 Receive backlog at a cap of 48  transmit 80       Four 4 KB reservations (68 pages), full rate
-Minimum-size reads in flight    2 x OUTSTANDING   64 pages at the default, within 80
+Minimum-size reads in flight    2 x OUTSTANDING   32 pages at an ``OUTSTANDING`` of 16, well
+                                                  within 80
 Receive at full rate            a few             Pages are held only from link write to
                                                   host read-out
 =============================== ================= =============================================
@@ -338,19 +391,42 @@ read-out), which is three packet times at full rate. The 80 pages left by a cap
 of 48 hold four such reservations, one more than full rate needs. They also
 hold the pages of 2 x ``OUTSTANDING`` minimum-size packets, twice what the read
 trackers can have on the host bus, so packets waiting between fill and read-out
-never stop a read. Above an ``OUTSTANDING`` of 40 that second margin no longer
-holds in full, and the choice of ``OUTSTANDING`` in Section 8 is checked against
-it. Receive pages are never held over the host round trip, because a receive
-page is freed when host read-out leaves it. The receive cap only bounds a
-backlog, and 48 pages still hold two 4 KB packets.
+never stop a read. At the chosen ``OUTSTANDING`` of 16 that takes 32 pages, and
+the margin holds with room. Receive pages are never held over the host round
+trip, because a receive page is freed when host read-out leaves it. The receive
+cap only bounds a backlog, and 48 pages still hold two 4 KB packets.
+
+The page caps are not the only bound on what a direction holds. The table below
+gives what the bench measured with the outgoing side of a direction stopped.
+Each case meets the specification, but a stalled direction stops well before
+its cap unless its packets are long.
+
+================================ ====================== ==========================================
+Case                             Run                    Outcome
+================================ ====================== ==========================================
+W held, 128-byte packets         ``backlog``            Receive stops after about 9 packets. Its
+                                                        eight packet records and the W queue fill
+                                                        long before the page cap.
+W held, 4 KB packets             ``config``             Receive takes 381 beats at a cap of 48
+                                                        and 141 at a cap of 17, which fills the
+                                                        cap.
+``ltx_ready`` held, 1 KB reads   ``config``             Transmit reads 16 packets at a cap of 80
+                                                        (80 pages) and 20 at 111.
+``ltx_ready`` held, 128-byte     see below              Transmit stops at about 23 reads, a limit
+reads                                                   on the packets that its trackers, records
+                                                        and queues hold, not on pages.
+================================ ====================== ==========================================
+
+The last row was seen on the bench with ``ltx_ready`` held low under the
+workload's 128-byte descriptors, and no run of Section 16 prints it. Transmit
+then held about 25 of its 80 pages.
 
 8. Host-bus trackers
 ====================
 
 ``OUTSTANDING`` sets the number of host-bus transactions tracked in each
-direction. It may take any value from 16 to 64, and it is set at the first
-synthesis to the value whose cell count comes nearest 50,000. This
-specification will then state the chosen value. Until then it is 32.
+direction. It may take any value from 16 to 64, and it was set at the first
+synthesis to the value whose cell count came nearest 50,000. That value is 16.
 
 A tracker slot is held for the host round trip at the pins plus the block's own
 overhead. The round trip runs from the AW handshake to the B handshake for a
@@ -370,33 +446,46 @@ Total beyond the round trip                                3          7
 A 128-byte packet takes 4 cycles at full rate and one transaction, so full rate
 holds while the round trip plus the overhead is at most ``4 x OUTSTANDING``
 cycles, that is, while the round trip is at most ``4 x OUTSTANDING - 8`` cycles.
-The table below gives that bound over the range.
+The table below gives that bound over the range, with the cell count of the
+whole design from the synthesis of each value (run record "Run record: choice
+of OUTSTANDING", RTL of commit 1b4cce5). The chosen row is 16.
 
-============== ============================
-OUTSTANDING    Largest round trip at full
-               rate (cycles)
-============== ============================
-16             56
-32             120
-64             248
-============== ============================
+============== ================ ============================
+OUTSTANDING    Cells after      Largest round trip at full
+               synthesis        rate (cycles)
+============== ================ ============================
+16 (chosen)    57,306           56
+32             61,291           120
+64             67,979           248
+============== ================ ============================
 
 Beyond the bound, the rate on 128-byte packets falls to about
 ``4 x OUTSTANDING / (round trip + 8)`` of full rate. The workload runs at the
-largest round trip that the chosen value allows, 120 cycles at 32.
+largest round trip that the chosen value allows, 56 cycles, and its second
+phase at 136 cycles, where the rate must lie between 44.44% and 47.06%.
 
-9. Resets of one domain and the queue flush
-===========================================
+9. Resets of one domain and the two-clock queues
+================================================
 
-9.1 Flush
----------
+9.1 Queue resets
+----------------
 
-Either reset flushes both two-clock queues through a request and acknowledge
-handshake inside ``cdc_queue``. From the assertion of either reset until both
-sides have finished the flush, ``qdesc_ready`` is low and ``qcpl_valid`` is low
-once no completion is on offer. Descriptors and completions held in the queues
-are lost. After the last reset is released, ``lrx_ready`` rises within 8 cycles
-and ``qdesc_ready`` within 16 cycles of ``qclk``.
+No request or acknowledgement crosses between the clocks for a reset. Each side
+of each two-clock queue passes the other domain's reset pin through a
+``reset_sync`` of its own clock, and clears its pointers and its part of the
+queue while either its own reset or that one is asserted. Either reset therefore
+clears both sides of both queues at once, asserted asynchronously and released
+synchronously in each domain, and only the Gray pointers cross between ``clk``
+and ``qclk`` otherwise. The crossings are listed in the sign-off configuration
+with these reset synchronizers as their only receivers.
+
+From the assertion of either reset, ``qdesc_ready`` is low, and it stays low
+until both resets have been released in the ``qclk`` domain. A queue reset
+takes ``qcpl_valid`` low at once. A core reset alone lets no new completion be
+offered, and a completion already on offer stays (Section 9.3). Descriptors and
+completions held in the queues are lost. After the last reset is released,
+``lrx_ready`` rises within 8 cycles and ``qdesc_ready`` within 16 cycles of
+``qclk``.
 
 A core reset loses every packet, descriptor, completion and acknowledgement in
 the core. It clears the 512 valid bits of the table and returns the registers to
@@ -408,19 +497,23 @@ and host-bus traffic continues. The port-level outcome of each case is given in
 ------------------------------
 
 After a queue reset alone, the completions of the transmit descriptors that the
-core took before the flush began must be dropped, although their packets are
-still sent. The freshly reset queue engine would otherwise take them for
-completions of new descriptors. Receive completions made after the flush are
-delivered.
+core took before the reset must be dropped, although their packets are still
+sent. The freshly reset queue engine would otherwise take them for completions
+of new descriptors. Receive completions made after the reset are delivered.
 
-The drop is counted. When a flush begins, the number of transmit descriptors in
-the core that have no completion yet becomes the number of coming transmit
-completions to drop, and ``cpl_gen`` discards transmit completions while that
-number is above zero, counting it down. Transmit completions leave in descriptor
-order, and every stale one is older than every descriptor taken after the
-flush, so the count drops exactly the stale ones. At a second flush the count is
-taken again, and the stale descriptors not yet completed are part of it, so any
-number of queue resets in a row stays exact.
+The drop is counted. ``cpl_gen`` sees the reset as the flush output of the
+descriptor queue's core side, which is high while either reset is asserted in
+the ``clk`` domain. While it is high, no descriptor reaches the core,
+transmit completions are taken and discarded, and the number of transmit
+descriptors in the core that have no completion yet is copied into a drop count
+every cycle. Once it falls, ``cpl_gen`` discards transmit
+completions while that count is above zero, counting it down. Transmit
+completions leave in descriptor order, and every stale one is older than every
+descriptor taken after the reset, so the count drops exactly the stale ones. At
+a second reset the count is taken again, and the stale descriptors not yet
+completed are part of it, so any number of queue resets in a row stays exact.
+While the flush output is high, receive completions wait and the staging
+register of the completion queue is cleared.
 
 A single epoch bit carried with each descriptor does not work. It returns to
 its old value after two queue resets in a row, so a descriptor taken before the
@@ -431,11 +524,13 @@ its completion passes as new.
 ---------------------------------------
 
 A core reset alone does not withdraw a completion that is already offered on
-``qcpl``. The completion is held, with its data, until ``qcpl_ready`` takes it,
-and only then does the queue side complete its flush and hold ``qcpl_valid``
-low. The queue engine is not in reset, and the hold rules forbid dropping
-``valid`` before the transfer. When ``qrst_n`` is asserted as well, the queue
-engine is itself in reset and the offer ends with the flush.
+``qcpl``. The read side of the completion queue holds it, with its data, until
+``qcpl_ready`` takes it. The queue engine is not in reset, and the hold rules
+forbid dropping ``valid`` before the transfer. Meanwhile the descriptor queue
+stays closed. The completion queue's holding flag drives the descriptor queue's
+hold input, which keeps ``qdesc_ready`` low until one ``qclk`` cycle after the
+held completion has been taken. When ``qrst_n`` is asserted as well, the queue
+engine is itself in reset and the offer ends at once.
 
 10. Memories
 ============
@@ -464,15 +559,19 @@ The shipped behavioural models do not fit. The register file's has the wrong
 ports and the RAMs' OR their writes into the stored word, so the project writes
 its own model of each macro with the pin names of its LEF.
 
-11. Timing budgets
-==================
+11. Timing
+==========
+
+11.1 Budgets
+------------
 
 The core period of 943 ps less 28 ps of setup uncertainty leaves 915 ps for a
 path between registers. At SS a scan flip-flop takes 70 to 90 ps from clock to
 output and needs about 20 ps of setup, so about 800 ps remain for logic and
 wire, 760 ps after the 5% derate. That is about 20 gate levels of 35 to 40 ps,
 and every stage of the design is cut to that depth. The table below gives the
-budgets at the block's boundaries and on its critical internal paths.
+budgets at the block's boundaries and on its critical internal paths, with the
+estimates that the design was planned with.
 
 =================================== ========== ============= ==============================================
 Path                                Budget     Estimate      Basis
@@ -482,8 +581,8 @@ Register to register, ``clk``       915                      About 800 for logic
 Register to register, ``qclk``      1212                     1250 less 38 ps uncertainty
 Bank read to read register          915        480           240 read, four chained 2:1 selects with the
                                                              wire between pairs (about 220), setup
-Lookup at edge 4                    915        300           240 read, select between the two table
-                                                             macros, check, setup
+Table read to entry register        915        300           240 read, select between the two table
+(edge 3)                                                     macros, check, setup
 Write into a macro                  825        under 300     50 ps macro setup, clock up to 40 ps early
 Hold at a macro input               58                       50 ps macro hold and 8 ps uncertainty
 Link input and output               535                      943 less 28 less 380
@@ -492,7 +591,8 @@ Queue engine input and output       652                      1250 less 38 less 5
 ``m_axi_wready`` to W load enable   445        about 290     One gate, four buffer levels to 290
                                                              registers, data select, setup
 ``ltx_ready`` to load enable        535        about 290     As above, 272 registers
-Crossing between clocks             943                      Bound on every synchronized path
+Crossing between clocks             943                      Bound on every synchronized path, 10 ns in
+                                                             shift mode
 =================================== ========== ============= ==============================================
 
 The SRAM read figures are estimates, because they rest on the typical-only
@@ -508,9 +608,46 @@ of the 58 ps that a macro input needs for hold. The early macro clock covers
 most of that, and hold buffers at the macro inputs cover the rest.
 
 The translated address is the entry's page base plus the 12-bit offset. The page
-base is a multiple of 4096 and the offset is below 4096, so the 64-bit sum
-carries nothing into bits 63:12 and costs no logic levels. A full 64-bit
-parallel-prefix adder of about 8 levels would still fit edge 4, at about 620 ps.
+base is a multiple of 4096 and the offset is below 4096, so the sum is the page
+number placed above the offset, with no carry and no logic levels.
+
+11.2 Timing exceptions
+----------------------
+
+The constraints hold the exceptions of the table below, each with its reason.
+The layout flow reads the same file with no mode set, which times function and
+shift paths together with ``scan_en`` free.
+
+====================================== ================ =================================================
+Exception                              Modes            Reason
+====================================== ================ =================================================
+Maximum delay of one core period to    All              A synchronizer samples at any phase. The bound
+every synchronizer first stage, and                     keeps the bits of one Gray pointer within one
+no hold check there                                     capture period of each other.
+Maximum delay of one core period from  All              Each reset pin also clears the other domain's
+``rst_n`` to ``qclk`` and from                          side of both queues, through that domain's reset
+``qrst_n`` to ``clk``, and no hold                      synchronizer, which absorbs removal. The reset's
+check on these paths                                    own domain keeps its recovery and removal checks.
+``scan_en`` to ``clk``: setup          Layout flow      ``scan_en`` is static in function mode and
+multicycle of 10, hold of 9                             changes only in shift mode, where both clocks run
+                                                        at 10 ns.
+``scan_en`` to ``qclk``: maximum       Layout flow      As above, for the ``qclk`` flip-flops, which see
+delay of 10 ns, no hold check                           ``scan_en`` as an input of the other clock.
+``scan_en`` held at 0 or 1 by case     Function, shift  Each mode times only its own paths.
+analysis
+====================================== ================ =================================================
+
+11.3 Results
+------------
+
+The whole sign-off command timed the layout of Run 4 (run record "Run 4: first
+whole sign-off", RTL with ``OUTSTANDING`` at 16) with extracted parasitics in
+both modes at SS, TT and FF. The worst setup slack was +60.3 ps and the worst
+hold slack +10.2 ps, and the slack, crossings and clocks checks passed. The
+flow's own final report of Run 6 (run record "Run 6: M7 every 5.4 um outside the
+row"), with the denser grid, gave +34.5 ps of setup at SS and +28.8 and +13.2 ps
+of hold at SS and FF. The sign-off timing checks have not been run on the layout
+of Run 6. Every figure that rests on the SRAM timing view is an estimate.
 
 12. Floorplan
 =============
@@ -519,50 +656,68 @@ parallel-prefix adder of about 8 levels would still fit edge 4, at about 620 ps.
 ---------------------
 
 Utilization is the area of standard cells and macros over the core area. The
-table below gives the estimate, which the first synthesis replaces.
+outline was sized from the netlist of the frozen RTL at a starting utilization
+of 46%, once every flip-flop had been swapped for its scan flip-flop, with a
+core 1.41 times as wide as it is high and a margin of 2 um to the die edge.
+Utilization is held down because the 256-bit buses are wire-bound. Since the
+RTL freeze the die and core are fixed figures of the flow settings, so that a
+later netlist cannot move the macros or the bumps' feed points, and the
+floorplan check fails a layout whose outline differs. The table below gives the
+figures of the frozen RTL (run record "Run record: RTL freeze") and of the
+layout of Run 4, which was built from the same RTL.
 
-================================================ ==============
-Part                                             Area (um2)
-================================================ ==============
-Flip-flops, about 14,000 scan flip-flops         5,100
-Other cells, about 36,000                        3,600
-Macros                                           13,108
-Total                                            21,808
-================================================ ==============
+================================================ ============================ ==================
+Figure                                           Value                        Source
+================================================ ============================ ==================
+Cells after synthesis                            57,380                       RTL freeze
+Registers after synthesis                        21,433                       RTL freeze
+Area after synthesis, macros included            22,955 um2                   RTL freeze
+Die                                              279.8 x 199.3 um, 1.404:1    Run 4
+Core                                             275.8 x 194.9 um, 53,760 um2 Run 4
+Starting utilization                             46.1%                        Run 4
+Cells after placement                            64,965                       Run 4
+Cells in the final layout                        90,797                       Run 4
+Standard-cell area, final utilization            14,536 um2, 51.4%            Run 4
+Standard-cell area, final utilization            14,756 um2, 51.8%            Run 6
+Macros                                           13,108 um2                   Section 10
+================================================ ============================ ==================
 
-At the starting utilization of 46% the core is about 47,400 um2, which is about
-258 x 184 um at 1.4:1 (width over height). Utilization is held down because the
-256-bit buses are wire-bound. The first synthesis fixes these figures, and the
-outline is frozen with the RTL.
+The synthesis at the choice of ``OUTSTANDING`` gave 57,306 cells on an earlier
+RTL (Section 8). The plan had estimated 50,000 cells, 8,700 um2 of standard cells
+and a core of 258 x 184 um. Tap and end cells and port buffers were added
+before placement, and the clock tree and the hold and setup repair added the
+rest.
 
 12.2 Bank row and bands
 -----------------------
 
 The eight bank macros lie in one row across the middle of the core, 84 um tall,
-with pair 0 in the west. Each pair is two macros facing one channel, the west
-one mirrored (MY) and the east one in R0, so that both pin edges face the
-channel. The channel holds the pair's write select, address register and its
-stage of the read selection. Between pairs the pinless backs abut with only the
-halo. A channel is 16 um wide, which gives it about 1,300 um2 for the pin
-access of two facing macros and its few hundred select cells and repeaters. The
-row is then about 204 um long, which leaves about 27 um at each end. The table
-below gives the bands around the row.
+from x = 38.0 to 241.8 um and y = 58.3 to 142.3 um, with pair 0 in the west.
+Each pair is two macros facing one channel, the west one mirrored (MY) and the
+east one in R0, so that both pin edges face the channel. The channel is 16 um
+wide and holds the pair's write select, address register and its stage of the
+read selection. Between pairs the pinless backs stand 2 um apart, the halo. The
+row is 203.8 um long and centred in the core. Macro origins are snapped to
+0.432 um in x and 2.16 um in y, so that the macros' M4 pins land on M4 tracks.
+The table below gives the bands around the row in the layout of Run 4.
 
 ============ ====================== ===============================================
-Band         Size (um, estimate)    Contents
+Band         Size (um)              Contents
 ============ ====================== ===============================================
-West         27 x 84                ``rx_dma``, ``tx_dma`` framing, link ports
-East         27 x 84                ``axi_wr``, ``axi_rd``, AXI ports
-North        258 x 50               Queue macros at the north edge, descriptor and
-                                    completion logic, translation table toward
-                                    the east
-South        258 x 50               ``page_alloc``, the clock trunk, scan ports
+West         36.0 x 84              ``rx_dma``, ``tx_dma`` framing, link ports
+East         36.1 x 84              ``axi_wr``, ``axi_rd``, AXI ports
+North        275.8 x 54.8           Queue macros at the north edge near the middle,
+                                    translation table toward the east, descriptor
+                                    and completion logic
+South        275.8 x 56.2           ``page_alloc``, the clock trunks, scan ports
 ============ ====================== ===============================================
 
 The west and east bands are narrow, so the link and AXI logic also spreads into
-the ends of the north and south bands. The translation macros are 42 um tall in
-a 50 um band, which leaves little room above them. They stand toward the east
-because the lookup result feeds the AW and AR registers.
+the ends of the north and south bands. The two translation macros stand against
+the north edge at x = 195.3 to 238.7 um, facing a 10 um channel, because the
+lookup result feeds the AW and AR registers. The two queue macros stand against
+the north edge at x = 105.4 to 130.1 um, facing an 8 um channel, under the
+queue engine's pins, with the completion queue in the west.
 
 12.3 Routing over the row
 -------------------------
@@ -581,64 +736,95 @@ read-out from pair 3 west to pair 0. Every boundary between pairs then carries
 four 256-bit buses, the two write buses and the two read chains, with the
 addresses and enables about 1,064 nets, 81% of the tracks. The link-side buses
 may also reach the channels from their north and south ends through the bands.
-No power strap runs on M6 over the row. The power grid's connections from M7 to
-M5 there stand on short M6 landing pads, kept to eight rows common to the whole
-row, so that they take about 16 of the 1,312 tracks (Section 14). If global
-routing still overflows at the row, the fallback is a two-by-two array of pairs
-with a horizontal channel between its rows.
+No power strap crosses the row on M6. The grid's connections from M7 to M5
+there stand on short M6 landing rows, eight a rail, 0.16 um wide, cut at the
+three gaps between the pairs' backs, which take about 48 of the 1,312 tracks
+(Section 14).
+
+The table below gives the global route's overflow after the clock tree and its
+repairs in the recorded runs. The tightest area lies at the north end of pair
+1's channel in every run. The detailed router has closed the remaining overflow
+with no violation in every run that reached it, and the sign-off routing and
+DRC checks passed on Run 4. The fallback of a two-by-two array of pairs has not
+been needed.
+
+===== ======================================== ==========================
+Run   Change                                   Overflow (tracks)
+===== ======================================== ==========================
+2     M5 straps 0.696 um every 2.16 um over    790 (M3 261, M7 254,
+      the row                                  M6 139)
+3     M5 straps 0.504 um every 5.4 um, M6      187 (M6 101, M4 48)
+      landing rows
+4     RTL with ``OUTSTANDING`` at 16           235 (M6 104, M4 80)
+5     Soft blockages at the channel mouths,    253 (M6 189, M4 27)
+      dropped
+6     M7 every 5.4 um outside the row          238
+===== ======================================== ==========================
 
 12.4 Pins
 ---------
 
 Each interface has its own edge, as the table below gives, with pin counts from
-"Seacliff-PBUF Port and Register Interface", Section 2. Pins on the west and east
-edges use the horizontal layers M4 and M6, and those on the north and south
-edges the vertical layers M5 and M7.
+"Seacliff-PBUF Port and Register Interface", Section 2 and the edge lengths of
+Run 4. Pins on the west and east edges use the horizontal layers M4 and M6
+(0.048 and 0.064 um pitch), and those on the north and south edges the vertical
+layers M5 and M7 (0.048 and 0.064 um pitch). The pitch in the table is the span
+over the pin count, before the pins are shared between the two layers.
 
-===================== ============== ====== ======== ===================================
-Edge                  Interfaces     Pins   Length   Pitch needed
-                                            (um)
-===================== ============== ====== ======== ===================================
-West                  ``lrx_``,      546    184      0.34 um, one in seven M4 tracks,
-                      ``ltx_``                       or one in fourteen M4 and one in
-                                                     ten M6 tracks when split
-East                  ``m_axi_``     704    184      0.26 um, one in five M4 tracks,
-                                                     or about one in ten M4 and one
-                                                     in eight M6 tracks when split
-North                 ``qdesc_``,    132    258      1.95 um over the whole edge, or
-                      ``qcpl_``                      0.23 um (one in five M5 tracks)
-                                                     when kept within 30 um of the
-                                                     queue macros
-South                 ``scan_``      33     258      Free
-South-west corner     clocks and     4
+===================== ============== ====== ================== ===================================
+Edge                  Interfaces     Pins   Span (um)          Pitch
+===================== ============== ====== ================== ===================================
+West                  ``lrx_``,      546    199.3, whole edge  0.365 um, one pin in 7.6 M4 tracks
+                      ``ltx_``
+East                  ``m_axi_``     704    199.3, whole edge  0.283 um, one pin in 5.9 M4 tracks
+North                 ``qdesc_``,    132    84.7, within 30 um 0.642 um, one pin in 13.4 M5 tracks
+                      ``qcpl_``             of the queue
+                                            macros
+South                 ``scan_``      33     243.8              7.4 um
+South-west corner     clocks and     4      12 from the corner
                       resets
 Total                                1,419
-===================== ============== ====== ======== ===================================
+===================== ============== ====== ================== ===================================
 
 The east edge is the densest, and it spreads its pins over the whole height so
-that the W and R buses reach the AXI logic beside the row and in the bands.
+that the W and R buses reach the AXI logic beside the row and in the bands. The
+floorplan check of Run 4 found all 1,419 pins on their edges and layers.
 
 13. Clock
 =========
 
 Both clock pins sit at the south-west corner, next to the adapter's clock
-generator. The ``clk`` trunk runs on M6 and M7 along the south band, about 130 um
-to the middle of the bank row, and branches north and south there. Its buffers
-are kept out of the pair channels, where the selects and macros draw the most
-current. The ``qclk`` tree runs from the corner through the west band to the
-north band, where all its registers and the queue macros lie.
+generator. The ``clk`` trunk is two SLVT BUFx24 buffers along the middle of the
+south band, at y = 30.2 um, the second at the middle of the bank row
+(x = 139.9 um), where the tree branches north and south. The ``qclk`` trunk is
+three SLVT BUFx16f buffers up the west band, at x = 20.0 um, to the north band,
+where its registers and the queue macros lie. The trunk buffers are placed and
+marked untouchable before the tree is built. The tree builder starts at the
+clock pins with SLVT buffers and a skew goal of 40 ps, and balances the
+branches behind the clock gates with the rest. Placement blockages over the pair channels keep tree buffers out of them
+while the tree is built, since the selects and macros draw the most current
+there.
 
 The targets are a skew of at most 80 ps over every sink of a clock, macro clock
 pins included, and an insertion delay of at most 350 ps at every corner. The
-farthest ``clk`` sink, in the north-east corner, lies about 400 um of wire from
-the pin, which gives about 300 ps of insertion at SS through about ten buffer
-levels (estimate).
+table below gives the figures of the project's clock check in the recorded
+runs. The insertion delay at SS is within 3 ps of its limit in Run 6.
+
+============================== ============ ============
+Figure                         Run 4        Run 6
+============================== ============ ============
+``clk`` insertion at SS        334.4 ps     347.6 ps
+``clk`` skew at SS             57.3 ps      71.2 ps
+``clk`` insertion, skew at FF  225.4, 40.4  not recorded
+``qclk`` insertion, skew at SS 215.9, 40.9  not recorded
+============================== ============ ============
 
 The SRAM clock pins are taken off the tree before it is built and joined to it
-afterwards at a level that clocks them 20 to 40 ps early. That helps the read
-path and the 50 ps input hold at once, and it stays within the skew target.
-Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test
-enable on ``scan_en``.
+afterwards, each to the nearest tree buffer of its own ungated clock whose output
+leads the mean register arrival by 20 to 40 ps. That clocks the macros slightly
+early, which helps the read path and the 50 ps input hold at once, and it stays
+within the skew target. Clock gates are ICG cells behind the ``clock_gate``
+wrapper, with their test enable on ``scan_en``.
 
 14. Power grid
 ==============
@@ -647,38 +833,43 @@ enable on ``scan_en``.
 ---------------------
 
 VDD and VSS come from bumps on a 50 um pitch across the block, in a checkerboard.
-The bump at (25 + 50i, 25 + 50j) um from the lower-left corner of the block is
-VDD where i + j is even and VSS where it is odd. Bumps of the same rail are
-therefore 70.7 um apart on the diagonals, and each serves 5,000 um2. Each bump
-feeds only its own net's straps within its 20 um landing. These landings are the
-supply sources given to the sign-off analysis. The table below gives the use of
-each layer.
+The bump at (25 + 50i, 25 + 50j) um from the lower-left corner of the die is
+VDD where i + j is even and VSS where it is odd. The die of Run 4 holds 24
+bumps, 12 of each net. Bumps of the same rail are therefore 70.7 um apart on the
+diagonals, and each serves 5,000 um2. Each bump feeds only its own net's straps
+within its 20 um landing. These landings are the supply sources given to the
+sign-off analysis, generated from the floorplan. The table below gives the use
+of each layer as built.
 
-====== =========== ==========================================================
+====== =========== ==============================================================
 Layer  Direction   Use
-====== =========== ==========================================================
-M9     Vertical    Straps only, VDD and VSS alternating at a fine pitch
-M8     Horizontal  Straps only, VDD and VSS alternating at a fine pitch
-M7     Vertical    Straps, densest over the bank row
-M6     Horizontal  Straps in the bands only, none over the bank row
-M5     Vertical    Straps, densest over the bank row, onto the macros' M4
-                   power pins
+====== =========== ==============================================================
+M9     Vertical    Straps of 2.0 um every 10 um a rail, VDD and VSS alternating
+M8     Horizontal  Straps of 2.0 um every 10 um a rail, VDD and VSS alternating
+M7     Vertical    Straps of 0.544 um every 5.4 um a rail, over the row and
+                   outside it
+M6     Horizontal  Straps of 0.288 um every 5.4 um a rail in the bands, kept 1 um
+                   clear of the row. Over the row, only the landing rows of
+                   Section 12.3
+M5     Vertical    Straps of 0.504 um every 5.4 um a rail over the row and every
+                   3.24 um elsewhere, onto the macros' M4 power pins. Over each
+                   queue register file a grid of its own, 0.312 um every 1.08 um
+                   a rail
 M2, M1 Horizontal  Rails along the standard-cell rows
-====== =========== ==========================================================
+====== =========== ==============================================================
 
-Since no M6 strap runs over the row, M7 straps there lie over M5 straps of the
-same net and connect to them through stacked vias on M6 landing pads.
+Since no M6 strap runs across the row, M7 straps there connect to M5 straps of
+the same net through stacked vias on the M6 landing rows.
 
-14.2 Drop limit and budget
---------------------------
+14.2 Drop limit, budget and results
+-----------------------------------
 
 The static drop limit is 3% of the supply per rail at 1.25 times the workload's
 power. Static drop is linear in current, so at 1.0 times the limit is 2.4%,
 which is 16.8 mV of the 0.7 V supply at TT. The bank row draws the most current.
 Its eight macros take 32 mW on 11,236 um2, which is 45.7 mA per rail at 1.0
-times and 57 mA at 1.25 times, or 4.1 uA/um2 at 1.0 times. The standard cells'
-power is not known before the first power run, and the budget assumes at most
-1.5 uA/um2 in the cell areas. Both current figures are estimates.
+times and 57 mA at 1.25 times, or 4.1 uA/um2 at 1.0 times. The budget assumed at
+most 1.5 uA/um2 in the cell areas. Both current figures are estimates.
 
 The table below gives the budget of each part of the grid at 1.0 times, added
 along the worst path from a bump to a macro or cell pin. The sheet resistances
@@ -692,10 +883,11 @@ Part                                     Budget   Share  Condition that holds it
 Bump landing, M9 and M8 mesh             7.0      1.0    Spreading from a 20 um landing over 5,000 um2 at
                                                          4.1 uA/um2 gives 2.86 mV per ohm/sq, so each
                                                          rail's mesh must stay under 2.4 ohm/sq.
-                                                         Straps of 1.6 um every 10 um per rail give 2.1
-                                                         on M8 and 2.2 on M9, 6.2 mV.
-M7 straps                                1.4      0.2    Straps of 0.544 um every 4 um per rail over the
-                                                         row, fed by M8 every 10 um, drop 0.15 mV.
+                                                         Straps of 2.0 um every 10 um per rail give 1.7
+                                                         on M8 and 1.8 on M9, about 5.0 mV.
+M7 straps                                1.4      0.2    Straps of 0.544 um every 5.4 um per rail over
+                                                         the row, fed by M8 every 10 um, drop about
+                                                         0.2 mV.
 Stacked vias from M7 to M5 over the row  1.4      0.2    At least 24 stacks of four cuts per macro and
                                                          rail (5 ohm each), on eight rows common to the
                                                          whole row, carry its 5.7 mA with 1.2 mV.
@@ -707,116 +899,205 @@ Reserve                                  4.2      0.6    Channel cells, and the 
 Total                                    16.8     2.4
 ======================================== ======== ====== ===============================================
 
-The strap sizes in the table are the sizes that the budget was checked with,
-not fixed values. A first static IR estimate on the placed design, with the
-macros' assumed power, is held to each part of the budget before routing, and
-the grid is resized where a part is over. Sign-off judges the drop at 1.0 times
-against 2.4%. The project's own run gives the drop maps of both rails at 1.25
-times against 3%.
+The budget covers the bank row, and it did not foresee the two queue register
+files. Each draws its assumed 2 mW on a sixth of a bank's area, three times a
+bank's power density, through a few M5 straps, and both stand over a VSS bump, 50 um from the nearest VDD bumps. The
+table below gives the drop in the recorded runs. The sign-off figure is the
+static drop at 1.0 times against 2.4%, and the project's map is the drop at 1.25
+times against 3%. All of them rest on the assumed SRAM power and are estimates.
+
+================================== ============ ============ ============
+Figure                             Limit        Run 4        Run 6
+================================== ============ ============ ============
+Sign-off drop, VDD                 2.4%         3.58%        3.58%
+Sign-off drop, VSS                 2.4%         2.45%        under 2.4%
+Map at 1.25 times, VDD             3%           4.47%        4.47%
+Map at 1.25 times, VSS             3%           3.06%        2.70%
+Workload power                                  118.6 mW     118.8 mW
+================================== ============ ============ ============
+
+The VDD peak lies at the descriptor queue's register file (125.9, 182.4 um),
+and the VSS peak of Run 4 lay among clock leaf buffers at the south end of pair
+2's channel. Run 6 set the M7 pitch outside the row to 5.4 um, which cleared the
+VSS drop and left the VDD drop unchanged. After Run 6 each queue register file
+got the fine M5 grid of Section 14.1 and the M8 and M9 straps were widened from
+1.6 to 2.0 um. No run record holds the drop of that grid yet, so the drop at 1.25
+times on VDD stays open with the figure of Run 6 and stands in the pending list.
 
 15. Test
 ========
 
-All flip-flops are scan flip-flops except the first stages of the
-synchronizers and both stages of the reset synchronizers. They are stitched into
-16 chains after the first global placement, in placement order. Each chain
-holds the registers of one clock domain only, so no lock-up latch is needed.
-Chains 0 to 7 shift on ``clk`` and chains 8 to 15 on ``qclk``. With about 14,000
-scan flip-flops in the core, a ``clk`` chain is about 1,750 long (estimate).
+All flip-flops are scan flip-flops except the first stages of the Gray pointer
+synchronizers, which stay plain, and both stages of the six reset synchronizers,
+which have an asynchronous clear. Every plain flip-flop is swapped for the scan
+flip-flop of the same drive and threshold before the floorplan, so that the
+starting utilization counts scan flip-flops. The chains are stitched after the
+first global placement, in placement order. Each domain's flip-flops are cut
+into strips of equal count from west to east, and each chain climbs the west
+half of its strip and comes back down the east half, so that both of its ends
+lie near the scan pins on the south edge. Each chain holds the registers of one
+clock domain only, so no lock-up latch is needed.
+
+The block has 16 chains. Chains 0 to 14 shift on ``clk`` and hold 1,396 flip-flops
+each, and chain 15 shifts on ``qclk`` and holds 453, 21,393 in all (Run 4).
 
 ASAP7 scan flip-flops have only an inverted output (QN), so each chain inverts
-its data at every stage, and the pattern at ``scan_out`` depends on the
-parity of the chain's length. They have no asynchronous reset either, which is
-why the logic uses synchronous resets. Shift runs at 100 MHz in shift mode, with
-``scan_en`` high opening every clock gate through its test enable. The chains
-are driven by ``scan_in[15:0]`` and read on ``scan_out[15:0]``, and the RTL ties
-``scan_out`` low until the chains are stitched.
+its data at every stage, and the pattern at ``scan_out`` depends on the parity
+of the chain's length. The ``clk`` chains, of even length, deliver their input
+unchanged, and the ``qclk`` chain delivers it inverted. The flip-flops have no
+asynchronous reset either, which is why the logic uses synchronous resets. Shift
+runs at 100 MHz in shift mode, with ``scan_en`` high opening every clock gate
+through its test enable. The chains are driven by ``scan_in[15:0]`` and read on
+``scan_out[15:0]``, and the RTL ties ``scan_out`` low until the chains are
+stitched. The project's scan shift simulation on the final netlist of Run 4
+passed its pattern through all 16 chains.
 
 16. Verification plan
 =====================
+
+16.1 Bench runs
+---------------
 
 The specification and a transaction-level reference model come before the RTL.
 The self-checking testbench is written from the specification by an engineer
 other than the RTL's author. It predicts every AXI field, every host memory
 byte, every ``ltx`` packet and acknowledgement, and every completion from the
-model. It asserts the hold rules on every stream in both directions, and that no
-port accepts a transfer while the logic behind it is in reset.
+model. In every run it asserts the hold rules and known values on every stream
+in both directions, that no control output is unknown once the first reset has
+acted, and that no port offers or accepts a transfer while the logic behind it
+is in reset. It judges the order of the completions on ``qcpl`` against the
+alternation of the two directions. After each reset release it checks that
+``lrx_ready`` rises within 8 cycles and ``qdesc_ready`` within 16 cycles of
+``qclk``. Every reset in the bench lasts the minimum of 8 cycles of the slower
+clock.
 
 The bench has the twelve runs of the table below, each selected by
-``+test=NAME``. Their results are recorded with the runs of the project, not in
-this specification.
+``+test=NAME``.
 
 ================ ==============================================================
 Run              Coverage
 ================ ==============================================================
 ``workload``     128-byte packets in both directions at full rate, random
                  payload, 32-byte aligned host offsets, host round trip of
-                 ``4 x OUTSTANDING - 8`` cycles. Measures both rates over a
-                 window after warm-up and gives the activity for power. A second
-                 phase at a longer round trip checks that the rate falls as
-                 Section 8 predicts.
-``latency``      Idle link and table, host always ready. Header to AW valid and
-                 AW valid to first W valid, then a packet with an idle cycle
-                 inside it followed by back-to-back packets.
+                 ``4 x OUTSTANDING - 8`` = 56 cycles. Measures both rates over
+                 2,000 cycles after warm-up and gives the activity for power.
+                 A second phase at a round trip of 136 cycles checks that the
+                 rate falls as Section 8 predicts.
+``latency``      Idle link and table, host always ready. Twelve isolated
+                 packets at every phase of the rotation, then eight packets
+                 with an idle cycle inside, each followed by three
+                 back-to-back packets, then a 4 KB packet and sixteen pairs of
+                 packets zero to three idle cycles apart. Every isolated packet
+                 and every packet behind a short gap must have the same header
+                 to first W time. Prints the worst header to AW and AW to first
+                 W.
 ``mixed``        Sizes from 128 to 4096 bytes and unaligned offsets in both
-                 directions, with random back-pressure on every outgoing stream
-                 and random gaps on every incoming one.
-``config``       Table and register writes and their acknowledgements, writes
-                 meeting traffic on the same entry in both directions, invalid
-                 op, register, value and length, ``CONTROL`` and
-                 ``RX_PAGE_CAP``.
+                 directions, random back-pressure on every outgoing stream,
+                 random gaps on every incoming one, host round trips from 4 to
+                 120 cycles, and entries in use moved to new pages under
+                 traffic.
+``config``       Register writes and rejected values, invalid ops and
+                 registers, configuration packets of the wrong length, table
+                 writes meeting receive and transmit traffic on one entry,
+                 ``CONTROL``, and ``RX_PAGE_CAP`` against the pages each
+                 direction takes, including a cap lowered below the pages held.
 ``errors``       ``TYPE``, ``COUNT``, ``CROSS``, ``MISS``, ``PERM`` and ``OFF``
-                 in both directions, error responses on B and R (``HOSTERR``),
+                 in both directions and their precedence, SLVERR and DECERR on B
+                 and R (``HOSTERR``), and random error responses on both buses,
                  with no host traffic for a failed check.
 ``length``       Early and late end beats, beats outside packets, start beats
-                 inside a packet.
-``corners``      Full, empty, pointer wrap and a push offered at full on the free
-                 list and both two-clock queues, from the ports.
-``fairness``     Both directions requesting lookups together for a long stretch.
-                 Neither waits more than one lookup of the other.
-``reset_core``   Core reset alone in mid-traffic at the minimum length, an access
-                 in the first cycle after it, a packet to an entry not written
-                 since the reset (``MISS``, no host traffic), and what the queue
-                 engine sees.
-``reset_queue``  Queue reset alone in mid-traffic, two queue resets in a row
-                 while a descriptor's read is outstanding (its completion is
-                 dropped), a completion on offer when ``rst_n`` alone is asserted
-                 (held until taken), an access in the first cycle after.
-``reset_both``   Both resets together and overlapping, from a random start
-                 state, with the assertion swept over each cycle of a transfer
-                 between the clocks, at the minimum length.
+                 inside a packet, ``LENGTH`` against ``HOSTERR`` and ``MISS``, and
+                 random end beats under back-pressure.
+``corners``      Full, empty, pointer wrap and a push offered at full on both
+                 two-clock queues, completions behind write responses and sent
+                 packets with the completion queue full, and every page in use
+                 and a wrap of the free list, from the ports.
+``fairness``     Each direction alone, then both directions requesting lookups
+                 together, back-to-back transmit lookups against data packets,
+                 and table writes every cycle against descriptors. Neither
+                 waits more than one lookup of the other. Then completions of
+                 both directions fill the completion queue and drain at half
+                 rate, and neither direction may wait behind more than one
+                 completion of the other.
+``reset_core``   Core reset alone in mid-traffic, an access in the first cycle
+                 after it to an entry not written since the reset (``MISS``, no
+                 host traffic), what the queue engine sees, and registers back
+                 at their reset values.
+``reset_queue``  Queue reset alone in mid-traffic with the link kept moving, two
+                 queue resets in a row while a descriptor's read is outstanding
+                 (its completion is dropped), a completion on offer when
+                 ``rst_n`` alone is asserted (held until taken, with
+                 ``qdesc_ready`` low), and an access in the first cycle after.
+``reset_both``   Both resets together and overlapping by 3 ns in either order,
+                 from random traffic, with the assertion swept over each cycle
+                 of a descriptor's and of a completion's crossing.
 ``backlog``      The start-slot case, where the host holds W low while 128-byte
-                 packets arrive three idle cycles apart until receive reaches
-                 its cap, after which receive must return to at least 99%. The
-                 receive backlog case, where a long W stall holds receive at its
-                 cap while transmit runs 4 KB packets at full rate.
+                 packets arrive three idle cycles apart until receive stops,
+                 after which receive must return to at least 99%. Then a long
+                 W stall while transmit runs 4 KB packets, which must keep at
+                 least 99%.
 ================ ==============================================================
 
 The queue corners are those of "Spec Analysis and Verification Plan", and the
 fairness rule is that of "Testing Plan: Hardware Queue, Rotating Arbiter,
-Ready/Valid Link", Part 2. The bench prints the figures of the table below,
-which the sign-off limits hold. The rates of the ``backlog`` run are checks of
-the bench itself, over a window after the backlog has formed.
-
-======================== ============ =========== ==========================================
-Figure                   Run          Bound       Measure
-======================== ============ =========== ==========================================
-``rx_rate_pct``          workload     at least 99 Beats accepted on ``lrx`` per cycle
-``tx_rate_pct``          workload     at least 99 Beats sent on ``ltx`` per cycle
-``aw_latency_cycles``    latency      at most 6   Worst header transfer to ``m_axi_awvalid``
-``w_lag_cycles``         latency      at most 2   Worst ``m_axi_awvalid`` to first
-                                                  ``m_axi_wvalid``
-======================== ============ =========== ==========================================
+Ready/Valid Link", Part 2. A push at full cannot be offered to the free list
+from the ports, since a page is freed only after it was taken. The rates of the
+``backlog`` run are checks of the bench itself, over a window after the backlog
+has formed.
 
 Aligned offsets keep the workload at full rate, because an unaligned packet
 needs one more W or R beat than it has data beats. Two 128-byte packets in four
 cycles need two lookups, so the table is busy half the cycles in the workload,
 and its macro power is the fixed assumption of Section 10.
 
-Sign-off reruns every bench run on the synthesized and the final netlist, from
-random start states and from all ones. The project's own scripts cover what
-sign-off does not measure: a scan shift simulation through every chain, a short
-four-state run in which no control output is unknown after reset, the
-floorplan and scan targets on the placed design, skew and insertion delay, the
-SLVT share (at most 25% of instances), clock-pin slew where the constraints
-limit it, and the drop maps of both rails at 1.25 times the workload's power.
+16.2 Checks outside the bench
+-----------------------------
+
+The table below gives the checks that rerun the bench or test what it cannot
+see.
+
+=========================== ===================================================
+Check                       Content
+=========================== ===================================================
+Four-state runs             All twelve bench runs in the four-state simulator,
+                            where no control output may be unknown after reset
+                            (``make check-four-state``, in CI and in
+                            ``make signoff``)
+Gate-level runs             The sign-off command reruns every bench run on the
+                            synthesized and the final netlist, from three
+                            random start states and from all ones
+Coverage and mutants        Judged by the sign-off command in CI
+Scan shift                  A pattern through every chain of the final netlist
+                            at the shift period (``make signoff``)
+Layout checks               Floorplan and scan targets on the placed and final
+                            design, skew and insertion delay, the SLVT share
+                            (at most 25% of instances), clock-pin slew where
+                            the constraints limit it, and the drop maps of both
+                            rails at 1.25 times the workload's power
+=========================== ===================================================
+
+16.3 Results
+------------
+
+The bench prints the figures of the table below, which the sign-off limits
+hold. The results are those of ``signoff run signoff/pbuf.toml --only
+design,bench`` on commit 34bbd80, in which all twelve runs passed.
+
+======================== ============ =========== ======== ==========================================
+Figure                   Run          Bound       Result   Measure
+======================== ============ =========== ======== ==========================================
+``rx_rate_pct``          workload     at least 99 100      Beats accepted on ``lrx`` per cycle
+``tx_rate_pct``          workload     at least 99 100      Beats sent on ``ltx`` per cycle
+``aw_latency_cycles``    latency      at most 6   5        Worst header transfer to ``m_axi_awvalid``
+``w_lag_cycles``         latency      at most 2   2        Worst ``m_axi_awvalid`` to first
+                                                           ``m_axi_wvalid``
+======================== ============ =========== ======== ==========================================
+
+In the same run the workload's second phase gave 44.90% on receive and 44.80%
+on transmit at a round trip of 136 cycles, against 44.44% to 47.06%, and the
+``backlog`` run gave 100.00% on both checks. The four-state runs of all twelve
+bench runs passed on the same commit. Commit 34bbd80 holds the frozen RTL, on
+which coverage reached 99.2% of lines and 98.9% of branches and 29 of 30
+mutants were killed, 18 of 20 in control logic (run record "Run record: RTL
+freeze"). The gate-level runs, the scan shift and the layout checks last ran in
+Run 4, where all passed but the drop maps (Section 14.2).

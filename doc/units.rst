@@ -15,7 +15,10 @@ A cycle ``t`` runs from edge ``t`` to edge ``t+1``. A request "in cycle t" is
 held on its wires during cycle ``t`` and acts at edge ``t+1``. A request that has
 a grant is held, fields stable, until the cycle in which it is granted. Requests
 and write data between units are driven from flip-flops through at most a few
-gates, because every such wire may be long.
+gates, because every such wire may be long. The exceptions are named where they
+occur: the grants and readies that the tables mark combinational, and the link
+write request, which leaves the intake's decision logic in the cycle it is
+decided.
 
 2. Buffer ``buf_banks``
 =======================
@@ -43,8 +46,14 @@ fill
 read-out
 ========== ==== =========================== ========================================
 
-``phase[1:0]`` is an output, driven from a register. A client keeps its own
-phase counter or registers the next request from ``phase + 1``.
+``phase[1:0]`` is an output, driven from a register. Each pair keeps its own
+one-hot port select, registered from the next phase, so the decode sits in the
+pair's channel. Link write drives its request in the cycle in which ``rx_dma``
+decides it, for the pair ``phase`` that it reaches then. The other three clients
+register their requests, so each decides one cycle ahead, for the pair that it
+reaches with ``phase + 1``. Read data passes the pair-selection chain, pair 0 to
+pair 3, into the port's data register, which loads only at the edge after a
+read.
 
 3. Page allocator ``page_alloc``
 ================================
@@ -68,11 +77,19 @@ Signal                   Dir   Meaning
 ``d_free_page[6:0]``     in
 ======================== ===== ====================================================
 
-A page is offered to a direction only while it holds fewer pages than its cap,
-counting the offered page as held. ``rx_page_cap[6:0]`` comes from ``cfg_regs``,
-and transmit's cap is ``128 - rx_page_cap``. A freed page counts against its
-direction until the free. Both directions may take and free a page in the same
-cycle.
+Each direction has a page on offer and a spare page behind it, so that a take
+only moves the spare forward and a page can be taken in every cycle. Both count
+as held. A new page is fetched from the free list only while the direction
+holds fewer pages than its cap, and receive is served first when one page is
+left. ``rx_page_cap[6:0]`` comes from ``cfg_regs``, and transmit's cap is
+``128 - rx_page_cap``. The caps are registered in ``page_alloc``, so a register
+write takes effect one cycle later. A page freed in a cycle still counts against
+its direction in that cycle. Both directions may take and free a page in the
+same cycle.
+
+A chain write is registered on its way into the table, which keeps the
+writers' late enables off the table decode. A query sees a link still in that
+register, so the table behaves as written at the next edge.
 
 4. Translation ``xlate``
 ========================
@@ -103,7 +120,10 @@ Signal                       Dir   Meaning
 
 A table write is answered like a lookup, with status ``LOOKUP_OK``. A lookup
 granted after a write sees it. Entry bit 2 goes to the valid flip-flops, which
-``reset`` clears.
+``reset`` clears. The two directions share one response register, so
+``rx_addr`` and ``tx_addr``, and ``rx_status`` and ``tx_status``, carry the same
+value, and only the response valid tells whose it is. The address is the
+entry's page number above the 12-bit offset.
 
 5. Registers and acknowledgements ``cfg_regs``
 ==============================================
@@ -136,31 +156,40 @@ Signal                       Dir   Meaning
 ==========================
 
 ``axi_wr`` offers receive completions in packet order, and ``tx_dma`` offers
-transmit completions in descriptor order. ``cpl_gen`` formats them and pushes
-them into the completion queue.
+transmit completions in descriptor order. ``cpl_gen`` formats them into a
+staging register that writes the completion queue.
 
 ============================ ===== ==================================================
 Signal                       Dir   Meaning
 ============================ ===== ==================================================
 ``rx_cpl_valid``             in    Receive completion offered (ready/valid)
-``rx_cpl_ready``             out
+``rx_cpl_ready``             out   Combinational
 ``rx_cpl_tag[15:0]``         in
 ``rx_cpl_count[12:0]``       in
 ``rx_cpl_status[3:0]``       in
 ``tx_cpl_valid``             in    Transmit completion offered (ready/valid)
-``tx_cpl_ready``             out
+``tx_cpl_ready``             out   Combinational
 ``tx_cpl_tag[15:0]``         in
 ``tx_cpl_count[12:0]``       in
 ``tx_cpl_status[3:0]``       in
 ``tx_desc_taken``            in    One cycle after ``tx_dma`` takes a descriptor
 ``queue_flush``              in    ``read_flush`` of the descriptor queue
+``cpl_valid``                out   Staging register full, to the completion queue
+``cpl_ready``                in    From the completion queue's write side
+``cpl_data[63:0]``           out   The completion record (registered)
 ============================ ===== ==================================================
 
-While ``queue_flush`` is high, ``cpl_gen`` holds receive completions back and
-clears its staging register. The number of descriptors taken and not yet
-completed when the flush ends is the number of coming transmit completions that
-it drops. Transmit completions come in descriptor order, so every dropped one
-belongs to a descriptor taken before the flush, however many flushes follow.
+When both directions offer a completion, ``cpl_gen`` takes them alternately,
+the one that did not go last first, so that neither waits behind more than one
+completion of the other.
+
+While ``queue_flush`` is high, ``cpl_gen`` holds receive completions back, takes
+and drops transmit completions, and clears its staging register. The number of
+descriptors taken and not yet completed is copied into a drop count in every
+cycle of the flush, and once the flush ends, that many transmit completions are
+taken and dropped. Transmit completions come in descriptor order, so every
+dropped one belongs to a descriptor taken before the flush, however many
+flushes follow.
 
 7. Wrappers
 ===========
@@ -178,7 +207,7 @@ Wrapper              Ports
                      ``read_clk``, ``read_enable``, ``read_address[5:0]``, ``read_data[63:0]``.
                      Instance ``u_regfile`` of ``fakeregfile_64x64``
 ``clock_gate``       ``clk``, ``enable``, ``force_on`` (the domain's reset), ``test_enable``
-                     (``scan_en``), ``gated_clk``
+                     (``scan_en``), ``gated_clk``. Instance ``u_icg`` of ``ICGx1_ASAP7_75t_L``
 ``sync_cell``        Parameter ``WIDTH``. ``clk``, ``d``, ``q``. Registers ``first_stage`` and
                      ``second_stage``, no reset
 ``reset_sync``       ``clk``, ``reset_n_async``, ``reset`` (active high). Registers
@@ -230,32 +259,40 @@ unused, and link read-out frees that page through the chain.
 9. Two-clock queues ``cdc_queue``
 =================================
 
-Each queue has a write side and a read side. The table below gives the ports of
-the read side. The write side has the same, with the names starting
-``write_``, except that it has no flush output and takes ``write_hold`` in place
-of ``read_holding``.
+Each queue has a write side and a read side, each on its own clock, with the
+ports of the table below. ``scan_en`` goes to the clock gates of both sides.
 
 ============================ ===== ==================================================
 Port                         Dir   Meaning
 ============================ ===== ==================================================
-``read_clk``                 in
+``write_clk``                in    Clock of the write side
+``write_reset``              in    Reset of the write side's domain (synchronized)
+``read_reset_n``             in    Reset pin of the read side's domain
+``write_hold``               in    Keeps the write side's ready low
+``write_valid``              in    Word offered (ready/valid)
+``write_ready``              out   Registered, gated by either reset
+``write_data[63:0]``         in
+``read_clk``                 in    Clock of the read side
 ``read_reset``               in    Reset of the read side's domain (synchronized)
-``write_reset_n``            in    Reset pin of the other domain
+``write_reset_n``            in    Reset pin of the write side's domain
 ``read_valid``               out   Head word offered (ready/valid)
 ``read_ready``               in
 ``read_data[63:0]``          out
-``read_flush``               out   Either reset, as seen in this domain
+``read_flush``               out   Either reset, as seen in the read side's domain
 ``read_holding``             out   A word offered at the other side's reset is held
-``write_hold``               in    Keeps the write side's ready low
 ============================ ===== ==================================================
 
 Each side passes the other domain's reset pin through a ``reset_sync`` of its
 own clock, so either reset stops both ports and clears both pointers from its
-assertion until both resets have been released in that domain. A read side with
-``HOLD_OFFER`` set keeps a word already offered until it is taken when only the
-other side is reset. The flush then ends only when that word is taken, so the
-top connects ``read_holding`` of the completion queue to ``write_hold`` of the
-descriptor queue, and ties the completion queue's ``write_hold`` low.
+assertion until both resets have been released in that domain. A write pushes
+the word into an input register and then the macro. The read side fetches up to
+four words ahead into a stage buffer and offers the head from its output
+register. A read side with ``HOLD_OFFER`` set keeps a word already offered until
+it is taken when only the other side is reset, and then loads its next word one
+cycle later than the other queue's ready rises. The top connects
+``read_holding`` of the completion queue to ``write_hold`` of the descriptor
+queue, and ties the completion queue's ``write_hold`` low. The descriptor
+queue's ``read_flush`` drives ``queue_flush`` of ``cpl_gen``.
 
 
 10. Receive path ``rx_dma`` and ``axi_wr``
