@@ -333,8 +333,10 @@ Receive and transmit completions        Alternate while both wait (Section 6)
 Both resets are asserted asynchronously and released synchronously inside the
 block. Each must be held low for at least 8 cycles of ``clk`` and 8 cycles of
 ``qclk``, which is 10 ns in function mode and 80 ns in shift mode. That covers
-the two-stage reset synchronizers, the clock gates' latches and the first steps
-of the queue flush. A core reset may be applied only while the host bus is idle
+the two-stage reset synchronizers of both clocks and the clock gates' latches.
+Each reset reaches both sides of both two-clock queues through a synchronizer of
+that side's clock, so either reset flushes both queues: each side stays empty
+from the assertion until the reset has been released on that side. A core reset may be applied only while the host bus is idle
 or itself in reset, because AXI cannot abandon a burst.
 
 The table below gives what each reset does.
@@ -353,13 +355,14 @@ Event                            Behaviour at the ports
                                  that the core took before the flush began are dropped, although
                                  their packets are still sent. Receive completions made after the
                                  flush are delivered.
-Either reset, queue side         From the assertion of either reset until both sides have finished
-                                 the flush, ``qdesc_ready`` is low, and ``qcpl_valid`` is low once
+Either reset, queue side         From the assertion of either reset until its release has reached
+                                 the ``qclk`` side, ``qdesc_ready`` is low, and ``qcpl_valid`` is low once
                                  no completion is on offer. Descriptors and completions held in the
                                  queues are lost.
 ``rst_n`` alone, offered         A completion already offered on ``qcpl`` while ``qrst_n`` is high
-completion                       is held, with its data, until ``qcpl_ready`` takes it. The flush
-                                 then completes and ``qcpl_valid`` stays low until it has.
+completion                       is held, with its data, until ``qcpl_ready`` takes it. The queue
+                                 side is then flushed, and ``qdesc_ready`` stays low until the
+                                 held completion has been taken.
 ================================ ==================================================================
 
 After the last reset of a pair is released, ``lrx_ready`` rises within 8 cycles
