@@ -21,6 +21,9 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 4   128d883                     GDS, sign-off  +51.5    0        +26.8/+13.5     235      0       14,536 um2, 51.4%
 5   be80152 and mouth blockages global route   -23.6    -47.1    +25.9/+14.5     253      not run 14,433 um2, 51.2%
 6   055bfb9 and M7 pitch 5.4    GDS, power, IR +34.5    0        +28.8/+13.2     238      0       14,756 um2, 51.8%
+7   8b8ba13, pair moved         GDS, power, IR +57.8    0        +27.4/+13.5     272      0       14,641 um2, 51.6%
+8   8b8ba13, pair in place      GDS, power, IR +60.1    0        +28.2/+12.2     199      0       14,415 um2, 51.2%
+9   a3389a0                     GDS, sign-off  +60.1    0        +28.2/+12.2     199      0       14,415 um2, 51.2%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -30,9 +33,18 @@ of setup and +10.2 ps of hold on extracted parasitics, against the
 flow's +51.5 and +13.5 ps. Runs 2 to 4 passed the sign-off DRC, which
 judges only rules that stock blocks do not break.
 
+Run 8 ran the settings of a3389a0 on the commit before them, with the
+queue pair's place given on the command line. Run 9 rebuilt the same
+layout from a fresh clone of a3389a0, and its sign-off passed every
+check, reading +62.5 ps of setup and +12.3 ps of hold. From Run 9 on
+the outline is frozen at a die of 279.845 x 199.298 um and a core of
+275.778 x 194.940 um from (2.052, 2.160) um.
+
 2. Records
 ==========
 
 The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
 ``r03_row_grid.rst``, ``r04_first_signoff.rst``,
-``r05_mouth_blockages.rst`` and ``r06_north_m7.rst``.
+``r05_mouth_blockages.rst``, ``r06_north_m7.rst``,
+``r07_moved_queues.rst``, ``r08_queue_grid.rst`` and
+``r09_final_signoff.rst``.
