@@ -121,8 +121,8 @@ Pin         Function mode     Shift mode       Function
 The insertion delay of the block's clock trees is at most 350 ps at every
 corner, and their skew at most 80 ps, so that the link layer and the PCIe
 controller can be balanced to them. The timing model gives the actual figures.
-In the last recorded layout with a clock check (Run 6 of "pbuf layout runs")
-the core clock's insertion delay at SS was 347.6 ps and its skew 71.2 ps. The block's
+In the signed-off layout (Run 9 of "pbuf layout runs") the core clock's
+insertion delay at SS was 331.2 ps and its skew 54.5 ps. The block's
 constraints leave the outside of each interface 380 ps of the
 period on the link ports, 470 ps on the AXI ports and 560 ps on the queue
 engine's ports, counted from the mean clock arrival at the block's port
@@ -207,13 +207,10 @@ M8 and M9 carry only the block's grid, and M1 to M7 its signals, so no chip
 signal may be routed across the block. The block's static drop limit of 3% per
 rail at 1.25 times the workload's power counts from its bump landings down to
 its cells. The drop in the bumps, the package and the chip's supply network
-comes on top and must be budgeted by the chip. The block does not meet its own
-limit yet. In Run 6 of "pbuf layout runs" the drop on VDD reached 4.47% at 1.25
-times, at the two queue register files against the north edge, with a workload
-power of 118.8 mW ("Seacliff-PBUF Specification", Section 14.2). The grid has
-been strengthened over those register files since, and no run record holds its
-drop yet. Every drop and power figure rests on the assumed SRAM power and is an
-estimate.
+comes on top and must be budgeted by the chip. In Run 9 of "pbuf layout runs" the block's own drop was
+2.66% per rail at 1.25 times a workload power of 118.3 mW ("Seacliff-PBUF
+Specification", Section 14.2). Every drop and power figure rests on the assumed
+SRAM power and is an estimate.
 
 7. Scan
 =======

@@ -640,14 +640,12 @@ analysis
 11.3 Results
 ------------
 
-The whole sign-off command timed the layout of Run 4 (run record "Run 4: first
-whole sign-off", RTL with ``OUTSTANDING`` at 16) with extracted parasitics in
-both modes at SS, TT and FF. The worst setup slack was +60.3 ps and the worst
-hold slack +10.2 ps, and the slack, crossings and clocks checks passed. The
-flow's own final report of Run 6 (run record "Run 6: M7 every 5.4 um outside the
-row"), with the denser grid, gave +34.5 ps of setup at SS and +28.8 and +13.2 ps
-of hold at SS and FF. The sign-off timing checks have not been run on the layout
-of Run 6. Every figure that rests on the SRAM timing view is an estimate.
+The whole sign-off command timed the layout of Run 9 (run record "Run 9: final
+sign-off on a3389a0", frozen RTL) with extracted parasitics in both modes at SS,
+TT and FF. The worst setup slack in function mode was +62.5 ps at SS, the worst
+hold slack +12.3 ps at FF, and shift mode had +5,563 ps of setup. The slack,
+crossings and clocks checks passed. Every figure that rests on the SRAM timing
+view is an estimate.
 
 12. Floorplan
 =============
@@ -678,7 +676,7 @@ Starting utilization                             46.1%                        Ru
 Cells after placement                            64,965                       Run 4
 Cells in the final layout                        90,797                       Run 4
 Standard-cell area, final utilization            14,536 um2, 51.4%            Run 4
-Standard-cell area, final utilization            14,756 um2, 51.8%            Run 6
+Standard-cell area, final utilization            14,425 um2, 51.7%            Run 9
 Macros                                           13,108 um2                   Section 10
 ================================================ ============================ ==================
 
@@ -808,16 +806,17 @@ there.
 The targets are a skew of at most 80 ps over every sink of a clock, macro clock
 pins included, and an insertion delay of at most 350 ps at every corner. The
 table below gives the figures of the project's clock check in the recorded
-runs. The insertion delay at SS is within 3 ps of its limit in Run 6.
+runs. Run 6 came within 3 ps of the insertion limit, and the final layout of
+Run 9 has 18.8 ps to spare.
 
-============================== ============ ============
-Figure                         Run 4        Run 6
-============================== ============ ============
-``clk`` insertion at SS        334.4 ps     347.6 ps
-``clk`` skew at SS             57.3 ps      71.2 ps
-``clk`` insertion, skew at FF  225.4, 40.4  not recorded
-``qclk`` insertion, skew at SS 215.9, 40.9  not recorded
-============================== ============ ============
+============================== ============ ============ ============
+Figure                         Run 4        Run 6        Run 9
+============================== ============ ============ ============
+``clk`` insertion at SS        334.4 ps     347.6 ps     331.2 ps
+``clk`` skew at SS             57.3 ps      71.2 ps      54.5 ps
+``clk`` insertion, skew at FF  225.4, 40.4  not recorded 228.7, 46.3
+``qclk`` insertion, skew at SS 215.9, 40.9  not recorded 227.2, 48.1
+============================== ============ ============ ============
 
 The SRAM clock pins are taken off the tree before it is built and joined to it
 afterwards, each to the nearest tree buffer of its own ungated clock whose output
@@ -906,23 +905,26 @@ table below gives the drop in the recorded runs. The sign-off figure is the
 static drop at 1.0 times against 2.4%, and the project's map is the drop at 1.25
 times against 3%. All of them rest on the assumed SRAM power and are estimates.
 
-================================== ============ ============ ============
-Figure                             Limit        Run 4        Run 6
-================================== ============ ============ ============
-Sign-off drop, VDD                 2.4%         3.58%        3.58%
-Sign-off drop, VSS                 2.4%         2.45%        under 2.4%
-Map at 1.25 times, VDD             3%           4.47%        4.47%
-Map at 1.25 times, VSS             3%           3.06%        2.70%
-Workload power                                  118.6 mW     118.8 mW
-================================== ============ ============ ============
+================================== ======== ========== ========== ==========
+Figure                             Limit    Run 4      Run 6      Run 9
+================================== ======== ========== ========== ==========
+Sign-off drop, VDD                 2.4%     3.58%      3.58%      2.13%
+Sign-off drop, VSS                 2.4%     2.45%      under 2.4% 2.13%
+Map at 1.25 times, VDD             3%       4.47%      4.47%      2.66%
+Map at 1.25 times, VSS             3%       3.06%      2.70%      2.66%
+Workload power                              118.6 mW   118.8 mW   118.3 mW
+================================== ======== ========== ========== ==========
 
 The VDD peak lies at the descriptor queue's register file (125.9, 182.4 um),
 and the VSS peak of Run 4 lay among clock leaf buffers at the south end of pair
 2's channel. Run 6 set the M7 pitch outside the row to 5.4 um, which cleared the
 VSS drop and left the VDD drop unchanged. After Run 6 each queue register file
 got the fine M5 grid of Section 14.1 and the M8 and M9 straps were widened from
-1.6 to 2.0 um. No run record holds the drop of that grid yet, so the drop at 1.25
-times on VDD stays open with the figure of Run 6 and stands in the pending list.
+1.6 to 2.0 um. Each register file draws about 7.1 mW at sign-off, its Liberty
+power and the assumed 2 mW together, and one M5 strap a rail had carried it. In
+Run 9 both rails read 2.13% at 1.0 times and 2.66% at 1.25 times. The worst
+points moved to a cell at the north end of the table pair's channel (VDD) and a
+clock leaf buffer south of pair 2 (VSS).
 
 15. Test
 ========
