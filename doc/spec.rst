@@ -743,7 +743,7 @@ The table below gives the global route's overflow after the clock tree and its
 repairs in the recorded runs. The tightest area lies at the north end of pair
 1's channel in every run. The detailed router has closed the remaining overflow
 with no violation in every run that reached it, and the sign-off routing and
-DRC checks passed on Run 4. The fallback of a two-by-two array of pairs has not
+DRC checks passed on Run 9. The fallback of a two-by-two array of pairs has not
 been needed.
 
 ===== ======================================== ==========================
@@ -757,6 +757,8 @@ Run   Change                                   Overflow (tracks)
 5     Soft blockages at the channel mouths,    253 (M6 189, M4 27)
       dropped
 6     M7 every 5.4 um outside the row          238
+9     Fine M5 grid over the register files,    199
+      M8 and M9 at 2.0 um, frozen outline
 ===== ======================================== ==========================
 
 12.4 Pins
@@ -1098,8 +1100,8 @@ Figure                   Run          Bound       Result   Measure
 In the same run the workload's second phase gave 44.90% on receive and 44.80%
 on transmit at a round trip of 136 cycles, against 44.44% to 47.06%, and the
 ``backlog`` run gave 100.00% on both checks. The four-state runs of all twelve
-bench runs passed on the same commit. Commit 34bbd80 holds the frozen RTL, on
+bench runs passed on the same commit. The frozen RTL of commit 19d8e53 is unchanged at commit 34bbd80, on
 which coverage reached 99.2% of lines and 98.9% of branches and 29 of 30
 mutants were killed, 18 of 20 in control logic (run record "Run record: RTL
 freeze"). The gate-level runs, the scan shift and the layout checks last ran in
-Run 4, where all passed but the drop maps (Section 14.2).
+Run 9 on the frozen RTL, where every check passed.
