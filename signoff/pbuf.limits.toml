@@ -96,3 +96,10 @@ max    = 6
 [[goal]]
 figure = "bench_w_lag_cycles"
 max    = 2
+
+# Outline fixed at the RTL freeze: 279.845 x 199.298 um, what 46%
+# starting utilization gave at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min    = 55700
+max    = 55800
