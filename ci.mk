@@ -42,4 +42,25 @@ test-check-four-state:
 ci-early: ci-flow
 	signoff run signoff/pbuf.toml --early $(BUILD)/place.def --out $(CI_OUT)/early -j $(CI_THREADS)
 
-ci: ci-function check-four-state test-check-four-state ci-flow equiv ci-early
+# ---------------------------------------------------------------
+# Test command of CI
+# ---------------------------------------------------------------
+# Each step runs even after a failure, so that one landing shows every
+# miss, and the target fails if any step failed.
+CI_STEPS := ci-function check-four-state test-check-four-state ci-flow equiv ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== make $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	        echo "=== make $$step: passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "=== make $$step: FAILED after $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
