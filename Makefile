@@ -272,6 +272,7 @@ own-four-state:
 # Each own check must reject its bad input under tests/cases.
 test-own-checks:
 	if python3 scripts/check_slvt.py tests/cases/check_slvt/slvt_heavy.v; then exit 1; fi
+	if python3 scripts/check_slvt.py tests/cases/check_slvt/slvt_diluted.v; then exit 1; fi
 	mkdir -p $(BUILD)/cases
 	if python3 scripts/ir_map.py --ir tests/cases/check_ir --out $(BUILD)/cases --die 30 20; then exit 1; fi
 	if CHECK_MODE=func CORNERS=slow CHECK_SINKS=tests/cases/check_clocks/late_macro.tsv \
