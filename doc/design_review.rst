@@ -5,15 +5,14 @@ Seacliff-PBUF Design Review
 1. Review
 =========
 
-The architecture of Seacliff-PBUF was reviewed before design work began, by
-reviewers who had no part in it and were given only the customer's
-requirements ("Seacliff-PBUF partition hand-off") and the architecture
-("Seacliff-PBUF Architecture"). They worked concrete cases through it step by
-step, recomputed its budgets, and reported only faults that they could show
-with a failing case. Their findings are R1 to R9, and one further finding was
-weighed and declined (D1). The architecture was then fixed, and a second review
-of the fixed architecture found S1 to S4. S5 was found later, from a mutant of
-the RTL that the bench did not kill. Every fix stands in "Seacliff-PBUF
+The architecture of Seacliff-PBUF was reviewed against the customer's
+requirements ("Seacliff-PBUF partition hand-off") before design work began.
+Concrete cases were worked through it step by step, its budgets were
+recomputed, and only faults that could be shown with a failing case were
+reported. These findings are R1 to R9, and one further finding was weighed and
+declined (D1). The architecture was then fixed. A second set of cases, S1 to
+S4, arrived later against the fixed architecture. S5 was found from a mutant
+of the RTL that the bench did not kill. Every fix stands in "Seacliff-PBUF
 Specification" or in "Seacliff-PBUF Port and Register Interface".
 
 2. Findings
