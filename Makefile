@@ -42,7 +42,7 @@ write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) $(FLOW_HOME)/scripts/write_de
 .PHONY: all synth floorplan place groute ir cts grt drt final ci-flow checks check-constraints \
         check-layout check-floorplan test-check-floorplan power-sources versions clean FORCE \
         gds lef lib netlist spef sdc image signoff own-checks test-own-checks check-scan \
-        check-final-floorplan check-clocks check-slvt check-ir own-four-state
+        check-final-floorplan check-clocks check-slvt check-ir own-four-state worst-paths
 all: final
 
 # ---------------------------------------------------------------
@@ -218,7 +218,7 @@ signoff: $(BUILD)/final.done
 	cat $(OWN)
 	! grep -q "FAIL\|signoff exit [^0]" $(OWN)
 
-own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state
+own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state worst-paths
 
 # Scan shift through every chain of the final netlist
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
@@ -268,6 +268,26 @@ own-four-state:
 	status=0; $(MAKE) --no-print-directory check-four-state CI_OUT=$(BUILD)/ci > $(LOGS)/four_state.log 2>&1 || status=$$?; \
 	    { grep "^four_state" $(LOGS)/four_state.log || true; } | tee -a $(OWN); \
 	    if [ $$status -ne 0 ]; then echo "four_state FAIL make exit $$status" | tee -a $(OWN); exit 1; fi
+
+# Worst paths of both modes on the sign-off's parasitics, and their excerpt
+PATHS_OUT := $(BUILD)/paths
+
+worst-paths:
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a -f $(SIGNOFF_OUT)/parasitics/FF.spef \
+	    || { echo "worst_paths FAIL no sign-off parasitics in $(SIGNOFF_OUT)" | tee -a $(OWN); exit 1; }
+	mkdir -p $(PATHS_OUT)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	    spef=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	    PATHS_MODE=$$mode PATHS_DESIGN=$(CURDIR)/$(BUILD)/final.odb PATHS_SPEF=$$spef \
+	        PATHS_OUT=$(CURDIR)/$(PATHS_OUT)/$${mode}_$$corner.rpt \
+	        $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl \
+	        RUN_LOG_NAME_STEM=worst_paths_$${mode}_$$corner > $(LOGS)/worst_paths_$${mode}_$$corner.log 2>&1 || status=1; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "worst_paths FAIL a timing session failed" | tee -a $(OWN); exit 1; fi
+	python3 scripts/path_excerpt.py --reports $(PATHS_OUT)/func_slow.rpt $(PATHS_OUT)/shift_slow.rpt \
+	    $(PATHS_OUT)/func_fast.rpt $(PATHS_OUT)/shift_fast.rpt \
+	    --title "Worst paths of $$(git rev-parse --short HEAD) on the sign-off's parasitics" \
+	    --out $(BUILD)/worst_paths.txt | tee -a $(OWN)
 
 # Each own check must reject its bad input under tests/cases.
 test-own-checks:

@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------
+# worst_paths.tcl  Worst paths of one mode and corner
+# ---------------------------------------------------------------
+# PATHS_MODE, CORNERS (one), PATHS_DESIGN, PATHS_SPEF and PATHS_OUT.
+# The parasitics are those that sign-off extracted for the corner.
+
+set mode   $::env(PATHS_MODE)
+set scene  $::env(CORNERS)
+set out    $::env(PATHS_OUT)
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PATHS_DESIGN)
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(PBUF_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(PATHS_SPEF)
+
+# Setup at the slow corner, hold at the fast one
+if {$scene eq "slow"} {
+    set delay max
+} else {
+    set delay min
+}
+set fields {-fields {fanout slew} -digits 1}
+
+# Interfaces by port prefix
+set interfaces {
+    link  {lrx_* ltx_*}
+    axi   {m_axi_*}
+    queue {qdesc_* qcpl_*}
+}
+
+# Each section is appended to the report file
+file delete -force $out
+proc section {out title} {
+    set channel [open $out a]
+    puts $channel "=== $title"
+    close $channel
+}
+
+section $out "worst $mode $scene $delay"
+report_checks -path_delay $delay -group_path_count 1 {*}$fields >> $out
+
+# Enables of the clock gates
+section $out "gating $mode $scene $delay"
+report_checks -path_delay $delay -to [get_pins *u_icg/ENA] {*}$fields >> $out
+
+foreach {name patterns} $interfaces {
+    section $out "inputs $name $mode $scene $delay"
+    report_checks -path_delay $delay -from [get_ports $patterns -filter "direction == input"] {*}$fields >> $out
+    section $out "outputs $name $mode $scene $delay"
+    report_checks -path_delay $delay -to [get_ports $patterns -filter "direction == output"] {*}$fields >> $out
+}
+puts "worst_paths: $out"
