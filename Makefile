@@ -173,14 +173,6 @@ lef sdc: $(BUILD)/final.done
 	VIEW_KIND=$@ $(call pnr_script,flow/views.tcl,views_$@)
 	@echo "$@: $(VIEWS)/pbuf.$@"
 
-# One corner a session
-lib: $(BUILD)/final.done
-	for corner in slow fast; do \
-	    VIEW_KIND=lib $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	        RUN_LOG_NAME_STEM=views_lib_$$corner > $(LOGS)/views_lib_$$corner.log 2>&1 || exit 1; \
-	    echo "lib: $(VIEWS)/pbuf_$$corner.lib"; \
-	done
-
 # ---------------------------------------------------------------
 # Layout picture
 # ---------------------------------------------------------------
@@ -360,3 +352,4 @@ clean:
 FORCE:
 
 include ci.mk
+include models.mk
