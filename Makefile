@@ -210,7 +210,7 @@ signoff: $(BUILD)/final.done
 	cat $(OWN)
 	! grep -q "FAIL\|signoff exit [^0]" $(OWN)
 
-own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state
+own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state check-models
 
 # Scan shift through every chain of the final netlist
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
@@ -271,6 +271,7 @@ test-own-checks:
 	if $(MAKE) --no-print-directory check-scan OWN=/dev/null SCAN_CHAINS=tests/cases/check_scan/short_chain.txt \
 	    SCAN_OUT=$(BUILD)/cases/scan_sim; then exit 1; fi
 	$(MAKE) --no-print-directory test-check-four-state CI_OUT=$(BUILD)/cases/ci
+	$(MAKE) --no-print-directory test-check-models OWN=/dev/null
 	@echo "test-own-checks: every check rejected its bad input"
 
 # ---------------------------------------------------------------
