@@ -78,3 +78,12 @@ reason = "a core reset also clears the queue side of both queues, asserted at on
 what   = "unread_input"
 names  = ["m_axi_bresp[0]", "m_axi_rlast"]
 reason = "OKAY and EXOKAY both count as success and SLVERR and DECERR both as HOSTERR, so only bresp bit 1 decides; read bursts are counted in beats from arlen, so rlast is not checked"
+
+# ---------------------------------------------------------------
+# Hand-off views, as make lib rebuilds them
+# ---------------------------------------------------------------
+# By mode and corner only, so that the slow and fast models of the
+# earlier rule, still in older build folders, are not counted.
+[[rebuilt]]
+committed = "views/pbuf_*_*.lib"
+built     = "build/flow/views/pbuf_*_*.lib"
