@@ -42,10 +42,17 @@ if {$kind eq "flat"} {
 }
 
 set ports {}
+set lacking {}
 foreach port [concat [all_inputs] [all_outputs]] {
+    if {$prefix ne "" && ![llength [get_pins -quiet $prefix[get_full_name $port]]]} {
+        lappend lacking [get_full_name $port]
+    }
     if {[llength [get_property $port clocks]] == 0} {
         lappend ports $port
     }
+}
+if {[llength $lacking]} {
+    error "check_models: the model has no pin [join $lacking {, }]"
 }
 
 # The clock of the worst path through a port, or none
