@@ -173,14 +173,6 @@ lef sdc: $(BUILD)/final.done
 	VIEW_KIND=$@ $(call pnr_script,flow/views.tcl,views_$@)
 	@echo "$@: $(VIEWS)/pbuf.$@"
 
-# One corner a session
-lib: $(BUILD)/final.done
-	for corner in slow fast; do \
-	    VIEW_KIND=lib $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	        RUN_LOG_NAME_STEM=views_lib_$$corner > $(LOGS)/views_lib_$$corner.log 2>&1 || exit 1; \
-	    echo "lib: $(VIEWS)/pbuf_$$corner.lib"; \
-	done
-
 # ---------------------------------------------------------------
 # Layout picture
 # ---------------------------------------------------------------
@@ -218,7 +210,7 @@ signoff: $(BUILD)/final.done
 	cat $(OWN)
 	! grep -q "FAIL\|signoff exit [^0]" $(OWN)
 
-own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state worst-paths
+own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state check-models worst-paths
 
 # Scan shift through every chain of the final netlist
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
@@ -300,6 +292,7 @@ test-own-checks:
 	if $(MAKE) --no-print-directory check-scan OWN=/dev/null SCAN_CHAINS=tests/cases/check_scan/short_chain.txt \
 	    SCAN_OUT=$(BUILD)/cases/scan_sim; then exit 1; fi
 	$(MAKE) --no-print-directory test-check-four-state CI_OUT=$(BUILD)/cases/ci
+	$(MAKE) --no-print-directory test-check-models OWN=/dev/null
 	@echo "test-own-checks: every check rejected its bad input"
 
 # ---------------------------------------------------------------
@@ -381,3 +374,4 @@ clean:
 FORCE:
 
 include ci.mk
+include models.mk
