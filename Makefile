@@ -162,16 +162,67 @@ $(BUILD)/final.done: $(KEYS)/final.key $(BUILD)/drt.done
 # ---------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------
-VIEWS := $(BUILD)/views
+# Every view is written from the final layout into build/flow/views,
+# with the tools' banners and dates replaced, so that one layout always
+# gives the same bytes. The text views are committed under views/, and
+# the sign-off compares them with the ones built here (rebuilt). The
+# GDS, netlists and SPEF stay in build/ and are listed in the manifest.
+VIEWS       := $(BUILD)/views
+TEXT_VIEWS  := pbuf.lef pbuf_func.sdc pbuf_shift.sdc
+BUILT_VIEWS := pbuf.gds.gz pbuf.v pbuf_sim.v pbuf.spef
+SDC_MODES   := func shift
 
-gds netlist spef: $(BUILD)/final.done
+.PHONY: views views-update
+
+# The SPEF and SDC are written on OpenROAD itself from the final DEF,
+# as the sign-off reads the layout. The router's own extraction gave
+# 161.4 pF of wire capacitance against the sign-off's 148.0, and its
+# timer picked a shift-mode reference pin that OpenROAD sees no rising
+# clock at, which dropped every port budget of that mode.
+OPEN_PNR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+           PBUF_ROOT=$(CURDIR) PBUF_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS) \
+           OPENROAD_EXE=$(shell command -v openroad)
+
+views: lib gds lef netlist spef sdc
+	python3 scripts/manifest.py --layout $(BUILD)/final.def --out $(VIEWS)/MANIFEST.txt \
+	    $(addprefix --committed ,$(TEXT_VIEWS)) $(addprefix $(VIEWS)/,$(TEXT_VIEWS) $(BUILT_VIEWS)) $(VIEWS)/*.lib
+	cat $(VIEWS)/MANIFEST.txt
+
+# Copies the text views and the manifest into views/ for a commit
+views-update: views
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS) MANIFEST.txt) views/
+
+gds: $(BUILD)/final.done
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/final.$(patsubst netlist,v,$@) $(VIEWS)/pbuf.$(patsubst netlist,v,$@)
-	@echo "$@: $(VIEWS)/pbuf.$(patsubst netlist,v,$@)"
+	python3 scripts/gds_normalize.py $(BUILD)/final.gds $(VIEWS)/pbuf.gds
+	gzip -n -f $(VIEWS)/pbuf.gds
 
-lef sdc: $(BUILD)/final.done
-	VIEW_KIND=$@ $(call pnr_script,flow/views.tcl,views_$@)
-	@echo "$@: $(VIEWS)/pbuf.$@"
+lef: $(BUILD)/final.done
+	VIEW_KIND=lef $(call pnr_script,flow/views.tcl,views_lef)
+	python3 scripts/abstract_lef.py $(VIEWS)/pbuf.lef.raw $(VIEWS)/pbuf.lef \
+	    --die $$(python3 scripts/die_size.py $(BUILD)/final.def) \
+	    --generator "make lef (flow/views.tcl, scripts/abstract_lef.py)"
+
+netlist: $(BUILD)/final.done
+	$(call pnr_script,flow/netlist.tcl,views_netlist)
+	for name in pbuf pbuf_sim; do \
+	    python3 scripts/stamp_view.py $(VIEWS)/$$name.v.raw $(VIEWS)/$$name.v --generator "make netlist (flow/netlist.tcl)"; \
+	done
+
+spef: $(BUILD)/final.done
+	mkdir -p $(VIEWS)
+	$(OPEN_PNR) run RUN_SCRIPT=$(CURDIR)/flow/spef.tcl RUN_LOG_NAME_STEM=views_spef > $(LOGS)/views_spef.log 2>&1
+	python3 scripts/stamp_view.py $(VIEWS)/pbuf.spef.raw $(VIEWS)/pbuf.spef
+
+# The budgets' reference pins come from the hand-off SPEF.
+sdc: spef
+	for mode in $(SDC_MODES); do \
+	    VIEW_MODE=$$mode $(OPEN_PNR) run RUN_SCRIPT=$(CURDIR)/flow/sdc.tcl \
+	        RUN_LOG_NAME_STEM=views_sdc_$$mode > $(LOGS)/views_sdc_$$mode.log 2>&1; \
+	    python3 scripts/stamp_view.py $(VIEWS)/pbuf_$$mode.sdc.raw $(VIEWS)/pbuf_$$mode.sdc \
+	        --generator "make sdc (flow/sdc.tcl)"; \
+	done
 
 # One corner a session
 lib: $(BUILD)/final.done
@@ -207,7 +258,7 @@ OWN         := $(BUILD)/own_checks.txt
 # SIGNOFF_ARGS passes options through, such as --record.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/final.done
+signoff: $(BUILD)/final.done views
 	rm -f $(OWN)
 	status=0; signoff run signoff/pbuf.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.txt 2>&1 || status=$$?; \
 	    echo "signoff exit $$status" >> $(OWN); tail -1 $(BUILD)/signoff_run.txt >> $(OWN)
@@ -274,6 +325,9 @@ test-own-checks:
 	if python3 scripts/check_slvt.py tests/cases/check_slvt/slvt_heavy.v; then exit 1; fi
 	mkdir -p $(BUILD)/cases
 	if python3 scripts/ir_map.py --ir tests/cases/check_ir --out $(BUILD)/cases --die 30 20; then exit 1; fi
+	for case in tests/cases/abstract_lef/*.lef; do \
+	    if python3 scripts/abstract_lef.py $$case $(BUILD)/cases/pbuf.lef --die 279.845 199.298 --generator test; then exit 1; fi; \
+	done
 	if CHECK_MODE=func CORNERS=slow CHECK_SINKS=tests/cases/check_clocks/late_macro.tsv \
 	    tclsh scripts/check_clocks.tcl; then exit 1; fi
 	if $(MAKE) --no-print-directory check-scan OWN=/dev/null SCAN_CHAINS=tests/cases/check_scan/short_chain.txt \

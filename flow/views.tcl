@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
-# views.tcl  Abstract, timing model and constraints for hand-off
+# views.tcl  Abstract and timing model for hand-off
 # ---------------------------------------------------------------
-# VIEW_KIND is lef, lib or sdc. A timing model is written with one
+# VIEW_KIND is lef or lib. A timing model is written with one
 # corner loaded (CORNERS), since with several the fast view takes the
 # slow corner's clock-to-output.
 
@@ -30,7 +30,7 @@ close $undriven
 
 switch $kind {
     lef {
-        write_abstract_lef -bloat_occupied_layers $views/pbuf.lef
+        write_abstract_lef -bloat_occupied_layers $views/pbuf.lef.raw
     }
     lib {
         read_sdc $views/pbuf_undriven.sdc
@@ -39,13 +39,6 @@ switch $kind {
         read_spef $::env(PBUF_BUILD)/final.spef
         set corner $::env(CORNERS)
         write_timing_model -scene $corner -library_name pbuf_$corner $views/pbuf_$corner.lib
-    }
-    sdc {
-        read_sdc $::env(PBUF_SDC)
-        source $::env(LAYER_PARASITICS_FILE)
-        set_propagated_clock [all_clocks]
-        read_spef $::env(PBUF_BUILD)/final.spef
-        write_sdc -no_timestamp $views/pbuf.sdc
     }
     default {
         error "views.tcl: unknown view $kind"
