@@ -172,7 +172,7 @@ TEXT_VIEWS  := pbuf.lef pbuf_func.sdc pbuf_shift.sdc
 BUILT_VIEWS := pbuf.gds.gz pbuf.v pbuf_sim.v pbuf.spef
 SDC_MODES   := func shift
 
-.PHONY: views views-update
+.PHONY: views views-update ir-views
 
 # The SPEF and SDC are written on OpenROAD itself from the final DEF,
 # as the sign-off reads the layout. The router's own extraction gave
@@ -312,6 +312,16 @@ check-ir:
 	mkdir -p $(BUILD)/ir_maps
 	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --out $(BUILD)/ir_maps \
 	    --die $$(python3 scripts/die_size.py $(BUILD)/final.def) | tee -a $(OWN)
+
+# The committed maps and worst instances, from the ir folder of a
+# sign-off run (IR_RUN) on the final layout
+IR_RUN      ?= build/so_ir
+IR_RUN_TEXT ?= signoff run signoff/pbuf.toml --only power,ir --out $(IR_RUN) -j 4
+
+ir-views:
+	python3 scripts/ir_map.py --ir $(IR_RUN)/ir --out views --die $$(python3 scripts/die_size.py $(BUILD)/final.def) \
+	    --worst views/ir_worst.txt --report $(IR_RUN)/report.json --limits signoff/pbuf.limits.toml \
+	    --run "$(IR_RUN_TEXT)"
 
 # Every bench run in four states, through the landing check of ci.mk
 own-four-state:
