@@ -78,3 +78,24 @@ reason = "a core reset also clears the queue side of both queues, asserted at on
 what   = "unread_input"
 names  = ["m_axi_bresp[0]", "m_axi_rlast"]
 reason = "OKAY and EXOKAY both count as success and SLVERR and DECERR both as HOSTERR, so only bresp bit 1 decides; read bursts are counted in beats from arlen, so rlast is not checked"
+
+# ---------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ---------------------------------------------------------------
+[[rebuilt]]
+committed = "views/pbuf.lef"
+built     = "$flow/views/pbuf.lef"
+
+[[rebuilt]]
+committed = "views/pbuf_func.sdc"
+built     = "$flow/views/pbuf_func.sdc"
+
+[[rebuilt]]
+committed = "views/pbuf_shift.sdc"
+built     = "$flow/views/pbuf_shift.sdc"
+
+# The manifest holds the checksums of the GDS, netlists and SPEF, which
+# are not committed, so that these are compared too
+[[rebuilt]]
+committed = "views/MANIFEST.txt"
+built     = "$flow/views/MANIFEST.txt"
