@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# layout_image.py  Picture of the placed cells and macros
+# layout_image.py  Pictures of the placed cells and routed wires
 # ---------------------------------------------------------------
 
 import os
@@ -8,8 +8,13 @@ import pya
 
 WIDTH_PX = 800
 
+# IMAGE_MODE is placed (cells by class) or routed (signal wires by layer)
+mode = os.environ.get("IMAGE_MODE", "placed")
+if mode not in ("placed", "routed"):
+    raise ValueError(f"layout_image: unknown mode {mode}")
+
 # Class, fill colour and the masters that fall in it; the first match wins
-CLASSES = [
+CELL_CLASSES = [
     ("macros",  0x9a9a9a, ("fake",)),
     ("fill",    0x1c1c28, ("FILLER", "DECAP", "TAPCELL")),
     ("flops",   0x3d7be0, ("DFF", "SDF", "ICG", "DLL")),
@@ -17,22 +22,35 @@ CLASSES = [
     ("logic",   0x40b060, ("",)),
 ]
 
+# Routing layer and colour; the macros are drawn under the wires
+WIRE_CLASSES = [
+    ("macros", 0x5a5a5a, ("fake",)),
+    ("M2",     0x3060d0, ()),
+    ("M3",     0x30a050, ()),
+    ("M4",     0xd0a020, ()),
+    ("M5",     0xd04040, ()),
+    ("M6",     0xb050c0, ()),
+    ("M7",     0x40c0d0, ()),
+]
+classes = CELL_CLASSES if mode == "placed" else WIRE_CLASSES
+
 lef_dir = os.environ["PLATFORM_DIR"] + "/lef/"
 lef_names = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
              "fakeram_256x128.lef", "fakeram_256x64.lef", "fakeregfile_64x64.lef"]
 
-# Placement only: each cell is its outline, with no wires, pins or
-# blockages. The cells name GDS views of their own (FOREIGN), so their
-# outlines are taken from the LEF.
+# Each cell is its outline, with no pins or blockages, and the routed
+# picture adds the signal wires without the supply grid or the vias. The
+# cells name GDS views of their own (FOREIGN), so their outlines are
+# taken from the LEF.
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.lef_files = [lef_dir + name for name in lef_names]
 lefdef.produce_cell_outlines = True
 lefdef.macro_resolution_mode = 1
 lefdef.cell_outline_layer = "OUTLINE"
-for switch in ("routing", "special_routing", "pins", "lef_pins", "obstructions", "blockages", "labels",
-               "via_geometry"):
+for switch in ("special_routing", "pins", "lef_pins", "obstructions", "blockages", "labels", "via_geometry"):
     setattr(lefdef, "produce_" + switch, False)
+lefdef.produce_routing = mode == "routed"
 
 placed = pya.Layout()
 placed.read(os.environ["IMAGE_DEF"], options)
@@ -44,22 +62,29 @@ top = placed.top_cell()
 picture = pya.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell(top.name)
-layers = {name: picture.layer(index, 0, name) for index, (name, _, _) in enumerate(CLASSES)}
+layers = {name: picture.layer(index, 0, name) for index, (name, _, _) in enumerate(classes)}
+counts = {name: 0 for name, _, _ in classes}
 
 # Vias come in as cells too, and are left out.
-counts = {name: 0 for name, _, _ in CLASSES}
 for inst in top.each_inst():
     master = inst.cell.name
     if "ASAP7" not in master and not master.startswith("fake"):
         continue
-    for name, _, prefixes in CLASSES:
-        if any(master.startswith(prefix) for prefix in prefixes):
+    for name, _, prefixes in classes:
+        if prefixes and any(master.startswith(prefix) for prefix in prefixes):
             canvas.shapes(layers[name]).insert(inst.bbox())
             counts[name] += 1
             break
 
+if mode == "routed":
+    for index in placed.layer_indexes():
+        name = placed.get_info(index).name
+        if name in layers:
+            canvas.shapes(layers[name]).insert(top.shapes(index))
+            counts[name] = top.shapes(index).size()
+
 die = top.bbox()
-outline = picture.layer(len(CLASSES), 0, "die")
+outline = picture.layer(len(classes), 0, "die")
 canvas.shapes(outline).insert(die)
 
 # ---------------------------------------------------------------
@@ -80,9 +105,9 @@ layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current().dup()
     number = node.source_layer
-    if number < len(CLASSES):
-        node.fill_color = CLASSES[number][1]
-        node.frame_color = CLASSES[number][1]
+    if number < len(classes):
+        node.fill_color = classes[number][1]
+        node.frame_color = classes[number][1]
         node.dither_pattern = 0
     else:
         node.frame_color = 0xffffff
@@ -94,4 +119,4 @@ while not layer.at_end():
 view.zoom_box(die.to_dtype(picture.dbu))
 height_px = round(WIDTH_PX * die.height() / die.width())
 view.save_image(os.environ["IMAGE_FILE"], WIDTH_PX, height_px)
-print("layout_image " + ", ".join(f"{count} {name}" for name, count in counts.items()))
+print(f"layout_image {mode} " + ", ".join(f"{count} {name}" for name, count in counts.items()))
