@@ -204,7 +204,8 @@ the left of a VDD bump of the chip's grid. A mirrored copy would not meet the
 chip's grid, since the die's width is not a multiple of 50 um.
 
 M8 and M9 carry only the block's grid, and M1 to M7 its signals, so no chip
-signal may be routed across the block. The block's static drop limit of 3% per
+signal may be routed across the block. The abstract gives the M8 and M9 straps
+as pins of VDD and VSS, where the bump landings connect, and blocks M1 to M7. The block's static drop limit of 3% per
 rail at 1.25 times the workload's power counts from its bump landings down to
 its cells. The drop in the bumps, the package and the chip's supply network
 comes on top and must be budgeted by the chip. In Run 9 of "pbuf layout runs" the block's own drop was
@@ -244,23 +245,35 @@ block. In shift mode every port's budget is 40% of the 10 ns period.
 =================
 
 Each hand-off view is built by a make target from the block's final layout, as
-the table below gives, and written to the build folder. No recorded run has
-built these views yet.
+the table below gives, and written to the build folder. ``make views`` builds
+them all, byte for byte the same from the same layout, with a manifest of their
+sizes and SHA-256 checksums. The abstract, both constraint files and the
+manifest are also kept in the repository's ``views`` folder, and the sign-off
+checks that a fresh build equals them.
 
 ============ ================= =================================================
 View         Target            Contents
 ============ ================= =================================================
-GDS          ``make gds``      Layout of the block with the macros merged in
-LEF          ``make lef``      Abstract with the pins and the blockages of the
-                               layers that the block uses
+GDS          ``make gds``      Layout of the block with the cells and fill cells
+                               merged, compressed. The SRAM macros have no
+                               layout in the kit and are references only
+LEF          ``make lef``      Abstract of 279.845 x 199.298 um: signal pins on
+                               M4 to M7, the VDD and VSS straps of M8 and M9 as
+                               pins, and M1 to M7 blocked over the whole block
 Liberty      ``make lib``      Timing models at SS and at FF, function mode,
                                with extracted parasitics
-Netlist      ``make netlist``  Final Verilog netlist with the scan chains
-SPEF         ``make spef``     Parasitics extracted from the final layout
-SDC          ``make sdc``      Function-mode constraints with propagated clocks
+Netlist      ``make netlist``  Final Verilog netlist with the scan chains, supply
+                               pins and physical cells, and a copy without
+                               physical cells or supply pins for simulation
+SPEF         ``make spef``     Parasitics of the final layout, one file for SS,
+                               TT and FF, which share one set of RC rules
+SDC          ``make sdc``      Constraints of function and shift mode with
+                               propagated clocks, the mode's case analysis and
+                               the port budgets
 ============ ================= =================================================
 
 The timing models are written without the ports' driving cells, so that the
-chip's own drivers are counted once. The shift mode's constraints are those of
-the block's constraint file with the mode set to shift. The drop maps of both
-rails at 1.25 times the workload's power are written by ``make signoff``.
+chip's own drivers are counted once. In each constraint file the port budgets
+count from the clock pin of one register near the mean clock arrival of the
+mode (``-reference_pin``). The drop maps of both rails at 1.25 times the
+workload's power and their worst instances are kept in ``views`` as well.
