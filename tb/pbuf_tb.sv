@@ -1872,6 +1872,130 @@ module pbuf_tb;
       fail($sformatf("transmit fell below full rate while receive drained: %0.2f%%", rate));
     stop_traffic();
     drain(8000, "transmit with a receive backlog");
+
+    transmit_at_receive_cap();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Transmit against a full receive cap
+  // ---------------------------------------------------------------
+
+  longint unsigned w_beats;
+  longint unsigned ltx_starts;
+  realtime         ltx_start_time;
+  longint unsigned held_base;
+  int              held_low;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (m_axi_wvalid && m_axi_wready)
+        w_beats++;
+      if (ltx_valid && ltx_ready && ltx_sop) begin
+        ltx_starts++;
+        ltx_start_time = $realtime;
+      end
+    end
+
+  // Beats taken on lrx and not yet sent on W. Every beat of an aligned
+  // 4 KB packet becomes one W beat.
+  function automatic int receive_held();
+    return int'(lrx_beats - w_beats - held_base);
+  endfunction
+
+  // Receive fills its cap under a held W and then runs on at full rate
+  // with its backlog intact, so transmit has 128 - RX_PAGE_CAP pages.
+  //
+  // Receive counts as at its cap while it holds the data of all but six
+  // of its pages. The offer and the spare hold none, and a packet leaves
+  // part of its first and last pages empty.
+  task automatic fill_receive_cap();
+    held_base    = lrx_beats - w_beats;
+    held_low     = 8 * (int'(model.rx_page_cap) - 6);
+    rx_min_count = 4096;
+    rx_max_count = 4096;
+    rx_aligned   = 1;
+    w_hold       = 1;
+    rx_traffic   = 1;
+    wait_lrx_stall(60);
+    $display("backlog: receive holds %0d beats under a held W at a cap of %0d pages",
+             receive_held(), model.rx_page_cap);
+    w_hold = 0;
+  endtask
+
+  // Rate from the start of one ltx packet to the start of the packet a
+  // given number later, after a warm-up. Descriptors cover the warm-up
+  // at full rate, the window and four packets more, so that the
+  // descriptor queue never holds much beyond.
+  task automatic capped_transmit(int size, int packets, output real rate);
+    int              beats  = size / BEAT_BYTES;
+    int              warmup = 3 * read_round_trip + 2 * beats + 200;
+    int              held_start;
+    longint unsigned first;
+    realtime         from;
+
+    tx_min_count = size;
+    tx_max_count = size;
+    tx_aligned   = 1;
+    tx_sent      = 0;
+    tx_limit     = warmup / beats + packets + 4;
+    tx_traffic   = 1;
+    wait_cycles(warmup);
+
+    held_start = receive_held();
+    first      = ltx_starts;
+    wait (ltx_starts != first);
+    from  = ltx_start_time;
+    first = ltx_starts;
+    wait (ltx_starts == first + packets);
+    rate = rate_pct(packets * beats, cycles_between(from, ltx_start_time));
+
+    $display("backlog: transmit rate %0.2f%% over %0d packets of %0d bytes at a cap of %0d, receive holding %0d and %0d beats",
+             rate, packets, size, model.rx_page_cap, held_start, receive_held());
+    if (held_start < held_low || receive_held() < held_low)
+      fail($sformatf("receive held fewer than %0d beats beside %0d-byte transmit packets", held_low, size));
+  endtask
+
+  // At the reset cap transmit has 80 pages and keeps full rate on both
+  // sizes. A cap of 96 leaves it 32, and each 4 KB read then waits until
+  // the packet before it has sent its first two pages.
+  task automatic transmit_at_receive_cap();
+    int  trip = 4 * OUTSTANDING - 8;
+    real rate_128;
+    real rate_4096;
+    real rate_short;
+    real low;
+    real high;
+
+    write_round_trip = trip;
+    read_round_trip  = trip;
+
+    // Reset cap
+    fill_receive_cap();
+    capped_transmit(128, 256, rate_128);
+    capped_transmit(4096, 8, rate_4096);
+    $display("FIGURE tx_rate_capped_128_pct %0.2f", rate_128);
+    $display("FIGURE tx_rate_capped_4096_pct %0.2f", rate_4096);
+    $display("FIGURE tx_rate_capped_pct %0.2f", (rate_128 < rate_4096) ? rate_128 : rate_4096);
+    if (rate_128 < 99.0 || rate_4096 < 99.0)
+      fail($sformatf("transmit fell to %0.2f%% on 128-byte and %0.2f%% on 4 KB packets against a full receive cap",
+                     rate_128, rate_4096));
+    stop_traffic();
+    drain(8000, "transmit against a full receive cap");
+
+    // Cap of 96
+    write_register(REG_RX_PAGE_CAP, 64'd96);
+    drain(2000, "receive cap of 96");
+    fill_receive_cap();
+    capped_transmit(4096, 8, rate_short);
+    low  = 100.0 * 128 / (trip + 160);
+    high = 100.0 * 128 / (trip + 144);
+    $display("FIGURE tx_rate_cap96_pct %0.2f", rate_short);
+    if (rate_short < low || rate_short > high)
+      fail($sformatf("transmit ran at %0.2f%% on 4 KB packets with 32 pages, expected %0.2f to %0.2f", rate_short, low, high));
+    stop_traffic();
+    drain(8000, "transmit against a receive cap of 96");
+    write_register(REG_RX_PAGE_CAP, 64'd48);
+    drain(2000, "receive cap back at 48");
   endtask
 
   // ---------------------------------------------------------------
