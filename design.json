@@ -30,6 +30,7 @@
   "bench": {
     "top": "pbuf_tb",
     "files": [
+      "tb/models/macro_activity.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeregfile_64x64.sv",

@@ -786,6 +786,80 @@ module pbuf_tb;
   endfunction
 
   // ---------------------------------------------------------------
+  // Bank and table activity
+  // ---------------------------------------------------------------
+
+  // Counts come from the macro models, which serve the RTL and both
+  // netlists alike
+  typedef struct {
+    longint unsigned banks[4][4];
+    longint unsigned table_reads;
+    longint unsigned cycles;
+  } activity_t;
+
+  // A pair's ports in the order of its visits
+  localparam int    VISITS[4]     = '{macro_activity::LINK_WRITE, macro_activity::HOST_READ,
+                                      macro_activity::HOST_FILL, macro_activity::LINK_READ};
+  localparam string PORT_NAMES[4] = '{"link_write", "link_read", "host_fill", "host_read"};
+
+  always @(posedge clk)
+    if (rst_n && lrx_valid && lrx_ready)
+      macro_activity::link_beat(lrx_data[127:0]);
+
+  function automatic activity_t activity_now();
+    activity_t now;
+    now.banks       = macro_activity::bank_slots;
+    now.table_reads = macro_activity::table_reads;
+    now.cycles      = cycle;
+    return now;
+  endfunction
+
+  function automatic real share_pct(longint unsigned count, longint unsigned cycles);
+    return 100.0 * real'(count) / real'(cycles);
+  endfunction
+
+  // Shares of the cycles between two snapshots, for every port of each
+  // pair or for the pair as a whole
+  function automatic void report_activity(activity_t from, activity_t to, bit each_port, string suffix);
+    longint unsigned cycles = to.cycles - from.cycles;
+    if (macro_activity::anchor_pair < 0) begin
+      fail("no bank write of a link beat was seen, so the ports of the bank slots are unknown");
+      return;
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      longint unsigned served[4] = '{default: 0};
+      longint unsigned busy      = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        int              port  = macro_activity::port_of(pair, slot);
+        longint unsigned count = to.banks[pair][slot] - from.banks[pair][slot];
+        served[port] += count;
+        busy         += count;
+      end
+      if (each_port)
+        foreach (VISITS[k])
+          $display("FIGURE bank_pair%0d_%s_pct %0.2f", pair, PORT_NAMES[VISITS[k]], share_pct(served[VISITS[k]], cycles));
+      $display("FIGURE bank_pair%0d_busy%s_pct %0.2f", pair, suffix, share_pct(busy, cycles));
+    end
+    $display("FIGURE table_read%s_pct %0.2f", suffix, share_pct(to.table_reads - from.table_reads, cycles));
+  endfunction
+
+  // Over the whole run, every write in a link-write slot carried a link
+  // beat and no link beat was written in another slot
+  function automatic void report_run_activity();
+    activity_t       start = '{default: 0};
+    activity_t       now   = activity_now();
+    longint unsigned slot_writes = 0;
+    report_activity(start, now, 0, "_run");
+    foreach (now.banks[pair, slot])
+      if (macro_activity::port_of(pair, slot) == macro_activity::LINK_WRITE)
+        slot_writes += now.banks[pair][slot];
+    $display("workload: %0d bank writes of link beats, %0d accesses in link-write slots, %0d link beats written elsewhere",
+             macro_activity::link_writes, slot_writes, macro_activity::link_writes_astray);
+    if (macro_activity::link_writes_astray != 0 || macro_activity::link_writes != slot_writes)
+      fail("bank writes of link beats and the link-write slots of the rotation disagree");
+  endfunction
+
+  // ---------------------------------------------------------------
   // Test 1: workload
   // ---------------------------------------------------------------
 
@@ -802,6 +876,7 @@ module pbuf_tb;
     longint unsigned rx_start;
     longint unsigned tx_start;
     realtime start;
+    activity_t activity_start;
     real     rx_rate;
     real     tx_rate;
     real     low;
@@ -825,6 +900,7 @@ module pbuf_tb;
     rx_start = lrx_beats;
     tx_start = ltx_beats;
     start    = $realtime;
+    activity_start = activity_now();
     wait_cycles(window);
     rx_rate = rate_pct(lrx_beats - rx_start, window);
     tx_rate = rate_pct(ltx_beats - tx_start, window);
@@ -832,6 +908,7 @@ module pbuf_tb;
     $display("FIGURE tx_rate_pct %0.2f", tx_rate);
     $display("FIGURE workload_start_ns %0.1f", start / 1000.0);
     $display("FIGURE workload_end_ns %0.1f", $realtime / 1000.0);
+    report_activity(activity_start, activity_now(), 1, "");
     $display("workload: host round trip %0d cycles; seen at the pins %0d to %0d (writes), %0d to %0d (reads)",
              trip_full, write_trip_min, write_trip_max, read_trip_min, read_trip_max);
 
@@ -2004,6 +2081,8 @@ module pbuf_tb;
 
   task automatic finish_run(string test);
     int checked = 0;
+    if (test == "workload")
+      report_run_activity();
     if (error_count == 0)
       foreach (model.host_expect[address])
         if (model.host_expect[address] >= 0) begin

@@ -23,4 +23,16 @@ module fakeram_256x128 (
     end
   end
 
+  // Access counts for the bench
+  int               pair;
+  longint unsigned  edges = 0;
+
+  initial
+    pair = macro_activity::counted_pair($sformatf("%m"));
+
+  always @(posedge clk) begin
+    macro_activity::bank_edge(pair, edges, ce_in, we_in, wd_in);
+    edges++;
+  end
+
 endmodule

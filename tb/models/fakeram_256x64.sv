@@ -23,4 +23,12 @@ module fakeram_256x64 (
     end
   end
 
+  // Read counts for the bench
+  longint unsigned  edges = 0;
+
+  always @(posedge clk) begin
+    macro_activity::table_edge(edges, ce_in, we_in);
+    edges++;
+  end
+
 endmodule
