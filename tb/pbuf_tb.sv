@@ -802,6 +802,8 @@ module pbuf_tb;
                                       macro_activity::HOST_FILL, macro_activity::LINK_READ};
   localparam string PORT_NAMES[4] = '{"link_write", "link_read", "host_fill", "host_read"};
 
+  activity_t run_start;
+
   always @(posedge clk)
     if (rst_n && lrx_valid && lrx_ready)
       macro_activity::link_beat(lrx_data[127:0]);
@@ -843,16 +845,24 @@ module pbuf_tb;
     $display("FIGURE table_read%s_pct %0.2f", suffix, share_pct(to.table_reads - from.table_reads, cycles));
   endfunction
 
+  // The run's count starts when the power-on reset is released, since
+  // the macros may see random requests at the first edges of a netlist
+  // run from a random state.
+  initial begin
+    @(negedge rst_n);
+    @(posedge rst_n);
+    run_start = activity_now();
+  end
+
   // Over the whole run, every write in a link-write slot carried a link
   // beat and no link beat was written in another slot
   function automatic void report_run_activity();
-    activity_t       start = '{default: 0};
-    activity_t       now   = activity_now();
+    activity_t       now         = activity_now();
     longint unsigned slot_writes = 0;
-    report_activity(start, now, 0, "_run");
+    report_activity(run_start, now, 0, "_run");
     foreach (now.banks[pair, slot])
       if (macro_activity::port_of(pair, slot) == macro_activity::LINK_WRITE)
-        slot_writes += now.banks[pair][slot];
+        slot_writes += now.banks[pair][slot] - run_start.banks[pair][slot];
     $display("workload: %0d bank writes of link beats, %0d accesses in link-write slots, %0d link beats written elsewhere",
              macro_activity::link_writes, slot_writes, macro_activity::link_writes_astray);
     if (macro_activity::link_writes_astray != 0 || macro_activity::link_writes != slot_writes)
@@ -876,7 +886,7 @@ module pbuf_tb;
     longint unsigned rx_start;
     longint unsigned tx_start;
     realtime start;
-    activity_t activity_start;
+    activity_t opening;
     real     rx_rate;
     real     tx_rate;
     real     low;
@@ -900,7 +910,7 @@ module pbuf_tb;
     rx_start = lrx_beats;
     tx_start = ltx_beats;
     start    = $realtime;
-    activity_start = activity_now();
+    opening  = activity_now();
     wait_cycles(window);
     rx_rate = rate_pct(lrx_beats - rx_start, window);
     tx_rate = rate_pct(ltx_beats - tx_start, window);
@@ -908,7 +918,7 @@ module pbuf_tb;
     $display("FIGURE tx_rate_pct %0.2f", tx_rate);
     $display("FIGURE workload_start_ns %0.1f", start / 1000.0);
     $display("FIGURE workload_end_ns %0.1f", $realtime / 1000.0);
-    report_activity(activity_start, activity_now(), 1, "");
+    report_activity(opening, activity_now(), 1, "");
     $display("workload: host round trip %0d cycles; seen at the pins %0d to %0d (writes), %0d to %0d (reads)",
              trip_full, write_trip_min, write_trip_max, read_trip_min, read_trip_max);
 
