@@ -92,11 +92,13 @@ S2    In a full buffer each packet starts in the   High      Start-slot rule. Wh
       freed. The gap to the previous packet                  starts in the pair after the previous        packets behind a short gap
       recurs at every read-out and holds receive             packet's last beat, waiting up to three
       at 4/7 of full rate.                                   cycles.
-S3    A receive cap of 96 pages leaves transmit    High      ``RX_PAGE_CAP`` resets to 48, which leaves   ``backlog`` (transmit at 100% on 4 KB packets
-      32 during a receive backlog. A 4 KB packet             transmit 80 pages, room for four 4 KB        during a long W stall) and ``config`` (4 KB
-      reserves 17, so reads go one at a time and             reservations.                                packets fill the cap of 48). No run measures
-      transmit falls to about 48% of full rate                                                            transmit while receive holds its whole cap.
-      on 4 KB packets.
+S3    A receive cap of 96 pages leaves transmit    High      ``RX_PAGE_CAP`` resets to 48, which leaves   ``backlog`` on commit 133e487 (transmit at
+      32 during a receive backlog. A 4 KB packet             transmit 80 pages, room for four 4 KB        100% on 128-byte and on 4 KB packets while
+      reserves 17, so reads go one at a time and             reservations.                                receive holds its whole cap of 48, and 61.54%
+      transmit falls to about 48% of full rate                                                            on 4 KB packets at a cap of 96 against 59.3%
+      on 4 KB packets.                                                                                    to 64.0%, "Seacliff-PBUF Specification",
+                                                                                                          Section 7.2) and ``config`` (4 KB packets
+                                                                                                          fill the cap of 48)
 S4    A core reset alone withdraws a completion    High      The offered completion is held, with its     ``reset_queue`` (completion on offer at a
       already offered on ``qcpl``, which breaks              data, until ``qcpl_ready`` takes it, and the core reset, held until taken with
       the hold rule at a queue engine that is not            descriptor queue stays closed until then.    ``qdesc_ready`` low)

@@ -361,40 +361,88 @@ needs at most ``ceil((3 + b) / 8)`` pages at the worst start slot, which is 17
 for a 4 KB packet and 1 for a 128-byte packet. Transmit reserves that many
 before its read. Receive takes its pages as link write reaches them.
 
+7.1 Caps
+--------
+
 Each direction may hold at most its cap. ``RX_PAGE_CAP`` sets the receive cap,
 from 17 to 111 with a reset value of 48, and transmit may hold the rest, 80 at
 reset. The range keeps room for one 4 KB packet in each direction. The
 allocator keeps one page on offer to each direction and a spare behind it, so
 that a page can be taken in every cycle, and both count as held. The table
-below gives the cases that set the reset value.
+below gives the cases that set the reset value. Section 7.2 derives the first
+two.
 
 =============================== ================= =============================================
 Case                            Pages             Outcome
 =============================== ================= =============================================
-Receive backlog at a cap of 96  transmit 32       One 4 KB read at a time, about 48% of
-                                                  transmit full rate
-Receive backlog at a cap of 48  transmit 80       Four 4 KB reservations (68 pages), full rate
+Receive backlog at a cap of 96  transmit 32       One 4 KB reservation and most of the next,
+                                                  59% to 64% of transmit full rate at a
+                                                  56-cycle round trip
+Receive backlog at a cap of 48  transmit 80       Full rate needs three 4 KB reservations in
+                                                  flight, and 80 pages hold four (68 pages)
 Minimum-size reads in flight    2 x OUTSTANDING   32 pages at an ``OUTSTANDING`` of 16, well
                                                   within 80
 Receive at full rate            a few             Pages are held only from link write to
                                                   host read-out
 =============================== ================= =============================================
 
-With a cap of 96, a receive backlog under a host that holds W low would leave
-transmit 32 pages. A 4 KB packet reserves 17 of them, so the next read can
-reserve its pages only when the first packet has sent two pages on ``ltx``. Each
-packet then costs about 120 cycles of round trip, 128 cycles of fill and 16
-cycles of read-out, 264 cycles for 128 beats, which is 48% of full rate.
+The 80 pages also hold the pages of 2 x ``OUTSTANDING`` minimum-size packets,
+twice what the read trackers can have on the host bus, so packets waiting
+between fill and read-out never stop a read. Receive pages are never held over
+the host round trip, because a receive page is freed when host read-out leaves
+it. The receive cap only bounds a backlog, and 48 pages still hold two 4 KB
+packets.
 
-A 4 KB packet holds its pages for about 376 cycles (round trip, fill and
-read-out), which is three packet times at full rate. The 80 pages left by a cap
-of 48 hold four such reservations, one more than full rate needs. They also
-hold the pages of 2 x ``OUTSTANDING`` minimum-size packets, twice what the read
-trackers can have on the host bus, so packets waiting between fill and read-out
-never stop a read. At the chosen ``OUTSTANDING`` of 16 that takes 32 pages, and
-the margin holds with room. Receive pages are never held over the host round
-trip, because a receive page is freed when host read-out leaves it. The receive
-cap only bounds a backlog, and 48 pages still hold two 4 KB packets.
+7.2 Transmit beside a receive backlog
+-------------------------------------
+
+A receive backlog forms while the host holds W low or takes it more slowly than
+the link delivers, and receive then holds its whole cap. It keeps the cap after
+W returns to full rate for as long as the link offers at full rate, because
+link write fills each page that host read-out frees. Transmit then has
+``128 - RX_PAGE_CAP`` pages for the whole backlog, 80 at the reset value.
+
+Transmit keeps full rate while its pages hold every packet from the first page
+taken to the end of its read-out. A reservation takes one page a cycle, the
+read issues once the last page is taken, the fill starts one round trip ``T``
+later, and read-out starts when the last beat is stored. A few cycles of the
+block's own overhead ``c`` come on top. The read slot alone accounts for 7
+(Section 8), and the derivation allows up to 16. The life of a reservation is
+therefore the page take, ``c``, ``T``, the fill and the read-out. The table
+below works the two packet sizes through at the workload's round trip of
+``T = 4 x OUTSTANDING - 8`` = 56 cycles and a cap of 48.
+
+========================================= ============================= ==============================
+Item                                      128-byte packets              4 KB packets
+========================================= ============================= ==============================
+Cycles per packet at full rate            4                             128
+Pages per packet, ``ceil((3 + b) / 8)``   1                             17
+Life of a reservation (cycles)            1 + 16 + 56 + 4 + 4 = 81      17 + 16 + 56 + 128 + 128 = 345
+Packets within one life at full rate      21                            3
+Pages held                                21                            51
+Read trackers held                        16 of 16                      1 of 16
+Bound that sets the rate                  Trackers, ``T`` <= 56         Pages, ``T`` <= 223
+========================================= ============================= ==============================
+
+Both sizes keep full rate at a cap of 48 while receive holds its whole cap, and
+the ``backlog`` run asserts at least 99% on each (``tx_rate_capped_pct``,
+Section 16.3). On 128-byte packets the pages are never the limit, and the
+trackers bound the round trip exactly as without a backlog. On 4 KB packets
+four reservations of 17 pages fit in 80 and a fifth does not, so full rate
+holds while ``17 + c + T + 256`` is at most 4 x 128 = 512 cycles, that is up to
+a round trip of 223 cycles, four times the workload's.
+
+A cap of 96 leaves transmit 32 pages, which hold one 4 KB reservation and 15
+pages of the next. That packet takes its last two pages only when the packet
+before it has sent its first two pages on ``ltx``, which takes up to 16 beats.
+Its read then issues, and its fill ends ``T + 128`` cycles later, so each
+packet costs ``T + 128 + 16 + c`` cycles. At ``T`` = 56 and ``c`` from 0 to 16
+that is 200 to 216 cycles for 128 beats, 59.3% to 64.0% of full rate, and the
+``backlog`` run asserts that range. The 48% of review row S3 ("Seacliff-PBUF
+Design Review") is the same case at a round trip of 120 cycles.
+
+7.3 Stalled directions
+----------------------
 
 The page caps are not the only bound on what a direction holds. The table below
 gives what the bench measured with the outgoing side of a direction stopped.
@@ -1039,7 +1087,11 @@ Run              Coverage
                  packets arrive three idle cycles apart until receive stops,
                  after which receive must return to at least 99%. Then a long
                  W stall while transmit runs 4 KB packets, which must keep at
-                 least 99%.
+                 least 99%. Then receive fills its cap of 48 with 4 KB packets
+                 under a held W and runs on at full rate with its backlog,
+                 while transmit sends 128-byte and then 4 KB packets at a
+                 round trip of 56 cycles, each at least 99%. At a cap of 96
+                 the 4 KB rate must lie in the range of Section 7.2.
 ================ ==============================================================
 
 The queue corners are those of "Spec Analysis and Verification Plan", and the
@@ -1049,10 +1101,16 @@ from the ports, since a page is freed only after it was taken. The rates of the
 ``backlog`` run are checks of the bench itself, over a window after the backlog
 has formed.
 
+Beside a full receive cap, the transmit rate runs from the start of one packet
+on ``ltx`` to the start of the packet 256 later for 128-byte packets and 8 later
+for 4 KB packets, after a warm-up of three round trips, two packet times and
+200 cycles. Receive holds its cap while the beats taken on ``lrx`` and not yet
+sent on W fill all but six of its pages, which leaves room for the offer, the
+spare and the part-empty first and last pages of its packets. The run checks
+that at both ends of every window, 336 beats at a cap of 48 and 720 at 96.
+
 Aligned offsets keep the workload at full rate, because an unaligned packet
-needs one more W or R beat than it has data beats. Two 128-byte packets in four
-cycles need two lookups, so the table is busy half the cycles in the workload,
-and its macro power is the fixed assumption of Section 10.
+needs one more W or R beat than it has data beats.
 
 16.2 Checks outside the bench
 -----------------------------
@@ -1085,7 +1143,7 @@ Layout checks               Floorplan and scan targets on the placed and final
 
 The bench prints the figures of the table below, which the sign-off limits
 hold. The results are those of ``signoff run signoff/pbuf.toml --only
-design,bench`` on commit 34bbd80, in which all twelve runs passed.
+design,bench`` on commit 133e487, in which all twelve runs passed.
 
 ======================== ============ =========== ======== ==========================================
 Figure                   Run          Bound       Result   Measure
@@ -1097,11 +1155,84 @@ Figure                   Run          Bound       Result   Measure
                                                            ``m_axi_wvalid``
 ======================== ============ =========== ======== ==========================================
 
+The ``backlog`` run checks the transmit rates of the table below itself, and
+no sign-off limit holds them. They come from the same run. Receive held 361
+beats at both ends of every window at the cap of 48 and 767 at the cap of 96,
+against 336 and 720 (Section 16.1).
+
+=========================== ======= ============== ======== ===================================
+Figure                      Run     Bound          Result   Measure
+=========================== ======= ============== ======== ===================================
+``tx_rate_capped_128_pct``  backlog at least 99    100      Beats sent on ``ltx`` per cycle over
+                                                            256 packets of 128 bytes, receive
+                                                            at its cap of 48
+``tx_rate_capped_4096_pct`` backlog at least 99    100      The same over 8 packets of 4 KB
+``tx_rate_capped_pct``      backlog at least 99    100      The lower of the two
+``tx_rate_cap96_pct``       backlog 59.26 to 64.00 61.54    4 KB packets, receive at a cap of
+                                                            96
+=========================== ======= ============== ======== ===================================
+
 In the same run the workload's second phase gave 44.90% on receive and 44.80%
 on transmit at a round trip of 136 cycles, against 44.44% to 47.06%, and the
-``backlog`` run gave 100.00% on both checks. The four-state runs of all twelve
-bench runs passed on the same commit. The frozen RTL of commit 19d8e53 is unchanged at commit 34bbd80, on
-which coverage reached 99.2% of lines and 98.9% of branches and 29 of 30
-mutants were killed, 18 of 20 in control logic (run record "Run record: RTL
-freeze"). The gate-level runs, the scan shift and the layout checks last ran in
-Run 9 on the frozen RTL, where every check passed.
+``backlog`` run gave 100.00% on its two earlier checks. The four-state runs of
+all twelve bench runs passed on the same commit. The frozen RTL of commit
+19d8e53 is unchanged at commit 133e487. On that commit ``signoff run
+signoff/pbuf.toml --only design,bench,coverage,mutants,gatesim``, with the
+netlists of Run 9, reached 99.3% of lines and 99.0% of branches, caught 29 of
+30 mutants and 19 of 20 in control logic, and passed every bench run on both
+netlists from three random starts and from all ones. The scan shift and the
+layout checks last ran in Run 9 on the frozen RTL, where every check passed.
+
+16.4 Power workload
+-------------------
+
+The power figure is taken from the activity of the ``workload`` run on the final
+netlist. In the run's measured window both directions move one 128-byte packet
+every four cycles with random payload, so every port of the buffer moves one
+beat a cycle. The beats of a packet lie in consecutive pairs, and each port
+reaches each pair one cycle in four (Section 4.2). Each port therefore serves
+each pair in 25% of the cycles, and every pair is busy in all of them. The
+table is read once for each packet of each direction, which is two lookups in
+four cycles, so it is busy in 50% of the cycles. A 128-byte packet is the
+shortest that a data packet or descriptor can be, so no data traffic reads the
+table more often. The assumed macro power of Section 10 is added whatever the
+shares.
+
+The shares are counted at the behavioural models of the macros, which the bench
+uses with the RTL and with both netlists. Each model finds its pair from its own
+instance name, which synthesis keeps, so no signal inside the design is read.
+The low macro of each pair counts its enabled cycles by the clock cycle modulo
+4, and the rotation gives each of these four slots one port. The first bank
+write whose data is a beat taken on ``lrx`` marks its slot as that of link
+write. The run fails unless every write in a link-write slot carries a link
+beat and no link beat is written in another slot. The table models count the
+cycles in which either table macro is read.
+
+The table below gives the shares over the measured window of 2,000 cycles (455
+to 2,341 ns), from ``signoff run signoff/pbuf.toml --only design,bench`` on
+commit 133e487. The bench prints each as ``bank_pairN_PORT_pct``,
+``bank_pairN_busy_pct`` and ``table_read_pct``.
+
+====== ============ ============= ============ ============= ========
+Pair   Link write   Host read-out Host fill    Link read-out Busy
+====== ============ ============= ============ ============= ========
+0      25.00%       25.00%        25.00%       25.00%        100.00%
+1      25.00%       25.00%        25.00%       25.00%        100.00%
+2      25.00%       25.00%        25.00%       25.00%        100.00%
+3      25.00%       25.00%        25.00%       25.00%        100.00%
+Table                                                        50.00%
+====== ============ ============= ============ ============= ========
+
+In the same run all 3,048 bank writes in link-write slots carried link beats,
+one for each of the 762 packets' four beats, and none was written elsewhere.
+
+The sign-off configuration names no window for the power figure, so its
+activity is that of the whole run, 4,833 cycles (4,557 ns), of which the
+measured window is 41%. The run also writes 16 table entries, warms up, runs
+1,408 cycles at the 136-cycle round trip, where both directions fall to about
+45%, and drains. From the release of the power-on reset to the end of the run,
+4,820 cycles, each pair is busy in 66.10% of the cycles and the table in 33.05%
+(``bank_pairN_busy_run_pct`` and ``table_read_run_pct``). The count starts at
+the release because a netlist run from a random state may show a bank request
+at the first edge, before the reset has cleared the request registers. The
+window's bounds are printed as ``workload_start_ns`` and ``workload_end_ns``.
