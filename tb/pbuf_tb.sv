@@ -786,6 +786,90 @@ module pbuf_tb;
   endfunction
 
   // ---------------------------------------------------------------
+  // Bank and table activity
+  // ---------------------------------------------------------------
+
+  // Counts come from the macro models, which serve the RTL and both
+  // netlists alike
+  typedef struct {
+    longint unsigned banks[4][4];
+    longint unsigned table_reads;
+    longint unsigned cycles;
+  } activity_t;
+
+  // A pair's ports in the order of its visits
+  localparam int    VISITS[4]     = '{macro_activity::LINK_WRITE, macro_activity::HOST_READ,
+                                      macro_activity::HOST_FILL, macro_activity::LINK_READ};
+  localparam string PORT_NAMES[4] = '{"link_write", "link_read", "host_fill", "host_read"};
+
+  activity_t run_start;
+
+  always @(posedge clk)
+    if (rst_n && lrx_valid && lrx_ready)
+      macro_activity::link_beat(lrx_data[127:0]);
+
+  function automatic activity_t activity_now();
+    activity_t now;
+    now.banks       = macro_activity::bank_slots;
+    now.table_reads = macro_activity::table_reads;
+    now.cycles      = cycle;
+    return now;
+  endfunction
+
+  function automatic real share_pct(longint unsigned count, longint unsigned cycles);
+    return 100.0 * real'(count) / real'(cycles);
+  endfunction
+
+  // Shares of the cycles between two snapshots, for every port of each
+  // pair or for the pair as a whole
+  function automatic void report_activity(activity_t from, activity_t to, bit each_port, string suffix);
+    longint unsigned cycles = to.cycles - from.cycles;
+    if (macro_activity::anchor_pair < 0) begin
+      fail("no bank write of a link beat was seen, so the ports of the bank slots are unknown");
+      return;
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      longint unsigned served[4] = '{default: 0};
+      longint unsigned busy      = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        int              port  = macro_activity::port_of(pair, slot);
+        longint unsigned count = to.banks[pair][slot] - from.banks[pair][slot];
+        served[port] += count;
+        busy         += count;
+      end
+      if (each_port)
+        foreach (VISITS[k])
+          $display("FIGURE bank_pair%0d_%s_pct %0.2f", pair, PORT_NAMES[VISITS[k]], share_pct(served[VISITS[k]], cycles));
+      $display("FIGURE bank_pair%0d_busy%s_pct %0.2f", pair, suffix, share_pct(busy, cycles));
+    end
+    $display("FIGURE table_read%s_pct %0.2f", suffix, share_pct(to.table_reads - from.table_reads, cycles));
+  endfunction
+
+  // The run's count starts when the power-on reset is released, since
+  // the macros may see random requests at the first edges of a netlist
+  // run from a random state.
+  initial begin
+    @(negedge rst_n);
+    @(posedge rst_n);
+    run_start = activity_now();
+  end
+
+  // Over the whole run, every write in a link-write slot carried a link
+  // beat and no link beat was written in another slot
+  function automatic void report_run_activity();
+    activity_t       now         = activity_now();
+    longint unsigned slot_writes = 0;
+    report_activity(run_start, now, 0, "_run");
+    foreach (now.banks[pair, slot])
+      if (macro_activity::port_of(pair, slot) == macro_activity::LINK_WRITE)
+        slot_writes += now.banks[pair][slot] - run_start.banks[pair][slot];
+    $display("workload: %0d bank writes of link beats, %0d accesses in link-write slots, %0d link beats written elsewhere",
+             macro_activity::link_writes, slot_writes, macro_activity::link_writes_astray);
+    if (macro_activity::link_writes_astray != 0 || macro_activity::link_writes != slot_writes)
+      fail("bank writes of link beats and the link-write slots of the rotation disagree");
+  endfunction
+
+  // ---------------------------------------------------------------
   // Test 1: workload
   // ---------------------------------------------------------------
 
@@ -802,6 +886,7 @@ module pbuf_tb;
     longint unsigned rx_start;
     longint unsigned tx_start;
     realtime start;
+    activity_t opening;
     real     rx_rate;
     real     tx_rate;
     real     low;
@@ -825,6 +910,7 @@ module pbuf_tb;
     rx_start = lrx_beats;
     tx_start = ltx_beats;
     start    = $realtime;
+    opening  = activity_now();
     wait_cycles(window);
     rx_rate = rate_pct(lrx_beats - rx_start, window);
     tx_rate = rate_pct(ltx_beats - tx_start, window);
@@ -832,6 +918,7 @@ module pbuf_tb;
     $display("FIGURE tx_rate_pct %0.2f", tx_rate);
     $display("FIGURE workload_start_ns %0.1f", start / 1000.0);
     $display("FIGURE workload_end_ns %0.1f", $realtime / 1000.0);
+    report_activity(opening, activity_now(), 1, "");
     $display("workload: host round trip %0d cycles; seen at the pins %0d to %0d (writes), %0d to %0d (reads)",
              trip_full, write_trip_min, write_trip_max, read_trip_min, read_trip_max);
 
@@ -1872,6 +1959,130 @@ module pbuf_tb;
       fail($sformatf("transmit fell below full rate while receive drained: %0.2f%%", rate));
     stop_traffic();
     drain(8000, "transmit with a receive backlog");
+
+    transmit_at_receive_cap();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Transmit against a full receive cap
+  // ---------------------------------------------------------------
+
+  longint unsigned w_beats;
+  longint unsigned ltx_starts;
+  realtime         ltx_start_time;
+  longint unsigned held_base;
+  int              held_low;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (m_axi_wvalid && m_axi_wready)
+        w_beats++;
+      if (ltx_valid && ltx_ready && ltx_sop) begin
+        ltx_starts++;
+        ltx_start_time = $realtime;
+      end
+    end
+
+  // Beats taken on lrx and not yet sent on W. Every beat of an aligned
+  // 4 KB packet becomes one W beat.
+  function automatic int receive_held();
+    return int'(lrx_beats - w_beats - held_base);
+  endfunction
+
+  // Receive fills its cap under a held W and then runs on at full rate
+  // with its backlog intact, so transmit has 128 - RX_PAGE_CAP pages.
+  //
+  // Receive counts as at its cap while it holds the data of all but six
+  // of its pages. The offer and the spare hold none, and a packet leaves
+  // part of its first and last pages empty.
+  task automatic fill_receive_cap();
+    held_base    = lrx_beats - w_beats;
+    held_low     = 8 * (int'(model.rx_page_cap) - 6);
+    rx_min_count = 4096;
+    rx_max_count = 4096;
+    rx_aligned   = 1;
+    w_hold       = 1;
+    rx_traffic   = 1;
+    wait_lrx_stall(60);
+    $display("backlog: receive holds %0d beats under a held W at a cap of %0d pages",
+             receive_held(), model.rx_page_cap);
+    w_hold = 0;
+  endtask
+
+  // Rate from the start of one ltx packet to the start of the packet a
+  // given number later, after a warm-up. Descriptors cover the warm-up
+  // at full rate, the window and four packets more, so that the
+  // descriptor queue never holds much beyond.
+  task automatic capped_transmit(int size, int packets, output real rate);
+    int              beats  = size / BEAT_BYTES;
+    int              warmup = 3 * read_round_trip + 2 * beats + 200;
+    int              held_start;
+    longint unsigned first;
+    realtime         from;
+
+    tx_min_count = size;
+    tx_max_count = size;
+    tx_aligned   = 1;
+    tx_sent      = 0;
+    tx_limit     = warmup / beats + packets + 4;
+    tx_traffic   = 1;
+    wait_cycles(warmup);
+
+    held_start = receive_held();
+    first      = ltx_starts;
+    wait (ltx_starts != first);
+    from  = ltx_start_time;
+    first = ltx_starts;
+    wait (ltx_starts == first + packets);
+    rate = rate_pct(packets * beats, cycles_between(from, ltx_start_time));
+
+    $display("backlog: transmit rate %0.2f%% over %0d packets of %0d bytes at a cap of %0d, receive holding %0d and %0d beats",
+             rate, packets, size, model.rx_page_cap, held_start, receive_held());
+    if (held_start < held_low || receive_held() < held_low)
+      fail($sformatf("receive held fewer than %0d beats beside %0d-byte transmit packets", held_low, size));
+  endtask
+
+  // At the reset cap transmit has 80 pages and keeps full rate on both
+  // sizes. A cap of 96 leaves it 32, and each 4 KB read then waits until
+  // the packet before it has sent its first two pages.
+  task automatic transmit_at_receive_cap();
+    int  trip = 4 * OUTSTANDING - 8;
+    real rate_128;
+    real rate_4096;
+    real rate_short;
+    real low;
+    real high;
+
+    write_round_trip = trip;
+    read_round_trip  = trip;
+
+    // Reset cap
+    fill_receive_cap();
+    capped_transmit(128, 256, rate_128);
+    capped_transmit(4096, 8, rate_4096);
+    $display("FIGURE tx_rate_capped_128_pct %0.2f", rate_128);
+    $display("FIGURE tx_rate_capped_4096_pct %0.2f", rate_4096);
+    $display("FIGURE tx_rate_capped_pct %0.2f", (rate_128 < rate_4096) ? rate_128 : rate_4096);
+    if (rate_128 < 99.0 || rate_4096 < 99.0)
+      fail($sformatf("transmit fell to %0.2f%% on 128-byte and %0.2f%% on 4 KB packets against a full receive cap",
+                     rate_128, rate_4096));
+    stop_traffic();
+    drain(8000, "transmit against a full receive cap");
+
+    // Cap of 96
+    write_register(REG_RX_PAGE_CAP, 64'd96);
+    drain(2000, "receive cap of 96");
+    fill_receive_cap();
+    capped_transmit(4096, 8, rate_short);
+    low  = 100.0 * 128 / (trip + 160);
+    high = 100.0 * 128 / (trip + 144);
+    $display("FIGURE tx_rate_cap96_pct %0.2f", rate_short);
+    if (rate_short < low || rate_short > high)
+      fail($sformatf("transmit ran at %0.2f%% on 4 KB packets with 32 pages, expected %0.2f to %0.2f", rate_short, low, high));
+    stop_traffic();
+    drain(8000, "transmit against a receive cap of 96");
+    write_register(REG_RX_PAGE_CAP, 64'd48);
+    drain(2000, "receive cap back at 48");
   endtask
 
   // ---------------------------------------------------------------
@@ -1880,6 +2091,8 @@ module pbuf_tb;
 
   task automatic finish_run(string test);
     int checked = 0;
+    if (test == "workload")
+      report_run_activity();
     if (error_count == 0)
       foreach (model.host_expect[address])
         if (model.host_expect[address] >= 0) begin
