@@ -31,7 +31,7 @@ model_session = MODEL_MODE=$(1) $(ORFS) NUM_CORES=$(MODEL_THREADS) \
 # ---------------------------------------------------------------
 lib: $(MODELS)
 
-$(VIEWS)/pbuf_%.lib: $(BUILD)/final.done flow/timing_model.tcl $(SDC_FILES) flow/load_hook.tcl
+$(VIEWS)/pbuf_%.lib: $(BUILD)/final.done flow/timing_model.tcl $(SDC_FILES) flow/load_hook.tcl spef
 	mkdir -p $(LOGS) $(VIEWS)
 	$(call model_session,$(call mode_of,$*),$(call corner_of,$*),flow/timing_model.tcl,model_$*) \
 	    || { tail -20 $(LOGS)/model_$*.log; exit 1; }
@@ -62,7 +62,7 @@ $(MODEL_CHECK)/wrapper.v: $(BUILD)/final.done scripts/check_models.py
 	mkdir -p $(MODEL_CHECK)
 	python3 scripts/check_models.py wrapper --netlist $(BUILD)/final.v --out $@
 
-$(MODEL_CHECK)/flat_%.tsv: $(BUILD)/final.done scripts/check_models.tcl $(SDC_FILES)
+$(MODEL_CHECK)/flat_%.tsv: $(BUILD)/final.done scripts/check_models.tcl $(SDC_FILES) spef
 	mkdir -p $(MODEL_CHECK) $(LOGS)
 	$(call check_session,flat,$*,$@,,check_models_flat_$*) \
 	    || $(call session_failed,$*,flat timing ended with an error,check_models_flat_$*)

@@ -41,7 +41,7 @@ set ::clock_tree_built 1
 read_sdc $undriven_sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(PBUF_BUILD)/final.spef
+read_spef $::env(PBUF_BUILD)/views/pbuf.spef
 
 # ---------------------------------------------------------------
 # Model

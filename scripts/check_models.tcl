@@ -25,10 +25,10 @@ set ::clock_tree_built 1
 if {$kind eq "flat"} {
     read_verilog $::env(PBUF_BUILD)/final.v
     link_design pbuf
-    read_spef $::env(PBUF_BUILD)/final.spef
+    read_spef $::env(PBUF_BUILD)/views/pbuf.spef
     read_sdc $::env(PBUF_SDC)
     set_propagated_clock [all_clocks]
-    read_spef $::env(PBUF_BUILD)/final.spef
+    read_spef $::env(PBUF_BUILD)/views/pbuf.spef
     set prefix ""
 } elseif {$kind eq "model"} {
     read_liberty -corner $scene $::env(CHECK_MODEL)
