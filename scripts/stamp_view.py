@@ -29,10 +29,28 @@ def header(name, generator):
     return "".join(f"{comment} {line}\n" for line in lines)
 
 
+def sorted_derates(lines):
+    # The writer lists the macros' cell derates once a library, in an
+    # order that changes from run to run; sorting each run of them keeps
+    # the file the same for the same layout.
+    result = []
+    block = []
+    for line in lines + [""]:
+        if line.startswith("set_timing_derate -cell_delay"):
+            block.append(line)
+            continue
+        result.extend(sorted(block))
+        block = []
+        result.append(line)
+    return result[:-1]
+
+
 def stamp_text(source, target, generator):
     name = os.path.basename(target)
     with open(source) as stream:
         lines = stream.readlines()
+    if name.endswith(".sdc"):
+        lines = sorted_derates(lines)
     start = 0
     while start < len(lines) and (TOOL_BANNER.match(lines[start]) or not lines[start].strip()):
         start += 1
