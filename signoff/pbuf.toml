@@ -103,3 +103,13 @@ built     = "$flow/views/pbuf_shift.sdc"
 [[rebuilt]]
 committed = "views/MANIFEST.txt"
 built     = "$flow/views/MANIFEST.txt"
+
+# ---------------------------------------------------------------
+# Power workload
+# ---------------------------------------------------------------
+# The power virus of the requirements is the full-rate window of the
+# workload run, in which every bank pair is busy each cycle; set-up,
+# warm-up, the long round-trip phase and the drain are left out.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
