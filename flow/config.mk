@@ -59,6 +59,7 @@ export PBUF_M5_PITCH         = 3.24
 export PBUF_M7_PITCH         = 5.4
 export PBUF_M8_WIDTH         = 2.0
 export PBUF_M9_WIDTH         = 2.0
+export PBUF_M9_PITCH         = 6.4
 export PBUF_QUEUE_M5_WIDTH   = 0.312
 export PBUF_QUEUE_M5_PITCH   = 1.08
 export PBUF_PAD_ROWS         = 8

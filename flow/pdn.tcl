@@ -38,7 +38,10 @@ set m6_pitch 5.4
 set m6_clear 1.0
 set south_count [expr {int(($row_ly - $m6_clear - $core_ly) / $m6_pitch)}]
 set north_start [expr {$row_uy + $m6_clear - $core_ly}]
-set north_count [expr {int(($core_uy - $row_uy - $m6_clear) / $m6_pitch)}]
+# North sets reach the core's top edge. With the last VDD strap 10 um
+# below it, the top rows drew their current through M5 alone and held
+# the drop's peak at the table channel.
+set north_count [expr {int(($core_uy - $core_ly - $north_start - $m6_pitch / 2 - 0.288) / $m6_pitch) + 1}]
 
 # M5 and M7 are densest over the row's width.
 proc strap_sets {layer width dense sparse lx ux core_lx core_ux} {
@@ -72,7 +75,7 @@ add_pdn_stripe -grid core -layer M6 -width $::env(PBUF_PAD_WIDTH) -pitch $row_pi
 strap_sets M5 $::env(PBUF_M5_WIDTH) $::env(PBUF_M5_ROW_PITCH) $::env(PBUF_M5_PITCH) $row_lx $row_ux $core_lx $core_ux
 strap_sets M7 0.544 5.4 $::env(PBUF_M7_PITCH) $row_lx $row_ux $core_lx $core_ux
 add_pdn_stripe -grid core -layer M8 -width $::env(PBUF_M8_WIDTH) -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $::env(PBUF_M9_WIDTH) -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $::env(PBUF_M9_WIDTH) -pitch $::env(PBUF_M9_PITCH) -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
