@@ -189,9 +189,9 @@ views: lib gds lef netlist spef sdc
 	    $(addprefix --committed ,$(TEXT_VIEWS)) $(addprefix $(VIEWS)/,$(TEXT_VIEWS) $(BUILT_VIEWS)) $(VIEWS)/*.lib
 	cat $(VIEWS)/MANIFEST.txt
 
-# Copies the text views and the manifest into views/ for a commit
+# Copies the text views, the timing models and the manifest into views/ for a commit
 views-update: views
-	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS) MANIFEST.txt) views/
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS) MANIFEST.txt) $(MODELS) views/
 
 gds: $(BUILD)/final.done
 	mkdir -p $(VIEWS)
