@@ -186,7 +186,7 @@ OPEN_PNR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 views: lib gds lef netlist spef sdc
 	python3 scripts/manifest.py --layout $(BUILD)/final.def --out $(VIEWS)/MANIFEST.txt \
-	    $(addprefix --committed ,$(TEXT_VIEWS)) $(addprefix $(VIEWS)/,$(TEXT_VIEWS) $(BUILT_VIEWS)) $(VIEWS)/*.lib
+	    $(addprefix --committed ,$(TEXT_VIEWS) $(notdir $(MODELS))) $(addprefix $(VIEWS)/,$(TEXT_VIEWS) $(BUILT_VIEWS)) $(VIEWS)/*.lib
 	cat $(VIEWS)/MANIFEST.txt
 
 # Copies the text views, the timing models and the manifest into views/ for a commit
