@@ -325,7 +325,9 @@ own-four-state:
 	    { grep "^four_state" $(LOGS)/four_state.log || true; } | tee -a $(OWN); \
 	    if [ $$status -ne 0 ]; then echo "four_state FAIL make exit $$status" | tee -a $(OWN); exit 1; fi
 
-# Worst paths of both modes on the sign-off's parasitics, and their excerpt
+# Worst paths of both modes on the sign-off's parasitics, and their excerpt.
+# They are timed on OpenROAD itself, whose timer sign-off uses; the
+# router's timer counts port budgets from another reference.
 PATHS_OUT := $(BUILD)/paths
 
 worst-paths:
@@ -334,9 +336,9 @@ worst-paths:
 	mkdir -p $(PATHS_OUT)
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	    spef=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
-	    PATHS_MODE=$$mode PATHS_DESIGN=$(CURDIR)/$(BUILD)/final.odb PATHS_SPEF=$$spef \
+	    PATHS_MODE=$$mode PATHS_DESIGN=$(CURDIR)/$(BUILD)/final.def PATHS_SPEF=$$spef \
 	        PATHS_OUT=$(CURDIR)/$(PATHS_OUT)/$${mode}_$$corner.rpt \
-	        $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl \
+	        $(OPEN_PNR) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl \
 	        RUN_LOG_NAME_STEM=worst_paths_$${mode}_$$corner > $(LOGS)/worst_paths_$${mode}_$$corner.log 2>&1 || status=1; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "worst_paths FAIL a timing session failed" | tee -a $(OWN); exit 1; fi

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # worst_paths.tcl  Worst paths of one mode and corner
 # ---------------------------------------------------------------
-# PATHS_MODE, CORNERS (one), PATHS_DESIGN, PATHS_SPEF and PATHS_OUT.
+# PATHS_MODE, CORNERS (one), PATHS_DESIGN (a DEF), PATHS_SPEF and PATHS_OUT.
 # The parasitics are those that sign-off extracted for the corner.
 
 set mode   $::env(PATHS_MODE)
@@ -10,12 +10,19 @@ set out    $::env(PATHS_OUT)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(PATHS_DESIGN)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(PATHS_DESIGN)
+
+# The port budgets take their reference pins from the clock arrivals at
+# the registers, so the parasitics are read ahead of the constraints.
+read_spef $::env(PATHS_SPEF)
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(PBUF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
 
 # Setup at the slow corner, hold at the fast one
 if {$scene eq "slow"} {
