@@ -68,14 +68,16 @@ R8    Only M6 runs east and west over the bank     High      Each read port's pa
       row, 1,312 tracks before margins. About                through the channels, so four 256-bit buses  overflowed by 199 tracks after its repairs,
       1,576 nets cross the middle pair boundary,             cross each boundary. The link-side buses     and the detailed router closed it with no
       and global routing overflows.                          reach the channels from the bands, and no    violation. Sign-off routing and DRC passed on
-                                                             M6 strap crosses the row. The fallback is a  Run 9.
+                                                             M6 strap crosses the row. The fallback is a  Runs 9 and 10.
                                                              two-by-two array.
-R9    The bank row draws 57 mA per rail at 1.25    High      VDD and VSS straps alternate on M9 and M8,   Closed in Run 9. The sign-off drop is 2.13%
-      times power on 11,236 um2, and same-rail               each bump feeds only its own net's straps,   on each rail against 2.4%, and the map at
-      bumps are 70.7 um apart. An estimate puts              M5 and M7 straps are densest over the row,   1.25 times 2.66% against 3%, after a fine M5
-      a plain grid at about twice the 3% limit,              and a first IR estimate on the placed design grid over the queue register files and wider
-      and a strap under a column of bumps shorts             is held to a budget for each layer.          M8 and M9 straps. All are estimates, on the
-      VDD to VSS.                                                                                         assumed SRAM power.
+R9    The bank row draws 57 mA per rail at 1.25    High      VDD and VSS straps alternate on M9 and M8,   Closed in Run 10 at the full-rate power. The
+      times power on 11,236 um2, and same-rail               each bump feeds only its own net's straps,   sign-off drop is 2.13% (VDD) and 2.14% (VSS)
+      bumps are 70.7 um apart. An estimate puts              M5 and M7 straps are densest over the row,   against 2.4%, and the map at 1.25 times 2.66%
+      a plain grid at about twice the 3% limit,              and a first IR estimate on the placed design and 2.68% against 3%, after a fine M5 grid
+      and a strap under a column of bumps shorts             is held to a budget for each layer.          over the queue register files, M9 every 6.4
+      VDD to VSS.                                                                                         um and an M6 set at the top of the table
+                                                                                                          pair. All are estimates, on the assumed SRAM
+                                                                                                          power.
 D1    ``OUTSTANDING`` should not be set by the     Declined  The requirements accept any value from 16    ``workload`` at the 56-cycle round trip of the
       cell count, because the rate on                        to 64 with the round trip that it supports.  chosen value of 16
       minimum-size packets depends on it.                    The first synthesis still sets it nearest

@@ -120,14 +120,29 @@ Pin         Function mode     Shift mode       Function
 
 The insertion delay of the block's clock trees is at most 350 ps at every
 corner, and their skew at most 80 ps, so that the link layer and the PCIe
-controller can be balanced to them. The timing model gives the actual figures.
-In the signed-off layout (Run 9 of "pbuf layout runs") the core clock's
-insertion delay at SS was 331.2 ps and its skew 54.5 ps. The block's
-constraints leave the outside of each interface 380 ps of the
+controller can be balanced to them. The table below gives the insertion delay
+from each clock pin to the block's registers and macros, as the timing models
+carry it (rising edge, 0 ps input slew), and the skew among the sinks that the
+layout check measured on the final layout of Run 10.
+
+======== ====================== ====================== ====================== ===========
+Clock    SS, min to max (ps)    TT, min to max (ps)    FF, min to max (ps)    Pin load
+======== ====================== ====================== ====================== ===========
+``clk``  257.4 to 316.8         204.1 to 252.8         174.6 to 221.0         2.83 fF
+``qclk`` 155.1 to 196.0         128.9 to 157.0         115.9 to 138.1         4.15 fF
+======== ====================== ====================== ====================== ===========
+
+The layout check of Run 10 measured an insertion delay of 340.6 ps and a skew
+of 51.4 ps for ``clk`` at SS (236.2 and 41.1 ps at FF), and 217.6 and 36.6 ps
+for ``qclk`` at SS (150.6 and 18.5 ps at FF), over every register and macro
+clock pin. These figures come from the router's own extraction, which on the layout of
+Run 9 carried 9% more wire capacitance than the sign-off's.
+
+The block's constraints leave the outside of each interface 380 ps of the
 period on the link ports, 470 ps on the AXI ports and 560 ps on the queue
 engine's ports, counted from the mean clock arrival at the block's port
 registers. The neighbouring logic and the wires to the block must fit in those
-budgets.
+budgets. Section 6 gives the port timing that the models hold.
 
 5.2 Reset sequencing
 --------------------
@@ -189,67 +204,222 @@ Both resets         Everything in flight is lost, and the block starts empty.
 A descriptor offered while a core reset alone is in progress is not taken,
 since ``qdesc_ready`` is low. It is taken once the reset has been released.
 
-6. Power
-========
+6. Port timing
+==============
+
+The timing models of Section 10 hold every port's timing at SS, TT and FF in
+both modes, written from the extracted final layout with the clocks propagated
+through the built tree, so each arc includes the block's insertion delay. The
+table below gives the worst port of each interface, relative to the clock at
+the block's own pin, with a BUFx4 driver and a 5 fF load. The figures are the
+same in function and shift mode.
+
+========= ====== ========== ========== =============== ===============
+Interface Corner Input      Input      Clock to output Clock to output
+                 setup (ps) hold (ps)  max (ps)        min (ps)
+========= ====== ========== ========== =============== ===============
+Link      SS     77.0       206.0      720.8           376.3
+Link      TT     34.4       171.0      535.4           288.0
+Link      FF     10.5       156.2      432.8           239.3
+AXI       SS     91.2       195.2      631.0           360.5
+AXI       TT     42.4       160.1      472.3           279.6
+AXI       FF     25.0       149.3      386.1           235.1
+Queue     SS     116.6      101.1      487.3           271.1
+Queue     TT     61.2       92.2       356.2           207.7
+Queue     FF     32.4       90.9       284.5           172.7
+Scan      SS     -37.8      202.5      650.1           352.1
+Scan      TT     -41.1      163.9      484.3           269.2
+Scan      FF     -43.5      147.3      389.8           224.2
+========= ====== ========== ========== =============== ===============
+
+The hold figures at the inputs are mostly the block's own insertion delay, so
+the chip must balance its clock to the insertion delay of Section 5.1.
+
+A make target checks each model against the block's flat timing: at every port,
+mode and corner the setup and hold slack of a one-instance wrapper around the
+model must lie within 5 ps of the slack of the final netlist with its
+parasitics, under the same constraints. On the layout of Run 10 the largest
+difference was 3.89 ps. The largest differences lie at ports with long
+input nets, such as ``m_axi_rdata``, where the model can be optimistic for
+hold. The chip should therefore keep 5 ps of hold
+margin at the block's inputs. Three further points hold for the models.
+
+* The clock-to-output arcs carry no derate, while the setup and hold arcs
+  include the block's 5% early and late derates. The chip must apply the same
+  derates to each ``pbuf`` instance.
+* Flat timing credits clock reconvergence pessimism between a port register
+  and the budget's reference register, which on the layout of Run 9 reached
+  28.8 ps at TT. No model can carry that credit, so the check compares without
+  it.
+* The models leave out the bounds on the reset crossings (``rst_n`` and
+  ``qrst_n`` into the other clock's synchronizers) and have no arcs for
+  ``scan_en``. The chip must bound those paths itself (Section 5.2).
+
+7. Placement, pins and supply
+=============================
+
+7.1 Outline and orientation
+---------------------------
+
+The die is 279.845 x 199.298 um, fixed at the RTL freeze, and the abstract has
+exactly that size. M8 and M9 carry only the block's grid, and M1 to M7 its
+signals, so no chip signal may be routed across the block. The chip must keep
+its own cells and wires out of the die area, and should keep a halo of 2 um of
+standard cells around it, so that its wires can reach the pins on M4 to M7. The
+block leaves the same 2 um between its die and its core.
+
+The block's grid is built for the bump map of Section 7.3. Each copy must
+therefore be placed unrotated (R0), with its lower-left corner 25 um below and
+to the left of a VDD bump of the chip's grid. A mirrored or rotated copy would
+not meet the chip's grid, since the die's width is not a multiple of 50 um and
+the pins would leave their edges.
+
+7.2 Pins
+--------
+
+The table below gives the pins by edge, with their layers and the span that
+they occupy along the edge, measured from the die's lower-left corner. It was
+written by ``scripts/pin_table.py`` from the final layout of Run 10. Every pin
+stands on the die's edge.
+
+===== ============= === ==== ====== ================
+Edge  Port          Dir Pins Layers Place (um)
+===== ============= === ==== ====== ================
+west  ltx_data      out 256  M4, M6 y 0.8 to 45.5
+west  ltx_count     out 13   M4, M6 y 5.4 to 10.8
+west  ltx_sop       out 1    M6     y 8.5
+west  ltx_eop       out 1    M6     y 38.2
+west  ltx_ready     in  1    M6     y 38.8
+west  ltx_valid     out 1    M4     y 39.0
+west  lrx_data      in  256  M4, M6 y 91.3 to 198.3
+west  lrx_count     in  13   M4, M6 y 151.1 to 193.9
+west  lrx_ready     out 1    M6     y 152.1
+west  lrx_valid     in  1    M6     y 169.4
+west  lrx_sop       in  1    M6     y 180.5
+west  lrx_eop       in  1    M6     y 186.8
+north qcpl_data     out 64   M5, M7 x 97.5 to 116.8
+north qdesc_data    in  64   M5, M7 x 116.5 to 132.4
+north qcpl_ready    in  1    M7     x 133.0
+north qcpl_valid    out 1    M5     x 133.1
+north qdesc_valid   in  1    M5     x 133.8
+north qdesc_ready   out 1    M5     x 134.3
+east  m_axi_wdata   out 256  M4, M6 y 0.8 to 16.7
+east  m_axi_wstrb   out 32   M4, M6 y 10.3 to 16.5
+east  m_axi_wlast   out 1    M4     y 16.2
+east  m_axi_bresp   in  2    M4     y 16.7 to 58.5
+east  m_axi_rlast   in  1    M6     y 16.8
+east  m_axi_wready  in  1    M4     y 31.4
+east  m_axi_wvalid  out 1    M4     y 31.6
+east  m_axi_araddr  out 64   M4, M6 y 138.8 to 194.3
+east  m_axi_awaddr  out 64   M4, M6 y 140.0 to 162.5
+east  m_axi_awlen   out 8    M4, M6 y 140.2 to 142.0
+east  m_axi_awready in  1    M4     y 142.3
+east  m_axi_awvalid out 1    M6     y 142.4
+east  m_axi_rready  out 1    M6     y 149.4
+east  m_axi_arready in  1    M4     y 151.2
+east  m_axi_arvalid out 1    M4     y 151.9
+east  m_axi_rvalid  in  1    M6     y 152.8
+east  m_axi_arlen   out 8    M4, M6 y 154.6 to 171.2
+east  m_axi_bready  out 1    M4     y 168.9
+east  m_axi_bvalid  in  1    M6     y 170.3
+east  m_axi_rdata   in  256  M4, M6 y 184.0 to 198.3
+east  m_axi_rresp   in  2    M4, M6 y 198.0 to 198.4
+south clk           in  1    M7     x 11.8
+south qclk          in  1    M5     x 11.8
+south qrst_n        in  1    M5     x 11.9
+south rst_n         in  1    M7     x 11.9
+south scan_en       in  1    M5     x 28.0
+south scan_in       in  16   M5, M7 x 32.5 to 263.7
+south scan_out      out 16   M5, M7 x 60.8 to 65.7
+===== ============= === ==== ====== ================
+
+7.3 Bumps and the chip's grid
+-----------------------------
 
 The block has one supply, VDD at 0.7 V nominal, and its ground VSS. Both come
 from bumps on a 50 um pitch across the block, in a checkerboard. The bump at
 (25 + 50i, 25 + 50j) um from the lower-left corner of the block is VDD where
-i + j is even and VSS where it is odd. The die of 279.8 x 199.3 um, fixed at the
-RTL freeze ("Run record: RTL freeze"), holds 24 bumps, 12 for each net.
+i + j is even and VSS where it is odd. The die holds 24 bumps, 12 for each net,
+in 6 columns (x = 25 to 275 um) and 4 rows (y = 25 to 175 um).
 
-The block's power grid is built for this map. Each copy must therefore be
-placed unrotated and unmirrored, with its lower-left corner 25 um below and to
-the left of a VDD bump of the chip's grid. A mirrored copy would not meet the
-chip's grid, since the die's width is not a multiple of 50 um.
+Under the bumps the block's M9 straps run vertically and its M8 straps
+horizontally, each 2.0 um wide, VDD and VSS alternating, so that each rail has a strap
+every 10 um on M8 and every 6.4 um on M9. The abstract gives these straps as pins of VDD and VSS and blocks M1 to M7
+over the whole block. It does not block M8 and M9 between the straps, so the
+chip must keep its own signals off those layers over the block. The chip's bump landings
+connect to the block's M9 straps directly above them, and the chip adds no M8
+or M9 wiring inside the die.
 
-M8 and M9 carry only the block's grid, and M1 to M7 its signals, so no chip
-signal may be routed across the block. The abstract gives the M8 and M9 straps
-as pins of VDD and VSS, where the bump landings connect, and blocks M1 to M7. The block's static drop limit of 3% per
-rail at 1.25 times the workload's power counts from its bump landings down to
-its cells. The drop in the bumps, the package and the chip's supply network
-comes on top and must be budgeted by the chip. In Run 9 of "pbuf layout runs" the block's own drop was
-2.66% per rail at 1.25 times a workload power of 118.3 mW ("Seacliff-PBUF
-Specification", Section 14.2). Every drop and power figure rests on the assumed
-SRAM power and is an estimate.
+8. Power
+========
 
-7. Scan
+The workload of the specification's power virus (minimum-size packets in both
+directions at full rate) drew 128.5 mW in Run 10, at TT and the signed-off
+period, of which 81.1 mW in the SRAM macros. The static drop limit is 3%
+per rail at 1.25 times that power, counted from the block's bump landings down
+to its cells. The drop in the bumps, the package and the chip's supply network
+comes on top and must be budgeted by the chip. The table below gives the
+block's own drop.
+
+==================== ============ ============ ===================================
+Figure               VDD          VSS          Worst place (um)
+==================== ============ ============ ===================================
+Power, 1.0 times     128.5 mW     128.5 mW
+Power, 1.25 times    160.6 mW     160.6 mW
+Drop at 1.0 times    2.13%        2.14%        VDD (219.0, 193.6), VSS (161.4,
+                                               58.3)
+Drop at 1.25 times   2.66%        2.68%        The same places
+Limit at 1.25 times  3% (21 mV)   3% (21 mV)
+==================== ============ ============ ===================================
+
+The VDD peak lies at the top of the channel between the two table macros, at
+the north edge, and the VSS peak among the clock leaf buffers south of bank
+pair 2.
+
+The kit's SRAM macros have no power model, so each 256x128 macro takes an
+assumed 4.0 mW and each 256x64 and 64x64 macro 2.0 mW on top of its Liberty
+power. Every power and drop figure therefore rests on that assumption and is an
+estimate. The drop maps of both rails are delivered with the views
+(Section 10).
+
+9. Scan
 =======
 
-The scan ports are on the south edge. The table below gives them.
+The scan ports are on the south edge. The block has 16 chains, each in one clock
+domain, and shifts at 100 MHz with both clocks at 10 ns and ``scan_en`` high.
+The table below gives the chains of the final netlist of Run 10.
 
-=================== ===== ==========================================================
-Port                Dir   Function
-=================== ===== ==========================================================
-``scan_en``         in    High in shift mode, low in function mode
-``scan_in[14:0]``   in    Chain inputs, chains shifting on ``clk``
-``scan_in[15]``     in    Chain input, the chain shifting on ``qclk``
-``scan_out[14:0]``  out   Chain outputs, chains shifting on ``clk``
-``scan_out[15]``    out   Chain output, the chain shifting on ``qclk``
-=================== ===== ==========================================================
+=================== =============== ======= ========= ===================================
+Ports               Clock           Chains  Length    Output
+=================== =============== ======= ========= ===================================
+``scan_in[14:0]``,  ``clk``         15      1,396     Equal to the input 1,396 cycles
+``scan_out[14:0]``                                    earlier, since the length is even
+``scan_in[15]``,    ``qclk``        1       453       Inverse of the input 453 cycles
+``scan_out[15]``                                      earlier, since the length is odd
+=================== =============== ======= ========= ===================================
 
-The block has 16 chains, each in one clock domain, and shifts at 100 MHz with
-both clocks at 10 ns. In Run 4 each ``clk`` chain held 1,396 flip-flops and the
-``qclk`` chain 453. The lengths follow the netlist and are given with it. Every
-stage inverts, because the kit's scan flip-flops have only an inverted output,
-so a chain of odd length, such as the ``qclk`` chain of Run 4, delivers its
-input inverted.
+Every stage inverts, because the kit's scan flip-flops have only an inverted
+output. The chains hold 21,393 of the block's 21,433 flip-flops (99.8%). The 40
+left off are the 28 first stages of the Gray pointer synchronizers and the 12
+stages of the reset synchronizers. A first synchronizer stage samples an
+asynchronous signal and would capture an unknown value, and the reset
+synchronizers have an asynchronous reset, which the kit's scan flip-flops lack.
+``rst_n`` and ``qrst_n`` must therefore be held high through scan shift and
+capture, so that the reset synchronizers keep the logic out of reset.
+``scan_en`` high also opens every clock gate of the block. In shift mode every
+port's budget is 40% of the 10 ns period.
 
-The first stages of the Gray pointer synchronizers and both stages of the reset
-synchronizers are not on any chain. ``rst_n`` and ``qrst_n`` must therefore be
-held high through scan shift and capture, so that the reset synchronizers keep
-the logic out of reset. ``scan_en`` high also opens every clock gate of the
-block. In shift mode every port's budget is 40% of the 10 ns period.
-
-8. Hand-off views
-=================
+10. Hand-off views
+==================
 
 Each hand-off view is built by a make target from the block's final layout, as
 the table below gives, and written to the build folder. ``make views`` builds
 them all, byte for byte the same from the same layout, with a manifest of their
-sizes and SHA-256 checksums. The abstract, both constraint files and the
-manifest are also kept in the repository's ``views`` folder, and the sign-off
-checks that a fresh build equals them.
+sizes and SHA-256 checksums. The abstract, the timing models, both constraint
+files, the drop maps and the manifest are kept in the repository's ``views``
+folder, and the sign-off checks that a fresh build equals them. The GDS, the
+netlists and the SPEF are not kept in the repository, and the manifest gives
+their checksums.
 
 ============ ================= =================================================
 View         Target            Contents
@@ -260,8 +430,9 @@ GDS          ``make gds``      Layout of the block with the cells and fill cells
 LEF          ``make lef``      Abstract of 279.845 x 199.298 um: signal pins on
                                M4 to M7, the VDD and VSS straps of M8 and M9 as
                                pins, and M1 to M7 blocked over the whole block
-Liberty      ``make lib``      Timing models at SS and at FF, function mode,
-                               with extracted parasitics
+Liberty      ``make lib``      Timing models at SS, TT and FF in function and
+                               shift mode, from the extracted final layout
+                               (Section 6)
 Netlist      ``make netlist``  Final Verilog netlist with the scan chains, supply
                                pins and physical cells, and a copy without
                                physical cells or supply pins for simulation
@@ -270,10 +441,12 @@ SPEF         ``make spef``     Parasitics of the final layout, one file for SS,
 SDC          ``make sdc``      Constraints of function and shift mode with
                                propagated clocks, the mode's case analysis and
                                the port budgets
+Drop maps    ``make ir-views`` Static drop of VDD and VSS at 1.25 times the
+                               workload's power, with the 3% limit marked, and
+                               the worst instances of each rail (Section 8)
 ============ ================= =================================================
 
 The timing models are written without the ports' driving cells, so that the
 chip's own drivers are counted once. In each constraint file the port budgets
 count from the clock pin of one register near the mean clock arrival of the
-mode (``-reference_pin``). The drop maps of both rails at 1.25 times the
-workload's power and their worst instances are kept in ``views`` as well.
+mode (``-reference_pin``).

@@ -688,12 +688,14 @@ analysis
 11.3 Results
 ------------
 
-The whole sign-off command timed the layout of Run 9 (run record "Run 9: final
-sign-off on a3389a0", frozen RTL) with extracted parasitics in both modes at SS,
-TT and FF. The worst setup slack in function mode was +62.5 ps at SS, the worst
-hold slack +12.3 ps at FF, and shift mode had +5,563 ps of setup. The slack,
-crossings and clocks checks passed. Every figure that rests on the SRAM timing
-view is an estimate.
+The whole sign-off command timed the layout of Run 10 (run record "Run 10:
+full-rate power window, grid, release 1.0", commit 02e4ada, frozen RTL) with
+extracted parasitics in both modes at SS, TT and FF. The worst setup slack in
+function mode was +46.0 ps at SS, the worst hold slack +11.2 ps at FF, and
+shift mode had +5,556 ps of setup. Run 9 had read +62.5 ps and +12.3 ps, and
+the grid change of Section 14.2 moved the placement. The slack, crossings and
+clocks checks passed. Every figure that rests on the SRAM timing view is an
+estimate.
 
 12. Floorplan
 =============
@@ -725,6 +727,7 @@ Cells after placement                            64,965                       Ru
 Cells in the final layout                        90,797                       Run 4
 Standard-cell area, final utilization            14,536 um2, 51.4%            Run 4
 Standard-cell area, final utilization            14,425 um2, 51.7%            Run 9
+Standard-cell area, final utilization            14,639 um2, 52.1%            Run 10
 Macros                                           13,108 um2                   Section 10
 ================================================ ============================ ==================
 
@@ -856,17 +859,17 @@ there.
 The targets are a skew of at most 80 ps over every sink of a clock, macro clock
 pins included, and an insertion delay of at most 350 ps at every corner. The
 table below gives the figures of the project's clock check in the recorded
-runs. Run 6 came within 3 ps of the insertion limit, and the final layout of
-Run 9 has 18.8 ps to spare.
+runs. Run 6 came within 3 ps of the insertion limit, Run 9 had 18.8 ps to
+spare, and the final layout of Run 10 has 9.4 ps.
 
-============================== ============ ============ ============
-Figure                         Run 4        Run 6        Run 9
-============================== ============ ============ ============
-``clk`` insertion at SS        334.4 ps     347.6 ps     331.2 ps
-``clk`` skew at SS             57.3 ps      71.2 ps      54.5 ps
-``clk`` insertion, skew at FF  225.4, 40.4  not recorded 228.7, 46.3
-``qclk`` insertion, skew at SS 215.9, 40.9  not recorded 227.2, 48.1
-============================== ============ ============ ============
+============================== ============ ============ ============ ============
+Figure                         Run 4        Run 6        Run 9        Run 10
+============================== ============ ============ ============ ============
+``clk`` insertion at SS        334.4 ps     347.6 ps     331.2 ps     340.6 ps
+``clk`` skew at SS             57.3 ps      71.2 ps      54.5 ps      51.4 ps
+``clk`` insertion, skew at FF  225.4, 40.4  not recorded 228.7, 46.3  236.2, 41.1
+``qclk`` insertion, skew at SS 215.9, 40.9  not recorded 227.2, 48.1  217.6, 36.6
+============================== ============ ============ ============ ============
 
 The SRAM clock pins are taken off the tree before it is built and joined to it
 afterwards, each to the nearest tree buffer of its own ungated clock whose output
@@ -893,13 +896,14 @@ of each layer as built.
 ====== =========== ==============================================================
 Layer  Direction   Use
 ====== =========== ==============================================================
-M9     Vertical    Straps of 2.0 um every 10 um a rail, VDD and VSS alternating
+M9     Vertical    Straps of 2.0 um every 6.4 um a rail, VDD and VSS alternating
 M8     Horizontal  Straps of 2.0 um every 10 um a rail, VDD and VSS alternating
 M7     Vertical    Straps of 0.544 um every 5.4 um a rail, over the row and
                    outside it
 M6     Horizontal  Straps of 0.288 um every 5.4 um a rail in the bands, kept 1 um
                    clear of the row. Over the row, only the landing rows of
-                   Section 12.3
+                   Section 12.3. The set nearest the core's top edge runs only
+                   over the table pair and 5 um beyond it
 M5     Vertical    Straps of 0.504 um every 5.4 um a rail over the row and every
                    3.24 um elsewhere, onto the macros' M4 power pins. Over each
                    queue register file a grid of its own, 0.312 um every 1.08 um
@@ -955,15 +959,16 @@ table below gives the drop in the recorded runs. The sign-off figure is the
 static drop at 1.0 times against 2.4%, and the project's map is the drop at 1.25
 times against 3%. All of them rest on the assumed SRAM power and are estimates.
 
-================================== ======== ========== ========== ==========
-Figure                             Limit    Run 4      Run 6      Run 9
-================================== ======== ========== ========== ==========
-Sign-off drop, VDD                 2.4%     3.58%      3.58%      2.13%
-Sign-off drop, VSS                 2.4%     2.45%      under 2.4% 2.13%
-Map at 1.25 times, VDD             3%       4.47%      4.47%      2.66%
-Map at 1.25 times, VSS             3%       3.06%      2.70%      2.66%
-Workload power                              118.6 mW   118.8 mW   118.3 mW
-================================== ======== ========== ========== ==========
+================================== ======== ========== ========== ========== ==========
+Figure                             Limit    Run 4      Run 6      Run 9      Run 10
+================================== ======== ========== ========== ========== ==========
+Power window                                whole run  whole run  whole run  full rate
+Sign-off drop, VDD                 2.4%     3.58%      3.58%      2.13%      2.13%
+Sign-off drop, VSS                 2.4%     2.45%      under 2.4% 2.13%      2.14%
+Map at 1.25 times, VDD             3%       4.47%      4.47%      2.66%      2.66%
+Map at 1.25 times, VSS             3%       3.06%      2.70%      2.66%      2.68%
+Workload power                              118.6 mW   118.8 mW   118.3 mW   128.5 mW
+================================== ======== ========== ========== ========== ==========
 
 The VDD peak lies at the descriptor queue's register file (125.9, 182.4 um),
 and the VSS peak of Run 4 lay among clock leaf buffers at the south end of pair
@@ -975,6 +980,22 @@ power and the assumed 2 mW together, and one M5 strap a rail had carried it. In
 Run 9 both rails read 2.13% at 1.0 times and 2.66% at 1.25 times. The worst
 points moved to a cell at the north end of the table pair's channel (VDD) and a
 clock leaf buffer south of pair 2 (VSS).
+
+Up to Run 9 the power figure averaged the activity of the whole workload run,
+of which the full-rate window is 41% (Section 16.4). From Run 10 on it is taken
+over that window alone, which is the power virus of the requirements, and the
+workload power rose by about 8%. On the grid of Run 9 the VDD drop then read
+2.78% at 1.0 times, at the top of the table pair's channel. There the last
+full-width M6 strap lies 10 um below the core's top edge, so the top rows drew
+their current through M5 alone. Run 10 adds an M6 set along the top edge over
+the table pair only, since across the whole width it took the north edge's M6
+tracks and moved the placement, and closes the M9 pitch from 10 to 6.4 um. A
+denser M8 was tried and left out, because it slowed the clock trunk's M7 wires
+by about 27 ps through their coupling to M8. The trial figures of each step are
+given in the record of Run 10. In Run 10 the rails read 2.13% (VDD) and
+2.14% (VSS) at 1.0 times and 2.66% and 2.68% at 1.25 times. The VDD peak is
+still the top of the table channel, now a clock buffer at (219.0, 193.6) um,
+and the VSS peak lies south of pair 2 at (161.4, 58.3) um.
 
 15. Test
 ========
@@ -1180,8 +1201,10 @@ all twelve bench runs passed on the same commit. The frozen RTL of commit
 signoff/pbuf.toml --only design,bench,coverage,mutants,gatesim``, with the
 netlists of Run 9, reached 99.3% of lines and 99.0% of branches, caught 29 of
 30 mutants and 19 of 20 in control logic, and passed every bench run on both
-netlists from three random starts and from all ones. The scan shift and the
-layout checks last ran in Run 9 on the frozen RTL, where every check passed.
+netlists from three random starts and from all ones. The whole sign-off of Run
+10 (commit 02e4ada) gave the same bench figures, coverage and mutants, and
+passed every bench run on the netlists of Run 10. The scan shift and the
+layout checks last ran in Run 10 on the frozen RTL, where every check passed.
 
 16.4 Power workload
 -------------------
