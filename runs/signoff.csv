@@ -1,20 +1,50 @@
 name,figure,value
 pbuf,bench_aw_latency_cycles,5
+pbuf,bench_bank_pair0_busy_pct,100
+pbuf,bench_bank_pair0_busy_run_pct,66.1
+pbuf,bench_bank_pair0_host_fill_pct,25
+pbuf,bench_bank_pair0_host_read_pct,25
+pbuf,bench_bank_pair0_link_read_pct,25
+pbuf,bench_bank_pair0_link_write_pct,25
+pbuf,bench_bank_pair1_busy_pct,100
+pbuf,bench_bank_pair1_busy_run_pct,66.1
+pbuf,bench_bank_pair1_host_fill_pct,25
+pbuf,bench_bank_pair1_host_read_pct,25
+pbuf,bench_bank_pair1_link_read_pct,25
+pbuf,bench_bank_pair1_link_write_pct,25
+pbuf,bench_bank_pair2_busy_pct,100
+pbuf,bench_bank_pair2_busy_run_pct,66.1
+pbuf,bench_bank_pair2_host_fill_pct,25
+pbuf,bench_bank_pair2_host_read_pct,25
+pbuf,bench_bank_pair2_link_read_pct,25
+pbuf,bench_bank_pair2_link_write_pct,25
+pbuf,bench_bank_pair3_busy_pct,100
+pbuf,bench_bank_pair3_busy_run_pct,66.1
+pbuf,bench_bank_pair3_host_fill_pct,25
+pbuf,bench_bank_pair3_host_read_pct,25
+pbuf,bench_bank_pair3_link_read_pct,25
+pbuf,bench_bank_pair3_link_write_pct,25
 pbuf,bench_rx_rate_pct,100
+pbuf,bench_table_read_pct,50
+pbuf,bench_table_read_run_pct,33.05
+pbuf,bench_tx_rate_cap96_pct,61.54
+pbuf,bench_tx_rate_capped_128_pct,100
+pbuf,bench_tx_rate_capped_4096_pct,100
+pbuf,bench_tx_rate_capped_pct,100
 pbuf,bench_tx_rate_pct,100
 pbuf,bench_w_lag_cycles,2
 pbuf,bench_workload_end_ns,2341
 pbuf,bench_workload_start_ns,455
-pbuf,cell_area_um2,14424.9
+pbuf,cell_area_um2,14639.3
 pbuf,core_area_um2,53760.2
 pbuf,die_area_um2,55772.5
 pbuf,excepted_endpoints,144
 pbuf,exceptions,8
-pbuf,hold_slack_ns,0.012303
+pbuf,hold_slack_ns,0.01122
 pbuf,max_delays_ns,10.943
 pbuf,period_ns,0.943
-pbuf,power_mw,118.302
-pbuf,setup_slack_ns,0.062545
+pbuf,power_mw,128.5
+pbuf,setup_slack_ns,0.046036
 pbuf,synth_cells,57368
 pbuf,timed_endpoints,90198
-pbuf,wire_length_um,873645
+pbuf,wire_length_um,876026
