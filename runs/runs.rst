@@ -24,6 +24,7 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 7   8b8ba13, pair moved         GDS, power, IR +57.8    0        +27.4/+13.5     272      0       14,641 um2, 51.6%
 8   8b8ba13, pair in place      GDS, power, IR +60.1    0        +28.2/+12.2     199      0       14,415 um2, 51.2%
 9   a3389a0                     GDS, sign-off  +60.1    0        +28.2/+12.2     199      0       14,415 um2, 51.2%
+10  02e4ada                     GDS, release   +47.4    0        +29.0/+14.1     274      0       14,629 um2, 51.6%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -40,11 +41,19 @@ check, reading +62.5 ps of setup and +12.3 ps of hold. From Run 9 on
 the outline is frozen at a die of 279.845 x 199.298 um and a core of
 275.778 x 194.940 um from (2.052, 2.160) um.
 
+Run 10 takes the power figure over the workload's full-rate window, which
+raised the VDD drop of Run 9's layout to 2.78%, and feeds the top of the table
+channel from an M6 set over the table pair, with M9 every 6.4 um a rail. Its
+record lists the six grid trials that led there, each run to GDS with
+sign-off's power and IR checks, from the working tree. A fresh clone of
+02e4ada rebuilt the same layout, passed the whole sign-off (+46.0 ps setup,
++11.2 ps hold) and then its release bars.
+
 2. Records
 ==========
 
 The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
 ``r03_row_grid.rst``, ``r04_first_signoff.rst``,
 ``r05_mouth_blockages.rst``, ``r06_north_m7.rst``,
-``r07_moved_queues.rst``, ``r08_queue_grid.rst`` and
-``r09_final_signoff.rst``.
+``r07_moved_queues.rst``, ``r08_queue_grid.rst``,
+``r09_final_signoff.rst`` and ``r10_release.rst``.
