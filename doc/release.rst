@@ -1,0 +1,69 @@
+===============================================
+Seacliff-PBUF Release 1.0
+===============================================
+
+1. Release
+==========
+
+Release 1.0 hands over the hardened ``pbuf`` block, which the chip places
+twice, once per network port. It is the layout of Run 10 in "pbuf layout
+runs", signed off by the whole sign-off command from a fresh clone and then
+by its release bars (``SIGNOFF PASS`` with 30 checks). "Seacliff-PBUF Integration Notes" give
+what the chip must provide around each copy.
+
+2. Views
+========
+
+Every view is built by ``make views`` from the final layout, byte for byte the
+same from the same layout. The table below gives each view with its size and
+SHA-256 checksum, as the generated manifest of the views folder lists them.
+The GDS, the netlists and the SPEF are not kept in the repository and are
+rebuilt by make.
+
+===================== ================ =========== ================================================================
+View                  Target           Bytes       SHA-256
+===================== ================ =========== ================================================================
+``pbuf.gds.gz``       ``make gds``     20,360,954  c9b1b8fd1b7da0c0c6bc91f8ed47826ca7d90287e52c978d2b105cb4bec32e26
+``pbuf.lef``          ``make lef``     231,165     a6f4ec791800def39c95f42806c572eb680499fac998ec2876e1c10e5d0371b2
+``pbuf.spef``         ``make spef``    164,021,596 7f73359fffeb528f56c7278fc1c1d1a9e90e343dbdfcc6cc1f60579229e26a66
+``pbuf.v``            ``make netlist`` 23,809,953  7c2eed11495af4949e6a79377fe18d494627a05d2a9032378be19c676022e587
+``pbuf_func.sdc``     ``make sdc``     590,792     676cf425c5fd89f4207e4a5925993be678b347cb63d9b753365940cf35c627e6
+``pbuf_func_FF.lib``  ``make lib``     3,531,913   70c2f6413fe6da8d98316c4734e987defc9be98ec1789d049d0e980a969b742d
+``pbuf_func_SS.lib``  ``make lib``     3,505,527   36e82348e1ba4bb66b960beb0b9d5c300b7376ba4164302308fa79017ebb36c4
+``pbuf_func_TT.lib``  ``make lib``     3,569,127   27d372c62d7f18ec1fc819ca3e58a467582481c63f128e656e6b283a75932545
+``pbuf_shift.sdc``    ``make sdc``     603,282     d528c3cb02d5eb37bf3189388ffda1366a67cacaae3ed691468cdd07aafbd7f4
+``pbuf_shift_FF.lib`` ``make lib``     3,531,904   19b95019b83cd05f599f597e580db9f49a24f95e8884eb4bab2e613ef3042b83
+``pbuf_shift_SS.lib`` ``make lib``     3,505,529   445588e673b3f87af0f59c72e9e9add1bd61167a0965bb14e85666bb5c5e5404
+``pbuf_shift_TT.lib`` ``make lib``     3,569,125   00357749f07ebb4c014f957ad2f5e85f425bfaa57ce1ff052bb625ba6ee6f492
+``pbuf_sim.v``        ``make netlist`` 11,635,952  8160315697dc00855610e13f3875ca2003712421cec275e988bb99219f9230f7
+===================== ================ =========== ================================================================
+
+The drop maps of both rails at 1.25 times the workload's power, with their
+worst instances, are kept beside these views and named by the sign-off run
+that made them.
+
+3. Known limitations
+====================
+
+The figures below are estimates or open items, and the chip should plan for
+them.
+
+* The kit's SRAM macros have no power model and only typical timing views.
+  Every power and drop figure rests on an assumed macro power (4.0 mW a
+  256x128 macro, 2.0 mW a 256x64 or 64x64 macro), and paths through the
+  macros carry a 10% derate in place of the 5% OCV.
+* The SRAM macros have no layout in the kit. The GDS references them by name
+  only, and the chip's GDS must supply them. The layout has fill cells but no
+  metal fill.
+* The clock-to-output arcs of the timing models carry no derate, and the models
+  leave out the bounds on the reset crossings. The chip applies the block's 5%
+  derates and bounds the reset paths itself ("Seacliff-PBUF Integration
+  Notes", Section 6).
+* The static drops stand 0.34 (VDD) and 0.32 (VSS) points under the 3% limit
+  at 1.25 times the workload's power.
+* Sign-off's DRC judges a sample of the die's 560 windows of 10 um on each
+  run. The release candidate's runs judged 377 of them with no
+  marker, and the others have not been judged.
+* Two mutants of the sign-off's draw survive the bench. One differs only in
+  values that the specification leaves undefined, and the equivalence check of
+  the other gave no answer.
