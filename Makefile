@@ -17,6 +17,10 @@ LOGS         := $(BUILD)/logs
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(TOP)/base
+
+# The final layout that views and checks depend on. The ECO level runs
+# them with this empty, on a layout that its own stages built.
+FINAL_DONE ?= $(BUILD)/final.done
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
@@ -26,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # before it. A key file is rewritten only when that hash moves, so a
 # stage reruns on a change of content, never on a new date alone.
 # $(call update_key,KEY,FILES,TEXT)
-update_key = mkdir -p $(KEYS); \
+update_key = mkdir -p $(dir $(1)); \
              { sha256sum $(2) /dev/null; echo '$(3)'; } | sed 's|  $(CURDIR)/|  |' | sha256sum > $(1).new; \
              if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage key changed: $(notdir $(1))"; fi
 
@@ -39,6 +43,7 @@ report_stage = REPORT_STAGE=$(1) $(call pnr_script,flow/report_stage.tcl,report_
 # $(call write_def,ODB,DEF)
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$(notdir $(2)).log 2>&1
 
+.PHONY: signoff-pbuf signoff-run
 .PHONY: all synth floorplan place groute ir cts grt drt final ci-flow checks check-constraints \
         check-layout check-floorplan test-check-floorplan power-sources versions clean FORCE \
         gds lef lib netlist spef sdc image signoff own-checks test-own-checks check-scan \
@@ -190,27 +195,29 @@ views: lib gds lef netlist spef sdc
 	cat $(VIEWS)/MANIFEST.txt
 
 # Copies the text views, the timing models and the manifest into views/ for a commit
-views-update: views
-	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS) MANIFEST.txt) $(MODELS) views/
+VIEWS_COMMITTED ?= views
 
-gds: $(BUILD)/final.done
+views-update: views
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS) MANIFEST.txt) $(MODELS) $(VIEWS_COMMITTED)/
+
+gds: $(FINAL_DONE)
 	mkdir -p $(VIEWS)
 	python3 scripts/gds_normalize.py $(BUILD)/final.gds $(VIEWS)/pbuf.gds
 	gzip -n -f $(VIEWS)/pbuf.gds
 
-lef: $(BUILD)/final.done
+lef: $(FINAL_DONE)
 	VIEW_KIND=lef $(call pnr_script,flow/views.tcl,views_lef)
 	python3 scripts/abstract_lef.py $(VIEWS)/pbuf.lef.raw $(VIEWS)/pbuf.lef \
 	    --die $$(python3 scripts/die_size.py $(BUILD)/final.def) \
 	    --generator "make lef (flow/views.tcl, scripts/abstract_lef.py)"
 
-netlist: $(BUILD)/final.done
+netlist: $(FINAL_DONE)
 	$(call pnr_script,flow/netlist.tcl,views_netlist)
 	for name in pbuf pbuf_sim; do \
 	    python3 scripts/stamp_view.py $(VIEWS)/$$name.v.raw $(VIEWS)/$$name.v --generator "make netlist (flow/netlist.tcl)"; \
 	done
 
-spef: $(BUILD)/final.done
+spef: $(FINAL_DONE)
 	mkdir -p $(VIEWS)
 	$(OPEN_PNR) run RUN_SCRIPT=$(CURDIR)/flow/spef.tcl RUN_LOG_NAME_STEM=views_spef > $(LOGS)/views_spef.log 2>&1
 	python3 scripts/stamp_view.py $(VIEWS)/pbuf.spef.raw $(VIEWS)/pbuf.spef
@@ -231,7 +238,7 @@ sdc: spef
 # picture has macros grey, flops and clock gates blue, buffers orange,
 # other logic green, fill and taps dark. The routed one has the signal
 # wires of M2 to M7 over the macros, without the supply grid.
-image: $(BUILD)/final.done
+image: $(FINAL_DONE)
 	for mode in placed routed; do \
 	    IMAGE_MODE=$$mode IMAGE_DEF=$(CURDIR)/$(BUILD)/final.def IMAGE_FILE=$(CURDIR)/$(BUILD)/layout_$$mode.png \
 	        PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r scripts/layout_image.py > $(LOGS)/layout_image_$$mode.log 2>&1; \
@@ -247,15 +254,26 @@ image: $(BUILD)/final.done
 # The checks judge the last final layout as it stands and rebuild
 # nothing, so that a source edited meanwhile cannot start a new layout
 # under them.
-SIGNOFF_OUT := build/signoff/pbuf
-OWN         := $(BUILD)/own_checks.txt
+SIGNOFF_CONFIG ?= signoff/pbuf.toml
+SIGNOFF_OUT    ?= build/signoff/pbuf
+OWN            := $(BUILD)/own_checks.txt
 
 # SIGNOFF_ARGS passes options through, such as --record.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/final.done views
+# Both levels: release 1.0 and ECO 1 on its routed database
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-pbuf || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-pbuf: $(FINAL_DONE) views
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
 	rm -f $(OWN)
-	status=0; signoff run signoff/pbuf.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.txt 2>&1 || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.txt 2>&1 || status=$$?; \
 	    echo "signoff exit $$status" >> $(OWN); tail -1 $(BUILD)/signoff_run.txt >> $(OWN)
 	$(MAKE) --no-print-directory -k own-checks || true
 	$(MAKE) --no-print-directory test-own-checks > $(LOGS)/test_own_checks.log 2>&1 \
@@ -271,7 +289,7 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_OUT    ?= $(BUILD)/scan_sim
 
 check-scan:
-	@test -f $(BUILD)/final.done || { echo "check-scan FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
+	@test -f $(BUILD)/final.v || { echo "check-scan FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
 	python3 scripts/scan_bench.py --chains $(SCAN_CHAINS) \
 	    --netlist $(BUILD)/final.v --models tb/models/*.sv --platform $(PLATFORM_DIR) --out $(SCAN_OUT)
 	cd $(SCAN_OUT) && status=0 && { $(call sim_netlist,files.f,scan_tb) > scan_shift.log 2>&1 || status=$$?; }; \
@@ -280,7 +298,7 @@ check-scan:
 
 # Utilization, outline, pins and macros of the final layout
 check-final-floorplan:
-	@test -f $(BUILD)/final.done || { echo "check-final-floorplan FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
+	@test -f $(BUILD)/final.v || { echo "check-final-floorplan FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
 	CHECK_STAGE=start CHECK_DESIGN=$(CURDIR)/$(ORFS_RESULTS)/2_1_floorplan.odb \
 	    $(call pnr_script,scripts/check_floorplan.tcl,check_floorplan_start) || true
 	CHECK_DESIGN=$(CURDIR)/$(BUILD)/final.odb $(call pnr_script,scripts/check_floorplan.tcl,check_floorplan_final) || true
@@ -289,7 +307,7 @@ check-final-floorplan:
 
 # Skew and insertion delay of every sink, each mode and corner
 check-clocks:
-	@test -f $(BUILD)/final.done || { echo "check-clocks FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
+	@test -f $(BUILD)/final.v || { echo "check-clocks FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	    CHECK_MODE=$$mode CHECK_DESIGN=$(CURDIR)/$(BUILD)/final.odb CHECK_SPEF=$(CURDIR)/$(BUILD)/final.spef \
 	        $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
@@ -299,7 +317,7 @@ check-clocks:
 	done; done; exit $$status
 
 check-slvt:
-	@test -f $(BUILD)/final.done || { echo "check-slvt FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
+	@test -f $(BUILD)/final.v || { echo "check-slvt FAIL no final layout; run make final" | tee -a $(OWN); exit 1; }
 	python3 scripts/check_slvt.py $(BUILD)/final.v | tee -a $(OWN)
 
 # Drop maps of both rails at 1.25 times the workload's power
@@ -311,7 +329,7 @@ check-ir:
 # The committed maps and worst instances, from the ir folder of a
 # sign-off run (IR_RUN) on the final layout
 IR_RUN      ?= build/so_ir
-IR_RUN_TEXT ?= signoff run signoff/pbuf.toml --only power,ir --out $(IR_RUN) -j 4
+IR_RUN_TEXT ?= signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(IR_RUN) -j 4
 
 ir-views:
 	python3 scripts/ir_map.py --ir $(IR_RUN)/ir --out views --die $$(python3 scripts/die_size.py $(BUILD)/final.def) \
@@ -321,7 +339,7 @@ ir-views:
 # Every bench run in four states, through the landing check of ci.mk
 own-four-state:
 	mkdir -p $(LOGS)
-	status=0; $(MAKE) --no-print-directory check-four-state CI_OUT=$(BUILD)/ci > $(LOGS)/four_state.log 2>&1 || status=$$?; \
+	status=0; $(MAKE) --no-print-directory check-four-state CI_OUT=$(BUILD)/ci FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) > $(LOGS)/four_state.log 2>&1 || status=$$?; \
 	    { grep "^four_state" $(LOGS)/four_state.log || true; } | tee -a $(OWN); \
 	    if [ $$status -ne 0 ]; then echo "four_state FAIL make exit $$status" | tee -a $(OWN); exit 1; fi
 
@@ -444,3 +462,5 @@ FORCE:
 
 include ci.mk
 include models.mk
+include eco1.mk
+include tools/eco.mk

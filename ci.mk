@@ -9,7 +9,7 @@ CI_OUT       := build/ci
 CI_THREADS   ?= 8
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early check-four-state test-check-four-state
+.PHONY: ci ci-function ci-early check-four-state test-check-four-state ci-eco1-function ci-eco1-four-state
 
 # ---------------------------------------------------------------
 # RTL and bench
@@ -20,8 +20,10 @@ ci-function:
 	signoff run signoff/pbuf.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function -j $(CI_THREADS)
 
 # Every bench run in four states, with no control output unknown after reset
+FOUR_STATE_DESIGN ?= design.json
+
 check-four-state:
-	python3 scripts/four_state.py --command "$(four_state_command)" --out $(CI_OUT)/four_state
+	python3 scripts/four_state.py --design $(FOUR_STATE_DESIGN) --command "$(four_state_command)" --out $(CI_OUT)/four_state
 
 # The check must fail on RTL whose write address valid has lost its reset
 test-check-four-state:
@@ -35,6 +37,14 @@ test-check-four-state:
 	fi
 	grep -m1 "FAIL" $(CI_OUT)/four_state_case/result.txt
 
+# The same on the ECO 1 sources, patched into their own copy
+ci-eco1-function: eco1-src
+	mkdir -p $(CI_OUT)
+	signoff run signoff/pbuf_eco1.toml --only $(CI_FUNCTION) --out $(CI_OUT)/eco1_function -j $(CI_THREADS)
+
+ci-eco1-four-state: eco1-src
+	python3 scripts/four_state.py --design eco/design.json --command "$(four_state_command)" --out $(CI_OUT)/eco1_four_state
+
 # ---------------------------------------------------------------
 # Layout through global placement
 # ---------------------------------------------------------------
@@ -47,7 +57,8 @@ ci-early: ci-flow
 # ---------------------------------------------------------------
 # Each step runs even after a failure, so that one landing shows every
 # miss, and the target fails if any step failed.
-CI_STEPS := ci-function check-four-state test-check-four-state ci-flow equiv ci-early
+CI_STEPS := ci-function check-four-state test-check-four-state ci-flow equiv ci-early \
+            ci-eco1-function ci-eco1-four-state
 
 ci:
 	@passed=0; failed=0; \

@@ -31,7 +31,7 @@ model_session = MODEL_MODE=$(1) $(ORFS) NUM_CORES=$(MODEL_THREADS) \
 # ---------------------------------------------------------------
 lib: $(MODELS)
 
-$(VIEWS)/pbuf_%.lib: $(BUILD)/final.done flow/timing_model.tcl $(SDC_FILES) flow/load_hook.tcl spef
+$(VIEWS)/pbuf_%.lib: $(FINAL_DONE) flow/timing_model.tcl $(SDC_FILES) flow/load_hook.tcl spef
 	mkdir -p $(LOGS) $(VIEWS)
 	$(call model_session,$(call mode_of,$*),$(call corner_of,$*),flow/timing_model.tcl,model_$*) \
 	    || { tail -20 $(LOGS)/model_$*.log; exit 1; }
