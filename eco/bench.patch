@@ -1,16 +1,20 @@
 diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
 --- a/tb/pbuf_tb.sv
 +++ b/tb/pbuf_tb.sv
-@@ -416,8 +416,15 @@
+@@ -416,8 +416,19 @@
      held(qcpl_valid, qcpl_ready, 301'(qcpl_data)))
      else fail("qcpl completion changed or withdrawn before its transfer");
  
 +  // A table read of an entry not written since the core reset leaves
-+  // all but the valid bit undefined, and those may be unknown.
++  // all but the valid bit undefined, and those may be unknown. The model
++  // is built in the first time step, which a falling edge can precede.
 +  logic [255:0] ack_defined;
 +
 +  always @(negedge clk)
-+    ack_defined <= model.ack_due_mask();
++    if (model != null)
++      ack_defined <= model.ack_due_mask();
++    else
++      ack_defined <= '1;
 +
    ltx_known: assert property (@(posedge clk) disable iff (!rst_n)
 -    known(ltx_valid, 301'({ltx_data, ltx_sop, ltx_eop, ltx_count})))

@@ -147,13 +147,17 @@ diff -ruN a/model/pbuf_model.sv b/model/pbuf_model.sv
          void'(unacked.pop_front());
          last_acked      = write;
          last_acked_time = now;
-@@ -886,6 +937,11 @@
+@@ -886,6 +937,15 @@
        return n;
      endfunction
  
 +    // The defined bits of the acknowledgement due next on ltx
++    // Statements, not a conditional operator: Verilator evaluates a wide
++    // function call ahead of the condition that guards it.
 +    function logic [255:0] ack_due_mask();
-+      return (ack_queue.size() > 0) ? ack_queue[0].ack_mask() : '1;
++      if (ack_queue.size() == 0)
++        return '1;
++      return ack_queue[0].ack_mask();
 +    endfunction
 +
      function bit idle();
