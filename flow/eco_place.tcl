@@ -73,9 +73,12 @@ foreach cell $eco_cells {
     }
     odb::dbInst_create $block $master $name
 }
+# Bus brackets in a register's name are escaped, as in the names that
+# the netlist reader gave the other registers; parasitics of unescaped
+# names do not come back to their pins.
 foreach flop $eco_flops {
     lassign $flop name master_name siblings
-    odb::dbInst_create $block [$db findMaster $master_name] $name
+    odb::dbInst_create $block [$db findMaster $master_name] [string map {[ \\[ ] \\]} $name]
 }
 foreach connection $eco_connect {
     lassign $connection inst pin net
@@ -154,8 +157,11 @@ foreach entry $eco_neighbours {
 # New flops: clock, scan enable and scan chain
 # ---------------------------------------------------------------
 # Each takes the clock net and scan enable net of the nearest flop of
-# its clock, and enters the scan chain just ahead of that flop.
+# its clock, and enters the scan chain just ahead of that flop. No two
+# take the same clock net, so that no leaf of the tree gains more than
+# one load.
 set chain_report {}
+set used_clocks [dict create]
 foreach flop $eco_flops {
     lassign $flop name master_name siblings
     set inst [find_inst $name]
@@ -163,13 +169,19 @@ foreach flop $eco_flops {
     set best {}
     set best_distance {}
     foreach sibling $siblings {
-        lassign [centre [find_inst $sibling]] sx sy
+        set sibling_inst [find_inst $sibling]
+        if {[dict exists $used_clocks [[[$sibling_inst findITerm CLK] getNet] getName]]} continue
+        lassign [centre $sibling_inst] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $sibling
             set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "eco_place: no free clock net for $name"
+    }
+    dict set used_clocks [[[[find_inst $best] findITerm CLK] getNet] getName] 1
     set next [find_inst $best]
     foreach pin {CLK SE} {
         set net [[$next findITerm $pin] getNet]
@@ -196,7 +208,7 @@ foreach flop $eco_flops {
 # ---------------------------------------------------------------
 set new_cells [dict create]
 foreach entry $eco_neighbours {
-    dict set new_cells [lindex $entry 0] 1
+    dict set new_cells [[find_inst [lindex $entry 0]] getName] 1
 }
 foreach inst [$block getInsts] {
     if {![dict exists $new_cells [$inst getName]] && [$inst isPlaced]} {

@@ -13,6 +13,14 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -verbose 1
 
+# The copied logic loads register outputs across the block and carries
+# the table's response to the acknowledgement queue, so its nets need
+# buffers for slew and load, and its new scan hops need hold delay. Both
+# are repaired on extracted wires, as the flow's own route stage does.
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin 30 -hold_margin 10 -rounds 6 -more_rounds -all_gains \
+    -extract_args "-ext_model_file $::env(RCX_RULES)"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

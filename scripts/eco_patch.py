@@ -788,7 +788,7 @@ def main():
         out.write("set eco_cells {\n%s}\n" % "".join("  {%s %s}\n" % (tcl(name), master)
                                                       for name, master in created_insts))
         out.write("set eco_flops {\n%s}\n" % "".join(
-            "  {%s %s {%s}}\n" % (tcl(flop[0]), flop[1], " ".join(tcl(s) for s in sorted(flop[3])[:64]))
+            "  {%s %s {%s}}\n" % (tcl(flop[0]), flop[1], " ".join(tcl(s) for s in sorted(flop[3])))
             for flop in new_flops))
         out.write("set eco_connect {\n%s}\n" % "".join(
             "  {%s %s %s}\n" % (tcl(inst), tcl(pin), tcl(net)) for inst, pin, net in connections))
