@@ -72,8 +72,7 @@ $(ECO1)/patch.done: $(ECO1_KEYS)/patch.key $(ECO1)/synth.done $(BUILD)/final.don
 	python3 scripts/eco_patch.py --whole --start $(BUILD)/final.v --new $(ECO1)/synth/$(TOP).v \
 	    --liberty $(ECO1_LIBS) --skip-port '^scan_out' --force $(ECO1_FORCED) \
 	    --tcl $(ECO1)/patch/patch.tcl --report $(ECO1)/patch/report.txt \
-	    --candidate $(ECO1)/patch/candidate.v --golden $(ECO1)/patch/golden.v \
-	    --frozen $(ECO1)/patch/frozen.toml
+	    --candidate $(ECO1)/patch/candidate.v --golden $(ECO1)/patch/golden.v
 	touch $@
 
 # ---------------------------------------------------------------
@@ -83,7 +82,7 @@ $(ECO1)/patch.done: $(ECO1_KEYS)/patch.key $(ECO1)/synth.done $(BUILD)/final.don
 eco1-place: $(ECO1)/place.done
 
 $(ECO1_KEYS)/place.key: $(ECO1_KEYS)/patch.key FORCE
-	@$(call update_key,$@,$(ECO1_KEYS)/patch.key flow/eco_place.tcl,)
+	@$(call update_key,$@,$(ECO1_KEYS)/patch.key flow/eco_place.tcl flow/scan_links.tcl,)
 
 $(ECO1)/place.done: $(ECO1_KEYS)/place.key $(ECO1)/patch.done
 	$(MAKE) --no-print-directory eco1-equiv
@@ -115,7 +114,7 @@ eco1-final: $(ECO1)/final.done
 eco1: eco1-final
 
 $(ECO1_KEYS)/final.key: $(ECO1_KEYS)/route.key FORCE
-	@$(call update_key,$@,$(ECO1_KEYS)/route.key flow/scan_trace.tcl,)
+	@$(call update_key,$@,$(ECO1_KEYS)/route.key flow/scan_trace.tcl flow/scan_links.tcl scripts/eco_windows.py,)
 
 $(ECO1)/final.done: $(ECO1_KEYS)/final.key $(ECO1)/route.done
 	rm -f $(ECO1_RESULTS)/6_*
@@ -124,6 +123,8 @@ $(ECO1)/final.done: $(ECO1_KEYS)/final.key $(ECO1)/route.done
 	for view in odb def v spef gds; do cp $(ECO1_RESULTS)/6_final.$$view $(ECO1_FLOW)/final.$$view; done
 	$(call eco1_script,flow/scan_trace.tcl,scan_trace,SCAN_DESIGN=6_final SCAN_TABLE=$(CURDIR)/$(ECO1_FLOW)/scan_chains.txt)
 	cat $(ECO1_FLOW)/scan_chains.txt
+	python3 scripts/eco_windows.py --start $(BUILD)/final.def --final $(ECO1_FLOW)/final.def \
+	    --out $(ECO1_FLOW)/eco_windows.txt --frozen $(ECO1_FLOW)/frozen.toml
 	touch $(ECO1_FLOW)/final.done
 	touch $@
 

@@ -58,11 +58,11 @@ check_session = CHECK_KIND=$(1) CHECK_OUT=$(CURDIR)/$(3) CHECK_MODEL=$(CURDIR)/$
 # $(call session_failed,MODE_CORNER,TEXT,LOG)
 session_failed = { tail -20 $(LOGS)/$(3).log; echo "check_models $(1) FAIL $(2), see $(LOGS)/$(3).log" | tee -a $(OWN); exit 1; }
 
-$(MODEL_CHECK)/wrapper.v: $(BUILD)/final.done scripts/check_models.py
+$(MODEL_CHECK)/wrapper.v: $(FINAL_DONE) scripts/check_models.py
 	mkdir -p $(MODEL_CHECK)
 	python3 scripts/check_models.py wrapper --netlist $(BUILD)/final.v --out $@
 
-$(MODEL_CHECK)/flat_%.tsv: $(BUILD)/final.done scripts/check_models.tcl $(SDC_FILES) spef
+$(MODEL_CHECK)/flat_%.tsv: $(FINAL_DONE) scripts/check_models.tcl $(SDC_FILES) spef
 	mkdir -p $(MODEL_CHECK) $(LOGS)
 	$(call check_session,flat,$*,$@,,check_models_flat_$*) \
 	    || $(call session_failed,$*,flat timing ended with an error,check_models_flat_$*)

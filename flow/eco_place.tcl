@@ -159,9 +159,13 @@ foreach entry $eco_neighbours {
 # Each takes the clock net and scan enable net of the nearest flop of
 # its clock, and enters the scan chain just ahead of that flop. No two
 # take the same clock net, so that no leaf of the tree gains more than
-# one load.
+# one load, and no two enter the same chain, so that the chains of a
+# clock stay within one flop of each other.
+source $::env(PBUF_ROOT)/flow/scan_links.tcl
+set chain_of [scan_chain_of $block]
 set chain_report {}
 set used_clocks [dict create]
+set used_chains [dict create]
 foreach flop $eco_flops {
     lassign $flop name master_name siblings
     set inst [find_inst $name]
@@ -171,6 +175,8 @@ foreach flop $eco_flops {
     foreach sibling $siblings {
         set sibling_inst [find_inst $sibling]
         if {[dict exists $used_clocks [[[$sibling_inst findITerm CLK] getNet] getName]]} continue
+        if {![dict exists $chain_of [$sibling_inst getName]]} continue
+        if {[dict exists $used_chains [dict get $chain_of [$sibling_inst getName]]]} continue
         lassign [centre $sibling_inst] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -182,6 +188,7 @@ foreach flop $eco_flops {
         error "eco_place: no free clock net for $name"
     }
     dict set used_clocks [[[[find_inst $best] findITerm CLK] getNet] getName] 1
+    dict set used_chains [dict get $chain_of [[find_inst $best] getName]] 1
     set next [find_inst $best]
     foreach pin {CLK SE} {
         set net [[$next findITerm $pin] getNet]
@@ -200,7 +207,7 @@ foreach flop $eco_flops {
     $next_si connect $output
     touch $chain_net
     touch $output
-    lappend chain_report [list $name $best]
+    lappend chain_report [list $name $best [dict get $chain_of [[find_inst $best] getName]]]
 }
 
 # ---------------------------------------------------------------
@@ -259,7 +266,7 @@ puts $report "eco_place nets_emptied $emptied"
 puts $report "eco_place nets_touched [dict size $touched]"
 puts $report "eco_place wires_destroyed $destroyed"
 foreach entry $chain_report {
-    puts $report "eco_place scan [lindex $entry 0] ahead of [lindex $entry 1]"
+    puts $report "eco_place scan [lindex $entry 0] ahead of [lindex $entry 1] in chain [lindex $entry 2]"
 }
 close $report
 

@@ -105,11 +105,11 @@ built     = "$flow/views/pbuf_shift.sdc"
 committed = "views/eco1/MANIFEST.txt"
 built     = "$flow/views/MANIFEST.txt"
 
-# The frozen table lists the cells that the patch removed, so it is
-# compared with the one that the patch stage writes
+# The frozen table lists the cells that the patch removed and the
+# repair moved, so it is compared with the one that the final stage writes
 [[rebuilt]]
 committed = "eco/frozen.toml"
-built     = "build/eco1/patch/frozen.toml"
+built     = "$flow/frozen.toml"
 
 # ---------------------------------------------------------------
 # Power workload
