@@ -120,3 +120,26 @@ built     = "$flow/frozen.toml"
 [power]
 from_ns = "workload_start_ns"
 to_ns   = "workload_end_ns"
+
+# ---------------------------------------------------------------
+# Targets of the ECO, from the specification
+# ---------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max    = 3000
+
+[[goal]]
+figure = "cells_removed"
+max    = 700
+
+[[goal]]
+figure = "cells_resized"
+max    = 2000
+
+[[goal]]
+figure = "cells_moved"
+max    = 2000
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 12000
