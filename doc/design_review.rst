@@ -15,6 +15,9 @@ S4, arrived later against the fixed architecture. S5 was found from a mutant
 of the RTL that the bench did not kill. Every fix stands in "Seacliff-PBUF
 Specification" or in "Seacliff-PBUF Port and Register Interface".
 
+ECO 1, the configuration read-back of release 1.1, was reviewed in the same way
+before the RTL was changed (Section 3).
+
 2. Findings
 ===========
 
@@ -108,4 +111,90 @@ S5    A transmit completion given fixed priority   High      The interface state
       over receive could hold back receive                   two directions alternate while both wait,    backed up in a full completion queue, with
       completions and receive intake without                 and ``cpl_gen`` takes them alternately.      neither waiting behind more than one of the
       bound.                                                                                              other), which kills the mutant
+===== ============================================ ========= ============================================ ===============================================
+
+3. Review of ECO 1
+==================
+
+The change for configuration read-back (ECO 1) was reviewed before the RTL was
+changed, by a reviewer given only the requirements, the specification, the
+interface, the unit boundaries and the change. Concrete cases were worked by
+hand through those texts, and nothing was simulated or model-checked. The
+review reported the faults F1 to F12. The cases that passed include writes and
+reads of one entry and of one register back to back in either order, reads
+against both directions at full rate, a core reset between a read's grant and
+its acknowledgement, and a full acknowledgement queue with a read at its head.
+The RTL of release 1.1 carries the fixes of F1, F4 and F5, and the others are
+answered in the documents.
+
+The table below gives each fault with its failing case, its severity, the fix
+or the reason for none, and what covers it. Bench runs are named by their
+``+test`` name, and their checks are given in "Seacliff-PBUF Specification",
+Section 16.5. In the table, Interface, Specification, Unit Boundaries and
+Integration Notes stand for "Seacliff-PBUF Port and Register Interface",
+"Seacliff-PBUF Specification", "Seacliff-PBUF Unit Boundaries" and
+"Seacliff-PBUF Integration Notes".
+
+===== ============================================ ========= ============================================ ===============================================
+ID    Failing case                                 Severity  Fix or reason for none                       Covered by
+===== ============================================ ========= ============================================ ===============================================
+F1    A table read of the wrong length (entry 7)   Medium    The pending read flag is set exactly for a   ``config`` (table reads of the wrong length
+      is pushed with its pending read flag set but           table read of the correct length, and every  among good reads, with the macro read count),
+      makes no table request. A good read of entry           other acknowledgement is pushed complete.    and the RTL assertion that a table result
+      9 decoded next fills the first entry, so the           Status 2 returns the value as received       always finds a pending read
+      bad read goes out with entry 9 and the good            (Specification, Section 5.3).
+      read's acknowledgement never leaves. Four
+      more configuration packets fill the queue,
+      and ``lrx`` stops for good.
+F2    Entry bits 11:3 are reserved, and reserved   Medium    A table read returns bits 11:3 as stored,    ``config`` (entries written with all ones and
+      fields are driven as zero on outputs. Entry            the one exception to the reserved-field rule all zeros, compared in full)
+      3 written with 0xFFF and read back returns             (Interface, Sections 1 and 4.1).
+      0x1FF in ``ltx_data[75:67]``, which the
+      convention forbids.
+F3    (a) A read of a never-written entry puts the Medium    Every bit but ``valid`` is undefined after a ``config`` (never-written entry, only ``valid``
+      macro's unknown bits on ``ltx``, which fails           core reset until the entry is written again. compared) and ``reset_core`` (entries read
+      the known-value check. (b) A table write of            Software must not rely on it, and the bench  after each reset, rewritten and read in full).
+      entry 5 is acknowledged with status 0 at               masks it. Status 0 means accepted, and a     Stale bits are not checked (Specification,
+      edge 3 but granted only in cycle 3, and a              core reset can lose an acknowledged write    Section 16.5)
+      core reset in cycle 3 loses it. A later read           that has not reached the table (Interface,
+      returns the old entry although the write was           Sections 4.1, 5.2 and 8).
+      acknowledged.
+F4    Op 3 for register 9 with count 64 is either  Medium    Status 2 takes precedence over every cause   ``config`` (register reads of the wrong
+      status 1 with value zero or status 2 with              of status 1, for every op (Interface,        length). A read of a missing register with the
+      the value as received, since no precedence             Sections 3.3 and 5.2).                       wrong length is not among its cases
+      is defined.
+F5    A read of ``RX_PAGE_CAP`` with the value     Medium    ``cfg_regs`` gives ``reg_exists`` and        ``config`` (register reads after accepted and
+      field at 0 fails the value check of                    ``reg_read_value``, and a register read's    rejected writes, reads of registers 2, 300 and
+      ``reg_accept`` and is acknowledged with                status comes from ``reg_exists`` alone. The  511)
+      status 1 and value zero instead of 48.                 value range applies to register writes only
+                                                             (Unit Boundaries, Section 5).
+F6    A read's acknowledgement is offered 3 cycles Medium    None in the RTL. The rate guarantee covers   ``fairness`` (reads and writes every 20 cycles
+      later than a write's and can miss a gap                data packets, and the behaviour is stated    at full rate) and ``config`` (intake stall with
+      between transmit packets. With 4 KB transmit           with its numbers, together with the cost of  a read at the head). Neither check was seen to
+      packets back to back, a read decoded 2                 about 3 cycles of ``ltx`` for every          fail on a wrong design
+      cycles before a gap and four more                      acknowledgement (Interface, Section 9.1).
+      configuration packets stop ``lrx`` for about
+      20 cycles, where writes would not.
+F7    The documents give no ordering rows for      Medium    Ordering rows, unit signals and the lookup   The documents, and the reads added to
+      reads, no unit signals for the read path and           queue added, and the wording corrected       ``config``, ``reset_core``, ``fairness`` and
+      no receive lookup queue, and they still                (Interface, Sections 3.3, 5.2 and 7, Unit    ``mixed``
+      describe configuration packets as writes, so           Boundaries, Sections 4, 5 and 10,
+      the read path cannot be verified from them.            Specification, Sections 5.2, 5.3 and 16).
+F8    The new flip-flops lengthen the ``clk``      Medium    The chain lengths and polarity of release    The scan shift simulation, not yet run on
+      chains, and every chain that takes an odd              1.1 are stated (Specification, Section 15,   release 1.1
+      number of them delivers its pattern inverted           and Integration Notes, Section 11).
+      at ``scan_out``.
+F9    ``RX_PAGE_CAP`` written with 0xB0 is         Medium    The range applies to bits 6:0, reserved bits ``config`` (``CONTROL`` with every upper bit
+      accepted and reads 48 if the range applies             are ignored and read as zero, and            set, a cap of ``0x...FF30``)
+      to bits 6:0, or is rejected if it applies to           ``CONTROL`` accepts every value, as in
+      the whole value. Whether ``CONTROL`` can               release 1.0 (Interface, Section 4.2).
+      reject a value is not stated.
+F10   Queued acknowledgements are called waiting,  Low       The flag is called pending read in the       The documents
+      and the new flag that holds an                         documents.
+      acknowledgement back was called waiting too.
+F11   An entry written with bit 2 clear still      Low       ``valid`` reads 0 until a table write sets   The documents, and ``config`` (entries written
+      reads ``valid`` 0, so "reads 0 until the               it (Interface, Section 4.1).                 invalid)
+      entry is written" is wrong.
+F12   "Takes 4 beats" and "needs one access every  Low       At least 4 beats and at most one access      The documents
+      4 cycles" are a lower and an upper bound.              every 4 cycles (Specification, Section 5.3).
 ===== ============================================ ========= ============================================ ===============================================

@@ -450,3 +450,77 @@ The timing models are written without the ports' driving cells, so that the
 chip's own drivers are counted once. In each constraint file the port budgets
 count from the clock pin of one register near the mean clock arrival of the
 mode (``-reference_pin``).
+
+11. Release 1.1
+===============
+
+Release 1.1 adds read-back of the translation table and the registers by
+configuration packets (ECO 1). Nothing changes at the chip's boundary with the
+block. The ports, the outline of 279.845 x 199.298 um, the pin placement of
+Section 7.2 and the scan ports are those of release 1.0, and so are the rules
+for clocks, resets and the host bus.
+
+The timing models of release 1.1 (``views/eco1``) are new files with the same
+1,419 pins and the same arcs as those of release 1.0. The patch and the timing
+repair after routing moved some port paths, so their values differ. The table
+below gives the change in the first entry of each delay and constraint table
+between the two releases, in function mode, as a comparison of the committed
+models of both releases gave it. Shift mode gives the same figures.
+
+====== ====================== ================================= ================================
+Corner Tables over 5 ps apart Largest decrease                  Largest increase
+====== ====================== ================================= ================================
+SS     194 of 4,086           ``lrx_ready`` clock to output,    ``lrx_data[216]`` setup,
+                              -159.1 ps                         +111.3 ps
+TT     176 of 4,086           ``lrx_ready``, -109.1 ps          ``lrx_data[216]``, +67.5 ps
+FF     151 of 4,086           ``lrx_ready``, -80.1 ps           ``lrx_data[216]``, +43.3 ps
+====== ====================== ================================= ================================
+
+Every port of release 1.1 meets its budget of Section 6 at every corner in the
+sign-off of Run 11, so the chip's budgets hold unchanged. A chip that was timed
+with the models of release 1.0 must be timed again with those of release 1.1.
+The scan chains carry the ten flip-flops that ECO 1 adds, one in each of ten
+``clk`` chains, so chains 1, 2, 4 and 7 to 13 hold 1,397 flip-flops and deliver
+their input inverted, chains 0, 3, 5, 6 and 14 hold 1,396, and chain 15 holds
+453, in place of the table of Section 9 ("Seacliff-PBUF Specification", Section
+15).
+
+For software, ops 2 and 3 of a configuration packet, which release 1.0
+acknowledged as invalid with status 1, are now reads. Writes keep their
+acknowledgement. The table below gives the acknowledgement of each op, with the
+formats of "Seacliff-PBUF Port and Register Interface", Sections 3.3 and 5.2.
+
+============== ====================================================================
+Op             Acknowledgement
+============== ====================================================================
+0 table write  Status 0 when accepted, value as received
+1 register     Status 0 when accepted, 1 for a register other than 0 or 1 or a
+write          value of ``RX_PAGE_CAP`` outside 17 to 111 in bits 6:0, value as
+               received
+2 table read   Status 0, value the entry as stored with ``valid`` in bit 2
+3 register     Status 0 and the register's value with reserved bits zero for
+read           ``CONTROL`` and ``RX_PAGE_CAP``, status 1 and value zero for any
+               other number
+4 to 15        Status 1, value as received
+============== ====================================================================
+
+A packet of the wrong length gets status 2 and its value as received, whatever
+its op. The ``value`` field of a read is ignored. Reads take effect in packet
+order on ``lrx``, so a read returns every earlier write and no later one, and
+acknowledgements keep configuration packet order.
+
+Some results are undefined, and software must not rely on them.
+
+* After power-up and after a core reset, every bit of an entry except ``valid``
+  is undefined until the entry is written again. ``valid`` reads 0 until a table
+  write sets it.
+* Status 0 on a write means accepted. A core reset can lose a table write that
+  has not reached the table, even once its acknowledgement has been sent, so
+  every entry must be written again after a core reset, as in release 1.0.
+* A read in flight at a core reset is lost with no acknowledgement.
+
+A table read's acknowledgement waits for the table's result and can follow one
+transmit packet later than a write's would. Every acknowledgement takes about 3
+cycles of ``ltx`` between transmit packets, for writes and reads alike, so
+frequent configuration traffic lowers the transmit rate ("Seacliff-PBUF Port and
+Register Interface", Section 9.1).

@@ -10,13 +10,21 @@ are sent to the link layer. Both directions move one 256-bit beat per cycle at
 once. This document states what is seen at the ports, fully enough to verify the
 block from them.
 
+This edition describes release 1.1. ECO 1 adds read-back of the translation
+table and the registers by configuration packets, and leaves the ports as they
+were. Each paragraph that ECO 1 changed ends with the note "Changed in release
+1.1 (ECO 1)", each changed table row is marked "ECO 1", and nothing else differs
+from release 1.0.
+
 1. Conventions
 ==============
 
 A transfer on a stream takes place at a rising clock edge at which ``valid`` and
 ``ready`` are both high. A beat of 32 bytes carries byte ``i`` in bits
 ``8i+7:8i``. Fields marked reserved are ignored on inputs and driven as zero on
-outputs. A cycle is one period of ``clk`` unless ``qclk`` is named.
+outputs. The one exception is bits 11:3 of a translation entry, which a table
+read returns as stored (Section 4.1). A cycle is one period of ``clk`` unless
+``qclk`` is named. Changed in release 1.1 (ECO 1).
 
 Every stream, inbound and outbound, keeps the ready/valid hold rules of "Testing
 Plan: Hardware Queue, Rotating Arbiter, Ready/Valid Link", Part 3. Once ``valid``
@@ -152,32 +160,43 @@ over ``HOSTERR``. A header failure takes precedence over both.
 -------------------------
 
 A configuration packet is one beat with ``lrx_sop`` and ``lrx_eop`` both high and
-``count`` equal to 32. It carries one write, laid out as the table below gives.
+``count`` equal to 32. It carries one write or one read of the translation table
+or of a register, laid out as the table below gives.
 
 ========= ============ ==========================================================
 Bits      Field        Meaning
 ========= ============ ==========================================================
 3:0       ``type``     12
-7:4       ``op``       0: table write. 1: register write. Others: invalid
+7:4       ``op``       0: table write. 1: register write. 2: table read.
+                       3: register read. 4 to 15: invalid
 16:8      ``address``  Table index, or register number
 31:17     reserved
 47:32     ``tag``      Returned in the acknowledgement
 63:48     reserved
-127:64    ``value``    Entry or register value
+127:64    ``value``    Entry or register value of a write, ignored by a read
 255:128   reserved
 ========= ============ ==========================================================
 
-Every configuration packet is acknowledged on ``ltx`` (Section 5.2). A packet
-whose ``op`` or register number is invalid, or whose register value is out of
-range, is acknowledged with status 1 and changes nothing. A packet whose count is
-not 32 or which does not end on its first beat is acknowledged with status 2 and
-changes nothing. Its beats up to the end beat are dropped.
+Ops 2 and 3 are new in release 1.1 (ECO 1).
 
-Writes take effect in packet order on ``lrx``. A data packet whose header is
-transferred after a configuration packet's header is translated with that write
-applied. A transmit descriptor accepted on ``qdesc`` after the acknowledgement of
-a write has been transferred on ``ltx`` is translated with that write applied.
-For a descriptor accepted earlier, the order is free.
+Every configuration packet is acknowledged on ``ltx`` (Section 5.2). A packet
+whose count is not 32 or which does not end on its first beat is acknowledged
+with status 2 and changes nothing. Its beats up to the end beat are dropped, and
+a table read of that form does not access the table. Otherwise a packet is
+acknowledged with status 1 and changes nothing if its ``op`` is 4 to 15, if a
+register write or read names a register other than 0 or 1, or if a register
+write's value is rejected (Section 4.2). The value range applies to register
+writes only. Status 2 takes precedence over every cause of status 1. Changed in
+release 1.1 (ECO 1).
+
+Writes and reads take effect in packet order on ``lrx``. A read returns what
+every earlier configuration packet wrote and nothing that a later one writes. A
+data packet whose header is transferred after a configuration packet's header is
+translated with that write applied, and a read changes nothing that a data
+packet sees. A transmit descriptor accepted on ``qdesc`` after the
+acknowledgement of a write has been transferred on ``ltx`` is translated with
+that write applied. For a descriptor accepted earlier, the order is free.
+Changed in release 1.1 (ECO 1).
 
 4. Translation table and registers
 ==================================
@@ -185,27 +204,33 @@ For a descriptor accepted earlier, the order is free.
 4.1 Translation entries
 -----------------------
 
-The table holds 512 entries of 64 bits, written by table writes. The table below
-gives an entry's fields.
+The table holds 512 entries of 64 bits, written by table writes and returned by
+table reads. The table below gives an entry's fields.
 
 ========= ============ ==========================================================
 Bits      Field        Meaning
 ========= ============ ==========================================================
 63:12     ``page``     Host page number, so the page base is ``page * 4096``
-11:3      reserved     Stored, not used
+11:3      reserved     Stored and returned by a table read, not used otherwise
 2         ``valid``    Entry valid
 1         ``read``     Transmit reads allowed
 0         ``write``    Receive writes allowed
 ========= ============ ==========================================================
 
-A core reset clears every ``valid`` bit. The rest of an entry is undefined until
-written.
+A core reset clears every ``valid`` bit, and ``valid`` then reads 0 until a table
+write sets it. Every other bit of an entry is undefined after power-up and after
+a core reset, until the entry is written by a table write that follows the
+reset. This holds for an entry whose write was acknowledged before the reset,
+since that write may not have reached the table (Section 5.2). A table read
+returns the undefined bits as they happen to be. The testbench does not compare
+them, and software must not rely on them. Changed in release 1.1 (ECO 1).
 
 4.2 Registers
 -------------
 
 The table below gives the registers. Register values are 64 bits, and bits not
-named are reserved.
+named are reserved. A register write ignores them, and a register read returns
+them as zero.
 
 ====== ================ ======= ==================================================
 Number Name             Reset   Fields
@@ -214,11 +239,16 @@ Number Name             Reset   Fields
 1      ``RX_PAGE_CAP``  48      Bits 6:0: pages that receive may hold, 17 to 111
 ====== ================ ======= ==================================================
 
-Transmit may hold ``128 - RX_PAGE_CAP`` pages. A value of ``RX_PAGE_CAP``
-outside 17 to 111 is rejected with status 1. A cap below the pages that a
+Transmit may hold ``128 - RX_PAGE_CAP`` pages. A cap below the pages that a
 direction holds stops its new allocations until it holds fewer. Clearing
 ``CONTROL`` bit 1 completes every transmit descriptor taken afterwards with
 status ``OFF``, with no host-bus traffic.
+
+A write of ``RX_PAGE_CAP`` whose bits 6:0 lie outside 17 to 111 is rejected with
+status 1 and leaves the register unchanged. The range applies to bits 6:0 only,
+so a write of 0xB0 is accepted and reads back as 48 (0x30). ``CONTROL`` accepts
+every value. Changed in release 1.1 (ECO 1), which states what release 1.0
+already did.
 
 5. Transmit
 ===========
@@ -271,10 +301,35 @@ Bits      Field        Meaning
 7:4       ``op``       As received
 16:8      ``address``  As received
 47:32     ``tag``      As received
-51:48     ``status``   0: written. 1: invalid op, register or value. 2: length
-127:64    ``value``    As received
+51:48     ``status``   0: done. 1: invalid op, register or value. 2: length
+127:64    ``value``    By op and status, as the next table gives
 others    zero
 ========= ============ ==========================================================
+
+Status 0 means that a write has been accepted or that a read has returned its
+value. An accepted write is applied later, in packet order, so a core reset can
+still lose a table write that has not reached the table, although its
+acknowledgement has been transferred with status 0 (Section 8). The table below
+gives the value of each acknowledgement. Status 2 takes precedence over every
+cause of status 1, for every op.
+
+============== ========== ======================================================
+Op             Status     Value
+============== ========== ======================================================
+0, 1           0 or 1     As received
+2              0          The entry at ``address`` as stored in bits 63:3 and
+                          1:0, with ``valid`` in bit 2 (Section 4.1)
+3              0          The register's value, reserved bits zero (register
+                          numbers 0 and 1)
+3              1          Zero (register numbers 2 to 511)
+4 to 15        1          As received
+Every op       2          As received
+============== ========== ======================================================
+
+The status of a register read depends only on the register number. A table
+read's acknowledgement is offered on ``ltx`` only once the table has returned
+its value, and the acknowledgements behind it wait for it (Section 9.1).
+Changed in release 1.1 (ECO 1).
 
 6. Completions
 ==============
@@ -318,12 +373,24 @@ Configuration write and data packet,    Packet order on ``lrx`` (Section 3.3)
 same entry
 Configuration write and descriptor,     Free unless the descriptor is accepted after the
 same entry                              acknowledgement is transferred (Section 3.3)
-Receive and transmit lookups, same      Round robin. When both wait, the direction that was served
-cycle                                   less recently goes first, so a lookup waits at most one
-                                        lookup of the other direction
+Table write and table read, same entry  Packet order on ``lrx``. The read returns every earlier
+                                        write and no later one (ECO 1)
+Table read and data packet, same entry  Packet order on ``lrx``. Neither changes what the other
+                                        returns (ECO 1)
+Table read and descriptor, same entry   Free. Neither changes what the other returns (ECO 1)
+Register write and register read        Packet order on ``lrx``. The read returns every earlier
+                                        accepted write and no later one (ECO 1)
+Receive and transmit table accesses,    Round robin. When both wait, the direction that was served
+same cycle                              less recently goes first, so an access waits at most one
+                                        access of the other direction. Receive accesses are data
+                                        lookups, table writes and table reads (ECO 1)
 Receive and transmit pages              Each direction holds at most its cap (Section 4.2), so
                                         neither can starve the other
-Acknowledgement and transmit packet     Between packets, in either order
+Table read acknowledgement and later    Configuration packet order. Later acknowledgements wait
+acknowledgements                        while a read's value is due (ECO 1)
+Acknowledgement and transmit packet     Between packets, in either order. A table read's
+                                        acknowledgement can follow one transmit packet later than
+                                        a write's would (Section 9.1, ECO 1)
 Receive and transmit completions        Alternate while both wait (Section 6)
 ======================================= =============================================================
 
@@ -349,7 +416,9 @@ Event                            Behaviour at the ports
                                  the core has left reset. Every packet, descriptor, completion and
                                  acknowledgement in the core is lost, the translation entries
                                  become invalid and the registers return to their reset values.
-                                 Both queues are flushed.
+                                 Both queues are flushed. A table read in the core is lost with
+                                 no acknowledgement, and a table write acknowledged with status
+                                 0 is lost if it has not reached the table (ECO 1).
 ``qrst_n`` low                   Both queues are flushed. The core keeps running, and its link and
                                  host-bus traffic continues. The completions of every descriptor
                                  that the core took before the flush began are dropped, although
@@ -381,6 +450,27 @@ at once, for packets of 128 to 4096 bytes at 32-byte aligned host offsets, while
 the host accepts every beat and the host round trip is within the bound below.
 An unaligned packet may need one more beat on the host bus than on the link, and
 then the link rate falls by that beat.
+
+This rate holds for data packets. Each acknowledgement takes about 3 cycles of
+``ltx`` between transmit packets, for writes and reads alike, as in release 1.0.
+With one configuration packet every 20 cycles among 128-byte packets at full
+rate in both directions, ``ltx`` carries 85% of cycles, and receive keeps full
+rate.
+
+A write's acknowledgement can be offered at the earliest 1 cycle after its header
+is transferred on ``lrx``, and a table read's only once the table has returned
+the entry, at the earliest 4 cycles after the transfer. A table read's
+acknowledgement can therefore miss a gap between transmit packets that a
+write's would catch, and it then waits for the end of the next transmit packet,
+up to about 128 cycles behind a 4 KB packet. The block holds at most four
+acknowledgements. A further configuration packet then waits inside the block,
+the beats behind it fill the receive intake's seven beats, and ``lrx_ready``
+falls. With 4 KB transmit packets back to back and receive at full rate, a
+table read whose header arrives 2 cycles before a gap, followed by four more
+configuration packets before the next gap, stops receive. When the last of the
+four comes 102 cycles after the read, ``lrx_ready`` is low for about 20 cycles.
+The same packets with a write in place of the read cause no stall. Changed in
+release 1.1 (ECO 1).
 
 ``OUTSTANDING`` host-bus transactions of each direction are tracked. The host
 round trip is counted at the pins, from the AW handshake to the B handshake for

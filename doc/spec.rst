@@ -60,6 +60,13 @@ What is seen at the ports and registers is specified in "Seacliff-PBUF Port and
 Register Interface". The signals between units are given in "Seacliff-PBUF Unit
 Boundaries".
 
+This edition describes release 1.1. ECO 1 adds read-back of the translation
+table and the registers by configuration packets (Section 5.3) and changes no
+port. Each paragraph that ECO 1 changed ends with the note "Changed in release
+1.1 (ECO 1)", and each changed table row is marked "ECO 1". The layout, timing,
+power and test results of Sections 11 to 16.4 are those of release 1.0 unless a
+section says otherwise.
+
 2. Clocks, resets and modes
 ===========================
 
@@ -169,11 +176,12 @@ Unit             Function
 ``axi_rd``       AR issue with ``OUTSTANDING`` trackers, R realignment, host
                  fill
 ``xlate``        Translation table on two ``sram_256x64``, 512 valid bits in
-                 flip-flops, round-robin arbiter, check and address
+                 flip-flops, round-robin arbiter, check and address, table
+                 reads (ECO 1)
 ``page_alloc``   Free list of 128 pages, page chains and the caps of both
                  directions
-``cfg_regs``     Registers written by configuration packets, acknowledgement
-                 queue
+``cfg_regs``     Registers written and read by configuration packets,
+                 acknowledgement queue with pending reads (ECO 1)
 ``cpl_gen``      Completion records of both directions, alternating merge,
                  drop of stale transmit completions
 ``cdc_queue``    Two-clock queue on ``rf_64x64``, Gray pointers, synchronizers
@@ -316,18 +324,97 @@ the status ``LENGTH``. A count outside 128 to 4096 drops the packet with the
 status ``COUNT``. This keeps every AXI burst exactly as long as its AW said,
 which AXI requires.
 
-A configuration packet (type 12) carries one table or register write. It passes
-through the receive lookup slot in packet order, so every later data packet sees
-the write. Each configuration packet is acknowledged by a one-beat packet on
-``ltx`` (type 10), sent between transmit packets. Acknowledgements wait in a
-queue of four in ``cfg_regs``, and the intake holds the next configuration
-header while that queue is full.
+A configuration packet (type 12) carries one table or register write or read.
+A table write or read of the correct length passes through the receive lookup
+queue in packet order, so every later data packet sees a write and a read sees
+every earlier write. Each configuration packet is acknowledged by a one-beat
+packet on ``ltx`` (type 10), sent between transmit packets. Acknowledgements
+wait in a queue of four in ``cfg_regs``, and the intake holds the next
+configuration header while that queue is full, or while the lookup queue is
+full if the packet needs a slot in it. Changed in release 1.1 (ECO 1).
 
 A receive completion is written after the packet's B response, or after its
 decision if it was dropped. Completions of one direction keep packet order.
 When completions of both directions wait to enter the completion queue,
 ``cpl_gen`` takes them alternately ("Seacliff-PBUF Port and Register
 Interface", Section 6).
+
+5.3 Configuration read-back
+---------------------------
+
+This section is new in release 1.1 (ECO 1). The intake decodes one header a
+cycle and pushes the acknowledgement of every configuration packet into the
+queue of ``cfg_regs`` at its decode, in packet order. A register write takes
+effect at the edge that ends its decode cycle. A register read takes the
+register's value at its decode, with the reserved bits zero, so it sees every
+earlier register write and no later one. Its status comes from whether the
+register exists (numbers 0 and 1), not from the value check of a write, and a
+read of any other number returns zero with status 1.
+
+A table read of the correct length takes a slot of the receive lookup queue and
+asks for the table like a table write, and its acknowledgement is pushed with a
+pending read flag set. The flag is set for exactly these reads. Every other
+acknowledgement, a table read with status 2 included, is pushed complete. The
+table returns the entry in the shared response register, with bits 63:12 the
+stored page and bits 11:0 the stored bits 11:3, the valid flip-flop and the
+stored bits 1:0 in place of the byte offset. A response flag marks it as a
+read's, so no packet record takes it. ``cfg_regs`` writes the value into the
+oldest entry whose pending read flag is set and clears the flag. Results return
+in push order, because every table read passes the one lookup queue and the
+fixed pipeline. The head of the queue is offered to ``tx_dma`` only while its
+pending read flag is clear, so acknowledgements keep packet order. Decode never
+waits for a read's result, only for a full acknowledgement or lookup queue, as
+in release 1.0.
+
+The table below gives the edges of a table access granted in cycle ``g``. For a
+packet that finds the table free, ``g`` is the cycle in which its header is
+decoded.
+
+======= =============================================================================
+Edge    Table access
+======= =============================================================================
+g+1     Table address register, with the write and read flags and a write's value
+g+2     Macro read or write. A write also sets or clears the entry's valid
+        flip-flop, and a read or lookup samples it
+g+3     Response register, with the receive response and read flags
+g+4     A read's value is written into its acknowledgement, which can be offered
+        from cycle g+4
+======= =============================================================================
+
+A table write granted in cycle ``w`` therefore changes the macro and the valid
+flip-flop at edge ``w+2``. A read granted after it, in cycle ``w+1`` at the
+earliest, samples both at edge ``w+3`` or later and returns the write. A read
+granted before it samples them at edge ``w+1`` at the latest and returns the
+old entry. The lookup queue is one FIFO, so a read is granted after every
+earlier table write and before every later one. A write's acknowledgement can
+be offered from the cycle after its decode, and a read's at the earliest three
+cycles later. The effect of that on ``lrx`` is given in "Seacliff-PBUF Port and
+Register Interface", Section 9.1.
+
+A core reset clears the lookup queue, the table pipeline's valid flags, the
+response flags and the acknowledgement queue with its pending read flags. A
+read in flight is therefore lost with no acknowledgement, like every
+acknowledgement in the core. The reset lasts at least 8 cycles, longer than the
+four edges of a read, so no result returns after the release. A table write
+still in the lookup queue or the pipeline is lost as well, although its
+acknowledgement may have left with status 0. The macros are not reset, so after
+the reset every bit of an entry except ``valid`` is undefined until the entry is
+written again.
+
+The table serves one access a cycle. A data packet of 128 bytes or more takes
+at least 4 beats and one lookup, so each direction at full rate needs at most
+one access every 4 cycles, and both together at most 2 in every 4 cycles. A
+configuration packet takes one beat and at most one table access, a read or a
+write, through the receive request, and the arbiter is unchanged. The table load
+of any mix of packets is therefore that of the same mix with writes in place of
+reads. One table read for every four 128-byte receive packets, with transmit at
+full rate, asks for (4 + 1) / 17 + 0.25 = 0.54 of the cycles. Configuration
+packets alone on ``lrx`` ask for every cycle, 1.25 with transmit at full rate,
+so receive gets 3 grants in 4 and ``lrx`` falls to at most 75%, as with table
+writes in release 1.0. With a configuration packet every 20 cycles among
+128-byte packets at full rate, the ``fairness`` run counted macro reads in
+48.90% of cycles with table reads and 43.90% with table writes, since a write
+does not read the macro (Section 16.5).
 
 6. Transmit path
 ================
@@ -346,10 +433,12 @@ read-out port. A read error therefore never truncates a link packet. If any beat
 had a response other than OKAY, the packet is not sent and the descriptor
 completes with ``HOSTERR``. ``ltx_count`` is held on every beat, and the bytes of
 the last beat beyond the count are zero. Acknowledgements are merged between
-packets, never inside one, and one that is waiting goes ahead of the next
-packet. The transmit completion follows the transfer of the packet's last beat
-on ``ltx``, in descriptor order, and alternates with receive completions while
-both wait.
+packets, never inside one, and one that is queued, with no pending read, goes
+ahead of the next packet. Each takes about 3 cycles of ``ltx``. A table read's
+acknowledgement is held until its value has arrived (Section 5.3). Changed in
+release 1.1 (ECO 1). The transmit completion follows the transfer of the
+packet's last beat on ``ltx``, in descriptor order, and alternates with receive
+completions while both wait.
 
 7. Page budget
 ==============
@@ -1025,6 +1114,28 @@ through its test enable. The chains are driven by ``scan_in[15:0]`` and read on
 stitched. The project's scan shift simulation on the final netlist of Run 4
 passed its pattern through all 16 chains.
 
+Release 1.1 adds nine flip-flops on ``clk`` in the RTL: the four pending read
+flags of the acknowledgement queue, the read flag of each of the two receive
+lookup queue entries, and the read flags of the table address register, the
+check register and the response register. The netlist of the changed RTL also
+keeps ``u_axi_rd.shift_data[3]``, which the synthesis of release 1.0 left out,
+so the ECO adds ten scan flip-flops. Each enters a different ``clk`` chain, just
+ahead of the nearest flip-flop of its clock, so the chains stay within one
+flip-flop of each other. The table below gives the chains of release 1.1, as
+traced through the final netlist of Run 11. Changed in release 1.1 (ECO 1).
+
+============================== ========== ========== ===========================
+Chains                         Clock      Length     Output
+============================== ========== ========== ===========================
+0, 3, 5, 6, 14                 ``clk``    1,396      As shifted in
+1, 2, 4, 7 to 13               ``clk``    1,397      Inverted
+15                             ``qclk``   453        Inverted
+============================== ========== ========== ===========================
+
+The scan shift simulation expects that polarity, and passed its pattern
+through all 16 chains of the final netlist of Run 11.
+The scan ports do not change. Changed in release 1.1 (ECO 1).
+
 16. Verification plan
 =====================
 
@@ -1043,6 +1154,11 @@ alternation of the two directions. After each reset release it checks that
 ``lrx_ready`` rises within 8 cycles and ``qdesc_ready`` within 16 cycles of
 ``qclk``. Every reset in the bench lasts the minimum of 8 cycles of the slower
 clock.
+
+The known-value check masks the bits of a table read's acknowledgement that
+are undefined ("Seacliff-PBUF Port and Register Interface", Section 4.1), and
+takes the mask from the model for the acknowledgement that is due next. Changed
+in release 1.1 (ECO 1).
 
 The bench has the twelve runs of the table below, each selected by
 ``+test=NAME``.
@@ -1068,12 +1184,13 @@ Run              Coverage
                  directions, random back-pressure on every outgoing stream,
                  random gaps on every incoming one, host round trips from 4 to
                  120 cycles, and entries in use moved to new pages under
-                 traffic.
+                 traffic. Reads after the entry moves (Section 16.5).
 ``config``       Register writes and rejected values, invalid ops and
                  registers, configuration packets of the wrong length, table
                  writes meeting receive and transmit traffic on one entry,
                  ``CONTROL``, and ``RX_PAGE_CAP`` against the pages each
                  direction takes, including a cap lowered below the pages held.
+                 Table and register reads (Section 16.5).
 ``errors``       ``TYPE``, ``COUNT``, ``CROSS``, ``MISS``, ``PERM`` and ``OFF``
                  in both directions and their precedence, SLVERR and DECERR on B
                  and R (``HOSTERR``), and random error responses on both buses,
@@ -1091,11 +1208,13 @@ Run              Coverage
                  waits more than one lookup of the other. Then completions of
                  both directions fill the completion queue and drain at half
                  rate, and neither direction may wait behind more than one
-                 completion of the other.
+                 completion of the other. Table reads against lookups (Section
+                 16.5).
 ``reset_core``   Core reset alone in mid-traffic, an access in the first cycle
                  after it to an entry not written since the reset (``MISS``, no
                  host traffic), what the queue engine sees, and registers back
-                 at their reset values.
+                 at their reset values. Reads around core resets (Section
+                 16.5).
 ``reset_queue``  Queue reset alone in mid-traffic with the link kept moving, two
                  queue resets in a row while a descriptor's read is outstanding
                  (its completion is dropped), a completion on offer when
@@ -1259,3 +1378,173 @@ measured window is 41%. The run also writes 16 table entries, warms up, runs
 the release because a netlist run from a random state may show a bank request
 at the first edge, before the reset has cleared the request registers. The
 window's bounds are printed as ``workload_start_ns`` and ``workload_end_ns``.
+
+16.5 Read-back checks
+---------------------
+
+This section is new in release 1.1 (ECO 1). Every run and check of release 1.0
+is kept, and four runs gain the checks of the table below. The model computes
+each read when it models the ``lrx`` transfer of the read's header, so a read
+sees every earlier packet and none of the later ones. It returns the stored
+entry with bit 2 from the valid bit and masks every other bit of an entry that
+has not been written since the last core reset or power-on. One stimulus of
+release 1.0 changes meaning. The op 2 packet of the ``config`` run, an invalid
+op in release 1.0, is now a table read, and the model expects the entry back.
+
+============== ================================================================
+Run            New checks
+============== ================================================================
+``config``     Table reads of the entries in use, of a never-written entry
+               (only ``valid`` is compared, and it must be 0), and of entries
+               written invalid, with all ones and with all zeros. Register
+               reads after accepted and rejected writes of both registers,
+               including ``CONTROL`` written with every upper bit set and a cap
+               of ``0x...FF30``. Reads of registers 2, 300 and 511, and ops 4 to
+               15. Table and register reads of the wrong length (count 64 over
+               2 beats, 32 over 2 beats, 96 over 3 beats, and 0). Exactly one
+               macro read for each table read, and none for register reads,
+               invalid ops and reads of the wrong length. Reads and writes of
+               one entry and of one register in back-to-back packets, in each
+               order, and data packets around reads of their own entry. With
+               ``ltx`` held, 8 packets fill the transmit beat queue, a table
+               read comes to the head of the acknowledgement queue and more
+               packets follow until the intake stalls, and a second case has
+               three writes ahead of a table read.
+``reset_core`` After each of the four core resets in traffic, every entry in
+               use is read (``valid`` must be 0), rewritten and read again in
+               full. A table read is lost to a core reset swept 1 to 6 cycles
+               after its header, with ``ltx`` held so that its acknowledgement
+               cannot leave first, and a table read and a read of
+               ``RX_PAGE_CAP`` (21 to 26 before the reset, 48 after it) wait
+               for the release. The model fails any acknowledgement that has no
+               configuration packet to match.
+``fairness``   240 table reads back to back against descriptors, where a
+               transmit lookup may wait at most one receive access. 128-byte
+               packets at full rate in both directions, first with a table
+               write and then with a table read every 20 cycles. Receive must
+               keep at least 99% with at most 7 cycles from header to AW, and
+               transmit among reads must lie within 1 point of transmit among
+               writes.
+``mixed``      After each of the 12 entry moves, a read of the moved entry, of
+               an entry of the other direction and of register 0, 1 or 2, with
+               back-pressure on ``ltx``.
+============== ================================================================
+
+All twelve runs passed on the RTL of release 1.1 in the four-state simulator
+and in a two-state build, and ``config``, ``reset_core``, ``fairness`` and
+``mixed`` also passed with seeds 11 to 16. The ``workload``, ``latency`` and
+``backlog`` figures are the same as on release 1.0. The ``fairness`` run gave
+the figures of the table below.
+
+==================================== ========= ========== =========== =============
+Case                                 Receive   Transmit   Macro reads Header to AW
+==================================== ========= ========== =========== =============
+A table write every 20 cycles        100.00%   85.00%     43.90%      5 cycles
+A table read every 20 cycles         100.00%   85.15%     48.90%      5 cycles
+==================================== ========= ========== =========== =============
+
+Against 240 back-to-back table reads, the worst descriptor took 15 cycles to
+AR. The bench of release 1.1 fails ``config``, ``reset_core``, ``fairness`` and
+``mixed`` on the RTL of release 1.0 and passes the other eight runs. Checks that
+release 1.0 already passes were tried against single faults put into copies of
+the RTL of release 1.1, as the table below gives.
+
+=============================================== =====================================================
+Fault                                           Caught by
+=============================================== =====================================================
+A table read of the wrong length still takes a  ``config``, macro read count (5 against 1), and the
+table access                                    RTL assertion that a table result finds a pending read
+Op decoded on bits 1:0, so ops 7, 11 and 15     ``config``, value of an invalid op's acknowledgement
+answer as register reads
+A register read of the wrong length returns     ``config``, value of a length error's acknowledgement
+the register
+A table read wins the arbiter over transmit     ``fairness``, 735 cycles from descriptor to AR
+lookups                                         against 15 idle
+The intake waits 4 cycles after each table read ``fairness``, receive at 80.00% and 8 cycles from
+                                                header to AW
+=============================================== =====================================================
+
+The read-back checks have the weaknesses below.
+
+* Three checks were never seen to fail on a wrong design. A read lost to a core
+  reset must give no acknowledgement, but release 1.0 drops it too and no fault
+  that keeps it was tried. Transmit among reads must stay within 1 point of
+  transmit among writes. The intake must stall while acknowledgements are held,
+  a check that failed only once, when the bench sent too few packets.
+* A full acknowledgement queue cannot be seen at the ports. The bench arranges
+  it by count, 8 acknowledgements in the transmit beat queue and 4 in
+  ``cfg_regs``, and the intake took 14 configuration headers before it stalled.
+  If the beat queue's depth changes, the table read may no longer be at the
+  head when the intake stalls.
+* The macro read count is checked exactly only in the quiet part of the
+  ``config`` run. The ``fairness`` run prints the share at full rate but does
+  not check it.
+* The RTL returns the stale stored bits of an entry not written since the last
+  core reset, and the bench masks them, so they are not checked.
+
+The sign-off of release 1.1 (Run 11, Section 17) ran every run of the bench on
+the changed RTL and on the final netlist of the ECO, and all passed. It
+measured line and branch coverage of 99.3% and 99.1%, and its mutants caught
+29 of 30 and 19 of 20 in control logic. The two survivors, 12 and 91, are the
+survivors of release 1.0, in logic that ECO 1 does not change, and stay listed
+for the reasons given in release 1.0's record.
+
+17. ECO 1 on the routed database
+================================
+
+17.1 Method
+-----------
+
+Release 1.1 is built as an ECO on the final database of release 1.0, which the
+flow of release 1.0 rebuilds unchanged. The changed RTL is synthesized by the
+script of release 1.0, and a patch turns the routed netlist of release 1.0 into
+one that computes what the new netlist computes. The patch compares both
+netlists by simulation, with the same random values on ports, register outputs
+and macro outputs. Each register, clock gate or macro input, or output port,
+whose values differ takes a copy of its logic from the new netlist. Inputs
+that an equivalence check of a first patch found different, although
+simulation found them equal, are listed, and their logic is copied whole down
+to registers, ports and macros. Gates of release 1.0 that then drive nothing are
+removed. The patched netlist is proved equal to the new netlist, register by
+register with ``scan_en`` low, before layout takes it.
+
+In layout, the new cells are placed beside the cells that they join, by a
+placement of the new cells alone with every other cell held, and legalized.
+Each new flip-flop takes the clock leaf and scan enable of the nearest
+flip-flop of its clock that no other new flip-flop took, and enters that
+flip-flop's scan chain just ahead of it, one new flip-flop to a chain. The
+touched nets are routed again, global and detailed, and setup, hold, slew and
+load are repaired on extracted wires, with buffers, resized cells and reroutes.
+Fill and the GDS follow as in release 1.0. Every stage saves its database, and
+each starts from the one before it.
+
+17.2 Targets and results
+------------------------
+
+The ECO's own targets bound what it changes in the layout of release 1.0. The
+table below gives them with the figures of Run 11, the sign-off of release 1.1
+in a fresh clone, whose layout the development runs gave too. A cell counts as
+moved when its place or orientation changed and as resized when its cell type
+changed. A net counts as rerouted when its wires differ.
+
+===================== =============== ========== ==================================
+Figure                Target          Run 11     Cause
+===================== =============== ========== ==================================
+Cells added           at most 3,000   2,758      1,603 from the patch, the rest
+                                                 repair buffers
+Cells removed         at most 700     581        Gates that drive nothing
+Cells resized         at most 2,000   1,479      Timing repair
+Cells moved           at most 2,000   1,725      Legalization beside repair buffers
+                                                 and resized cells
+Nets rerouted         at most 12,000  11,183     Touched nets and the wires that
+                                                 the router moved around them
+===================== =============== ========== ==================================
+
+The patch copies 1,593 gates and ten flip-flops and removes 581 gates. It
+proves equal to the new netlist after 59 inputs, the header decode's and the
+acknowledgement selection's, are copied whole. The copied decode reads the
+receive header registers and drives the acknowledgement queue's clock gates,
+so the ECO lengthens the path from ``u_rx_dma.hq_count`` to those gates. Setup
+at SS falls from +46.0 ps in Run 10 to +40.8 ps in Run 11 for that reason, and
+every other limit holds with a margin within a few tenths of Run 10's (Section
+16.3 and "pbuf layout runs").

@@ -8,6 +8,10 @@ unit can be built and read alone. Sizes and codes are those of ``pbuf_pkg``. All
 signals are on ``clk`` unless ``qclk`` is named. ``reset`` is the active-high
 synchronous core reset from the core reset synchronizer.
 
+This edition describes release 1.1. The signals and behaviour that ECO 1
+(configuration read-back) added are marked "ECO 1" in the tables, and the
+paragraphs that it changed end with the note "Changed in release 1.1 (ECO 1)".
+
 1. Conventions
 ==============
 
@@ -100,14 +104,19 @@ arbiter. When both request in one cycle, the port not granted last time wins.
 ============================ ===== ==================================================
 Signal                       Dir   Meaning
 ============================ ===== ==================================================
-``rx_req``                   in    Receive lookup or table write
+``rx_req``                   in    Receive lookup, table write or table read
 ``rx_write``                 in    A table write of ``rx_value`` to ``rx_index``
+``rx_read``                  in    A table read of ``rx_index`` (ECO 1)
 ``rx_index[8:0]``            in
 ``rx_offset[11:0]``          in
 ``rx_value[63:0]``           in
 ``rx_grant``                 out   Combinational, in the request cycle
 ``rx_resp_valid``            out   Three cycles after the grant cycle (registered)
-``rx_addr[63:0]``            out   Page base plus offset
+``rx_resp_read``             out   With ``rx_resp_valid``: the response is a
+                                   table read's (registered, ECO 1)
+``rx_addr[63:0]``            out   Page base plus offset. For a table read, the
+                                   entry with bit 2 from the valid flip-flop
+                                   (ECO 1)
 ``rx_status[1:0]``           out   ``LOOKUP_OK``, ``_MISS`` or ``_PERM`` (write bit)
 ``tx_req``                   in    Transmit lookup
 ``tx_index[8:0]``            in
@@ -125,13 +134,24 @@ granted after a write sees it. Entry bit 2 goes to the valid flip-flops, which
 value, and only the response valid tells whose it is. The address is the
 entry's page number above the 12-bit offset.
 
+A request granted in cycle ``g`` loads the table address register at edge
+``g+1``. At edge ``g+2`` the macro is read or written, and a write sets or
+clears the entry's valid flip-flop while a lookup or read samples it. The
+response register loads at edge ``g+3``. A read or lookup granted after a write
+therefore sees both the write's stored bits and its valid bit, and one granted
+before it sees neither. For a table read, bits 11:0 of ``rx_addr`` carry the
+stored bits 11:3, the valid flip-flop and the stored bits 1:0 in place of the
+offset, and bits 63:12 carry the stored page as for a lookup. Changed in release
+1.1 (ECO 1).
+
 5. Registers and acknowledgements ``cfg_regs``
 ==============================================
 
 ``rx_dma`` decodes configuration packets. It sends a register write to
-``cfg_regs`` and a table write to ``xlate``, and pushes one acknowledgement for
-each packet. ``cfg_regs`` holds a four-entry acknowledgement queue that
-``tx_dma`` empties.
+``cfg_regs`` and a table write or read to ``xlate``, takes a register read's
+value from ``cfg_regs``, and pushes one acknowledgement for each packet at its
+decode. ``cfg_regs`` holds a four-entry acknowledgement queue that ``tx_dma``
+empties. Changed in release 1.1 (ECO 1).
 
 ============================ ===== ==================================================
 Signal                       Dir   Meaning
@@ -140,6 +160,12 @@ Signal                       Dir   Meaning
 ``reg_number[8:0]``          in
 ``reg_value[63:0]``          in
 ``reg_accept``               out   Combinational: the number and value are legal
+                                   for a write
+``reg_exists``               out   Combinational: the number is 0 or 1, the
+                                   status of a register read (ECO 1)
+``reg_read_value[63:0]``     out   Combinational: the value of ``reg_number``,
+                                   reserved bits zero, zero if it does not
+                                   exist (ECO 1)
 ``rx_enable``                out   ``CONTROL`` bit 0
 ``tx_enable``                out   ``CONTROL`` bit 1
 ``rx_page_cap[6:0]``         out
@@ -147,10 +173,28 @@ Signal                       Dir   Meaning
 ``ack_full``                 out
 ``ack_in_*``                 in    ``op[3:0]``, ``address[8:0]``, ``tag[15:0]``,
                                    ``status[3:0]``, ``value[63:0]``
-``ack_valid``                out   Head of the queue, to ``tx_dma``
+``ack_in_wait``              in    With ``ack_push``: set the entry's pending read
+                                   flag (ECO 1)
+``fill_valid``               in    ``rx_resp_read`` of ``xlate``: fill the oldest
+                                   pending entry (ECO 1)
+``fill_value[63:0]``         in    ``rx_addr`` of ``xlate`` (ECO 1)
+``ack_valid``                out   Head of the queue, to ``tx_dma``, only while
+                                   its pending read flag is clear (ECO 1)
 ``ack_out_*``                out   Same fields
 ``ack_take``                 in    From ``tx_dma``
 ============================ ===== ==================================================
+
+A register write takes effect at the edge that ends its decode cycle, and a
+register read takes ``reg_read_value`` in its decode cycle, so a read sees every
+earlier write. ``rx_dma`` sets ``ack_in_wait`` exactly for a table read of the
+correct length, which is the one acknowledgement pushed without its value. Each
+queue entry has a pending read flag (register ``waiting``), which the push
+loads from ``ack_in_wait``. ``fill_valid`` writes ``fill_value`` into the oldest
+entry whose flag is set and clears the flag, at the edge after the response
+register loads (edge ``g+4`` of Section 4). Table results come back in push
+order, since every table read passes the one lookup queue and the fixed
+pipeline, and a fill never meets a push on one entry. ``reset`` clears every
+flag. Changed in release 1.1 (ECO 1).
 
 6. Completions ``cpl_gen``
 ==========================
@@ -319,7 +363,7 @@ Signal                       Dir   Meaning (seen from ``axi_wr``)
 ``pkt_end_lane[4:0]``        in    Last byte lane of the last burst beat
 ``pkt_release``              out   A record was freed (registered)
 ``resp_lookup``              in    The lookup result now on ``rx_resp_valid`` is
-                                   a packet's, not a table write's
+                                   a packet's, not a table write's or read's
 ``resp_seq[2:0]``            in    Its record
 ``lw_en``                    in    The link-write request, read as written
 ``wr_first``, ``wr_last``    in    With ``lw_en``: the packet's first beat, its
@@ -343,3 +387,15 @@ the previous packet's last stored beat and issued the burst beats that follow
 it without a read, which ``rx_dma`` counts from ``rd_issue``. A packet whose
 header check failed stores its first beat only, and read-out issues that beat
 alone.
+
+Between the decode and ``xlate``, ``rx_dma`` keeps a receive lookup queue of two
+entries, in packet order. A header needs a slot if it is a data packet, or a
+table write or table read of the correct length, and its decode waits while
+the queue is full. The head of the queue requests the table, and a header
+that needs a slot requests it directly while the queue is empty. Each entry
+holds the write and read flags (``rx_write``, ``rx_read``), the index, the
+offset, the write value and the record's sequence number, and leaves at its
+grant. A grant with either flag set is not a packet's lookup, so
+``resp_lookup`` stays low for its response and no record takes it. A core reset
+empties the queue. Changed in release 1.1 (ECO 1), which adds the read flag and
+describes the queue of release 1.0.
