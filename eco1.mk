@@ -26,7 +26,7 @@ ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call eco1_script,SCRIPT,LOG,VARIABLES)
 eco1_script = $(ECO1_ORFS) $(3) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) > $(ECO1_LOGS)/$(2).log 2>&1
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1-place eco1-route eco1-final eco1 signoff-eco1
+.PHONY: eco1-src eco1-synth eco1-patch eco1-place eco1-route eco1-final eco1 signoff-eco1 eco1-image eco1-views-update
 
 # ---------------------------------------------------------------
 # Patched sources
@@ -144,3 +144,15 @@ signoff-eco1: $(ECO1)/final.done
 # The ECO's text views, models and manifest into views/eco1 for a commit
 eco1-views-update: $(ECO1)/final.done
 	$(MAKE) --no-print-directory $(ECO1_LEVEL) views-update
+
+# Pictures of the ECO layout: the routed wires, and the cells that the
+# ECO added (red), resized (yellow) and moved (orange) over the rest
+eco1-image: $(ECO1)/final.done
+	IMAGE_MODE=routed IMAGE_DEF=$(CURDIR)/$(ECO1_FLOW)/final.def IMAGE_FILE=$(CURDIR)/$(ECO1_FLOW)/layout_routed.png \
+	    PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r scripts/layout_image.py > $(ECO1_LOGS)/layout_image_routed.log 2>&1
+	IMAGE_MODE=changed IMAGE_START=$(CURDIR)/$(BUILD)/final.def IMAGE_DEF=$(CURDIR)/$(ECO1_FLOW)/final.def \
+	    IMAGE_FILE=$(CURDIR)/$(ECO1_FLOW)/layout_changed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	    klayout -zz -r scripts/layout_image.py > $(ECO1_LOGS)/layout_image_changed.log 2>&1
+	grep -h "^layout_image" $(ECO1_LOGS)/layout_image_routed.log $(ECO1_LOGS)/layout_image_changed.log
+	cp $(ECO1_FLOW)/layout_routed.png doc/layout_eco1_routed.png
+	cp $(ECO1_FLOW)/layout_changed.png doc/layout_eco1_changed.png

@@ -8,9 +8,10 @@ import pya
 
 WIDTH_PX = 800
 
-# IMAGE_MODE is placed (cells by class) or routed (signal wires by layer)
+# IMAGE_MODE is placed (cells by class), routed (signal wires by layer) or
+# changed (cells against the layout of IMAGE_START, a DEF)
 mode = os.environ.get("IMAGE_MODE", "placed")
-if mode not in ("placed", "routed"):
+if mode not in ("placed", "routed", "changed"):
     raise ValueError(f"layout_image: unknown mode {mode}")
 
 # Class, fill colour and the masters that fall in it; the first match wins
@@ -32,7 +33,26 @@ WIRE_CLASSES = [
     ("M6",     0xb050c0, ()),
     ("M7",     0x40c0d0, ()),
 ]
-classes = CELL_CLASSES if mode == "placed" else WIRE_CLASSES
+# Cells of an ECO against its start: added, resized, moved, the rest
+CHANGE_CLASSES = [
+    ("macros",    0x9a9a9a, ("fake",)),
+    ("fill",      0x101018, ("FILLER", "DECAP", "TAPCELL")),
+    ("added",     0xe03030, ()),
+    ("resized",   0xf0d030, ()),
+    ("moved",     0xf08020, ()),
+    ("unchanged", 0x2c3c58, ("",)),
+]
+classes = {"placed": CELL_CLASSES, "routed": WIRE_CLASSES, "changed": CHANGE_CLASSES}[mode]
+
+start_cells = {}
+if mode == "changed":
+    import re
+    with open(os.environ["IMAGE_START"]) as handle:
+        text = handle.read()
+    section = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    for found in re.finditer(r"-\s+(\S+)\s+(\S+)[^;]*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", section):
+        start_cells[found.group(1).replace("\\", "")] = (found.group(2), int(found.group(3)), int(found.group(4)),
+                                                          found.group(5))
 
 lef_dir = os.environ["PLATFORM_DIR"] + "/lef/"
 lef_names = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -51,6 +71,7 @@ lefdef.cell_outline_layer = "OUTLINE"
 for switch in ("special_routing", "pins", "lef_pins", "obstructions", "blockages", "labels", "via_geometry"):
     setattr(lefdef, "produce_" + switch, False)
 lefdef.produce_routing = mode == "routed"
+lefdef.instance_property_name = 1
 
 placed = pya.Layout()
 placed.read(os.environ["IMAGE_DEF"], options)
@@ -66,10 +87,29 @@ layers = {name: picture.layer(index, 0, name) for index, (name, _, _) in enumera
 counts = {name: 0 for name, _, _ in classes}
 
 # Vias come in as cells too, and are left out.
+def change_of(inst, master):
+    """Class of a cell against the start layout, from its DEF name."""
+    old = start_cells.get(str(inst.property(1)).replace("\\", ""))
+    if old is None:
+        return "added"
+    if old[0] != master:
+        return "resized"
+    box = inst.bbox()
+    if (old[1], old[2]) != (box.left, box.bottom):
+        return "moved"
+    return None
+
+
 for inst in top.each_inst():
     master = inst.cell.name
     if "ASAP7" not in master and not master.startswith("fake"):
         continue
+    if mode == "changed" and not master.startswith(("fake", "FILLER", "DECAP", "TAPCELL")):
+        change = change_of(inst, master)
+        if change:
+            canvas.shapes(layers[change]).insert(inst.bbox())
+            counts[change] += 1
+            continue
     for name, _, prefixes in classes:
         if prefixes and any(master.startswith(prefix) for prefix in prefixes):
             canvas.shapes(layers[name]).insert(inst.bbox())
