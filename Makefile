@@ -331,9 +331,11 @@ check-ir:
 IR_RUN      ?= build/so_ir
 IR_RUN_TEXT ?= signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(IR_RUN) -j 4
 
+IR_LIMITS ?= signoff/pbuf.limits.toml
+
 ir-views:
-	python3 scripts/ir_map.py --ir $(IR_RUN)/ir --out views --die $$(python3 scripts/die_size.py $(BUILD)/final.def) \
-	    --worst views/ir_worst.txt --report $(IR_RUN)/report.json --limits signoff/pbuf.limits.toml \
+	python3 scripts/ir_map.py --ir $(IR_RUN)/ir --out $(VIEWS_COMMITTED) --die $$(python3 scripts/die_size.py $(BUILD)/final.def) \
+	    --worst $(VIEWS_COMMITTED)/ir_worst.txt --report $(IR_RUN)/report.json --limits $(IR_LIMITS) \
 	    --run "$(IR_RUN_TEXT)"
 
 # Every bench run in four states, through the landing check of ci.mk
