@@ -25,6 +25,7 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 8   8b8ba13, pair in place      GDS, power, IR +60.1    0        +28.2/+12.2     199      0       14,415 um2, 51.2%
 9   a3389a0                     GDS, sign-off  +60.1    0        +28.2/+12.2     199      0       14,415 um2, 51.2%
 10  02e4ada                     GDS, release   +47.4    0        +29.0/+14.1     274      0       14,629 um2, 51.6%
+11  078a93a, ECO 1 on run 10    GDS, release   +43.1    0        +13.2 (FF)      663      0       14,828 um2, 52.4%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -57,3 +58,10 @@ The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
 ``r05_mouth_blockages.rst``, ``r06_north_m7.rst``,
 ``r07_moved_queues.rst``, ``r08_queue_grid.rst``,
 ``r09_final_signoff.rst`` and ``r10_release.rst``.
+
+Run 11 is release 1.1, ECO 1 on the final database of Run 10, which its fresh
+clone rebuilt byte for byte. Its timing is the router's own report after the
+repair on extracted wires (hold at FF only), and its overflow is that of the
+incremental global route of the patched nets before that repair. Its sign-off
+read +40.8 ps of setup and +11.3 ps of hold. Its record gives the patch, the
+faults of the first passes and the figures against Run 10.
