@@ -180,10 +180,11 @@ F7    The documents give no ordering rows for      Medium    Ordering rows, unit
       no receive lookup queue, and they still                (Interface, Sections 3.3, 5.2 and 7, Unit    ``mixed``
       describe configuration packets as writes, so           Boundaries, Sections 4, 5 and 10,
       the read path cannot be verified from them.            Specification, Sections 5.2, 5.3 and 16).
-F8    The new flip-flops lengthen the ``clk``      Medium    The chain lengths and polarity of release    The scan shift simulation, not yet run on
-      chains, and every chain that takes an odd              1.1 are stated (Specification, Section 15,   release 1.1
-      number of them delivers its pattern inverted           and Integration Notes, Section 11).
-      at ``scan_out``.
+F8    The new flip-flops lengthen the ``clk``      Medium    Each new flip-flop enters a different        The scan shift simulation and the floorplan
+      chains, and every chain that takes an odd              chain, so the chains stay within one         check on the final netlist of Run 11, both
+      number of them delivers its pattern inverted           flip-flop, and the lengths and polarity are  passed
+      at ``scan_out``.                                       stated (Specification, Section 15, and
+                                                             Integration Notes, Section 11).
 F9    ``RX_PAGE_CAP`` written with 0xB0 is         Medium    The range applies to bits 6:0, reserved bits ``config`` (``CONTROL`` with every upper bit
       accepted and reads 48 if the range applies             are ignored and read as zero, and            set, a cap of ``0x...FF30``)
       to bits 6:0, or is rejected if it applies to           ``CONTROL`` accepts every value, as in

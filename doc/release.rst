@@ -1,5 +1,5 @@
 ===============================================
-Seacliff-PBUF Release 1.0
+Seacliff-PBUF Releases 1.0 and 1.1
 ===============================================
 
 1. Release
@@ -67,3 +67,58 @@ them.
 * Two mutants of the sign-off's draw survive the bench. One differs only in
   values that the specification leaves undefined, and the equivalence check of
   the other gave no answer.
+
+4. Release 1.1
+==============
+
+Release 1.1 adds read-back of the translation table and the registers by
+configuration packets (ops 2 and 3, "Seacliff-PBUF Port and Register
+Interface", Sections 3.3 and 5.2). It was built as ECO 1 on the routed
+database of release 1.0, which the flow rebuilds byte for byte, and is the
+layout of Run 11 in "pbuf layout runs", signed off by the whole sign-off
+command at both levels from a fresh clone and then by its release bars. Its
+ports, outline, pins, pin order and scan ports are those of release 1.0, and so
+is its LEF, whose checksum is unchanged. "Seacliff-PBUF Integration Notes",
+Section 11, give what changes for the chip.
+
+The table below gives each view of release 1.1 with its size and SHA-256
+checksum, as the manifest of ``views/eco1`` lists them. ``make signoff-eco1``
+builds them from the ECO's final layout in ``build/eco1/flow/views``.
+
+===================== ================ =========== ================================================================
+View                  Target           Bytes       SHA-256
+===================== ================ =========== ================================================================
+``pbuf.gds.gz``       ``make gds``     21,268,004  07791142182f5e52836f8590166fa6dad84a20a00fbe06be9822b301416c9620
+``pbuf.lef``          ``make lef``     231,165     a6f4ec791800def39c95f42806c572eb680499fac998ec2876e1c10e5d0371b2
+``pbuf.spef``         ``make spef``    173,021,161 e3ec9a8c220740b5a370c95aeb809a87026d67083a7360402a0411f9b8052c1e
+``pbuf.v``            ``make netlist`` 24,063,185  3a904d00f7bad968cfaed157e19abc1a6c3a7c26a6b54e6c940d6d5c1a7fb127
+``pbuf_func.sdc``     ``make sdc``     601,048     89303c9c76093062bae20f3dfe56e4adb2e980a212a5c916254a75f408b779a7
+``pbuf_func_FF.lib``  ``make lib``     3,530,830   ef235479a3466046c37c5a9c21bd690eae78a42f887348cb5d2d802e0e41f715
+``pbuf_func_SS.lib``  ``make lib``     3,504,389   f7b63cc070fc6a36a460aced54d1fd49f93373b944861430bf15a22fd8d48c6e
+``pbuf_func_TT.lib``  ``make lib``     3,567,737   57bcbc55e6668fd468e282f9b35a7d9443b113fbb3d98464a4aab0deac0e1cc9
+``pbuf_shift.sdc``    ``make sdc``     590,462     cdab9621639f11488416808e4bdd064b8d8fb8f515769d21362520c31e944e7f
+``pbuf_shift_FF.lib`` ``make lib``     3,530,830   09ec928757997aef2974acecefd4c980496f367cb4da8331e5fcaeb36bcfc1ec
+``pbuf_shift_SS.lib`` ``make lib``     3,504,394   65dc6e1e8046db70feb2ab4ddbecf7a58942e7cd02c73ed36de5a753e5cc17a9
+``pbuf_shift_TT.lib`` ``make lib``     3,567,740   aab41f43eff70c396faeb8e24986b1104bf7a0576e7a1eb8363a33746b36be42
+``pbuf_sim.v``        ``make netlist`` 11,913,875  7c4d7e52d8f01af99b996ea484f00f58eff7c44ba76285654189473be30d64c3
+===================== ================ =========== ================================================================
+
+Release 1.1 changes the items below.
+
+* Table reads return the stored entry with the valid bit from the flip-flops,
+  and register reads return the register with reserved bits zero. Ops 4 to 15
+  stay invalid.
+* The timing models are new files with the same pins and arcs. 194 of their
+  4,086 tables at SS moved by more than 5 ps, from -159.1 ps
+  (``lrx_ready`` clock to output) to +111.3 ps (``lrx_data[216]`` setup), and
+  every port still meets its budget.
+* Ten scan flip-flops join ten of the ``clk`` chains, so chains 1, 2, 4 and 7 to
+  13 hold 1,397 flip-flops and deliver their input inverted.
+* Setup at SS holds +40.8 ps against +46.0 ps in release 1.0, for the cause
+  given in "Seacliff-PBUF Specification", Section 17.2.
+
+The limitations of release 1.0 in Section 3 hold for release 1.1, with the
+figures of Run 11: the drops stand 0.34 (VDD) and 0.31 (VSS) points under the
+3% limit at 1.25 times the workload's power, the same two mutants survive,
+and sign-off's DRC judged 320 of the 428 windows that ECO 1 changed, with no
+marker, and not the others.

@@ -1541,10 +1541,21 @@ Nets rerouted         at most 12,000  11,183     Touched nets and the wires that
 ===================== =============== ========== ==================================
 
 The patch copies 1,593 gates and ten flip-flops and removes 581 gates. It
-proves equal to the new netlist after 59 inputs, the header decode's and the
-acknowledgement selection's, are copied whole. The copied decode reads the
+proves equal to the new netlist after 59 inputs, those of the header decode and
+of the acknowledgement selection, are copied whole. The copied decode reads the
 receive header registers and drives the acknowledgement queue's clock gates,
-so the ECO lengthens the path from ``u_rx_dma.hq_count`` to those gates. Setup
-at SS falls from +46.0 ps in Run 10 to +40.8 ps in Run 11 for that reason, and
-every other limit holds with a margin within a few tenths of Run 10's (Section
-16.3 and "pbuf layout runs").
+and before the repair that path missed setup by about 0.5 ns at SS.
+
+The repair after routing mends it, and in doing so it changed cells of paths
+that ECO 1 does not touch, where its own estimate of the wires showed slack to
+spare. On the path from ``m_axi_arready`` to the clock gate of the AR register
+in ``axi_rd`` it swapped three cells for weaker ones (``rebuffer27329`` from
+INVx6 in SLVT to INVx3 in LVT, ``remap12451`` from OAI21x1 in SLVT to OAI21xp33
+in LVT, and ``_091788_`` from INVx2 in SLVT to INVx1 in LVT). That path fell
+from +79.0 ps in Run 10 to +40.8 ps in Run 11 and became the worst, so setup at
+SS falls from +46.0 ps to +40.8 ps. A trial that held every cell of release
+1.0 to its type and place during the repair left the patch's own paths 41 ps
+short by the router's estimate, so the repair keeps its freedom and the loss
+stands as stated. Against Run 10, hold at FF gains 0.1 ps, the insertion delay
+and skew of ``clk`` at SS grow by 1.4 and 1.5 ps, and the drop at 1.25 times
+the workload's power grows by 0.01 points on VSS ("pbuf layout runs", Run 11).
