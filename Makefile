@@ -12,6 +12,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SDC          := constraints/pbuf.sdc
 SDC_FILES    := $(SDC) constraints/ocv.sdc
 KEYS         := $(BUILD)/keys
+
+# The flow settings of the level; a derivative's include these and
+# change what differs
+FLOW_CONFIG       ?= flow/config.mk
+FLOW_CONFIG_FILES ?= flow/config.mk
 LOGS         := $(BUILD)/logs
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -23,7 +28,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(TOP)/base
 FINAL_DONE ?= $(BUILD)/final.done
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
        PBUF_ROOT=$(CURDIR) PBUF_BUILD=$(CURDIR)/$(BUILD) $(ORFS_TOOLS)
 
 # Each stage has a key: a hash of its inputs' contents and of the key
@@ -72,7 +77,7 @@ $(BUILD)/synth.done: $(KEYS)/synth.key
 floorplan: $(BUILD)/floorplan.done
 
 $(KEYS)/floorplan.key: $(BUILD)/synth.done FORCE
-	@$(call update_key,$@,$(BUILD)/synth/$(TOP).v $(SDC_FILES) flow/config.mk flow/load_hook.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_rows.tcl tools/tools.mk,)
+	@$(call update_key,$@,$(BUILD)/synth/$(TOP).v $(SDC_FILES) $(FLOW_CONFIG_FILES) flow/load_hook.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_rows.tcl tools/tools.mk,)
 
 $(BUILD)/floorplan.done: $(KEYS)/floorplan.key
 	rm -rf $(BUILD)/orfs
@@ -89,7 +94,7 @@ $(BUILD)/floorplan.done: $(KEYS)/floorplan.key
 place: $(BUILD)/place.done
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	@$(call update_key,$@,$(KEYS)/floorplan.key flow/config.mk flow/pins.tcl flow/scan_stitch.tcl,)
+	@$(call update_key,$@,$(KEYS)/floorplan.key $(FLOW_CONFIG_FILES) flow/pins.tcl flow/scan_stitch.tcl,)
 
 $(BUILD)/place.done: $(KEYS)/place.key $(BUILD)/floorplan.done
 	rm -f $(ORFS_RESULTS)/3_*
@@ -185,7 +190,7 @@ SDC_MODES   := func shift
 # timer picked a shift-mode reference pin that OpenROAD sees no rising
 # clock at, which dropped every port budget of that mode.
 OPEN_PNR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+           DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
            PBUF_ROOT=$(CURDIR) PBUF_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS) \
            OPENROAD_EXE=$(shell command -v openroad)
 
@@ -282,7 +287,9 @@ signoff-run:
 	cat $(OWN)
 	! grep -q "FAIL\|signoff exit [^0]" $(OWN)
 
-own-checks: check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state check-models worst-paths
+OWN_CHECKS ?= check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state check-models worst-paths
+
+own-checks: $(OWN_CHECKS)
 
 # Scan shift through every chain of the final netlist
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
@@ -410,9 +417,11 @@ $(BUILD)/ir.done: $(KEYS)/ir.key $(BUILD)/place.done
 	touch $@
 
 # The bump list that sign-off takes as its power sources
+POWER_SOURCES ?= flow/power_sources.toml
+
 power-sources: $(BUILD)/floorplan.done
 	$(call pnr_script,scripts/power_sources.tcl,power_sources)
-	cp $(BUILD)/power_sources.toml flow/power_sources.toml
+	cp $(BUILD)/power_sources.toml $(POWER_SOURCES)
 
 # ---------------------------------------------------------------
 # Checks
@@ -465,4 +474,5 @@ FORCE:
 include ci.mk
 include models.mk
 include eco1.mk
+include t32.mk
 include tools/eco.mk

@@ -22,6 +22,11 @@ set utilization  46.0
 set aspect       1.4
 set die_area     {0 0 279.845 199.298}
 set core_area    {2.052 2.160 277.830 197.100}
+# A derivative level names its own frozen outline
+if {[info exists ::env(PBUF_FROZEN_DIE)]} {
+    set die_area  $::env(PBUF_FROZEN_DIE)
+    set core_area $::env(PBUF_FROZEN_CORE)
+}
 set signal_top   M7
 set pin_layers   {M2 M3 M4 M5 M6 M7}
 set power_only   {M8 M9}

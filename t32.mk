@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------
+# t32.mk  Derivative pbuf_t32: 32 host-bus trackers a direction
+# ---------------------------------------------------------------
+# The derivative's sources are those of release 1.1: the RTL, model and
+# bench of 1.0 with the ECO 1 patches, then the derivative's own patches
+# (OUTSTANDING = 32 and what its timing calls for). They are patched
+# into copies in build/t32/src. The flow, checks and sign-off rules of
+# the top Makefile run on the derivative's folder build/t32/flow, with
+# its own flow settings (t32/config.mk), bump list and sign-off
+# configuration. Releases 1.0 and 1.1 build from rtl/ and eco/ as before.
+
+T32          := build/t32
+T32_SRC      := $(T32)/src
+T32_FLOW     := $(T32)/flow
+T32_KEYS     := $(T32)/keys
+T32_PATCHES  := $(ECO1_PATCHES) $(wildcard t32/*.patch)
+T32_DESIGN   := t32/design.json
+T32_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(T32_DESIGN)"))["files"]))' 2>/dev/null)
+
+T32_OWN_CHECKS := check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state worst-paths
+
+T32_LEVEL = BUILD=$(T32_FLOW) FLOW_CONFIG=t32/config.mk FLOW_CONFIG_FILES="flow/config.mk t32/config.mk" \
+            RTL_FILES="$(T32_RTL)" SIGNOFF_CONFIG=signoff/pbuf_t32.toml SIGNOFF_OUT=build/signoff/pbuf_t32 \
+            FOUR_STATE_DESIGN=$(T32_DESIGN) POWER_SOURCES=t32/power_sources.toml \
+            IR_LIMITS=signoff/pbuf_t32.limits.toml OWN_CHECKS="$(T32_OWN_CHECKS)"
+
+.PHONY: t32-src t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32 \
+        t32-checks t32-power-sources t32-image signoff-t32 t32-own-checks
+
+# ---------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------
+t32-src: $(T32)/src.done
+
+$(T32_KEYS)/src.key: FORCE
+	@$(call update_key,$@,$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv) $(T32_PATCHES),)
+
+$(T32)/src.done: $(T32_KEYS)/src.key
+	rm -rf $(T32_SRC)
+	mkdir -p $(T32_SRC)
+	cp -r rtl tb model $(T32_SRC)/
+	for patch in $(T32_PATCHES); do (cd $(T32_SRC) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; done
+	touch $@
+
+# ---------------------------------------------------------------
+# Flow stages on the derivative's folder
+# ---------------------------------------------------------------
+t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32-checks \
+t32-power-sources t32-image: t32-%: t32-src
+	$(MAKE) --no-print-directory $(T32_LEVEL) $*
+
+t32: t32-final
+
+# ---------------------------------------------------------------
+# Sign-off of the derivative
+# ---------------------------------------------------------------
+# The sign-off command whole, then the project's own checks that the
+# derivative has before its hand-off views: scan shift, floorplan,
+# clocks, SLVT share, drop maps, four-state runs and worst paths.
+signoff-t32: t32-final
+	$(MAKE) --no-print-directory $(T32_LEVEL) signoff-run
+
+t32-own-checks: t32-src
+	$(MAKE) --no-print-directory $(T32_LEVEL) -k own-checks
