@@ -25,7 +25,7 @@ T32_LEVEL = BUILD=$(T32_FLOW) FLOW_CONFIG=t32/config.mk FLOW_CONFIG_FILES="flow/
             IR_LIMITS=signoff/pbuf_t32.limits.toml OWN_CHECKS="$(T32_OWN_CHECKS)"
 
 .PHONY: t32-src t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32 \
-        t32-checks t32-power-sources t32-image signoff-t32 t32-own-checks
+        t32-checks t32-power-sources t32-image signoff-t32 t32-own-checks ci-t32-early
 
 # ---------------------------------------------------------------
 # Patched sources
@@ -62,3 +62,11 @@ signoff-t32: t32-final
 
 t32-own-checks: t32-src
 	$(MAKE) --no-print-directory $(T32_LEVEL) -k own-checks
+
+# ---------------------------------------------------------------
+# CI: the derivative through placement
+# ---------------------------------------------------------------
+# Constraints and taps of the placed derivative, and the flow's own
+# floorplan and constraint checks on it
+ci-t32-early: t32-place t32-checks
+	signoff run signoff/pbuf_t32.toml --early $(T32_FLOW)/place.def --out $(CI_OUT)/t32_early -j $(CI_THREADS)

@@ -122,12 +122,21 @@ foreach channel $channels {
 # The builder starts at the clock pins and keeps the trunks, so the
 # branches behind the clock gates are balanced with the rest. SLVT
 # buffers take the insertion delay at SS from about 400 ps in LVT to
-# about 350 ps.
+# about 350 ps. A level may name its own buffers and a slew aim at the
+# registers (PBUF_TREE_BUFFERS, PBUF_TREE_SLEW_PS).
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+if {[info exists ::env(PBUF_TREE_BUFFERS)]} {
+    set tree_buffers $::env(PBUF_TREE_BUFFERS)
+}
+set tree_slew {}
+if {[info exists ::env(PBUF_TREE_SLEW_PS)]} {
+    set tree_slew [list -max_slew $::env(PBUF_TREE_SLEW_PS)]
+}
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+    -buf_list $tree_buffers \
     -root_buf BUFx24_ASAP7_75t_SL \
     -max_skew $::env(PBUF_TREE_SKEW_PS) \
-    -no_inverters
+    -no_inverters {*}$tree_slew
 
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage

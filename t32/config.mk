@@ -28,3 +28,13 @@ export CORE_AREA = 2.052 2.160 282.204 200.340
 endif
 export PBUF_FROZEN_DIE  = $(DIE_AREA)
 export PBUF_FROZEN_CORE = $(CORE_AREA)
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+# With pbuf's buffers and slew aim the first pass reached 364.9 ps of
+# insertion at SS, over the 350 ps limit. Without the BUFx4 and BUFx8
+# leaves, and aiming at 50 ps of slew at the registers, the tree has
+# fewer and stronger levels.
+export PBUF_TREE_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export PBUF_TREE_SLEW_PS = 50
