@@ -227,13 +227,21 @@ spef: $(FINAL_DONE)
 	$(OPEN_PNR) run RUN_SCRIPT=$(CURDIR)/flow/spef.tcl RUN_LOG_NAME_STEM=views_spef > $(LOGS)/views_spef.log 2>&1
 	python3 scripts/stamp_view.py $(VIEWS)/pbuf.spef.raw $(VIEWS)/pbuf.spef
 
-# The budgets' reference pins come from the hand-off SPEF.
+# The budgets' reference pins come from the hand-off SPEF. SDC_LIBERTY
+# is kit for releases 1.0 and 1.1, whose views read the kit's libraries
+# and must rebuild byte for byte. With mended, the clock gates are timed
+# as sign-off times them, and the shift view's reference pins keep the
+# registers behind the gates.
+SDC_LIBERTY ?= kit
+SDC_GENERATOR_kit    := make sdc (flow/sdc.tcl)
+SDC_GENERATOR_mended := make sdc SDC_LIBERTY=mended (flow/sdc.tcl, flow/mended_liberty.tcl)
+
 sdc: spef
 	for mode in $(SDC_MODES); do \
-	    VIEW_MODE=$$mode $(OPEN_PNR) run RUN_SCRIPT=$(CURDIR)/flow/sdc.tcl \
+	    VIEW_MODE=$$mode VIEW_LIBERTY=$(SDC_LIBERTY) $(OPEN_PNR) run RUN_SCRIPT=$(CURDIR)/flow/sdc.tcl \
 	        RUN_LOG_NAME_STEM=views_sdc_$$mode > $(LOGS)/views_sdc_$$mode.log 2>&1; \
 	    python3 scripts/stamp_view.py $(VIEWS)/pbuf_$$mode.sdc.raw $(VIEWS)/pbuf_$$mode.sdc \
-	        --generator "make sdc (flow/sdc.tcl)"; \
+	        --generator "$(SDC_GENERATOR_$(SDC_LIBERTY))"; \
 	done
 
 # ---------------------------------------------------------------

@@ -7,7 +7,9 @@
 # into copies in build/t32/src. The flow, checks and sign-off rules of
 # the top Makefile run on the derivative's folder build/t32/flow, with
 # its own flow settings (t32/config.mk), bump list and sign-off
-# configuration. Releases 1.0 and 1.1 build from rtl/ and eco/ as before.
+# configuration. Its SDC views read the cell libraries as sign-off times
+# the clock gates (SDC_LIBERTY=mended). Releases 1.0 and 1.1 build from
+# rtl/ and eco/ as before.
 
 T32          := build/t32
 T32_SRC      := $(T32)/src
@@ -22,7 +24,7 @@ T32_OWN_CHECKS := check-scan check-final-floorplan check-clocks check-slvt check
 T32_LEVEL = BUILD=$(T32_FLOW) FLOW_CONFIG=t32/config.mk FLOW_CONFIG_FILES="flow/config.mk t32/config.mk" \
             RTL_FILES="$(T32_RTL)" SIGNOFF_CONFIG=signoff/pbuf_t32.toml SIGNOFF_OUT=build/signoff/pbuf_t32 \
             FOUR_STATE_DESIGN=$(T32_DESIGN) POWER_SOURCES=t32/power_sources.toml \
-            IR_LIMITS=signoff/pbuf_t32.limits.toml OWN_CHECKS="$(T32_OWN_CHECKS)"
+            IR_LIMITS=signoff/pbuf_t32.limits.toml OWN_CHECKS="$(T32_OWN_CHECKS)" SDC_LIBERTY=mended
 
 .PHONY: t32-src t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32 \
         t32-checks t32-power-sources t32-image signoff-t32 t32-own-checks

@@ -6,7 +6,22 @@ set views $::env(PBUF_BUILD)/views
 set mode  $::env(VIEW_MODE)
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# VIEW_LIBERTY is kit or mended, the latter without the clock gates'
+# shift-mode condition
+set liberty kit
+if {[info exists ::env(VIEW_LIBERTY)] && $::env(VIEW_LIBERTY) ne ""} {
+    set liberty $::env(VIEW_LIBERTY)
+}
+if {$liberty eq "kit"} {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+} elseif {$liberty eq "mended"} {
+    source $::env(PBUF_ROOT)/flow/mended_liberty.tcl
+    read_mended_liberty $::env(CORNERS) $::env(PBUF_BUILD)/liberty
+} else {
+    error "sdc.tcl: VIEW_LIBERTY is kit or mended, not $liberty"
+}
+
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef

@@ -10,31 +10,9 @@ set out    $::env(PATHS_OUT)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# Libraries of the corner
-# The kit's clock gates give their falling CLK to GCLK arc the condition
-# (ENA) + (!ENA * SE). Shift mode holds SE high, so that condition is true,
-# and the timer then disables the unconditional arc that carries the rising
-# edge: every register behind a gate would lose its clock. The libraries
-# are read from copies without that condition, as sign-off reads them.
-set gate_condition {(timing_type\s*:\s*combinational_fall\s*;\s*)when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;}
-set mended [file join [file dirname $out] liberty $scene]
-file mkdir $mended
-define_corners $scene
-foreach lib $::env([string toupper $scene]_LIB_FILES) {
-    set channel [open $lib rb]
-    if {[string match *.gz $lib]} {
-        zlib push gunzip $channel
-    }
-    set text [read $channel]
-    close $channel
-    if {[regsub -all $gate_condition $text {\1} text]} {
-        set lib [file join $mended [regsub {\.gz$} [file tail $lib] {}]]
-        set channel [open $lib wb]
-        puts -nonewline $channel $text
-        close $channel
-    }
-    read_liberty -corner $scene $lib
-}
+# Libraries of the corner, without the clock gates' condition
+source $::env(PBUF_ROOT)/flow/mended_liberty.tcl
+read_mended_liberty [list $scene] [file join [file dirname $out] liberty]
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
