@@ -182,7 +182,7 @@ TEXT_VIEWS  := pbuf.lef pbuf_func.sdc pbuf_shift.sdc
 BUILT_VIEWS := pbuf.gds.gz pbuf.v pbuf_sim.v pbuf.spef
 SDC_MODES   := func shift
 
-.PHONY: views views-update ir-views
+.PHONY: views views-update ir-views reference-arrivals
 
 # The SPEF and SDC are written on OpenROAD itself from the final DEF,
 # as the sign-off reads the layout. The router's own extraction gave
@@ -243,6 +243,27 @@ sdc: spef
 	    python3 scripts/stamp_view.py $(VIEWS)/pbuf_$$mode.sdc.raw $(VIEWS)/pbuf_$$mode.sdc \
 	        --generator "$(SDC_GENERATOR_$(SDC_LIBERTY))"; \
 	done
+
+# Rising clock arrivals at the registers of both clocks, each mode and
+# corner, from the kit's libraries and from the mended copies, with the
+# reference pin and mean that the port budgets count from. The typical
+# corner reads the kit's TT libraries, as sign-off does.
+ARRIVALS_OUT     := $(BUILD)/arrivals
+ARRIVALS_SPEF    ?= $(VIEWS)/pbuf.spef
+ARRIVALS_CORNERS := slow typical fast
+
+reference-arrivals:
+	mkdir -p $(ARRIVALS_OUT) $(LOGS)
+	rm -f $(ARRIVALS_OUT)/*.tsv
+	status=0; for liberty in kit mended; do for mode in $(SDC_MODES); do for corner in $(ARRIVALS_CORNERS); do \
+	    name=$${liberty}_$${mode}_$$corner; \
+	    ARRIVAL_MODE=$$mode ARRIVAL_LIBERTY=$$liberty ARRIVAL_DESIGN=$(CURDIR)/$(BUILD)/final.def \
+	        ARRIVAL_SPEF=$(CURDIR)/$(ARRIVALS_SPEF) ARRIVAL_OUT=$(CURDIR)/$(ARRIVALS_OUT)/$$name.tsv \
+	        $(OPEN_PNR) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	        run RUN_SCRIPT=$(CURDIR)/scripts/reference_arrivals.tcl RUN_LOG_NAME_STEM=arrivals_$$name \
+	        > $(LOGS)/arrivals_$$name.log 2>&1 || status=1; \
+	    test -s $(ARRIVALS_OUT)/$$name.tsv || { echo "reference_arrivals FAIL no output for $$name"; status=1; }; \
+	done; done; done; exit $$status
 
 # ---------------------------------------------------------------
 # Layout pictures
