@@ -55,6 +55,9 @@ them.
 * The SRAM macros have no layout in the kit. The GDS references them by name
   only, and the chip's GDS must supply them. The layout has fill cells but no
   metal fill.
+* The shift-mode constraint views count their port budgets from other
+  registers than sign-off does, up to 6.4 ps apart in clock arrival. Section 5
+  gives the offsets and the reference pins that the chip should use.
 * The clock-to-output arcs of the timing models carry no derate, and the models
   leave out the bounds on the reset crossings. The chip applies the block's 5%
   derates and bounds the reset paths itself ("Seacliff-PBUF Integration
@@ -122,3 +125,84 @@ figures of Run 11: the drops stand 0.34 (VDD) and 0.31 (VSS) points under the
 3% limit at 1.25 times the workload's power, the same two mutants survive,
 and sign-off's DRC judged 320 of the 428 windows that ECO 1 changed, with no
 marker, and not the others.
+
+5. Shift-mode constraint views
+==============================
+
+5.1 Reference pins
+------------------
+
+The port budgets of each constraint view count from the clock pin of one
+register near the mean rising clock arrival of its clock
+(``-reference_pin``). The shift-mode views of both releases were written from
+the kit's libraries, whose clock gates lose their rising arc while
+``scan_en`` is high. With those libraries a shift-mode session sees a clock
+at only 6,366 of the 20,960 ``clk`` registers and 89 of the 473 ``qclk``
+registers of release 1.0 (6,373 of 20,970 and 89 of 473 in release 1.1), and
+the views' reference pins were chosen among those. Sign-off times the gates
+without that condition.
+
+Both releases were compared at commit d765dfa, on copies of their final
+layouts and hand-off SPEF. ``make reference-arrivals`` timed every register's
+clock at SS, TT and FF in both modes, with the kit's libraries and with
+copies that drop the gates' condition, ``make sdc SDC_LIBERTY=mended`` wrote
+the views again from those copies, and ``scripts/sdc_references.py`` compared
+the port delays. For release 1.1 the constraints as read by a sign-off run of
+its layout (``SIGNOFF PASS``) were compared too, and the sessions with the
+mended copies chose sign-off's reference pins at all three corners in both
+modes. No sign-off run of the release 1.0 layout kept its constraints as
+read, so release 1.0 rests on those sessions alone.
+
+5.2 Result
+----------
+
+In both modes and both releases, the 1,417 ports of the released views have
+the same clocks and budget values as those of the views written from the
+mended copies, and in release 1.1 as sign-off's. Sign-off chooses a reference
+pin at each corner, while a view holds one for all corners, so every port's
+reference pin differs from sign-off's in function mode as well. What counts is the clock arrival at
+the view's pin. The table below gives it against the arrival at sign-off's
+reference pin of the same corner. The function-mode views and the views
+written from the mended copies have the same reference pins.
+
+======= =========================== ====== ======== ======== ========
+Release View                        Clock  SS (ps)  TT (ps)  FF (ps)
+======= =========================== ====== ======== ======== ========
+1.0     Shift, released             clk    +1.5     +1.7     +1.6
+1.0     Shift, released             qclk   -6.4     -4.9     -4.4
+1.0     Function, or shift mended   clk    -0.3     +0.2     +0.3
+1.0     Function, or shift mended   qclk   +0.6     -0.1     -0.4
+1.1     Shift, released             clk    +1.3     +1.5     +1.5
+1.1     Shift, released             qclk   -6.4     -4.9     -4.4
+1.1     Function, or shift mended   clk    +0.1     +0.3     +0.3
+1.1     Function, or shift mended   qclk   +0.6     -0.1     -0.4
+======= =========================== ====== ======== ======== ========
+
+The released shift views therefore place the budgets of the 135 ``qclk``
+ports 4.4 to 6.4 ps earlier, and those of the 1,282 ``clk`` ports 1.3 to 1.7
+ps later, than sign-off timed them. A chip that meets those budgets at their
+limit can lose that much of the block's shift-mode setup or hold margin at
+those ports.
+
+5.3 Integration
+---------------
+
+The released shift views are not the constraints that sign-off timed, and
+they stay unchanged in the releases. For shift mode, the chip should use the
+released shift view with the reference pins of the function-mode view of the
+same release, which the table below gives. Those pins lie within 0.7 ps of
+sign-off's references at every corner. Shift mode must then be timed with
+cell libraries in which the clock gates keep their rising arc while
+``scan_en`` is high, as sign-off reads them. With the kit's libraries as they
+are, the registers behind the gates have no clock in shift mode, and that
+includes both releases' ``qclk`` reference pin.
+
+======= ========================================= =============================================
+Release ``clk`` reference pin                     ``qclk`` reference pin
+======= ========================================= =============================================
+1.0     ``u_rx_dma.in_data[108]$_DFF_P_/CLK``     ``u_cpl_queue.g_stage[3].entry[3]$_DFF_P_/CLK``
+1.1     ``u_tx_dma.lookup_tag[1][3]$_DFF_P_/CLK`` ``u_cpl_queue.g_stage[3].entry[3]$_DFF_P_/CLK``
+======= ========================================= =============================================
+
+``make sdc SDC_LIBERTY=mended`` writes the shift view with these pins, and it
+differs from the released one in nothing else.
