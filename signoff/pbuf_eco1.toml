@@ -143,3 +143,20 @@ max    = 2000
 [[goal]]
 figure = "nets_rerouted"
 max    = 12000
+
+# ---------------------------------------------------------------
+# Faults of the read-back checks
+# ---------------------------------------------------------------
+# The patches change the ECO's patched RTL in build/eco1/src, which
+# make eco1-src writes, and each must fail the run whose check it aims at.
+[[fault]]
+patch = "tests/faults/lost_read_acknowledged.patch"
+fails = "bench:run/test=reset_core,seed=7"
+
+[[fault]]
+patch = "tests/faults/read_ack_slows_transmit.patch"
+fails = "bench:run/test=fairness,seed=6"
+
+[[fault]]
+patch = "tests/faults/intake_holds_eight_acknowledgements.patch"
+fails = "bench:run/test=config,seed=2"
