@@ -9,7 +9,8 @@ CI_OUT       := build/ci
 CI_THREADS   ?= 8
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early check-four-state test-check-four-state ci-eco1-function ci-eco1-four-state
+.PHONY: ci ci-function ci-early check-four-state test-check-four-state ci-eco1-function ci-eco1-four-state \
+        ci-t32-function ci-t32-four-state t32-function
 
 # ---------------------------------------------------------------
 # RTL and bench
@@ -45,6 +46,18 @@ ci-eco1-function: eco1-src
 ci-eco1-four-state: eco1-src
 	python3 scripts/four_state.py --design eco/design.json --command "$(four_state_command)" --out $(CI_OUT)/eco1_four_state
 
+# The derivative pbuf_t32, patched into its own copy
+ci-t32-function: t32-src
+	mkdir -p $(CI_OUT)
+	signoff run signoff/pbuf_t32.toml --only lock,design,bench --out $(CI_OUT)/t32_function -j $(CI_THREADS)
+
+ci-t32-four-state: t32-src
+	python3 scripts/four_state.py --design t32/design.json --command "$(four_state_command)" --out $(CI_OUT)/t32_four_state
+
+# Coverage and mutants of the derivative, outside CI
+t32-function: t32-src
+	signoff run signoff/pbuf_t32.toml --only coverage,mutants --out build/t32_mutants -j $(CI_THREADS)
+
 # ---------------------------------------------------------------
 # Layout through global placement
 # ---------------------------------------------------------------
@@ -58,7 +71,7 @@ ci-early: ci-flow
 # Each step runs even after a failure, so that one landing shows every
 # miss, and the target fails if any step failed.
 CI_STEPS := ci-function check-four-state test-check-four-state ci-flow equiv ci-early \
-            ci-eco1-function ci-eco1-four-state
+            ci-eco1-function ci-eco1-four-state ci-t32-function ci-t32-four-state
 
 ci:
 	@passed=0; failed=0; \
