@@ -21,7 +21,7 @@ T32_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 T32_OWN_CHECKS := check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state worst-paths
 
-T32_LEVEL = BUILD=$(T32_FLOW) FLOW_CONFIG=t32/config.mk FLOW_CONFIG_FILES="flow/config.mk t32/config.mk" \
+T32_LEVEL = BUILD=$(T32_FLOW) FINAL_DONE= FLOW_CONFIG=t32/config.mk FLOW_CONFIG_FILES="flow/config.mk t32/config.mk" \
             RTL_FILES="$(T32_RTL)" SIGNOFF_CONFIG=signoff/pbuf_t32.toml SIGNOFF_OUT=build/signoff/pbuf_t32 \
             FOUR_STATE_DESIGN=$(T32_DESIGN) POWER_SOURCES=t32/power_sources.toml \
             IR_LIMITS=signoff/pbuf_t32.limits.toml OWN_CHECKS="$(T32_OWN_CHECKS)" SDC_LIBERTY=mended
