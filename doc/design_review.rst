@@ -16,7 +16,8 @@ of the RTL that the bench did not kill. Every fix stands in "Seacliff-PBUF
 Specification" or in "Seacliff-PBUF Port and Register Interface".
 
 ECO 1, the configuration read-back of release 1.1, was reviewed in the same way
-before the RTL was changed (Section 3).
+before the RTL was changed (Section 3), and so was the plan of the derivative
+``pbuf_t32`` with 32 trackers (Section 4).
 
 2. Findings
 ===========
@@ -198,4 +199,89 @@ F11   An entry written with bit 2 clear still      Low       ``valid`` reads 0 u
       entry is written" is wrong.
 F12   "Takes 4 beats" and "needs one access every  Low       At least 4 beats and at most one access      The documents
       4 cycles" are a lower and an upper bound.              every 4 cycles (Specification, Section 5.3).
+===== ============================================ ========= ============================================ ===============================================
+
+4. Review of the derivative pbuf_t32
+====================================
+
+The plan of the derivative ``pbuf_t32`` ("Seacliff-PBUF Specification",
+Section 18, as drafted before its first layout pass) was reviewed by a reviewer
+given only the requirements and the specification. The cases worked by hand
+were 2 x 32 minimum-size reads against the transmit pages across the cap range,
+4 KB packets at a round trip of 120 cycles beside receive backlogs at caps 48
+and 96, the tracker index and count widths, the tracker allocation, select and
+release paths at 943 ps with scan, clock gates, the 5% derate and the setup
+uncertainty, the larger outline against the 50 um bump pitch and the drop
+limit, the clock tree's insertion delay against 350 ps, and the receive
+latency bound of 6 and 2 cycles. Nothing was simulated or laid out for the
+review. The cases that passed include the page budget at cap 48 for both packet
+sizes, the slot widths, the in-order slots (no search, no AXI ID), the
+register-to-register release and decode paths (about 350 ps to spare by
+estimate), the outline's utilization and aspect, 24 bumps on the new die, the
+pin pitch, the skew estimate and the receive latency. The review reported the
+faults T1 to T11.
+
+The table below gives each fault with its failing case, its severity, the fix
+or the reason for none, and what covers it. Specification stands for
+"Seacliff-PBUF Specification" and Integration Notes for "Seacliff-PBUF
+Integration Notes". Runs 12 and 13 are the derivative's first and second
+layout passes ("pbuf layout runs").
+
+===== ============================================ ========= ============================================ ===============================================
+ID    Failing case                                 Severity  Fix or reason for none                       Covered by
+===== ============================================ ========= ============================================ ===============================================
+T1    Release 1.1's tree reached 342.0 ps of       High      Confirmed: Run 12 reached 364.9 ps at SS.    The project's clock check in both modes and
+      insertion at SS against 350 ps. The die is             The derivative's tree is built without the   corners on Run 13 (``make signoff-t32``)
+      1.6% longer and has 6.6% more sinks, so the            BUFx4 and BUFx8 leaves, with a slew aim of
+      same plan is expected to reach the limit.              50 ps at the registers (Specification,
+                                                             Section 18.5). The latest sinks lay north
+                                                             of the row's middle and in a pair channel,
+                                                             not in the east band, so no trunk branch
+                                                             was added.
+T2    The drop count of Section 9.2 grows with the High      No fault in the RTL. The count of open       ``reset_queue`` on the derivative, and the
+      tracker count (about 43 at 32 trackers) and            transmit descriptors and the drop count are  RTL assertion that the drop count never
+      wraps if it is 5 bits wide, so stale                   8 bits at any ``OUTSTANDING``. The plan now  exceeds the open count
+      completions would pass as new.                         states the width (Specification, Section
+                                                             18.2).
+T3    The AR load enable, driven by                Medium    No RTL change. At sign-off, Run 12 read      The sign-off slack check of the derivative
+      ``m_axi_arready``, now feeds 32 slot clock-            +35.5 ps from ``m_axi_arready`` and at least  (Runs 12 and 13)
+      gate enables. Those paths belong to the                +30.2 ps on every setup path at SS. The
+      445 ps AXI input budget, which already gave            plan names the budget of these paths
+      the worst path of release 1.1 (+40.8 ps).              (Specification, Section 18.2).
+T4    At ``T`` = 120 the higher receive caps       Medium    The ceilings and the rates above them are    ``backlog`` on the derivative (cap 48 with
+      leave transmit too few pages: 2 x 32                   stated (Specification, Section 18.3, and     both sizes, cap 96 with 4 KB packets). The
+      minimum-size packets fit up to cap 64,                 Integration Notes, Section 12). The reset    128-byte case at cap 96 and the cases at cap
+      128-byte transmit keeps full rate up to cap            cap of 48 lies below each of them.           111 are not run
+      91 and 4 KB transmit up to about cap 74.
+T5    The ``backlog`` run at 16 trackers checks    Medium    No fault in the bench. The run takes its     ``backlog`` on the derivative, which passes
+      cap 96 against 59.3% to 64.0%, which cannot            round trip from ``OUTSTANDING`` (120 cycles) at 120 cycles
+      hold at 120 cycles (45.7% to 48.5%).                   and computes the cap-96 bounds from it. Its
+                                                             held-beat floor at cap 96 allows a
+                                                             part-empty page for every packet, since at
+                                                             32 trackers the backlog may start in any
+                                                             slot.
+T6    The requirements ask for one design with 32  Medium    Declined. The derivative is a second part    The derivative's own locked limits and
+      trackers, and the plan keeps two hardened              for hosts with a longer round trip.          sign-off configuration, and the floorplan
+      levels, names no hand-off level and no                 Releases 1.0 and 1.1 remain the parts for    check against its frozen outline
+      outline freeze for the derivative.                     56-cycle hosts. The derivative is not
+                                                             handed off before its own release, has its
+                                                             own limits, and its outline is frozen at
+                                                             its RTL freeze and checked as its own
+                                                             (Specification, Sections 18.1 and 18.7).
+T7    Figures measured at 16 trackers (stalled     Low       The derivative's figures are those of its    The derivative's bench and layout runs
+      transmit, scan chain lengths and polarity,             own runs (Specification, Section 18), and
+      the workload window) cannot hold at 32.                the scan check traces its own chains.
+T8    No run of the bench other than the long      Low       None. The ``workload`` phase at 200 cycles   ``workload`` on the derivative
+      round-trip phase fills all 32 read slots.              fills every slot and checks the rate bound
+                                                             there. Full slots under errors and
+                                                             back-pressure are not run.
+T9    At a round trip of 128 cycles, the           Low       None. The overhead is that of release 1.1,   ``workload`` on the derivative at 120 cycles
+      requirements' "about 128", transmit runs at            and the limit of the derivative is 120
+      about 94.8%.                                           cycles (Specification, Section 18.2).
+T10   The plan gives no drop figure for the        Low       The drop was measured on the derivative's    The sign-off drop check and the project's drop
+      larger die.                                            own power-virus window (Specification,       maps on Runs 12 and 13
+                                                             Section 18.6).
+T11   Section 18.2 cited a head copy in Section 8, Low       Corrected.                                   The documents
+      left out the write-side slots and named
+      only the first of the derivative's patches.
 ===== ============================================ ========= ============================================ ===============================================

@@ -524,3 +524,26 @@ transmit packet later than a write's would. Every acknowledgement takes about 3
 cycles of ``ltx`` between transmit packets, for writes and reads alike, so
 frequent configuration traffic lowers the transmit rate ("Seacliff-PBUF Port and
 Register Interface", Section 9.1).
+
+12. Derivative pbuf_t32
+=======================
+
+The derivative ``pbuf_t32`` tracks 32 host-bus transactions in each
+direction, for a host whose round trip at the pins is up to 120 cycles
+("Seacliff-PBUF Specification", Section 18). Its ports, clocks, modes, pin
+edges, port budgets and registers are those of release 1.1. It has not been
+released, and no hand-off views of it exist yet. Its outline is
+284.222 x 202.397 um, and the bumps stand on the same 50 um grid from the
+lower-left corner of the die, six columns by four rows.
+
+At a round trip of 120 cycles and with a receive backlog, the receive cap
+decides how much of the transmit rate is kept, as the table below gives
+(Specification, Section 18.3). Software that raises ``RX_PAGE_CAP`` above
+these values trades transmit rate for receive backlog.
+
+========================================= ======================== ===================================
+Transmit packets                          Full rate up to cap      Rate above it
+========================================= ======================== ===================================
+128 bytes                                 91                       88.3% to 94.1% at cap 96
+4 KB                                      about 74                 45.7% to 48.5% at cap 96
+========================================= ======================== ===================================

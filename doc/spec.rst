@@ -1559,3 +1559,154 @@ short by the router's estimate, so the repair keeps its freedom and the loss
 stands as stated. Against Run 10, hold at FF gains 0.1 ps, the insertion delay
 and skew of ``clk`` at SS grow by 1.4 and 1.5 ps, and the drop at 1.25 times
 the workload's power grows by 0.01 points on VSS ("pbuf layout runs", Run 11).
+
+18. Derivative pbuf_t32
+=======================
+
+18.1 Purpose and sources
+------------------------
+
+The requirements' nominal part tracks 32 host-bus transactions in each
+direction, for a host controller whose round trip is longer than 56 cycles. The
+derivative ``pbuf_t32`` is that part. It has the function of release 1.1,
+configuration read-back included, with ``OUTSTANDING`` set to 32, and the same
+ports, clocks, modes, port budgets, pin edges and layers as ``pbuf``. Only its
+outline and what follows from it differ.
+
+Its sources are those of release 1.1, the RTL, model and bench of release 1.0
+with the patches of ECO 1, followed by the derivative's own patches. The first
+sets ``OUTSTANDING`` to 32 in the package. ``make t32-src`` copies the sources
+of release 1.0 and applies the patches into a folder of the build, and the
+derivative's flow, checks and sign-off run from that copy. The flow settings of
+``pbuf`` are read first and the derivative's outline replaces theirs. Releases
+1.0 and 1.1 build from their own sources, which the derivative leaves as they
+are.
+
+18.2 Trackers at 32
+-------------------
+
+The read trackers are a queue of ``OUTSTANDING`` slots in ``axi_rd``, written
+in order at the AR load and freed in order after a packet's last R beat, so a
+slot is found by its write index and no search is made. The packet at the
+queue's head is copied into an active register before realignment. The write
+trackers are the completion records and B slots of ``axi_wr``, also used in
+order. The table below gives the sizes that change. Every other count in the
+design is sized by fixed depths. The count of transmit descriptors without a
+completion, which sets the drop count of Section 9.2, is 8 bits wide and holds
+up to 255 at any ``OUTSTANDING``.
+
+============================================ =================== ===================
+Item                                         16 trackers         32 trackers
+============================================ =================== ===================
+Read slot index, ``axi_rd``                  4 bits              5 bits
+Read slots in use, ``axi_rd``                5 bits              6 bits
+Read slot select into the active register    16 to 1             32 to 1
+Clock gates of the read slots                16                  32
+Completion record and B slot index,          4 bits              5 bits
+``axi_wr``
+Completion records and B slots in use,       5 bits              6 bits
+``axi_wr``
+Completion records, ``axi_wr``               16                  32
+Largest round trip at full rate              56 cycles           120 cycles
+Long round-trip phase of ``workload``        136 cycles          200 cycles
+Rate bound of that phase                     44.44% to 47.06%    61.54% to 64.00%
+============================================ =================== ===================
+
+The workload runs at the largest round trip at full rate, 120 cycles, and
+prints it as ``round_trip_cycles``, and both rates must reach 99% there. The
+requirements give about 128 cycles for 32 trackers, counting four cycles a
+slot with no overhead. With the overhead of Section 8, a round trip of 128
+cycles gives about 94.8% on transmit and 97.7% on receive.
+
+The slot overhead of Section 8 does not depend on the number of slots, so full
+rate holds up to ``4 x 32 - 8`` = 120 cycles. The paths that grow with the slot
+count are the 32-to-1 slot select into the active register, the slot-count
+compares, and the decode of the write index into 32 clock-gate enables. The AR
+load enable, which takes ``m_axi_arready``, feeds the last two, so they belong
+to the AXI input budget of 445 ps (Section 11.1), not to the register budget.
+The same holds for ``m_axi_awready`` and the completion records. The first
+pass of the derivative measured these paths at sign-off (Section 18.6).
+
+18.3 Page budget at 32 trackers
+-------------------------------
+
+The caps and the rules of Section 7 stay, and the reset cap of 48 leaves
+transmit 80 pages. The table below works the cases of Section 7 through at the
+derivative's round trip of ``T`` = 120 cycles, with the block's overhead ``c``
+of 7 to 16 cycles.
+
+========================================= ================================== =================================
+Case                                      Pages and rate                     Outcome
+========================================= ================================== =================================
+Minimum-size reads in flight              2 x 32 = 64 pages                  Within the 80 transmit pages at
+                                                                             the reset cap
+Backlog at cap 48, 128-byte packets       Life 1 + c + 120 + 4 + 4 = 136     Trackers bound the round trip at
+                                          to 145, 34 to 37 pages             120, as without a backlog
+Backlog at cap 48, 4 KB packets           17 + c + T + 256 <= 512            Full rate up to ``T`` = 223
+Backlog at cap 96, 4 KB packets           ``T + 128 + 16 + c`` = 264 to 280  45.7% to 48.5% of full rate
+                                          cycles a packet
+========================================= ================================== =================================
+
+With 32 trackers the higher caps leave transmit too few pages for full rate at
+a round trip of 120 cycles, which was not the case at 16. The table below gives
+the largest receive cap at which each case keeps full rate beside a receive
+backlog, and the rate above it.
+
+========================================= =============== ===================================
+Case at ``T`` = 120                       Full rate up    Rate above it
+                                          to cap
+========================================= =============== ===================================
+2 x 32 minimum-size packets held          64              Not a rate bound (Section 7.1)
+128-byte packets                          91              88.3% to 94.1% at cap 96, 46.9% to
+                                                          50.0% at cap 111
+4 KB packets                              about 74        45.7% to 48.5% at cap 96
+========================================= =============== ===================================
+
+The reset cap of 48 lies below every ceiling. The integration notes give the
+ceilings for software that raises the cap.
+
+18.4 Floorplan
+--------------
+
+The outline is derived as that of ``pbuf`` (Section 12.1). The first netlist
+at 32 trackers, with its flip-flops swapped for scan flip-flops, holds
+25,582 um2 of cells and macros, and the floorplan sized the core for 46%
+utilization, 1.41 times as wide as it is high, with a 2 um margin. That gives
+a die of 284.222 x 202.397 um (1.404:1, 57,526 um2) and a core of
+280.152 x 198.180 um (55,520 um2). The macros, pins, grid and clock trunks are
+placed by the scripts of ``pbuf``, which find their objects and positions
+relative to the core, so the bank row stays centred, 84 um tall, with the
+table and queue macros against the north edge at the same fractions of the
+core width. The table below compares the two outlines.
+
+================================= ======================== ========================
+Figure                            ``pbuf``                 ``pbuf_t32``
+================================= ======================== ========================
+Cells after synthesis             58,043 (release 1.1)     60,981
+Registers after synthesis         21,443                   22,856
+Die                               279.845 x 199.298 um     284.222 x 202.397 um
+Core area                         53,760 um2               55,520 um2
+Bank row                          x = 38.0 to 241.8 um     x = 40.2 to 243.9 um
+Table macros                      x = 195.3 to 238.7 um    x = 198.7 to 242.2 um
+Queue macros                      x = 105.4 to 130.1 um    x = 107.6 to 132.3 um
+Bumps                             24, 12 a rail            24, 12 a rail
+East and north edge beyond the    4.8 and 24.3 um          9.2 and 27.4 um
+last bump centre
+================================= ======================== ========================
+
+The bumps stand at (25 + 50i, 25 + 50j) um as in Section 14.1, six columns by
+four rows on both outlines. The grid keeps every pitch and width of Section 14.
+The larger die moves the outermost straps further from the nearest bump, by
+4.4 um in x and 3.1 um in y, and the drop budget of Section 14.2 is checked
+again on the derivative's own power-virus window.
+
+18.5 Clock
+----------
+
+The clock plan of Section 13 stays: both clock pins at the south-west corner,
+the ``clk`` trunk of two SLVT BUFx24 along the south band to the middle of the
+bank row, the ``qclk`` trunk up the west band, the SRAM clock pins joined to
+the tree after it is built, and the same skew goal. The trunk points are
+fractions of the bank row and core, so they move with the outline, by about
+2 um. The derivative has 22,394 ``clk`` sinks against about 21,000, and the
+limits stay at 80 ps of skew and 350 ps of insertion delay at every corner.
