@@ -88,3 +88,12 @@ reason = "OKAY and EXOKAY both count as success and SLVERR and DECERR both as HO
 [power]
 from_ns = "workload_start_ns"
 to_ns   = "workload_end_ns"
+
+# ---------------------------------------------------------------
+# Faults of the derivative's own checks
+# ---------------------------------------------------------------
+# The patch changes the patched RTL in build/t32/src, which make t32-src
+# writes, and the backlog's floor on the beats held at the cap must fail.
+[[fault]]
+patch = "tests/faults/t32_receive_short_of_cap.patch"
+fails = "bench:run/test=backlog,seed=10"
