@@ -1466,11 +1466,20 @@ The intake waits 4 cycles after each table read ``fairness``, receive at 80.00% 
 
 The read-back checks have the weaknesses below.
 
-* Three checks were never seen to fail on a wrong design. A read lost to a core
-  reset must give no acknowledgement, but release 1.0 drops it too and no fault
-  that keeps it was tried. Transmit among reads must stay within 1 point of
-  transmit among writes. The intake must stall while acknowledgements are held,
-  a check that failed only once, when the bench sent too few packets.
+* Three checks had not been seen to fail on a wrong design: no acknowledgement
+  for a read lost to a core reset, transmit among reads within 1 point of
+  transmit among writes, and the intake stall while acknowledgements are held.
+  Each now has a fault of its own in the sign-off configuration of the ECO
+  level, and each fault fails its run, as the table after this list gives.
+* The ``reset_core`` sweep reaches a lost read only while its acknowledgement
+  is still in ``cfg_regs``. At none of its six points had the acknowledgement
+  entered the transmit beat queue. A fault that keeps an acknowledgement on
+  offer on ``ltx`` through a core reset was tried and passed the run, and one
+  that keeps it in the beat queue would pass too.
+* The intake stall is caught only where the design holds more acknowledgements
+  than four. A full flag held low, or an intake that ignores it, fails the
+  ``config`` run earlier, on an acknowledgement's value or on the RTL assertion
+  against a push at full, before the held case is reached.
 * A full acknowledgement queue cannot be seen at the ports. The bench arranges
   it by count, 8 acknowledgements in the transmit beat queue and 4 in
   ``cfg_regs``, and the intake took 14 configuration headers before it stalled.
@@ -1482,12 +1491,125 @@ The read-back checks have the weaknesses below.
 * The RTL returns the stale stored bits of an entry not written since the last
   core reset, and the bench masks them, so they are not checked.
 
+The table below gives the three faults, each a patch of the ECO's patched copy
+of the RTL, with the first failure of the run that caught it. All three were
+caught in ``signoff run signoff/pbuf_eco1.toml --only
+lock,design,bench,faults`` on commit b2c2119, where the bench passed without
+them.
+
+================================= ============================= ================================
+Check                             Fault                         Caught by
+================================= ============================= ================================
+No acknowledgement for a read     The acknowledgement queue's   ``reset_core`` at 2,049.6 ns,
+lost to a core reset              pointers are cleared only     the first point of the sweep.
+                                  while both resets are         The lost read's acknowledgement
+                                  asserted                      came where the next was due,
+                                                                and a later one came with no
+                                                                configuration packet.
+Transmit among reads within 1     The read-out makes no start   ``fairness``, transmit at
+point of transmit among writes    decision in the cycle after   65.35% among reads against
+                                  a table read's                85.00% among writes
+                                  acknowledgement leaves the
+                                  read pipeline
+Intake stall while                The acknowledgement queue     ``config``, "lrx did not
+acknowledgements are held         holds eight                   stall" in both held cases,
+                                                                after 15 configuration packets
+================================= ============================= ================================
+
 The sign-off of release 1.1 (Run 11, Section 17) ran every run of the bench on
 the changed RTL and on the final netlist of the ECO, and all passed. It
 measured line and branch coverage of 99.3% and 99.1%, and its mutants caught
 29 of 30 and 19 of 20 in control logic. The two survivors, 12 and 91, are the
 survivors of release 1.0, in logic that ECO 1 does not change, and stay listed
 for the reasons given in release 1.0's record.
+
+16.6 Bench of the derivative pbuf_t32
+-------------------------------------
+
+The derivative ``pbuf_t32`` is release 1.1 with ``OUTSTANDING`` at 32 (Section
+8). Its bench is the bench of release 1.1, whose round trips follow
+``OUTSTANDING``. The workload therefore measures both rates at a round trip of
+4 x 32 - 8 = 120 cycles and runs its second phase at 200 cycles, where the rate
+must lie between 61.54% and 64.00%. As in release 1.1, the run accepts a rate up
+to 2 points below and 1 point above that range. The ``backlog`` run sends
+transmit beside the full receive cap at 120 cycles, where the 4 KB rate at a cap
+of 96 must lie between 45.71% and 48.48% (Section 7.2). The ``mixed`` run keeps
+its round trips of 4 to 120 cycles.
+
+The derivative's own bench patch makes two changes. The workload prints
+``round_trip_cycles``, the shorter of the write and read round trips seen at
+the pins in its measured window, which the derivative's sign-off limits hold at
+120 or more, and prints the second phase's rates as ``rx_rate_long_pct`` and
+``tx_rate_long_pct``. On the RTL of release 1.1, in a copy of the bench, the
+round trip prints as 56. The
+``backlog`` run takes a new floor for the beats that receive holds at its cap.
+The floor of Section 16.1 failed at 32 trackers, where receive held 718 beats at
+the cap of 96 against 720. The packets of that backlog start in slot 1, so each
+4 KB packet spans 17 pages and leaves 8 of their slots empty, while the floor
+allowed for only four part-empty pages. A probe of the page allocator in a copy
+of the bench showed receive at its 96 pages throughout. The derivative's floor
+is ``8 x (cap - 3 - ceil(cap / 16))`` beats, the cap less the offer, the spare
+and one page for each packet that the rest can hold in part. That is 336 beats
+at a cap of 48, as before, and 696 at 96. A fault in the derivative's sign-off
+configuration, in which receive stops taking pages 8 below its cap, fails the
+floor at both caps, with 297 and 654 beats, in ``signoff run
+signoff/pbuf_t32.toml --only lock,design,bench,goals,faults`` on commit
+345e856.
+
+The table below gives the figures of ``signoff run signoff/pbuf_t32.toml
+--only lock,design,bench`` on commit b2c2119, in which all twelve runs passed.
+The goals check of the same configuration passed its five goals on that commit,
+and the twelve runs passed in the four-state simulator (``make
+ci-t32-four-state``).
+
+=========================== ========= ============== ======== ==========================================
+Figure                      Run       Bound          Result   Measure
+=========================== ========= ============== ======== ==========================================
+``round_trip_cycles``       workload  at least 120   120      Shorter host round trip at the pins in
+                                                              the measured window (reads 122)
+``rx_rate_pct``             workload  at least 99    100      Beats accepted on ``lrx`` per cycle
+``tx_rate_pct``             workload  at least 99    100      Beats sent on ``ltx`` per cycle
+``rx_rate_long_pct``        workload  61.54 to 64.00 64.00    The same at a round trip of 200 cycles
+``tx_rate_long_pct``        workload  61.54 to 64.00 64.00    The same at a round trip of 200 cycles
+``aw_latency_cycles``       latency   at most 6      5        Worst header transfer to
+                                                              ``m_axi_awvalid``
+``w_lag_cycles``            latency   at most 2      2        Worst ``m_axi_awvalid`` to first
+                                                              ``m_axi_wvalid``
+``tx_rate_capped_128_pct``  backlog   at least 99    100      128-byte packets, receive at its cap
+                                                              of 48
+``tx_rate_capped_4096_pct`` backlog   at least 99    100      4 KB packets, receive at its cap of 48
+``tx_rate_capped_pct``      backlog   at least 99    100      The lower of the two
+``tx_rate_cap96_pct``       backlog   45.71 to 48.48 47.06    4 KB packets, receive at a cap of 96
+=========================== ========= ============== ======== ==========================================
+
+In the same run receive held 361 beats at both ends of every window at the cap
+of 48 and 718 at the cap of 96, against floors of 336 and 696, and the
+``backlog`` run's two earlier checks gave 100.00%. The ``fairness`` run gave the
+figures of release 1.1 (Section 16.5). The ``corners`` run reached its queue
+corners: the intake stopped after 92 of 100 packets with completions held, 78
+descriptors were taken with reads held, and the free list case held 382 receive
+beats and 16 transmit reads of 1 KB. The probe of the bench copy saw the
+completion queue, the descriptor queue, all 32 read trackers and all 32 write
+completion records full in that run. It also showed that the ``config`` and
+``errors`` runs no longer fill the read trackers at 32, as they did at 16.
+
+The table below gives the coverage and mutants of ``signoff run
+signoff/pbuf_t32.toml --only coverage,mutants`` on commit c6db4d0, whose RTL and
+bench are those of commit b2c2119.
+
+=============================== ============ ===================================
+Figure                          Bound        Result
+=============================== ============ ===================================
+Lines                           at least 90% 99.33% (1,343 of 1,352)
+Branches                        at least 90% 99.06% (633 of 639)
+Mutants, all                    26 of 30     29 of 30
+Mutants, control logic          14 of 20     19 of 20
+=============================== ============ ===================================
+
+The two survivors are mutants 12 and 91 of release 1.0 and 1.1, in code that
+the derivative does not change, and they stay listed for the same reasons. The
+gate-level runs, the scan shift and the layout checks of the derivative were
+not run for this section.
 
 17. ECO 1 on the routed database
 ================================
