@@ -49,7 +49,7 @@ ci-eco1-four-state: eco1-src
 # The derivative pbuf_t32, patched into its own copy
 ci-t32-function: t32-src
 	mkdir -p $(CI_OUT)
-	signoff run signoff/pbuf_t32.toml --only lock,design,bench --out $(CI_OUT)/t32_function -j $(CI_THREADS)
+	signoff run signoff/pbuf_t32.toml --only lock,design,bench,goals --out $(CI_OUT)/t32_function -j $(CI_THREADS)
 
 ci-t32-four-state: t32-src
 	python3 scripts/four_state.py --design t32/design.json --command "$(four_state_command)" --out $(CI_OUT)/t32_four_state
