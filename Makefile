@@ -272,12 +272,14 @@ reference-arrivals:
 # picture has macros grey, flops and clock gates blue, buffers orange,
 # other logic green, fill and taps dark. The routed one has the signal
 # wires of M2 to M7 over the macros, without the supply grid.
+IMAGE_NAME ?= layout
+
 image: $(FINAL_DONE)
 	for mode in placed routed; do \
 	    IMAGE_MODE=$$mode IMAGE_DEF=$(CURDIR)/$(BUILD)/final.def IMAGE_FILE=$(CURDIR)/$(BUILD)/layout_$$mode.png \
 	        PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r scripts/layout_image.py > $(LOGS)/layout_image_$$mode.log 2>&1; \
 	    grep "^layout_image" $(LOGS)/layout_image_$$mode.log; \
-	    cp $(BUILD)/layout_$$mode.png doc/layout_$$mode.png; \
+	    cp $(BUILD)/layout_$$mode.png doc/$(IMAGE_NAME)_$$mode.png; \
 	done
 
 # ---------------------------------------------------------------

@@ -1696,13 +1696,25 @@ ports, clocks, modes, port budgets, pin edges and layers as ``pbuf``. Only its
 outline and what follows from it differ.
 
 Its sources are those of release 1.1, the RTL, model and bench of release 1.0
-with the patches of ECO 1, followed by the derivative's own patches. The first
-sets ``OUTSTANDING`` to 32 in the package. ``make t32-src`` copies the sources
-of release 1.0 and applies the patches into a folder of the build, and the
-derivative's flow, checks and sign-off run from that copy. The flow settings of
-``pbuf`` are read first and the derivative's outline replaces theirs. Releases
+with the patches of ECO 1, followed by the derivative's own patches in
+``t32/``, which the table below lists. ``make t32-src`` copies the sources of
+release 1.0 into ``build/t32/src`` and applies the patches of ECO 1 and then
+those of the derivative. The derivative's flow, checks and sign-off run from
+that copy, with ``make t32-final``, ``make signoff-t32`` and the other
+``t32-`` targets. Its flow settings (``t32/config.mk``) read those of
+``pbuf`` first and replace the outline and the clock tree's buffers. Releases
 1.0 and 1.1 build from their own sources, which the derivative leaves as they
-are.
+are, and their layouts are unchanged by it.
+
+======================== ============================================================
+Patch                    Change
+======================== ============================================================
+``t32/rtl.patch``        ``OUTSTANDING`` set to 32 in the package
+``t32/bench.patch``      The workload prints ``round_trip_cycles`` and the rates of
+                         its long phase, and the ``backlog`` run's floor on the
+                         beats that receive holds at its cap allows a part-empty
+                         page for each packet (Section 16.6)
+======================== ============================================================
 
 18.2 Trackers at 32
 -------------------
@@ -1830,5 +1842,13 @@ the ``clk`` trunk of two SLVT BUFx24 along the south band to the middle of the
 bank row, the ``qclk`` trunk up the west band, the SRAM clock pins joined to
 the tree after it is built, and the same skew goal. The trunk points are
 fractions of the bank row and core, so they move with the outline, by about
-2 um. The derivative has 22,394 ``clk`` sinks against about 21,000, and the
-limits stay at 80 ps of skew and 350 ps of insertion delay at every corner.
+2 um. The derivative has 22,394 ``clk`` sinks against 20,971, and the limits
+stay at 80 ps of skew and 350 ps of insertion delay at every corner.
+
+With the tree settings of ``pbuf`` the first pass (Run 12) reached 364.9 ps of
+insertion at SS. The latest sinks lay just north of the middle of the bank row
+and in the channel of pair 3, at the end of nine stages from the pin, the last
+two of them BUFx8 driving 11 and 25 loads with 88 ps of slew. The tree of the
+derivative is therefore built from BUFx12f, BUFx16f and BUFx24 alone, aiming at
+50 ps of slew at the registers. It has fewer and stronger levels, and Run 13
+reached the figures of Section 18.6.
