@@ -231,8 +231,8 @@ layout passes ("pbuf layout runs").
 ID    Failing case                                 Severity  Fix or reason for none                       Covered by
 ===== ============================================ ========= ============================================ ===============================================
 T1    Release 1.1's tree reached 342.0 ps of       High      Confirmed: Run 12 reached 364.9 ps at SS.    The project's clock check in both modes and
-      insertion at SS against 350 ps. The die is             The derivative's tree is built without the   corners on Run 13 (``make signoff-t32``)
-      1.6% longer and has 6.6% more sinks, so the            BUFx4 and BUFx8 leaves, with a slew aim of
+      insertion at SS against 350 ps. The die is             The derivative's tree is built without the   corners, 340.5 ps and 51.2 ps of skew at SS
+      1.6% longer and has 6.6% more sinks, so the            BUFx4 and BUFx8 leaves, with a slew aim of   on Run 13 (``make signoff-t32``)
       same plan is expected to reach the limit.              50 ps at the registers (Specification,
                                                              Section 18.5). The latest sinks lay north
                                                              of the row's middle and in a pair channel,
@@ -243,23 +243,24 @@ T2    The drop count of Section 9.2 grows with the High      No fault in the RTL
       wraps if it is 5 bits wide, so stale                   8 bits at any ``OUTSTANDING``. The plan now  exceeds the open count
       completions would pass as new.                         states the width (Specification, Section
                                                              18.2).
-T3    The AR load enable, driven by                Medium    No RTL change. At sign-off, Run 12 read      The sign-off slack check of the derivative
-      ``m_axi_arready``, now feeds 32 slot clock-            +35.5 ps from ``m_axi_arready`` and at least  (Runs 12 and 13)
-      gate enables. Those paths belong to the                +30.2 ps on every setup path at SS. The
-      445 ps AXI input budget, which already gave            plan names the budget of these paths
-      the worst path of release 1.1 (+40.8 ps).              (Specification, Section 18.2).
+T3    The AR load enable, driven by                Medium    No RTL change. At sign-off the paths from    The sign-off slack check of the derivative
+      ``m_axi_arready``, now feeds 32 slot clock-            ``m_axi_arready`` had +35.5 ps in Run 12 and (Runs 12 and 13)
+      gate enables. Those paths belong to the                +42.2 ps in Run 13, where they are the
+      445 ps AXI input budget, which already gave            worst of the design. The plan names their
+      the worst path of release 1.1 (+40.8 ps).              budget (Specification, Sections 18.2 and
+                                                             18.6).
 T4    At ``T`` = 120 the higher receive caps       Medium    The ceilings and the rates above them are    ``backlog`` on the derivative (cap 48 with
       leave transmit too few pages: 2 x 32                   stated (Specification, Section 18.3, and     both sizes, cap 96 with 4 KB packets). The
       minimum-size packets fit up to cap 64,                 Integration Notes, Section 12). The reset    128-byte case at cap 96 and the cases at cap
       128-byte transmit keeps full rate up to cap            cap of 48 lies below each of them.           111 are not run
       91 and 4 KB transmit up to about cap 74.
-T5    The ``backlog`` run at 16 trackers checks    Medium    No fault in the bench. The run takes its     ``backlog`` on the derivative, which passes
-      cap 96 against 59.3% to 64.0%, which cannot            round trip from ``OUTSTANDING`` (120 cycles) at 120 cycles
+T5    The ``backlog`` run at 16 trackers checks    Medium    No fault in the check. The run takes its     ``backlog`` on the derivative, 47.06% at cap 96
+      cap 96 against 59.3% to 64.0%, which cannot            round trip from ``OUTSTANDING`` (120 cycles) (Specification, Section 16.6)
       hold at 120 cycles (45.7% to 48.5%).                   and computes the cap-96 bounds from it. Its
-                                                             held-beat floor at cap 96 allows a
-                                                             part-empty page for every packet, since at
-                                                             32 trackers the backlog may start in any
-                                                             slot.
+                                                             held-beat floor at cap 96 failed at 32
+                                                             trackers and now allows a part-empty page
+                                                             for each packet, since the backlog starts
+                                                             in slot 1 there.
 T6    The requirements ask for one design with 32  Medium    Declined. The derivative is a second part    The derivative's own locked limits and
       trackers, and the plan keeps two hardened              for hosts with a longer round trip.          sign-off configuration, and the floorplan
       levels, names no hand-off level and no                 Releases 1.0 and 1.1 remain the parts for    check against its frozen outline
@@ -271,10 +272,12 @@ T6    The requirements ask for one design with 32  Medium    Declined. The deriv
 T7    Figures measured at 16 trackers (stalled     Low       The derivative's figures are those of its    The derivative's bench and layout runs
       transmit, scan chain lengths and polarity,             own runs (Specification, Section 18), and
       the workload window) cannot hold at 32.                the scan check traces its own chains.
-T8    No run of the bench other than the long      Low       None. The ``workload`` phase at 200 cycles   ``workload`` on the derivative
-      round-trip phase fills all 32 read slots.              fills every slot and checks the rate bound
-                                                             there. Full slots under errors and
-                                                             back-pressure are not run.
+T8    No run of the bench other than the long      Low       No fault in the bench. The ``workload``      ``workload`` and ``corners`` on the derivative.
+      round-trip phase fills all 32 read slots.              phase at 200 cycles fills every slot and     Full slots under errors and entry moves are
+                                                             checks the rate bound there, and a probe of  not run
+                                                             a bench copy saw ``corners`` fill all 32
+                                                             read slots and all 32 completion records
+                                                             (Specification, Section 16.6).
 T9    At a round trip of 128 cycles, the           Low       None. The overhead is that of release 1.1,   ``workload`` on the derivative at 120 cycles
       requirements' "about 128", transmit runs at            and the limit of the derivative is 120
       about 94.8%.                                           cycles (Specification, Section 18.2).

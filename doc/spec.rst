@@ -1852,3 +1852,77 @@ two of them BUFx8 driving 11 and 25 loads with 88 ps of slew. The tree of the
 derivative is therefore built from BUFx12f, BUFx16f and BUFx24 alone, aiming at
 50 ps of slew at the registers. It has fewer and stronger levels, and Run 13
 reached the figures of Section 18.6.
+
+18.6 First full pass
+--------------------
+
+The derivative went through synthesis, floorplan, scan, placement, clock trees,
+routing, fill and GDS twice, each time followed by the whole sign-off command in
+both modes and the project's own checks ("pbuf layout runs", Runs 12 and 13).
+Placed timing at SS, with scan flip-flops, clock gates, the 5% derate and the
+setup uncertainty, missed by 42.2 ps, 4.5% of the period, on a path from the
+receive beat queue to the write data of pair 3. The worst path into the read
+trackers had +33.6 ps. No RTL change was needed, so the worst placed paths
+before and after are those of Run 12.
+
+Run 12 used the tree settings of ``pbuf``. Its sign-off failed the ``backlog``
+run and, through it, the coverage, mutant and gate-level checks, since that
+run's floor on the beats held at the cap did not allow for packets that start
+in slot 1 (Section 16.6). It failed the goal on the round trip, which the bench
+did not yet print, and it had no record of its figures. The project's clock
+check failed on 364.9 ps of insertion at SS (Section 18.5). Every other check
+passed. Run 13 carries the bench patch and the tree settings of Section 18.5.
+Its sign-off passed every check, and so did every project check. Its worst
+setup paths are those of Section 18.2, from ``m_axi_arready`` to the intake and
+tracker counts of ``axi_rd`` (+42.2 ps to ``intake_used``, +44.0 ps to
+``tracker_used``), within the AXI input budget. In Run 12 the worst was from
+``m_axi_wready`` to the W queue's credit count (+30.2 ps), and the read trackers'
+path had +35.5 ps. The table below gives both passes against the limits.
+
+================================ ====================== ====================== ======================
+Figure                           Limit                  Run 12                 Run 13
+================================ ====================== ====================== ======================
+Setup slack at SS, function      0 ps                   +30.2 ps               +42.2 ps
+Hold slack at FF                 0 ps                   +13.2 ps               +12.9 ps
+Setup slack at SS, shift         0 ps                   +5,491 ps              +5,515 ps
+``clk`` insertion, skew at SS    350, 80 ps             364.9, 60.5 ps         340.5, 51.2 ps
+``clk`` insertion, skew at FF    350, 80 ps             242.9, 31.1 ps         242.0, 42.2 ps
+``qclk`` insertion, skew at SS   350, 80 ps             267.8, 46.5 ps         230.4, 41.5 ps
+Drop at 1.25 times, VDD / VSS    3%                     2.60% / 2.11%          2.59% / 1.64%
+Drop at 1.0 times, sign-off      2.4%                   2.08%                  2.07%
+Workload power                   none                   131.9 mW               130.0 mW
+SLVT share of logic cells        25%                    4.7%                   3.5%
+Cells in the final layout        none                   95,645                 96,700
+Standard-cell area, utilization  none                   15,533 um2, 51.6%      15,562 um2, 51.6%
+Global route overflow            none                   203                    232
+Router violations                0                      0                      0
+Scan chains                      16, balanced           15 of 1,490 or 1,491,  as Run 12
+                                                        one ``qclk`` of 453
+``round_trip_cycles``            at least 120           not printed            120
+Receive, transmit rate           at least 99%           100%, 100%             100%, 100%
+Coverage, lines / branches       90% / 90%              not run (bench failed) 99.33% / 99.06%
+Mutants, all / control           26 of 30 / 14 of 20    not run (bench failed) 29 of 30 / 19 of 20
+================================ ====================== ====================== ======================
+
+The drop and power figures rest on the assumed SRAM power and are estimates.
+The VDD peak lies at the completion queue's register file, 0.41 points under
+the limit. Sign-off's DRC judged its default draw of 122 of the die's 609
+windows in each run with no marker, and the other windows were not judged. The
+chains hold 22,816 scan flip-flops. Chains 0 and 7 have an even length and
+shift out as shifted in, and the other fourteen deliver their pattern inverted,
+as the scan check traced them. ``r12_signoff_excerpt.txt`` and
+``r13_signoff_excerpt.txt`` in ``runs/`` give the report lines.
+
+18.7 RTL freeze
+---------------
+
+The derivative's RTL is frozen with its first full pass. It is the RTL of
+release 1.1 with ``OUTSTANDING`` at 32 (``t32/rtl.patch``), unchanged since
+the derivative's first synthesis on commit 9af9086, and it gave 60,981 cells.
+The outline that Run 12 fixed is frozen with it: a die of 284.222 x 202.397 um
+(57,525.7 um2, 1.404:1) and a core of (2.052, 2.160) to (282.204, 200.340) um,
+280.152 x 198.180 um or 55,520.5 um2. The floorplan check compares every layout
+of the derivative with that outline. A later RTL change of the derivative needs
+a reason from a report, a review or a failing test. The derivative is not
+signed off for hand-off: its views, its release run and the outline's entry in
+its locked limits follow.

@@ -26,6 +26,8 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 9   a3389a0                     GDS, sign-off  +60.1    0        +28.2/+12.2     199      0       14,415 um2, 51.2%
 10  02e4ada                     GDS, release   +47.4    0        +29.0/+14.1     274      0       14,629 um2, 51.6%
 11  078a93a, ECO 1 on run 10    GDS, release   +43.1    0        +13.2 (FF)      663      0       14,828 um2, 52.4%
+12  9af9086, pbuf_t32           GDS, sign-off  +28.2    0        +31.5/+13.5     203      0       15,533 um2, 51.6%
+13  1f9550b, pbuf_t32 tree      GDS, sign-off  +46.2    0        +26.4/+13.1     232      0       15,562 um2, 51.6%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -57,7 +59,8 @@ The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
 ``r03_row_grid.rst``, ``r04_first_signoff.rst``,
 ``r05_mouth_blockages.rst``, ``r06_north_m7.rst``,
 ``r07_moved_queues.rst``, ``r08_queue_grid.rst``,
-``r09_final_signoff.rst`` and ``r10_release.rst``.
+``r09_final_signoff.rst``, ``r10_release.rst``, ``r11_eco1.rst`` and
+``r12_t32.rst``.
 
 Run 11 is release 1.1, ECO 1 on the final database of Run 10, which its fresh
 clone rebuilt byte for byte. Its timing is the router's own report after the
@@ -65,3 +68,11 @@ repair on extracted wires (hold at FF only), and its overflow is that of the
 incremental global route of the patched nets before that repair. Its sign-off
 read +40.8 ps of setup and +11.3 ps of hold. Its record gives the patch, the
 faults of the first passes and the figures against Run 10.
+
+Runs 12 and 13 are the first full pass of the derivative ``pbuf_t32`` with 32
+trackers, on its own outline of 284.222 x 202.397 um. Run 12 used the clock
+tree settings of ``pbuf`` and missed the insertion limit at 364.9 ps, and its
+sign-off failed on a bench floor that did not hold at 32 trackers. Run 13
+builds the tree from stronger buffers at a 50 ps slew aim (340.5 ps) with the
+derivative's bench patch, and its sign-off passed every check. Their record is
+``r12_t32.rst``.

@@ -97,3 +97,55 @@ pbuf_eco1,setup_slack_ns,0.040825
 pbuf_eco1,synth_cells,58031
 pbuf_eco1,timed_endpoints,90254
 pbuf_eco1,wire_length_um,916112
+pbuf_t32,bench_aw_latency_cycles,5
+pbuf_t32,bench_bank_pair0_busy_pct,100
+pbuf_t32,bench_bank_pair0_busy_run_pct,74.22
+pbuf_t32,bench_bank_pair0_host_fill_pct,25
+pbuf_t32,bench_bank_pair0_host_read_pct,25
+pbuf_t32,bench_bank_pair0_link_read_pct,25
+pbuf_t32,bench_bank_pair0_link_write_pct,25
+pbuf_t32,bench_bank_pair1_busy_pct,100
+pbuf_t32,bench_bank_pair1_busy_run_pct,74.22
+pbuf_t32,bench_bank_pair1_host_fill_pct,25
+pbuf_t32,bench_bank_pair1_host_read_pct,25
+pbuf_t32,bench_bank_pair1_link_read_pct,25
+pbuf_t32,bench_bank_pair1_link_write_pct,25
+pbuf_t32,bench_bank_pair2_busy_pct,100
+pbuf_t32,bench_bank_pair2_busy_run_pct,74.22
+pbuf_t32,bench_bank_pair2_host_fill_pct,25
+pbuf_t32,bench_bank_pair2_host_read_pct,25
+pbuf_t32,bench_bank_pair2_link_read_pct,25
+pbuf_t32,bench_bank_pair2_link_write_pct,25
+pbuf_t32,bench_bank_pair3_busy_pct,100
+pbuf_t32,bench_bank_pair3_busy_run_pct,74.22
+pbuf_t32,bench_bank_pair3_host_fill_pct,25
+pbuf_t32,bench_bank_pair3_host_read_pct,25
+pbuf_t32,bench_bank_pair3_link_read_pct,25
+pbuf_t32,bench_bank_pair3_link_write_pct,25
+pbuf_t32,bench_round_trip_cycles,120
+pbuf_t32,bench_rx_rate_long_pct,64
+pbuf_t32,bench_rx_rate_pct,100
+pbuf_t32,bench_table_read_pct,50
+pbuf_t32,bench_table_read_run_pct,37.11
+pbuf_t32,bench_tx_rate_cap96_pct,47.06
+pbuf_t32,bench_tx_rate_capped_128_pct,100
+pbuf_t32,bench_tx_rate_capped_4096_pct,100
+pbuf_t32,bench_tx_rate_capped_pct,100
+pbuf_t32,bench_tx_rate_long_pct,64
+pbuf_t32,bench_tx_rate_pct,100
+pbuf_t32,bench_w_lag_cycles,2
+pbuf_t32,bench_workload_end_ns,2522.1
+pbuf_t32,bench_workload_start_ns,636.1
+pbuf_t32,cell_area_um2,15570.9
+pbuf_t32,core_area_um2,55520.5
+pbuf_t32,die_area_um2,57525.7
+pbuf_t32,excepted_endpoints,144
+pbuf_t32,exceptions,8
+pbuf_t32,hold_slack_ns,0.012888
+pbuf_t32,max_delays_ns,10.943
+pbuf_t32,period_ns,0.943
+pbuf_t32,power_mw,130.006
+pbuf_t32,setup_slack_ns,0.042208
+pbuf_t32,synth_cells,60969
+pbuf_t32,timed_endpoints,95938
+pbuf_t32,wire_length_um,887967
