@@ -297,11 +297,13 @@ OWN            := $(BUILD)/own_checks.txt
 # SIGNOFF_ARGS passes options through, such as --record.
 SIGNOFF_ARGS ?=
 
-# Both levels: release 1.0 and ECO 1 on its routed database
+# Every level: release 1.0, ECO 1 on its routed database, and the
+# derivative pbuf_t32
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-pbuf || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-t32 || status=1; \
 	exit $$status
 
 signoff-pbuf: $(FINAL_DONE) views
