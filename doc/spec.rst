@@ -564,6 +564,7 @@ then held about 25 of its 80 pages.
 ``OUTSTANDING`` sets the number of host-bus transactions tracked in each
 direction. It may take any value from 16 to 64, and it was set at the first
 synthesis to the value whose cell count came nearest 50,000. That value is 16.
+The derivative ``pbuf_t32`` sets it to 32 (Section 18).
 
 A tracker slot is held for the host round trip at the pins plus the block's own
 overhead. The round trip runs from the AW handshake to the B handshake for a
