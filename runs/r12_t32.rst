@@ -84,7 +84,7 @@ Both of the rows before last (Run 13)            289.3 to 340.5    189.2 to 230.
 ================================================ ================= =================
 
 Release 1.0's final DEF rebuilt byte for byte with the script's default
-settings, in a build of its own and in the fresh clone of section 6.
+settings, in a build of its own and in the fresh clone of Section 6.
 
 5. Sign-off
 ===========
@@ -109,13 +109,23 @@ four-state runs and the worst paths. The table of the specification, Section
 18.6, compares both runs. The figures of Run 13 are recorded in
 ``runs/signoff.csv``.
 
-6. Releases 1.0 and 1.1
-=======================
+6. Fresh clone of all three levels
+==================================
 
 A fresh clone of commit a10b2b5 built release 1.0, ECO 1 and the derivative
 with ``make final``, ``make eco1`` and ``make t32-final`` at eight threads.
 Release 1.0's final DEF and that of ECO 1 equalled those of Runs 10 and 11
-byte for byte, and the derivative's equalled that of Run 13.
+byte for byte, and the derivative's equalled that of Run 13. After a pull to
+commit 643acb6, whose later commits changed only documents and tools notes,
+``make signoff THREADS=8`` signed off both releases in 4,669 s, with
+``SIGNOFF PASS pbuf`` (30 checks) and ``SIGNOFF PASS pbuf_eco1`` (32 checks,
+the three read-back faults included), every view of ``views/MANIFEST.txt`` and
+``views/eco1/MANIFEST.txt`` equal, ECO 1's patches applied as before, and
+every project check of both levels passing. That commit's ``make signoff`` did
+not yet call the derivative. After a pull to commit 0e56ddf, which adds it,
+``make signoff-t32 THREADS=6`` in the same clone gave ``SIGNOFF PASS
+pbuf_t32`` (30 checks, its figures equal to the record of Run 13) and its
+project checks, as ``r13_fresh_clone_excerpt.txt`` gives.
 
 7. Not checked
 ==============
