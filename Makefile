@@ -182,6 +182,11 @@ TEXT_VIEWS  := pbuf.lef pbuf_func.sdc pbuf_shift.sdc
 BUILT_VIEWS := pbuf.gds.gz pbuf.v pbuf_sim.v pbuf.spef
 SDC_MODES   := func shift
 
+# The folder that the manifest names for the views kept in build. Releases
+# 1.0 and 1.1 name build/flow/views, and their manifests must rebuild
+# byte for byte.
+MANIFEST_FOLDER ?= build/flow/views
+
 .PHONY: views views-update ir-views reference-arrivals
 
 # The SPEF and SDC are written on OpenROAD itself from the final DEF,
@@ -195,7 +200,7 @@ OPEN_PNR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(shell command -v openroad)
 
 views: lib gds lef netlist spef sdc
-	python3 scripts/manifest.py --layout $(BUILD)/final.def --out $(VIEWS)/MANIFEST.txt \
+	python3 scripts/manifest.py --layout $(BUILD)/final.def --out $(VIEWS)/MANIFEST.txt --built-in $(MANIFEST_FOLDER) \
 	    $(addprefix --committed ,$(TEXT_VIEWS) $(notdir $(MODELS))) $(addprefix $(VIEWS)/,$(TEXT_VIEWS) $(BUILT_VIEWS)) $(VIEWS)/*.lib
 	cat $(VIEWS)/MANIFEST.txt
 

@@ -19,16 +19,17 @@ T32_PATCHES  := $(ECO1_PATCHES) $(wildcard t32/*.patch)
 T32_DESIGN   := t32/design.json
 T32_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(T32_DESIGN)"))["files"]))' 2>/dev/null)
 
-T32_OWN_CHECKS := check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state worst-paths
+T32_OWN_CHECKS := check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state check-models worst-paths
 
 T32_LEVEL = BUILD=$(T32_FLOW) FINAL_DONE= FLOW_CONFIG=t32/config.mk FLOW_CONFIG_FILES="flow/config.mk t32/config.mk" \
             RTL_FILES="$(T32_RTL)" SIGNOFF_CONFIG=signoff/pbuf_t32.toml SIGNOFF_OUT=build/signoff/pbuf_t32 \
             FOUR_STATE_DESIGN=$(T32_DESIGN) POWER_SOURCES=t32/power_sources.toml \
             IR_LIMITS=signoff/pbuf_t32.limits.toml OWN_CHECKS="$(T32_OWN_CHECKS)" SDC_LIBERTY=mended \
-            IMAGE_NAME=layout_t32
+            IMAGE_NAME=layout_t32 VIEWS_COMMITTED=views/t32 MANIFEST_FOLDER=$(T32_FLOW)/views
 
 .PHONY: t32-src t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32 \
-        t32-checks t32-power-sources t32-image signoff-t32 t32-own-checks ci-t32-early
+        t32-checks t32-power-sources t32-image t32-views t32-views-update t32-ir-views signoff-t32 t32-own-checks \
+        ci-t32-early
 
 # ---------------------------------------------------------------
 # Patched sources
@@ -49,7 +50,7 @@ $(T32)/src.done: $(T32_KEYS)/src.key
 # Flow stages on the derivative's folder
 # ---------------------------------------------------------------
 t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32-checks \
-t32-power-sources t32-image: t32-%: t32-src
+t32-power-sources t32-image t32-views: t32-%: t32-src
 	$(MAKE) --no-print-directory $(T32_LEVEL) $*
 
 t32: t32-final
@@ -57,11 +58,27 @@ t32: t32-final
 # ---------------------------------------------------------------
 # Sign-off of the derivative
 # ---------------------------------------------------------------
-# The sign-off command whole, then the project's own checks that the
-# derivative has before its hand-off views: scan shift, floorplan,
-# clocks, SLVT share, drop maps, four-state runs and worst paths.
+# The hand-off views, the sign-off command whole, then the project's
+# own checks: scan shift, floorplan, clocks, SLVT share, drop maps,
+# four-state runs, models against flat timing and worst paths.
 signoff-t32: t32-final
+	$(MAKE) --no-print-directory $(T32_LEVEL) views
 	$(MAKE) --no-print-directory $(T32_LEVEL) signoff-run
+
+# ---------------------------------------------------------------
+# Hand-off views of the derivative
+# ---------------------------------------------------------------
+# The text views, models and manifest into views/t32 for a commit
+t32-views-update: t32-final
+	$(MAKE) --no-print-directory $(T32_LEVEL) views-update
+
+# Drop maps and worst instances into views/t32, from the ir folder of a
+# sign-off run of the derivative (T32_IR_RUN)
+T32_IR_RUN      ?= build/signoff/pbuf_t32
+T32_IR_RUN_TEXT ?= signoff run signoff/pbuf_t32.toml -j $(THREADS), by make signoff-t32
+
+t32-ir-views: t32-src
+	$(MAKE) --no-print-directory $(T32_LEVEL) IR_RUN=$(T32_IR_RUN) IR_RUN_TEXT="$(T32_IR_RUN_TEXT)" ir-views
 
 t32-own-checks: t32-src
 	$(MAKE) --no-print-directory $(T32_LEVEL) -k own-checks

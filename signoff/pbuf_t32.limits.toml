@@ -104,3 +104,10 @@ max    = 2
 [[goal]]
 figure = "bench_round_trip_cycles"
 min    = 120
+
+# Outline fixed at the derivative's RTL freeze: 284.222 x 202.397 um, what 46%
+# starting utilization gave at 1.4:1 on the netlist at 32 trackers
+[[goal]]
+figure = "die_area_um2"
+min    = 57475
+max    = 57575

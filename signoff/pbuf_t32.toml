@@ -80,6 +80,31 @@ names  = ["m_axi_bresp[0]", "m_axi_rlast"]
 reason = "OKAY and EXOKAY both count as success and SLVERR and DECERR both as HOSTERR, so only bresp bit 1 decides; read bursts are counted in beats from arlen, so rlast is not checked"
 
 # ---------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make signoff-t32
+# ---------------------------------------------------------------
+[[rebuilt]]
+committed = "views/t32/pbuf_*_*.lib"
+built     = "$flow/views/pbuf_*_*.lib"
+
+[[rebuilt]]
+committed = "views/t32/pbuf.lef"
+built     = "$flow/views/pbuf.lef"
+
+[[rebuilt]]
+committed = "views/t32/pbuf_func.sdc"
+built     = "$flow/views/pbuf_func.sdc"
+
+[[rebuilt]]
+committed = "views/t32/pbuf_shift.sdc"
+built     = "$flow/views/pbuf_shift.sdc"
+
+# The manifest holds the checksums of the GDS, netlists and SPEF, which
+# are not committed, so that these are compared too
+[[rebuilt]]
+committed = "views/t32/MANIFEST.txt"
+built     = "$flow/views/MANIFEST.txt"
+
+# ---------------------------------------------------------------
 # Power workload
 # ---------------------------------------------------------------
 # The power virus of the requirements is the full-rate window of the
