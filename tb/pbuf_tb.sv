@@ -2086,6 +2086,57 @@ module pbuf_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Test 13: page_budget
+  // ---------------------------------------------------------------
+
+  // A 128-byte packet holds one transmit page for the page take, the
+  // block's overhead, the round trip, 4 cycles of fill and 4 of read-out,
+  // so 128 - RX_PAGE_CAP pages carry four beats each per life. The
+  // overhead runs from 3 cycles, the read slot's 7 less the R beats that
+  // the fill already counts, to 16. Where the pages allow more than full
+  // rate the trackers set the rate, and the floor is the bench's 99%.
+  function automatic real page_budget_pct(int trip, int cap, int overhead);
+    real pct = 100.0 * 4 * (PAGES - cap) / (1 + overhead + trip + 4 + 4);
+    return (pct > 100.0) ? 100.0 : pct;
+  endfunction
+
+  task automatic test_page_budget();
+    int  trip    = 4 * OUTSTANDING - 8;
+    int  caps[2] = '{96, 111};
+    real rate;
+    real low;
+    real high;
+
+    set_up_entries(4, 4);
+    write_round_trip = trip;
+    read_round_trip  = trip;
+
+    foreach (caps[k]) begin
+      write_register(REG_RX_PAGE_CAP, 64'(caps[k]));
+      drain(2000, $sformatf("receive cap of %0d", caps[k]));
+      fill_receive_cap();
+      capped_transmit(128, 256, rate);
+
+      low  = page_budget_pct(trip, caps[k], 16);
+      high = page_budget_pct(trip, caps[k], 3);
+      if (low == 100.0)
+        low = 99.0;
+      $display("page_budget: transmit rate %0.2f%% on 128-byte packets at a cap of %0d and a %0d-cycle round trip, expected %0.2f to %0.2f",
+               rate, caps[k], trip, low, high);
+      $display("FIGURE tx_rate_cap%0d_128_pct %0.2f", caps[k], rate);
+      if (rate < low || rate > high)
+        fail($sformatf("transmit ran at %0.2f%% on 128-byte packets with %0d pages, expected %0.2f to %0.2f",
+                       rate, PAGES - caps[k], low, high));
+
+      stop_traffic();
+      drain(8000, $sformatf("transmit against a receive cap of %0d", caps[k]));
+    end
+
+    write_register(REG_RX_PAGE_CAP, 64'd48);
+    drain(2000, "receive cap back at 48");
+  endtask
+
+  // ---------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------
 
@@ -2148,6 +2199,7 @@ module pbuf_tb;
       "reset_queue":  test_reset_queue();
       "reset_both":   test_reset_both();
       "backlog":      test_backlog();
+      "page_budget":  test_page_budget();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
