@@ -28,7 +28,8 @@ T32_LEVEL = BUILD=$(T32_FLOW) FINAL_DONE= FLOW_CONFIG=t32/config.mk FLOW_CONFIG_
             IMAGE_NAME=layout_t32
 
 .PHONY: t32-src t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32 \
-        t32-checks t32-power-sources t32-image signoff-t32 t32-own-checks ci-t32-early
+        t32-checks t32-power-sources t32-image signoff-t32 t32-own-checks ci-t32-early t32-page-budget \
+        test-t32-page-budget
 
 # ---------------------------------------------------------------
 # Patched sources
@@ -73,3 +74,32 @@ t32-own-checks: t32-src
 # floorplan and constraint checks on it
 ci-t32-early: t32-place t32-checks
 	signoff run signoff/pbuf_t32.toml --early $(T32_FLOW)/place.def --out $(CI_OUT)/t32_early -j $(CI_THREADS)
+
+# ---------------------------------------------------------------
+# Page budget beside a receive backlog
+# ---------------------------------------------------------------
+# 128-byte transmit packets against a full receive cap of 96 and of 111,
+# at the round trip of 120 cycles. The run is not among the sign-off
+# runs of t32/design.json.
+T32_PAGE_BUDGET := $(T32)/page_budget
+PAGE_BUDGET_FIGURES := tx_rate_cap96_128_pct,tx_rate_cap111_128_pct
+
+page_budget_run = python3 scripts/bench_case.py --design $(T32_DESIGN) --command "$(bench_command)" \
+                  --plusargs "+test=page_budget +seed=11" --figures $(PAGE_BUDGET_FIGURES)
+
+t32-page-budget: t32-src
+	$(page_budget_run) --out $(T32_PAGE_BUDGET)
+
+# Transmit two pages short of its cap must fall below the rate bound at 111
+test-t32-page-budget: t32-src
+	rm -rf $(T32_PAGE_BUDGET)_fault
+	mkdir -p $(T32_PAGE_BUDGET)_fault
+	cp -r $(T32_SRC)/rtl $(T32_PAGE_BUDGET)_fault/
+	cd $(T32_PAGE_BUDGET)_fault && patch -p4 -s < $(CURDIR)/tests/faults/t32_transmit_short_of_cap.patch
+	if $(page_budget_run) --rtl-dir $(T32_PAGE_BUDGET)_fault/rtl --out $(T32_PAGE_BUDGET)_fault/run \
+	        > $(T32_PAGE_BUDGET)_fault/result.txt; then \
+	    cat $(T32_PAGE_BUDGET)_fault/result.txt; \
+	    echo "page_budget accepted transmit two pages short of its cap"; exit 1; \
+	fi
+	cat $(T32_PAGE_BUDGET)_fault/result.txt
+	grep -m1 "ERROR.*transmit ran at" $(T32_PAGE_BUDGET)_fault/run/run.log
