@@ -122,3 +122,9 @@ to_ns   = "workload_end_ns"
 [[fault]]
 patch = "tests/faults/t32_receive_short_of_cap.patch"
 fails = "bench:run/test=backlog,seed=10"
+
+# Transmit two pages short of its cap must fall below the page-budget
+# bound at a receive cap of 111
+[[fault]]
+patch = "tests/faults/t32_transmit_short_of_cap.patch"
+fails = "bench:run/test=page_budget,seed=11"
