@@ -46,10 +46,12 @@ ci-eco1-function: eco1-src
 ci-eco1-four-state: eco1-src
 	python3 scripts/four_state.py --design eco/design.json --command "$(four_state_command)" --out $(CI_OUT)/eco1_four_state
 
-# The derivative pbuf_t32, patched into its own copy
+# The derivative pbuf_t32, patched into its own copy. Its goals are
+# judged at sign-off, since the frozen outline among them needs the
+# final layout.
 ci-t32-function: t32-src
 	mkdir -p $(CI_OUT)
-	signoff run signoff/pbuf_t32.toml --only lock,design,bench,goals --out $(CI_OUT)/t32_function -j $(CI_THREADS)
+	signoff run signoff/pbuf_t32.toml --only lock,design,bench --out $(CI_OUT)/t32_function -j $(CI_THREADS)
 
 ci-t32-four-state: t32-src
 	python3 scripts/four_state.py --design t32/design.json --command "$(four_state_command)" --out $(CI_OUT)/t32_four_state

@@ -29,7 +29,7 @@ T32_LEVEL = BUILD=$(T32_FLOW) FINAL_DONE= FLOW_CONFIG=t32/config.mk FLOW_CONFIG_
 
 .PHONY: t32-src t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32 \
         t32-checks t32-power-sources t32-image t32-views t32-views-update t32-ir-views signoff-t32 t32-own-checks \
-        ci-t32-early t32-page-budget test-t32-page-budget
+        ci-t32-early t32-page-budget test-t32-page-budget t32-check-models
 
 # ---------------------------------------------------------------
 # Patched sources
@@ -50,7 +50,7 @@ $(T32)/src.done: $(T32_KEYS)/src.key
 # Flow stages on the derivative's folder
 # ---------------------------------------------------------------
 t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32-checks \
-t32-power-sources t32-image t32-views: t32-%: t32-src
+t32-power-sources t32-image t32-views t32-check-models: t32-%: t32-src
 	$(MAKE) --no-print-directory $(T32_LEVEL) $*
 
 t32: t32-final
@@ -95,8 +95,9 @@ ci-t32-early: t32-place t32-checks
 # Page budget beside a receive backlog
 # ---------------------------------------------------------------
 # 128-byte transmit packets against a full receive cap of 96 and of 111,
-# at the round trip of 120 cycles. The same run is among the sign-off
-# runs of t32/design.json, and a fault of signoff/pbuf_t32.toml must fail it.
+# at the round trip of 120 cycles. The derivative's backlog run, one of
+# its sign-off runs, ends with the same cases, and a fault of
+# signoff/pbuf_t32.toml must fail it.
 T32_PAGE_BUDGET := $(T32)/page_budget
 PAGE_BUDGET_FIGURES := tx_rate_cap96_128_pct,tx_rate_cap111_128_pct
 

@@ -124,7 +124,7 @@ patch = "tests/faults/t32_receive_short_of_cap.patch"
 fails = "bench:run/test=backlog,seed=10"
 
 # Transmit two pages short of its cap must fall below the page-budget
-# bound at a receive cap of 111
+# bound at a receive cap of 111, which the derivative's backlog run checks
 [[fault]]
 patch = "tests/faults/t32_transmit_short_of_cap.patch"
-fails = "bench:run/test=page_budget,seed=11"
+fails = "bench:run/test=backlog,seed=10"

@@ -74,8 +74,7 @@
       "+test=reset_core +seed=7",
       "+test=reset_queue +seed=8",
       "+test=reset_both +seed=9",
-      "+test=backlog +seed=10",
-      "+test=page_budget +seed=11"
+      "+test=backlog +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2100,14 +2100,13 @@ module pbuf_tb;
     return (pct > 100.0) ? 100.0 : pct;
   endfunction
 
-  task automatic test_page_budget();
+  task automatic page_budget_cases();
     int  trip    = 4 * OUTSTANDING - 8;
     int  caps[2] = '{96, 111};
     real rate;
     real low;
     real high;
 
-    set_up_entries(4, 4);
     write_round_trip = trip;
     read_round_trip  = trip;
 
@@ -2134,6 +2133,11 @@ module pbuf_tb;
 
     write_register(REG_RX_PAGE_CAP, 64'd48);
     drain(2000, "receive cap back at 48");
+  endtask
+
+  task automatic test_page_budget();
+    set_up_entries(4, 4);
+    page_budget_cases();
   endtask
 
   // ---------------------------------------------------------------
