@@ -29,7 +29,7 @@ T32_LEVEL = BUILD=$(T32_FLOW) FINAL_DONE= FLOW_CONFIG=t32/config.mk FLOW_CONFIG_
 
 .PHONY: t32-src t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32 \
         t32-checks t32-power-sources t32-image t32-views t32-views-update t32-ir-views signoff-t32 t32-own-checks \
-        ci-t32-early t32-page-budget test-t32-page-budget
+        ci-t32-early t32-page-budget test-t32-page-budget t32-check-models
 
 # ---------------------------------------------------------------
 # Patched sources
@@ -50,7 +50,7 @@ $(T32)/src.done: $(T32_KEYS)/src.key
 # Flow stages on the derivative's folder
 # ---------------------------------------------------------------
 t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32-checks \
-t32-power-sources t32-image t32-views: t32-%: t32-src
+t32-power-sources t32-image t32-views t32-check-models: t32-%: t32-src
 	$(MAKE) --no-print-directory $(T32_LEVEL) $*
 
 t32: t32-final
