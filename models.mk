@@ -7,6 +7,10 @@
 MODEL_MODES   := func shift
 MODEL_CORNERS := SS TT FF
 MODEL_THREADS ?= 2
+
+# The derivative sets timer, and the timer then times the inputs' hold
+# tables again (flow/timing_model.tcl)
+MODEL_HOLD_CHECKS ?=
 MODELS        := $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(VIEWS)/pbuf_$(mode)_$(corner).lib))
 
 # Libraries of each corner as sign-off reads them, macros included.
@@ -22,7 +26,7 @@ corner_of = $(word 2,$(subst _, ,$(1)))
 
 # $(call model_session,MODE,CORNER,SCRIPT,LOG): one mode and corner. The
 # later NUM_CORES on the command line wins over the one in ORFS.
-model_session = MODEL_MODE=$(1) $(ORFS) NUM_CORES=$(MODEL_THREADS) \
+model_session = MODEL_MODE=$(1) MODEL_HOLD_CHECKS=$(MODEL_HOLD_CHECKS) $(ORFS) NUM_CORES=$(MODEL_THREADS) \
                 CORNERS=$(2) $(call model_libs,$(2)) run RUN_SCRIPT=$(CURDIR)/$(3) \
                 RUN_LOG_NAME_STEM=$(4) > $(LOGS)/$(4).log 2>&1
 
@@ -31,7 +35,7 @@ model_session = MODEL_MODE=$(1) $(ORFS) NUM_CORES=$(MODEL_THREADS) \
 # ---------------------------------------------------------------
 lib: $(MODELS)
 
-$(VIEWS)/pbuf_%.lib: $(FINAL_DONE) flow/timing_model.tcl $(SDC_FILES) flow/load_hook.tcl spef
+$(VIEWS)/pbuf_%.lib: $(FINAL_DONE) flow/timing_model.tcl scripts/model_checks.py $(SDC_FILES) flow/load_hook.tcl spef
 	mkdir -p $(LOGS) $(VIEWS)
 	$(call model_session,$(call mode_of,$*),$(call corner_of,$*),flow/timing_model.tcl,model_$*) \
 	    || { tail -20 $(LOGS)/model_$*.log; exit 1; }
