@@ -25,7 +25,8 @@ T32_LEVEL = BUILD=$(T32_FLOW) FINAL_DONE= FLOW_CONFIG=t32/config.mk FLOW_CONFIG_
             RTL_FILES="$(T32_RTL)" SIGNOFF_CONFIG=signoff/pbuf_t32.toml SIGNOFF_OUT=build/signoff/pbuf_t32 \
             FOUR_STATE_DESIGN=$(T32_DESIGN) POWER_SOURCES=t32/power_sources.toml \
             IR_LIMITS=signoff/pbuf_t32.limits.toml OWN_CHECKS="$(T32_OWN_CHECKS)" SDC_LIBERTY=mended \
-            IMAGE_NAME=layout_t32 VIEWS_COMMITTED=views/t32 MANIFEST_FOLDER=$(T32_FLOW)/views
+            IMAGE_NAME=layout_t32 VIEWS_COMMITTED=views/t32 MANIFEST_FOLDER=$(T32_FLOW)/views \
+            MODEL_HOLD_CHECKS=timer
 
 .PHONY: t32-src t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32 \
         t32-checks t32-power-sources t32-image t32-views t32-views-update t32-ir-views signoff-t32 t32-own-checks \
