@@ -88,3 +88,41 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------
+# Core reset in the high phase of clk
+# ---------------------------------------------------------------
+# rst_n is asserted in the high phase of clk while a table request waits
+# in the first entry of the receive lookup queue, where mutant 12 of the
+# sign-off draw loads half a cycle early.
+RESET_EDGE_OUT   := $(CI_OUT)/reset_edge
+RESET_EDGE_SEEDS := 1,2,3
+
+.PHONY: reset-edge reset-edge-mutant-12 test-reset-edge
+
+reset-edge:
+	rm -rf $(RESET_EDGE_OUT)/rtl
+	python3 scripts/reset_edge.py --command "$(reset_edge_command)" --seeds $(RESET_EDGE_SEEDS) \
+	    --out $(RESET_EDGE_OUT)/rtl --name rtl
+
+# Passes whether or not the mutant fails, and lists the printed values
+# that differ from the runs on the RTL
+reset-edge-mutant-12: reset-edge
+	rm -rf $(RESET_EDGE_OUT)/mutant_12
+	mkdir -p $(RESET_EDGE_OUT)/mutant_12
+	cp -r rtl $(RESET_EDGE_OUT)/mutant_12/
+	cd $(RESET_EDGE_OUT)/mutant_12 && patch -p1 -s < $(CURDIR)/tests/mutants/mutant_12.patch
+	python3 scripts/reset_edge.py --rtl-dir $(RESET_EDGE_OUT)/mutant_12/rtl --command "$(reset_edge_command)" \
+	    --seeds $(RESET_EDGE_SEEDS) --out $(RESET_EDGE_OUT)/mutant_12/runs --name mutant_12 --expect either \
+	    --compare $(RESET_EDGE_OUT)/rtl
+
+# The bench must fail on RTL whose lookup queue keeps a request through
+# the reset
+test-reset-edge:
+	rm -rf $(RESET_EDGE_OUT)/case
+	mkdir -p $(RESET_EDGE_OUT)/case
+	cp -r rtl $(RESET_EDGE_OUT)/case/
+	cd $(RESET_EDGE_OUT)/case && patch -p1 -s < $(CURDIR)/tests/cases/reset_edge/stale_lookup.patch
+	python3 scripts/reset_edge.py --rtl-dir $(RESET_EDGE_OUT)/case/rtl --command "$(reset_edge_command)" \
+	    --seeds 1 --out $(RESET_EDGE_OUT)/case/runs --name stale_lookup --expect fail
+	grep -m1 "ERROR at" $(RESET_EDGE_OUT)/case/runs/seed1.log
