@@ -126,3 +126,24 @@ test-reset-edge:
 	python3 scripts/reset_edge.py --rtl-dir $(RESET_EDGE_OUT)/case/rtl --command "$(reset_edge_command)" \
 	    --seeds 1 --out $(RESET_EDGE_OUT)/case/runs --name stale_lookup --expect fail
 	grep -m1 "ERROR at" $(RESET_EDGE_OUT)/case/runs/seed1.log
+
+# ---------------------------------------------------------------
+# Mutant 91 unit by unit
+# ---------------------------------------------------------------
+# The equivalence checker gave no answer on the whole design, so the
+# open tools prove the two units that the mutant's stored_start joins.
+FORMAL_91_OUT := $(CI_OUT)/formal_91
+
+.PHONY: formal-mutant-91 test-formal-mutant-91
+
+formal-mutant-91:
+	python3 scripts/mutant_91_units.py --out $(FORMAL_91_OUT)/mutant_91
+
+# Each step must fail on its own deliberate fault
+test-formal-mutant-91:
+	python3 scripts/mutant_91_units.py --out $(FORMAL_91_OUT)/tag_reloaded --name tag_reloaded \
+	    --mutant-patch tests/cases/formal_91/tag_reloaded.patch --expect-fail equiv
+	python3 scripts/mutant_91_units.py --out $(FORMAL_91_OUT)/wrong_start --name wrong_start \
+	    --rtl-patch tests/cases/formal_91/wrong_start.patch --expect-fail axi_rd
+	python3 scripts/mutant_91_units.py --out $(FORMAL_91_OUT)/entry_without_push --name entry_without_push \
+	    --rtl-patch tests/cases/formal_91/entry_without_push.patch --expect-fail tx_dma
