@@ -485,13 +485,18 @@ module pbuf_tb_reset_edge;
   // Values the specification leaves undefined
   // ---------------------------------------------------------------
 
-  // Printed for the edge after the assertion and the two after it, so
-  // that runs on two designs can be compared line by line. None of them
-  // is checked.
+  // Printed at every edge of the reset and the four after its release,
+  // so that runs on two designs can be compared line by line. None of
+  // them is checked.
   task automatic print_undefined(int number);
-    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+    int edge_count = 0;
+    int after      = 0;
+    while (after < 4) begin
       @(posedge clk);
       #1;
+      edge_count++;
+      if (rst_n)
+        after++;
       $display("reset_edge: reset %0d edge %0d, table pins ce %b we %b addr %h, awaddr %h awvalid %b, araddr %h arvalid %b",
                number, edge_count,
                dut.u_xlate.u_low.u_sram.ce_in, dut.u_xlate.u_low.u_sram.we_in,
@@ -505,6 +510,12 @@ module pbuf_tb_reset_edge;
   // ---------------------------------------------------------------
 
   int resets_done;
+
+  function automatic string request_kind(logic write);
+    if (write)
+      return "table write";
+    return "lookup";
+  endfunction
 
   // Waits for an edge after which a request waits in entry 0 of the
   // lookup queue, then asserts rst_n `offset` ps after that edge. An
@@ -558,10 +569,11 @@ module pbuf_tb_reset_edge;
     later_write = dut.u_rx_dma.g_lookup[0].write_q;
     later_index = dut.u_rx_dma.g_lookup[0].index_q;
     $display("reset_edge: reset %0d at %0d ps after the edge, entry 0 held a %s of entry %0d, before the next edge a %s of entry %0d",
-             number, offset, pending_write ? "table write" : "lookup", pending_index,
-             later_write ? "table write" : "lookup", later_index);
+             number, offset, request_kind(pending_write), pending_index, request_kind(later_write), later_index);
 
-    print_undefined(number);
+    fork
+      print_undefined(number);
+    join_none
     #(RESET_LENGTH - $realtime + target);
     step_clear_of_edges();
     rst_n = 1;
