@@ -6,6 +6,7 @@
 EQUIV_BUILD  := build/equiv
 EQUIV_JOB    := tools/equiv_job.yaml
 EQUIV_WALL   := 240
+EQUIV_RSS    := 16
 EQUIV_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
 
 # Slow-corner views as synthesis reads them, the SRAMs last
@@ -45,7 +46,7 @@ define equiv_run
 	    echo "equiv: a read past an end that the reason for golden_x does not cover"; exit 1; fi
 	$(3)
 	sed -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@HINTS@|$$(realpath $(call equiv_hints,$(4)))|" \
-	    -e "s|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|; s|@WALL@|$(EQUIV_WALL)|" \
+	    -e "s|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|; s|@WALL@|$(EQUIV_WALL)|; s|@RSS@|$(EQUIV_RSS)|" \
 	    $(EQUIV_JOB) > $(EQUIV_BUILD)/$(1)/job.yaml
 	cd -P $(EQUIV_BUILD)/$(1); \
 	    status=0; \
