@@ -96,7 +96,7 @@ ci:
 # in the first entry of the receive lookup queue, where mutant 12 of the
 # sign-off draw loads half a cycle early.
 RESET_EDGE_OUT   := $(CI_OUT)/reset_edge
-RESET_EDGE_SEEDS := 1,2,3
+RESET_EDGE_SEEDS := 1,2,3,4,5
 
 .PHONY: reset-edge reset-edge-mutant-12 test-reset-edge
 

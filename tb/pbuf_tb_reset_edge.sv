@@ -365,8 +365,9 @@ module pbuf_tb_reset_edge;
 
   // Table writes to spare entries among 128-byte packets, with transmit
   // lookups beside them, so that receive requests wait in the lookup
-  // queue. Acknowledgements limit table writes alone to about one in
-  // three cycles, too few to queue.
+  // queue. Mostly data packets are sent, because acknowledgements wait
+  // behind transmit packets on ltx and a full acknowledgement queue holds
+  // every later header.
   bit traffic;
   bit feed_descriptors;
   int data_pct;
@@ -517,6 +518,12 @@ module pbuf_tb_reset_edge;
     return "lookup";
   endfunction
 
+  // The last rise of qclk or the next one
+  function automatic bit near_qclk_rise(realtime at);
+    realtime next_rise = qclk_rise + QCLK_PERIOD;
+    return at - qclk_rise < 20 || (next_rise - at < 20 && at - next_rise < 20);
+  endfunction
+
   // Waits for an edge after which a request waits in entry 0 of the
   // lookup queue, then asserts rst_n `offset` ps after that edge. An
   // edge of qclk within 20 ps of the assertion moves it to a later
@@ -542,8 +549,7 @@ module pbuf_tb_reset_edge;
         @(posedge clk);
         #1;
         target = clk_rise + offset;
-        if (dut.u_rx_dma.lq_count != 2'd0 && dut.u_rx_dma.lq_rd == 1'b0
-            && !(target - qclk_rise < 20 || qclk_rise + QCLK_PERIOD - target < 20))
+        if (dut.u_rx_dma.lq_count != 2'd0 && dut.u_rx_dma.lq_rd == 1'b0 && !near_qclk_rise(target))
           found = 1;
       end
     end
@@ -624,13 +630,13 @@ module pbuf_tb_reset_edge;
   endtask
 
   // Assertions spread over the high phase, from 50 ps after the edge to
-  // 21 ps before the fall, with one packet in four or in two among the
-  // table writes
+  // 21 ps before the fall, with 60% or 85% of the link packets data
+  // packets and the rest table writes
   task automatic test_reset_edge();
     int offsets[] = '{50, 100, 150, 200, 250, 300, 350, 400, 450};
     set_up_entries();
     foreach (offsets[n]) begin
-      data_pct         = (n % 2) ? 50 : 25;
+      data_pct         = (n % 2) ? 85 : 60;
       traffic          = 1;
       feed_descriptors = 1;
       wait_cycles(30 + $urandom % 50);
