@@ -461,6 +461,18 @@ module pbuf_tb_reset_edge;
   // the table must not be asked for. lrx_ready rises within 8 cycles.
   localparam int QUIET = 40;
 
+  // qdesc_ready rises within 16 cycles of qclk once a held completion
+  // has been taken
+  task automatic check_qdesc_ready_rise(int number);
+    wait (!held_completion);
+    for (int i = 0; i < 17; i++) begin
+      @(posedge qclk);
+      if (qdesc_ready)
+        return;
+    end
+    fail($sformatf("reset %0d: qdesc_ready did not rise within 16 cycles of qclk after the release", number));
+  endtask
+
   task automatic check_quiet_after_release(int number);
     bit ready_seen = 0;
     for (int i = 1; i <= QUIET; i++) begin
@@ -583,6 +595,9 @@ module pbuf_tb_reset_edge;
     #(RESET_LENGTH - $realtime + target);
     step_clear_of_edges();
     rst_n = 1;
+    fork
+      check_qdesc_ready_rise(number);
+    join_none
     check_quiet_after_release(number);
     wait (!flushing);
     resets_done++;
