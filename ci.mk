@@ -73,7 +73,8 @@ ci-early: ci-flow
 # Each step runs even after a failure, so that one landing shows every
 # miss, and the target fails if any step failed.
 CI_STEPS := ci-function check-four-state test-check-four-state ci-flow equiv ci-early \
-            ci-eco1-function ci-eco1-four-state ci-t32-function ci-t32-four-state ci-t32-early
+            ci-eco1-function ci-eco1-four-state ci-t32-function ci-t32-four-state ci-t32-early \
+            reset-edge-mutant-12 test-reset-edge formal-mutant-91
 
 ci:
 	@passed=0; failed=0; \
