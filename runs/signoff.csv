@@ -127,6 +127,8 @@ pbuf_t32,bench_rx_rate_long_pct,64
 pbuf_t32,bench_rx_rate_pct,100
 pbuf_t32,bench_table_read_pct,50
 pbuf_t32,bench_table_read_run_pct,37.11
+pbuf_t32,bench_tx_rate_cap111_128_pct,50.47
+pbuf_t32,bench_tx_rate_cap96_128_pct,94.81
 pbuf_t32,bench_tx_rate_cap96_pct,47.06
 pbuf_t32,bench_tx_rate_capped_128_pct,100
 pbuf_t32,bench_tx_rate_capped_4096_pct,100
