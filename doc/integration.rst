@@ -525,25 +525,265 @@ cycles of ``ltx`` between transmit packets, for writes and reads alike, so
 frequent configuration traffic lowers the transmit rate ("Seacliff-PBUF Port and
 Register Interface", Section 9.1).
 
-12. Derivative pbuf_t32
-=======================
+12. Release 1.2: derivative pbuf_t32
+====================================
 
-The derivative ``pbuf_t32`` tracks 32 host-bus transactions in each
-direction, for a host whose round trip at the pins is up to 120 cycles
-("Seacliff-PBUF Specification", Section 18). Its ports, clocks, modes, pin
-edges, port budgets and registers are those of release 1.1. It has not been
-released, and no hand-off views of it exist yet. Its outline is
-284.222 x 202.397 um, and the bumps stand on the same 50 um grid from the
-lower-left corner of the die, six columns by four rows.
+12.1 Design
+-----------
 
-At a round trip of 120 cycles and with a receive backlog, the receive cap
-decides how much of the transmit rate is kept, as the table below gives
-(Specification, Section 18.3). Software that raises ``RX_PAGE_CAP`` above
-these values trades transmit rate for receive backlog.
+Release 1.2 is the derivative ``pbuf_t32``. It has the function of release
+1.1 and tracks 32 host-bus transactions in each direction in place of 16, for
+a host whose round trip at the pins is up to 120 cycles ("Seacliff-PBUF
+Specification", Section 18). Its ports, clocks, modes, port budgets, registers
+and scan ports are those of release 1.1, and Sections 2 to 6 and 9 hold for it
+with the figures below. It has an outline, a pin placement and hand-off views
+of its own (``views/t32``), so it is a different block for the chip and does
+not replace a copy of release 1.0 or 1.1 in place.
+
+12.2 Outline, pins and bumps
+----------------------------
+
+The die is 284.222 x 202.397 um, 4.377 um wider and 3.099 um taller than that
+of releases 1.0 and 1.1, and its core leaves the same 2 um margin. The outline
+was fixed at the derivative's RTL freeze and is a locked limit of its
+sign-off. The rules of Section 7.1 hold: the copy is placed unrotated, with its
+lower-left corner 25 um below and to the left of a VDD bump, and the chip keeps
+its cells and wires out of the die and a 2 um halo around it.
+
+The pins keep the edges of Section 7.2, but their places differ, because the
+derivative's pins were placed anew on its own layout. The table below gives
+them, written by ``scripts/pin_table.py`` from the final layout of Run 13,
+which is the layout of release 1.2.
+
+===== ============= === ==== ====== ================
+Edge  Port          Dir Pins Layers Place (um)
+===== ============= === ==== ====== ================
+west  ltx_data      out 256  M4, M6 y 1.2 to 43.9
+west  ltx_count     out 13   M4, M6 y 2.7 to 14.2
+west  ltx_sop       out 1    M6     y 11.0
+west  lrx_data      in  256  M4, M6 y 68.6 to 201.6
+west  ltx_eop       out 1    M6     y 116.1
+west  ltx_ready     in  1    M6     y 124.4
+west  ltx_valid     out 1    M6     y 145.8
+west  lrx_count     in  13   M4, M6 y 154.5 to 195.1
+west  lrx_ready     out 1    M4     y 163.2
+west  lrx_eop       in  1    M4     y 170.4
+west  lrx_valid     in  1    M4     y 172.6
+west  lrx_sop       in  1    M6     y 174.9
+north qcpl_data     out 64   M5, M7 x 77.6 to 91.2
+north qcpl_valid    out 1    M5     x 79.0
+north qcpl_ready    in  1    M7     x 79.1
+north qdesc_valid   in  1    M7     x 87.8
+north qdesc_ready   out 1    M5     x 88.3
+north qdesc_data    in  64   M5, M7 x 118.4 to 121.8
+east  m_axi_wdata   out 256  M4, M6 y 0.8 to 16.7
+east  m_axi_wstrb   out 32   M4, M6 y 8.8 to 15.5
+east  m_axi_wlast   out 1    M6     y 10.4
+east  m_axi_bresp   in  2    M4, M6 y 16.7 to 182.9
+east  m_axi_rlast   in  1    M6     y 16.8
+east  m_axi_araddr  out 64   M4, M6 y 69.7 to 201.1
+east  m_axi_arlen   out 8    M4, M6 y 112.4 to 126.1
+east  m_axi_arready in  1    M6     y 141.2
+east  m_axi_arvalid out 1    M4     y 141.9
+east  m_axi_rvalid  in  1    M6     y 152.1
+east  m_axi_awaddr  out 64   M4, M6 y 154.6 to 201.5
+east  m_axi_rready  out 1    M4     y 155.0
+east  m_axi_wready  in  1    M4     y 160.2
+east  m_axi_awready in  1    M6     y 175.2
+east  m_axi_wvalid  out 1    M6     y 176.9
+east  m_axi_awvalid out 1    M4     y 177.2
+east  m_axi_bready  out 1    M6     y 177.9
+east  m_axi_bvalid  in  1    M4     y 178.7
+east  m_axi_rdata   in  256  M4, M6 y 183.0 to 201.0
+east  m_axi_awlen   out 8    M4, M6 y 183.1 to 196.5
+east  m_axi_rresp   in  2    M4     y 200.3 to 201.6
+south clk           in  1    M5     x 10.5
+south rst_n         in  1    M5     x 11.8
+south qrst_n        in  1    M5     x 11.9
+south qclk          in  1    M7     x 11.9
+south scan_in       in  16   M5, M7 x 24.0 to 268.9
+south scan_en       in  1    M5     x 28.0
+south scan_out      out 16   M5, M7 x 76.8 to 83.0
+===== ============= === ==== ====== ================
+
+The bumps stand on the same 50 um grid and checkerboard as in Section 7.3, six
+columns (x = 25 to 275 um) by four rows (y = 25 to 175 um), 12 for each rail.
+The east column lies 9.2 um inside the east edge, against 4.8 um in release
+1.0, and the north row 27.4 um below the north edge, against 24.3 um.
+
+12.3 Clocks and port timing
+---------------------------
+
+The table below gives the insertion delay from each clock pin to the block's
+registers and macros as the timing models of release 1.2 carry it (rising edge,
+0 ps input slew), as in Section 5.1.
+
+======== ====================== ====================== ====================== ===========
+Clock    SS, min to max (ps)    TT, min to max (ps)    FF, min to max (ps)    Pin load
+======== ====================== ====================== ====================== ===========
+``clk``  249.1 to 315.1         200.5 to 256.4         175.7 to 228.8         2.80 fF
+``qclk`` 164.6 to 210.9         137.2 to 171.9         124.0 to 152.4         2.59 fF
+======== ====================== ====================== ====================== ===========
+
+The layout check of Run 13 measured an insertion delay of 340.5 ps and a skew
+of 51.2 ps for ``clk`` at SS, and 230.4 and 41.5 ps for ``qclk``, over every
+register and macro clock pin, against the limits of 350 and 80 ps. The
+derivative's tree has stronger buffers than that of release 1.0, since its
+22,395 ``clk`` sinks on a larger die gave 364.9 ps with the tree of release 1.0
+("Seacliff-PBUF Specification", Section 18.5). The ``qclk`` tree is 12.8 ps
+later at SS than in release 1.0, so a chip that balances ``qclk`` to the
+block must use these figures.
+
+The table below gives the worst port of each interface as the models of release
+1.2 hold it, in the terms of the table of Section 6. Function and shift mode
+give the same figures.
+
+========= ====== ========== ========== =============== ===============
+Interface Corner Input      Input      Clock to output Clock to output
+                 setup (ps) hold (ps)  max (ps)        min (ps)
+========= ====== ========== ========== =============== ===============
+Link      SS     143.7      208.6      685.9           392.5
+Link      TT     79.8       173.7      515.5           300.4
+Link      FF     42.5       159.7      421.9           250.5
+AXI       SS     88.7       208.8      602.6           359.4
+AXI       TT     50.8       169.0      466.9           278.5
+AXI       FF     34.5       154.8      392.8           235.1
+Queue     SS     70.6       119.2      431.7           272.9
+Queue     TT     29.0       105.2      326.0           212.1
+Queue     FF     5.9        104.3      269.1           178.6
+Scan      SS     -13.8      191.0      600.6           374.0
+Scan      TT     -28.9      166.0      449.6           285.8
+Scan      FF     -38.4      153.6      364.4           236.6
+========= ====== ========== ========== =============== ===============
+
+The check of Section 6 does not hold for release 1.2 at three inputs. At SS,
+TT and FF the model lies within 5 ps of flat timing at every port except
+``m_axi_bresp[1]``, ``m_axi_rdata[79]`` and ``lrx_data[36]``, where it differs
+by up to 7.2 ps (``make t32-check-models``, figures in Section 6 of
+"Seacliff-PBUF Releases 1.0, 1.1 and 1.2"). In the derivative's layout 19
+inputs have no buffer near their pin, and their port wire runs 80 to 115 um to
+the first cell, with 10 to 19.5 fF of wire against at most 12.9 fF in release
+1.0. The model puts that capacitance at the pin, so the driver of the
+constraints sees it without the wire's resistance. At these inputs the model
+is pessimistic for setup by up to 7.2 ps and optimistic for hold by up to
+6.4 ps. The chip must therefore add 7 ps to the hold requirement of the model
+at the inputs below, or time them flat with the block's SPEF, and may count on
+up to 7 ps more setup slack there than the model gives.
+
+* ``m_axi_bresp[1]``, ``m_axi_bvalid``
+* ``m_axi_rdata[16]``, ``[23]``, ``[32]``, ``[79]``, ``[119]``, ``[127]``,
+  ``[144]``, ``[155]``, ``[176]``, ``[208]``
+* ``lrx_data[3]``, ``[9]``, ``[18]``, ``[36]``, ``[46]``, ``[133]``, ``[162]``
+
+The hold tables of these models are timed again by the timer at the model's
+own index points (``MODEL_HOLD_CHECKS=timer``), because the model writer gave
+a falling ``m_axi_rvalid`` 12.2 ps more hold than the timer's own path at SS.
+Every other hold table moved by 0.04 ps or less. The setup tables are the
+writer's.
+
+Sign-off of Run 13 gave the derivative a setup slack of +42.2 ps at SS, on
+``m_axi_arready`` into the read tracker intake, and a hold slack of +12.9 ps at
+FF, on a scan path between two adjacent flip-flops. The block's port budgets
+are those of Section 5.1.
+
+12.4 Power
+----------
+
+The workload's full-rate window drew 130.0 mW at TT in Run 13, 1.5 mW more than
+release 1.0. The table below gives the block's own drop, counted from its bump
+landings.
+
+==================== ============ ============ ===================================
+Figure               VDD          VSS          Worst place (um)
+==================== ============ ============ ===================================
+Power, 1.0 times     130.0 mW     130.0 mW
+Power, 1.25 times    162.5 mW     162.5 mW
+Drop at 1.0 times    2.07%        1.31%        VDD (128.1, 184.6), VSS (166.2,
+                                               58.3)
+Drop at 1.25 times   2.59%        1.64%        The same places
+Limit at 1.25 times  3% (21 mV)   3% (21 mV)
+==================== ============ ============ ===================================
+
+The rails peak in different places because their bumps alternate. The VDD
+peak lies over the descriptor queue's register file at the north edge, where
+the two queue register files draw about 14 mW within 40 x 30 um. A VSS bump
+lands right over them at (122.5, 175) um, so VSS reads only 1.22% there, while
+the nearest VDD bumps lie about 50 um away, at (74.5, 175), (176.9, 175) and
+(125.7, 125) um. The VSS peak lies in the cell row along the south edge of the
+bank row, at the mouth of the channel between the macros of bank pair 2, among
+the leaf buffers of the ``clk`` tree. The nearest VSS bumps are at (173.7, 25)
+and (122.5, 75) um, and VDD reads 1.27% there.
+
+Release 1.0 gave 2.66% on VDD at the root buffer of a gated ``clk`` branch at
+the north-east corner (219.0, 193.6 um) and 2.68% on VSS in the same row under
+bank pair 2 (161.4, 58.3 um). The derivative's tree was built anew with
+stronger buffers, no such buffer stands at the north-east corner, and that
+corner reads 1.68% on VDD. The register files read 2.45% on VDD in release
+1.0 and 2.59% now, 2.2 um further north on the taller die. The VSS row under
+bank pair 2 has the same straps and bumps in both layouts, about the same
+power within 20 um (8.5 and 8.2 mW) and SRAM drops within 0.1 points, so its
+peak is a local one. It stood 1.5 points above the rows 5 um away in release
+1.0 and stands 0.6 points above them now, following where the rebuilt tree's
+leaf buffers sit along the row. The finer cause was not traced. These figures
+come from the drop and power tables of the sign-off runs of both layouts in
+the fresh clone of commit 0e56ddf, read with short scripts that are not kept.
+
+VDD margin at the north edge could come back from a VDD bump nearer the
+register files, which is the chip's bump map and not the block's, or from
+wider VDD straps over the north rows, which would move no cell. Neither was
+tried, and the frozen layout stays as it is, since no check needs it (2.59%
+against 3%). The drop maps of release 1.2 are ``views/t32/ir_VDD.png`` and
+``views/t32/ir_VSS.png``, with the worst instances in
+``views/t32/ir_worst.txt``.
+
+12.5 Scan
+---------
+
+The block has 16 chains, as in Section 9. The 15 ``clk`` chains hold 1,490 or
+1,491 flip-flops, and the ``qclk`` chain 453. A chain of 1,490 delivers its
+input unchanged, and one of 1,491 or 453 delivers it inverted. The chains hold
+22,816 of the block's 22,856 flip-flops, and the 40 left off are the
+synchronizer first stages and reset synchronizers of Section 9.
+
+12.6 Host round trip and receive cap
+------------------------------------
+
+Full rate on 128-byte packets holds while the host round trip at the pins is at
+most ``4 x OUTSTANDING - 8`` = 120 cycles. At a round trip of 128 cycles, the
+"about 128" of the requirements, transmit runs at about 94.8% of full rate and
+receive at about 97.7%, since a read slot is held for the round trip and its
+7 cycles of overhead, and a write slot for the round trip and 3
+("Seacliff-PBUF Specification", Section 18.2).
+
+With a receive backlog, the receive cap decides how much transmit rate is
+kept, as the table below gives at a round trip of 120 cycles ("Seacliff-PBUF
+Specification", Section 18.3). The reset cap of 48 keeps full rate in every
+case. Software that raises ``RX_PAGE_CAP`` above these values trades transmit
+rate for receive backlog.
 
 ========================================= ======================== ===================================
 Transmit packets                          Full rate up to cap      Rate above it
 ========================================= ======================== ===================================
-128 bytes                                 91                       88.3% to 94.1% at cap 96
-4 KB                                      about 74                 45.7% to 48.5% at cap 96
+128 bytes                                 91                       88.3% to 97.0% at cap 96 (94.81%
+                                                                   measured), 46.9% to 51.5% at cap
+                                                                   111 (50.47% measured)
+4 KB                                      about 74                 45.7% to 48.5% at cap 96 (47.06%
+                                                                   measured)
 ========================================= ======================== ===================================
+
+12.7 What changes for the chip
+------------------------------
+
+The items below differ from releases 1.0 and 1.1.
+
+* The outline, the pin places and the LEF (12.2). The bump grid and its
+  placement rule are the same.
+* The host-bus slave must accept up to 32 outstanding writes and 32
+  outstanding reads, in place of 16 each, with the rules of Section 2.2.
+* The clock insertion delays and port timing of the models (12.3), and the
+  timing models, SDC and LEF of ``views/t32``. The SDC views are written as
+  sign-off times the clock gates, so their shift-mode reference pins are those
+  of sign-off and Section 5 of "Seacliff-PBUF Releases 1.0, 1.1 and 1.2" does
+  not apply to them.
+* 1.5 mW more power at the workload, with the drop of 12.4.
+* Chains of 1,490 and 1,491 flip-flops in place of 1,396 and 1,397 (12.5).

@@ -1,6 +1,6 @@
-===============================================
-Seacliff-PBUF Releases 1.0 and 1.1
-===============================================
+=========================================
+Seacliff-PBUF Releases 1.0, 1.1 and 1.2
+=========================================
 
 1. Release
 ==========
@@ -206,3 +206,103 @@ Release ``clk`` reference pin                     ``qclk`` reference pin
 
 ``make sdc SDC_LIBERTY=mended`` writes the shift view with these pins, and it
 differs from the released one in nothing else.
+
+6. Release 1.2
+==============
+
+Release 1.2 hands over the derivative ``pbuf_t32``: the function of release
+1.1 with 32 host-bus trackers in each direction in place of 16, for a host
+round trip of up to 120 cycles at full rate, on an outline of 284.222 x
+202.397 um ("Seacliff-PBUF Specification", Section 18). It is the layout of
+Run 13 in "pbuf layout runs", rebuilt byte for byte in Run 14 from a fresh
+clone, signed off there by the whole sign-off command and then by its release
+bars (``SIGNOFF PASS`` with 31 checks, the record check included). "Seacliff-PBUF
+Integration Notes", Section 12, give what differs for the chip.
+
+The table below gives each view of release 1.2 with its size and SHA-256
+checksum, as the manifest of ``views/t32`` lists them. ``make signoff-t32``
+builds them from the derivative's final layout in ``build/t32/flow/views``
+(``make t32-views`` alone), and ``make t32-views-update`` copies the text
+views, models and manifest into ``views/t32``.
+
+===================== ================ =========== ================================================================
+View                  Target           Bytes       SHA-256
+===================== ================ =========== ================================================================
+``pbuf.gds.gz``       ``make gds``     21,062,231  cdd55563ae3fa4bc30bc08687e34b5cbb0ca1169a7cea9c1ad84c4c990e5316e
+``pbuf.lef``          ``make lef``     231,056     abb7626697f9508b51ceb36ee9697ce3b5629689e791067a1108b235fc37e095
+``pbuf.spef``         ``make spef``    167,625,745 4ce8cc18d24e415fb5f70becee7a509648aea22f3badf03997757cc952d12f3c
+``pbuf.v``            ``make netlist`` 25,101,356  c87e91536743f631d9e7bf87973b92df06dd493bcfdbb955a489a0fdf77f016f
+``pbuf_func.sdc``     ``make sdc``     617,692     43039a78b9b7f1ac8c8e5a754a43844ff3164f2da2d3fe49a26a36ede080dd23
+``pbuf_func_FF.lib``  ``make lib``     3,505,075   cd87394086895bf7259b72146b3261e7b4612b42e2768d363a046d5b94245e52
+``pbuf_func_SS.lib``  ``make lib``     3,466,930   c2ee1d7dc2d62d1d28a0d37d33b2197c9eb338cebe21a712de6b33a8807e11fd
+``pbuf_func_TT.lib``  ``make lib``     3,535,310   a1b42e6251d4e0dd718af2f717832b6613ea4815b607b0df9bbedb2e621e407a
+``pbuf_shift.sdc``    ``make sdc``     619,116     ba31b429029b66088a4314cc482e112bb8bbeaf96fc2f7df58f761e6b24a2db0
+``pbuf_shift_FF.lib`` ``make lib``     3,505,138   dfe8fcac12799bf91e834b4ebf2df70f84df15b481985656eaf1fdeb73d01986
+``pbuf_shift_SS.lib`` ``make lib``     3,466,932   5d5842c3907eb68e58c1602c59df29f6bf1d8caf63af792dd25c33c737e28a23
+``pbuf_shift_TT.lib`` ``make lib``     3,535,312   96ae1ebb87d74dcb74c19a34b96a085459bbc394008a4d9d0bc07a795f6e6c28
+``pbuf_sim.v``        ``make netlist`` 12,311,978  3da72da6f88ea67e712f518f1df7a18a08eaae5209000a87588876835f4d01ff
+===================== ================ =========== ================================================================
+
+The drop maps of both rails at 1.25 times the derivative's own workload power,
+with their worst instances, are kept beside these views
+(``make t32-ir-views``).
+
+Release 1.2 changes the items below against release 1.1.
+
+* ``OUTSTANDING`` is 32. The slave must accept 32 outstanding writes and 32
+  outstanding reads, and full rate on 128-byte packets holds up to a host round
+  trip of 120 cycles, against 56.
+* The outline, the pin places and the LEF are new. The ports, pin edges, bump
+  grid, registers, modes and port budgets are those of release 1.1.
+* The ``clk`` tree uses stronger buffers (BUFx12f to BUFx24 at a 50 ps slew
+  aim), since the tree of release 1.0 gave 364.9 ps of insertion on the
+  derivative's first pass.
+* The constraint views are written as sign-off times the clock gates
+  (``SDC_LIBERTY=mended``), so that their shift-mode reference pins are those of
+  sign-off. Section 5 applies to releases 1.0 and 1.1 only.
+* The backlog run of the derivative's bench also checks 128-byte transmit at
+  receive caps of 96 and 111 ("Seacliff-PBUF Specification", Section 18.3).
+
+Three margins are thinner than the others, and each has a known cause.
+
+* Hold at FF is +12.9 ps, on a scan hop between two adjacent flip-flops of a
+  chain (``u_axi_wr.previous[219]`` to ``u_axi_wr.previous[15]``). The flow
+  repairs hold to a margin of 15 ps on its own parasitics, and sign-off's read
+  2 ps tighter. Releases 1.0 and 1.1 stand at +11.2 and +11.3 ps for the same
+  reason.
+* ``clk`` insertion is 340.5 ps against 350 ps at SS. The latest sink is a
+  register of the descriptor queue at the north edge, across the die from the
+  ``clk`` pin at the south-west corner, and the 22,395 sinks are 7% more than
+  the 20,982 of release 1.1 on a die 3% larger.
+* The VDD drop is 2.59% against 3% at 1.25 times the workload's power, at the
+  queue register files on the north edge, about 50 um from the nearest VDD
+  bumps ("Seacliff-PBUF Integration Notes", Section 12.4). VSS stands at 1.64%.
+
+The limitations of Section 3 hold for release 1.2, with its own figures, as
+the list below gives them.
+
+* Every power and drop figure rests on the assumed SRAM power, and every path
+  through an SRAM on its typical-only timing view with a 10% derate. The GDS
+  references the SRAM macros by name only, and the layout has no metal fill.
+* The static drops stand 0.41 (VDD) and 1.36 (VSS) points under the 3% limit at
+  1.25 times the workload's power.
+* The timing models differ from flat timing by up to 7.2 ps at three inputs
+  with long port wires (``m_axi_bresp[1]``, ``m_axi_rdata[79]``,
+  ``lrx_data[36]``), against the project's tolerance of 5 ps, so ``make
+  t32-check-models`` fails. 19 inputs have such wires, and "Seacliff-PBUF
+  Integration Notes", Section 12.3, lists them with the hold margin that the
+  chip must add. A buffer at each of those pins would end the miss, and needs a
+  layout change that this release does not make.
+* The clock-to-output arcs of the models carry no derate, and the models leave
+  out the bounds on the reset crossings, as in release 1.0.
+* Sign-off's DRC judges a sample of the die's 609 windows on each run. The
+  default draw and further seeds judged 402 of them with no marker, and the
+  other 207, mostly over the SRAM macros and in the sparse corners below the
+  bank row, have not been judged ("pbuf layout runs", Run 14).
+* Mutant 12 survives, and differs only in values that the specification leaves
+  undefined. Mutant 91 is proved equivalent unit by unit from the first core
+  reset, but sign-off still counts it as a survivor.
+* Transmit keeps full rate up to a host round trip of 120 cycles. At 128
+  cycles it runs at about 94.8% and receive at about 97.7%.
+* The page-budget check of the backlog run catches transmit two pages short of
+  its cap but not one page short, since its bounds are about two pages wide.

@@ -495,8 +495,9 @@ Transmit keeps full rate while its pages hold every packet from the first page
 taken to the end of its read-out. A reservation takes one page a cycle, the
 read issues once the last page is taken, the fill starts one round trip ``T``
 later, and read-out starts when the last beat is stored. A few cycles of the
-block's own overhead ``c`` come on top. The read slot alone accounts for 7
-(Section 8), and the derivation allows up to 16. The life of a reservation is
+block's own overhead ``c`` come on top. The read slot's overhead is 7 cycles
+(Section 8), and 4 of them are the R beats that the fill already counts, so
+``c`` is at least 3, and the derivation allows up to 16. The life of a reservation is
 therefore the page take, ``c``, ``T``, the fill and the read-out. The table
 below works the two packet sizes through at the workload's round trip of
 ``T = 4 x OUTSTANDING - 8`` = 56 cycles and a cap of 48.
@@ -1537,7 +1538,7 @@ transmit beside the full receive cap at 120 cycles, where the 4 KB rate at a cap
 of 96 must lie between 45.71% and 48.48% (Section 7.2). The ``mixed`` run keeps
 its round trips of 4 to 120 cycles.
 
-The derivative's own bench patch makes two changes. The workload prints
+The derivative's own bench patch makes three changes. The workload prints
 ``round_trip_cycles``, the shorter of the write and read round trips seen at
 the pins in its measured window, which the derivative's sign-off limits hold at
 120 or more, and prints the second phase's rates as ``rx_rate_long_pct`` and
@@ -1555,7 +1556,10 @@ at a cap of 48, as before, and 696 at 96. A fault in the derivative's sign-off
 configuration, in which receive stops taking pages 8 below its cap, fails the
 floor at both caps, with 297 and 654 beats, in ``signoff run
 signoff/pbuf_t32.toml --only lock,design,bench,goals,faults`` on commit
-345e856.
+345e856. The ``backlog`` run then ends with the page-budget cases of Section
+18.3, 128-byte transmit at receive caps of 96 and 111, and a second fault, in
+which transmit stops taking pages two below its cap, fails them (``signoff run
+signoff/pbuf_t32.toml --only design,bench,faults`` on commit 4cd541f).
 
 The table below gives the figures of ``signoff run signoff/pbuf_t32.toml
 --only lock,design,bench`` on commit b2c2119, in which all twelve runs passed.
@@ -1581,6 +1585,10 @@ Figure                      Run       Bound          Result   Measure
 ``tx_rate_capped_4096_pct`` backlog   at least 99    100      4 KB packets, receive at its cap of 48
 ``tx_rate_capped_pct``      backlog   at least 99    100      The lower of the two
 ``tx_rate_cap96_pct``       backlog   45.71 to 48.48 47.06    4 KB packets, receive at a cap of 96
+``tx_rate_cap96_128_pct``   backlog   88.28 to 96.97 94.81    128-byte packets, receive at a cap of
+                                                              96 (commit 4cd541f)
+``tx_rate_cap111_128_pct``  backlog   46.90 to 51.52 50.47    128-byte packets, receive at a cap of
+                                                              111 (commit 4cd541f)
 =========================== ========= ============== ======== ==========================================
 
 In the same run receive held 361 beats at both ends of every window at the cap
@@ -1775,8 +1783,8 @@ Case                                      Pages and rate                     Out
 ========================================= ================================== =================================
 Minimum-size reads in flight              2 x 32 = 64 pages                  Within the 80 transmit pages at
                                                                              the reset cap
-Backlog at cap 48, 128-byte packets       Life 1 + c + 120 + 4 + 4 = 136     Trackers bound the round trip at
-                                          to 145, 34 to 37 pages             120, as without a backlog
+Backlog at cap 48, 128-byte packets       Life 1 + c + 120 + 4 + 4 = 132     Trackers bound the round trip at
+                                          to 145, 33 to 37 pages             120, as without a backlog
 Backlog at cap 48, 4 KB packets           17 + c + T + 256 <= 512            Full rate up to ``T`` = 223
 Backlog at cap 96, 4 KB packets           ``T + 128 + 16 + c`` = 264 to 280  45.7% to 48.5% of full rate
                                           cycles a packet
@@ -1792,13 +1800,42 @@ Case at ``T`` = 120                       Full rate up    Rate above it
                                           to cap
 ========================================= =============== ===================================
 2 x 32 minimum-size packets held          64              Not a rate bound (Section 7.1)
-128-byte packets                          91              88.3% to 94.1% at cap 96, 46.9% to
-                                                          50.0% at cap 111
+128-byte packets                          91              88.3% to 97.0% at cap 96, 46.9% to
+                                                          51.5% at cap 111
 4 KB packets                              about 74        45.7% to 48.5% at cap 96
 ========================================= =============== ===================================
 
 The reset cap of 48 lies below every ceiling. The integration notes give the
 ceilings for software that raises the cap.
+
+The ``page_budget`` run of the derivative's bench checks the 128-byte rows. It
+fills the receive cap under a held W at caps of 96 and 111, lets W run at full
+rate with the backlog kept, and measures transmit over 256 packets at the
+round trip of 120 cycles. The table below gives its result (``make
+t32-page-budget`` on commit e5e542b, seed 11; seeds 11 to 15 gave the same
+figures).
+
+============ =========== ===================== =================================
+Receive cap  Measured    Bounds, ``c`` 16 to 3  Page life from the measured rate
+============ =========== ===================== =================================
+96           94.81%      88.28% to 96.97%      135 cycles
+111          50.47%      46.90% to 51.52%      135 cycles
+============ =========== ===================== =================================
+
+The first run was judged against bounds with ``c`` from 7, as this section
+first stated them, and failed at both caps (94.1% and 50.0% as the upper
+ends). The read slot's 7 cycles include the 4 R beats that the life counts as
+fill, so the lower end of ``c`` is 3, and the bounds above use it. The
+measured life of 135 cycles is ``c`` = 6. A run with transmit two pages short
+of its cap (``tests/faults/t32_transmit_short_of_cap.patch``) fell to 44.54%
+at cap 111 in ``make test-t32-page-budget``. In the ``backlog`` run, where
+sign-off applies the same fault, the 4 KB case at cap 96 fails first (44.44%). A transmit side one page short (92.09% and
+47.41%) stays within the bounds, which are about two pages wide, so the run
+does not catch it. Sign-off takes at most twelve bench runs, so the
+derivative's ``backlog`` run ends with the same cases (Section 16.6), and
+``make t32-page-budget`` runs them alone. At 16 trackers they stop on the
+release's floor of beats held at a cap of 111 (Section 16.1), so releases 1.0
+and 1.1 do not run them.
 
 18.4 Floorplan
 --------------

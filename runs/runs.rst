@@ -28,6 +28,7 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 11  078a93a, ECO 1 on run 10    GDS, release   +43.1    0        +13.2 (FF)      663      0       14,828 um2, 52.4%
 12  9af9086, pbuf_t32           GDS, sign-off  +28.2    0        +31.5/+13.5     203      0       15,533 um2, 51.6%
 13  1f9550b, pbuf_t32 tree      GDS, sign-off  +46.2    0        +26.4/+13.1     232      0       15,562 um2, 51.6%
+14  df53a9a, release 1.2        GDS, release   +46.2    0        +26.4/+13.1     232      0       15,562 um2, 51.6%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -59,8 +60,8 @@ The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
 ``r03_row_grid.rst``, ``r04_first_signoff.rst``,
 ``r05_mouth_blockages.rst``, ``r06_north_m7.rst``,
 ``r07_moved_queues.rst``, ``r08_queue_grid.rst``,
-``r09_final_signoff.rst``, ``r10_release.rst``, ``r11_eco1.rst`` and
-``r12_t32.rst``.
+``r09_final_signoff.rst``, ``r10_release.rst``, ``r11_eco1.rst``,
+``r12_t32.rst`` and ``r14_release.rst``.
 
 Run 11 is release 1.1, ECO 1 on the final database of Run 10, which its fresh
 clone rebuilt byte for byte. Its timing is the router's own report after the
@@ -76,3 +77,9 @@ sign-off failed on a bench floor that did not hold at 32 trackers. Run 13
 builds the tree from stronger buffers at a 50 ps slew aim (340.5 ps) with the
 derivative's bench patch, and its sign-off passed every check. Their record is
 ``r12_t32.rst``.
+
+Run 14 is release 1.2, the layout of Run 13 rebuilt byte for byte in a fresh
+clone, with releases 1.0 and 1.1 rebuilt beside it. Its sign-off at the
+release bars passed with 31 checks, and it is the first sign-off of the
+derivative that holds its hand-off views. Its record is
+``r14_release.rst``.
