@@ -210,10 +210,10 @@ differs from the released one in nothing else.
 6. Release 1.2
 ==============
 
-Release 1.2 hands over the derivative ``pbuf_t32``: the function of release
-1.1 with 32 host-bus trackers in each direction in place of 16, for a host
-round trip of up to 120 cycles at full rate, on an outline of 284.222 x
-202.397 um ("Seacliff-PBUF Specification", Section 18). It is the layout of
+Release 1.2, commit 4e8d11c, hands over the derivative ``pbuf_t32``: the
+function of release 1.1 with 32 host-bus trackers in each direction in place
+of 16, for a host round trip of up to 120 cycles at full rate, on an outline of
+284.222 x 202.397 um ("Seacliff-PBUF Specification", Section 18). It is the layout of
 Run 13 in "pbuf layout runs", rebuilt byte for byte in Run 14 from a fresh
 clone, signed off there by the whole sign-off command and then by its release
 bars (``SIGNOFF PASS`` with 31 checks, the record check included). "Seacliff-PBUF
@@ -266,10 +266,11 @@ Release 1.2 changes the items below against release 1.1.
 Three margins are thinner than the others, and each has a known cause.
 
 * Hold at FF is +12.9 ps, on a scan hop between two adjacent flip-flops of a
-  chain (``u_axi_wr.previous[219]`` to ``u_axi_wr.previous[15]``). The flow
-  repairs hold to a margin of 15 ps on its own parasitics, and sign-off's read
-  2 ps tighter. Releases 1.0 and 1.1 stand at +11.2 and +11.3 ps for the same
-  reason.
+  chain (``u_axi_wr.previous[219]`` to ``u_axi_wr.previous[15]``), where the
+  wire is short and nothing but the hold buffers delays the data. The flow's
+  hold repair aims at 15 ps and ended at +13.1 ps on its own parasitics, and
+  sign-off reads +12.9 ps. Releases 1.0 and 1.1 stand at +11.2 and +11.3 ps on
+  scan hops too.
 * ``clk`` insertion is 340.5 ps against 350 ps at SS. The latest sink is a
   register of the descriptor queue at the north edge, across the die from the
   ``clk`` pin at the south-west corner, and the 22,395 sinks are 7% more than
