@@ -297,8 +297,8 @@ the list below gives them.
 * The clock-to-output arcs of the models carry no derate, and the models leave
   out the bounds on the reset crossings, as in release 1.0.
 * Sign-off's DRC judges a sample of the die's 609 windows on each run. The
-  default draw and further seeds judged 402 of them with no marker, and the
-  other 207, mostly over the SRAM macros and in the sparse corners below the
+  default draw and further seeds judged 411 of them with no marker, and the
+  other 198, mostly over the SRAM macros and in the sparse corners below the
   bank row, have not been judged ("pbuf layout runs", Run 14).
 * Mutant 12 survives, and differs only in values that the specification leaves
   undefined. Mutant 91 is proved equivalent unit by unit from the first core

@@ -140,15 +140,22 @@ seed 13      0        122     7      377
 seed 15      0        122     11     388
 seed 16      0        122     8      396
 seed 17      0        122     6      402
+seed 18      0        122     5      407
+seed 19      0        122     4      411
 ============ ======== ======= ====== =========
 
 Every run found no marker outside the rules that stock blocks break. After
-14 runs 402 of the 609 windows have been judged, and 207 have not
-(``r14_drc_windows.txt``). Each further seed added fewer new windows, 6 to 12
-for the last six. The windows not reached lie mostly over the bank row's
-SRAM macros (rows 6 to 13), over the two table macros in the north-east, and in
-the sparse south-west and south-east corners below the bank row. The draws
-came up far more often in the dense logic between and above the macros.
+16 runs 411 of the 609 windows have been judged, and 198 have not
+(``r14_drc_windows.txt``). Each further seed added fewer new windows, 4 to 11
+for the last six. Of the windows not reached, 84 lie over the bank row's eight
+SRAMs (rows 6 to 14), 14 over the two table SRAMs in the north-east and 3 over
+the queue register files. The other 97 hold fill and few logic cells: the
+south-west and south-east corners below the bank row, the west and east edges,
+and the channels beside the first and last bank pairs. In the 20 draws seen, a
+window over a macro or with fewer than 60 logic cells came up in about 2% to 3%
+of draws, and one with 300 or more logic cells in about 45%, so judging the
+rest this way, some 30 further runs for half of them by that rate, is left
+open.
 
 5. Bench and mutants
 ====================
@@ -183,7 +190,7 @@ stay open.
 * The derivative's models miss flat timing by up to 7.16 ps at three inputs
   (Section 3), so its own check fails and ``make signoff-t32`` exits with an
   error.
-* 207 of the 609 DRC windows have not been judged (Section 4).
+* 198 of the 609 DRC windows have not been judged (Section 4).
 * Sign-off counts mutants 12 and 91 as survivors (Section 5).
 * The drops stand 0.41 (VDD) and 1.36 (VSS) points under the 3% limit at 1.25
   times the workload's power, and rest on the assumed SRAM power.
