@@ -153,14 +153,49 @@ $(BUILD)/drt.done: $(KEYS)/drt.key $(BUILD)/grt.done
 	touch $@
 
 # ---------------------------------------------------------------
+# Buffers at long input wires, on the routed database
+# ---------------------------------------------------------------
+# A level that sets PIN_BUFFER_UM gives every input whose nearest load
+# lies further from its pin a PIN_BUFFER_CELL beside the pin
+# (flow/pin_buffers.tcl); the final stage then takes that database.
+# Other levels go from the detailed route to the final stage.
+PIN_BUFFER_UM   ?=
+PIN_BUFFER_CELL ?= BUFx4_ASAP7_75t_L
+ifneq ($(PIN_BUFFER_UM),)
+ROUTED_KEY  := $(KEYS)/pinbuf.key
+ROUTED_DONE := $(BUILD)/pinbuf.done
+else
+ROUTED_KEY  := $(KEYS)/drt.key
+ROUTED_DONE := $(BUILD)/drt.done
+endif
+
+.PHONY: pinbuf
+pinbuf: $(BUILD)/pinbuf.done
+
+$(KEYS)/pinbuf.key: $(KEYS)/drt.key FORCE
+	@$(call update_key,$@,$(KEYS)/drt.key flow/pin_buffers.tcl,$(PIN_BUFFER_UM) $(PIN_BUFFER_CELL))
+
+$(BUILD)/pinbuf.done: $(KEYS)/pinbuf.key $(BUILD)/drt.done
+	test -n "$(PIN_BUFFER_UM)"
+	rm -f $(ORFS_RESULTS)/6_*
+	cp $(BUILD)/route.odb $(ORFS_RESULTS)/5_pinbuf_start.odb
+	PIN_BUFFER_START=5_pinbuf_start PIN_BUFFER_UM=$(PIN_BUFFER_UM) PIN_BUFFER_CELL=$(PIN_BUFFER_CELL) \
+	    PIN_BUFFER_REPORT=$(CURDIR)/$(BUILD)/pin_buffers.txt \
+	    $(call pnr_script,flow/pin_buffers.tcl,pin_buffers) || { tail -20 $(LOGS)/pin_buffers.log; exit 1; }
+	grep "Number of violations" $(LOGS)/pin_buffers.log | tail -1
+	tail -1 $(BUILD)/pin_buffers.txt
+	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/pinbuf.odb
+	touch $@
+
+# ---------------------------------------------------------------
 # Final database, DEF, netlist, SPEF and merged GDS
 # ---------------------------------------------------------------
 final: $(BUILD)/final.done
 
-$(KEYS)/final.key: $(KEYS)/drt.key FORCE
-	@$(call update_key,$@,$(KEYS)/drt.key,)
+$(KEYS)/final.key: $(ROUTED_KEY) FORCE
+	@$(call update_key,$@,$(ROUTED_KEY),)
 
-$(BUILD)/final.done: $(KEYS)/final.key $(BUILD)/drt.done
+$(BUILD)/final.done: $(KEYS)/final.key $(ROUTED_DONE)
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS) do-finish > $(LOGS)/orfs_final.log 2>&1
 	$(ORFS) do-gds > $(LOGS)/orfs_gds.log 2>&1

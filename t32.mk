@@ -21,14 +21,23 @@ T32_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 T32_OWN_CHECKS := check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state check-models worst-paths
 
+# Inputs whose nearest load lies over 50 um from the pin get a buffer
+# beside it on the routed database (flow/pin_buffers.tcl). The placer
+# had left 22 inputs 66 to 114 um from their first cell, where the
+# block model missed flat timing by up to 7.2 ps. Of the rest, three
+# have their first cell 24 to 39 um away and the others within 7 um;
+# one of the three, m_axi_awready, starts the worst setup path, and a
+# buffer there cost it 4.8 ps (a trial at 20 um).
+T32_PIN_BUFFER_UM := 50
+
 T32_LEVEL = BUILD=$(T32_FLOW) FINAL_DONE= FLOW_CONFIG=t32/config.mk FLOW_CONFIG_FILES="flow/config.mk t32/config.mk" \
             RTL_FILES="$(T32_RTL)" SIGNOFF_CONFIG=signoff/pbuf_t32.toml SIGNOFF_OUT=build/signoff/pbuf_t32 \
             FOUR_STATE_DESIGN=$(T32_DESIGN) POWER_SOURCES=t32/power_sources.toml \
             IR_LIMITS=signoff/pbuf_t32.limits.toml OWN_CHECKS="$(T32_OWN_CHECKS)" SDC_LIBERTY=mended \
             IMAGE_NAME=layout_t32 VIEWS_COMMITTED=views/t32 MANIFEST_FOLDER=$(T32_FLOW)/views \
-            MODEL_HOLD_CHECKS=timer
+            MODEL_HOLD_CHECKS=timer PIN_BUFFER_UM=$(T32_PIN_BUFFER_UM)
 
-.PHONY: t32-src t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32 \
+.PHONY: t32-src t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-pinbuf t32-final t32 \
         t32-checks t32-power-sources t32-image t32-views t32-views-update t32-ir-views signoff-t32 t32-own-checks \
         ci-t32-early t32-page-budget test-t32-page-budget t32-check-models
 
@@ -50,7 +59,7 @@ $(T32)/src.done: $(T32_KEYS)/src.key
 # ---------------------------------------------------------------
 # Flow stages on the derivative's folder
 # ---------------------------------------------------------------
-t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-final t32-checks \
+t32-synth t32-floorplan t32-place t32-groute t32-ir t32-cts t32-grt t32-drt t32-pinbuf t32-final t32-checks \
 t32-power-sources t32-image t32-views t32-check-models: t32-%: t32-src
 	$(MAKE) --no-print-directory $(T32_LEVEL) $*
 
