@@ -130,3 +130,14 @@ test-t32-page-budget: t32-src
 	fi
 	cat $(T32_PAGE_BUDGET)_fault/result.txt
 	grep -m1 "ERROR.*transmit ran at" $(T32_PAGE_BUDGET)_fault/run/run.log
+
+# ---------------------------------------------------------------
+# DRC windows that the pin-buffer stage changed
+# ---------------------------------------------------------------
+# The windows of the final layout where a buffer was added or a wire of
+# a buffered input runs anew, on the even window grid of sign-off's DRC,
+# as a list for scripts/drc_windows.py --need
+.PHONY: t32-pinbuf-windows
+t32-pinbuf-windows: t32-src
+	python3 scripts/eco_windows.py --start $(T32_FLOW)/route.def --final $(T32_FLOW)/final.def \
+	    --die $$(python3 scripts/die_size.py $(T32_FLOW)/final.def) --out $(T32_FLOW)/pinbuf_windows.txt
