@@ -138,7 +138,7 @@ pbuf_t32,bench_tx_rate_pct,100
 pbuf_t32,bench_w_lag_cycles,2
 pbuf_t32,bench_workload_end_ns,2522.1
 pbuf_t32,bench_workload_start_ns,636.1
-pbuf_t32,cell_area_um2,15570.9
+pbuf_t32,cell_area_um2,15573.1
 pbuf_t32,core_area_um2,55520.5
 pbuf_t32,die_area_um2,57525.7
 pbuf_t32,excepted_endpoints,144
@@ -146,8 +146,8 @@ pbuf_t32,exceptions,8
 pbuf_t32,hold_slack_ns,0.012888
 pbuf_t32,max_delays_ns,10.943
 pbuf_t32,period_ns,0.943
-pbuf_t32,power_mw,130.006
+pbuf_t32,power_mw,130.047
 pbuf_t32,setup_slack_ns,0.042208
 pbuf_t32,synth_cells,60969
 pbuf_t32,timed_endpoints,95938
-pbuf_t32,wire_length_um,887967
+pbuf_t32,wire_length_um,888010
