@@ -552,8 +552,9 @@ its cells and wires out of the die and a 2 um halo around it.
 
 The pins keep the edges of Section 7.2, but their places differ, because the
 derivative's pins were placed anew on its own layout. The table below gives
-them, written by ``scripts/pin_table.py`` from the final layout of Run 13,
-which is the layout of release 1.2.
+them, written by ``scripts/pin_table.py`` from the final layout of Run 13.
+The pin buffers of release 1.2 moved no pin, and its LEF equals that of
+Run 13.
 
 ===== ============= === ==== ====== ================
 Edge  Port          Dir Pins Layers Place (um)
@@ -625,7 +626,7 @@ Clock    SS, min to max (ps)    TT, min to max (ps)    FF, min to max (ps)    Pi
 ``qclk`` 164.6 to 210.9         137.2 to 171.9         124.0 to 152.4         2.59 fF
 ======== ====================== ====================== ====================== ===========
 
-The layout check of Run 13 measured an insertion delay of 340.5 ps and a skew
+The layout check of Run 15 measured an insertion delay of 340.5 ps and a skew
 of 51.2 ps for ``clk`` at SS, and 230.4 and 41.5 ps for ``qclk``, over every
 register and macro clock pin, against the limits of 350 and 80 ps. The
 derivative's tree has stronger buffers than that of release 1.0, since its
@@ -645,35 +646,40 @@ Interface Corner Input      Input      Clock to output Clock to output
 Link      SS     143.7      208.6      685.9           392.5
 Link      TT     79.8       173.7      515.5           300.4
 Link      FF     42.5       159.7      421.9           250.5
-AXI       SS     88.7       208.8      602.6           359.4
-AXI       TT     50.8       169.0      466.9           278.5
-AXI       FF     34.5       154.8      392.8           235.1
+AXI       SS     88.7       208.8      603.6           359.4
+AXI       TT     50.8       167.2      467.8           278.5
+AXI       FF     34.5       154.2      393.5           235.1
 Queue     SS     70.6       119.2      431.7           272.9
 Queue     TT     29.0       105.2      326.0           212.1
 Queue     FF     5.9        104.3      269.1           178.6
 Scan      SS     -13.8      191.0      600.6           374.0
-Scan      TT     -28.9      166.0      449.6           285.8
+Scan      TT     -28.9      166.0      449.6           285.7
 Scan      FF     -38.4      153.6      364.4           236.6
 ========= ====== ========== ========== =============== ===============
 
-The check of Section 6 does not hold for release 1.2 at three inputs. At SS,
-TT and FF the model lies within 5 ps of flat timing at every port except
-``m_axi_bresp[1]``, ``m_axi_rdata[79]`` and ``lrx_data[36]``, where it differs
-by up to 7.2 ps (``make t32-check-models``, figures in Section 6 of
-"Seacliff-PBUF Releases 1.0, 1.1 and 1.2"). In the derivative's layout 19
-inputs have no buffer near their pin, and their port wire runs 80 to 115 um to
-the first cell, with 10 to 19.5 fF of wire against at most 12.9 fF in release
-1.0. The model puts that capacitance at the pin, so the driver of the
-constraints sees it without the wire's resistance. At these inputs the model
-is pessimistic for setup by up to 7.2 ps and optimistic for hold by up to
-6.4 ps. The chip must therefore add 7 ps to the hold requirement of the model
-at the inputs below, or time them flat with the block's SPEF, and may count on
-up to 7 ps more setup slack there than the model gives.
+In release 1.2 each of the 22 inputs whose first cell the placer had left 66
+to 114 um from its pin has a buffer (BUFx4) within 4.5 um of the pin, added on
+the routed database by the stage ``make t32-pinbuf`` (``flow/pin_buffers.tcl``,
+any input whose nearest load lies over 50 um from its pin). Each input pin now
+carries one cell input and a short wire, and the long wires are timed inside
+the block. The models lie within 0.69 ps of flat timing at every port, mode and
+corner (``make t32-check-models`` in Run 15 of "pbuf layout runs"), against
+the project's tolerance of 5 ps, as in Section 6. Without the buffers they
+differed by up to 7.2 ps at these inputs, since a model puts a port wire's
+capacitance at the pin, where the driver outside sees it without the wire's
+resistance. The chip needs no hold margin beyond the models' at any input. The
+buffered inputs are those below.
 
 * ``m_axi_bresp[1]``, ``m_axi_bvalid``
 * ``m_axi_rdata[16]``, ``[23]``, ``[32]``, ``[79]``, ``[119]``, ``[127]``,
   ``[144]``, ``[155]``, ``[176]``, ``[208]``
-* ``lrx_data[3]``, ``[9]``, ``[18]``, ``[36]``, ``[46]``, ``[133]``, ``[162]``
+* ``lrx_data[3]``, ``[6]``, ``[9]``, ``[17]``, ``[18]``, ``[19]``, ``[36]``,
+  ``[46]``, ``[133]``, ``[162]``
+
+Three inputs have their first cell 24 to 39 um from the pin
+(``lrx_data[129]``, ``lrx_data[32]``, ``m_axi_awready``) and no buffer, since
+their models lie within 0.7 ps of flat timing and ``m_axi_awready`` starts the
+worst setup path of the block, which a buffer made 4.8 ps worse in a trial.
 
 The hold tables of these models are timed again by the timer at the model's
 own index points (``MODEL_HOLD_CHECKS=timer``), because the model writer gave
@@ -681,7 +687,7 @@ a falling ``m_axi_rvalid`` 12.2 ps more hold than the timer's own path at SS.
 Every other hold table moved by 0.04 ps or less. The setup tables are the
 writer's.
 
-Sign-off of Run 13 gave the derivative a setup slack of +42.2 ps at SS, on
+Sign-off of Run 15 gave the derivative a setup slack of +42.2 ps at SS, on
 ``m_axi_arready`` into the read tracker intake, and a hold slack of +12.9 ps at
 FF, on a scan path between two adjacent flip-flops. The block's port budgets
 are those of Section 5.1.
@@ -689,7 +695,7 @@ are those of Section 5.1.
 12.4 Power
 ----------
 
-The workload's full-rate window drew 130.0 mW at TT in Run 13, 1.5 mW more than
+The workload's full-rate window drew 130.0 mW at TT in Run 15, 1.5 mW more than
 release 1.0. The table below gives the block's own drop, counted from its bump
 landings.
 
@@ -785,5 +791,9 @@ The items below differ from releases 1.0 and 1.1.
   sign-off times the clock gates, so their shift-mode reference pins are those
   of sign-off and Section 5 of "Seacliff-PBUF Releases 1.0, 1.1 and 1.2" does
   not apply to them.
+* The 22 inputs of 12.3 that have a buffer beside their pin load the chip's
+  drivers with 0.7 to 1.5 fF in the models, where the layout of the candidate
+  4e8d11c put 8.8 to 19.5 fF of port wire on them. The pins, the LEF and the
+  SDC views are those of that candidate.
 * 1.5 mW more power at the workload, with the drop of 12.4.
 * Chains of 1,490 and 1,491 flip-flops in place of 1,396 and 1,397 (12.5).

@@ -210,14 +210,20 @@ differs from the released one in nothing else.
 6. Release 1.2
 ==============
 
-Release 1.2, commit 4e8d11c, hands over the derivative ``pbuf_t32``: the
+Release 1.2, commit 778e37f, hands over the derivative ``pbuf_t32``: the
 function of release 1.1 with 32 host-bus trackers in each direction in place
 of 16, for a host round trip of up to 120 cycles at full rate, on an outline of
-284.222 x 202.397 um ("Seacliff-PBUF Specification", Section 18). It is the layout of
-Run 13 in "pbuf layout runs", rebuilt byte for byte in Run 14 from a fresh
-clone, signed off there by the whole sign-off command and then by its release
-bars (``SIGNOFF PASS`` with 31 checks, the record check included). "Seacliff-PBUF
-Integration Notes", Section 12, give what differs for the chip.
+284.222 x 202.397 um ("Seacliff-PBUF Specification", Section 18). Its layout is
+that of Run 13 in "pbuf layout runs" with a buffer beside the pin of each of
+the 22 inputs whose first cell lay 66 to 114 um from the pin, added on the
+routed database by the stage ``make t32-pinbuf``. Run 15 built it from a fresh
+clone of the release commit and signed it off by the whole sign-off command
+and then by its release bars. "Seacliff-PBUF Integration Notes", Section 12,
+give what differs for the chip.
+
+Commit 4e8d11c, the candidate of Run 14, had the layout of Run 13 without
+these buffers. Its models missed flat timing by up to 7.2 ps at three of those
+inputs, against the project's 5 ps, and release 1.2 replaces it.
 
 The table below gives each view of release 1.2 with its size and SHA-256
 checksum, as the manifest of ``views/t32`` lists them. ``make signoff-t32``
@@ -228,19 +234,19 @@ views, models and manifest into ``views/t32``.
 ===================== ================ =========== ================================================================
 View                  Target           Bytes       SHA-256
 ===================== ================ =========== ================================================================
-``pbuf.gds.gz``       ``make gds``     21,062,231  cdd55563ae3fa4bc30bc08687e34b5cbb0ca1169a7cea9c1ad84c4c990e5316e
+``pbuf.gds.gz``       ``make gds``     21,068,427  e5e1fdc9a4398c45dd991d821636c24896f22cba6809fb4523b008bc8429b438
 ``pbuf.lef``          ``make lef``     231,056     abb7626697f9508b51ceb36ee9697ce3b5629689e791067a1108b235fc37e095
-``pbuf.spef``         ``make spef``    167,625,745 4ce8cc18d24e415fb5f70becee7a509648aea22f3badf03997757cc952d12f3c
-``pbuf.v``            ``make netlist`` 25,101,356  c87e91536743f631d9e7bf87973b92df06dd493bcfdbb955a489a0fdf77f016f
+``pbuf.spef``         ``make spef``    167,654,464 3f39da205d70196de98289e0129d02aa6a5772dc68c81f1442288a87a335b2d6
+``pbuf.v``            ``make netlist`` 25,103,507  4a988a9534c3bf35599656550d31ebcb16d0cb8e6567ea8c2b89221ae109d8fa
 ``pbuf_func.sdc``     ``make sdc``     617,692     43039a78b9b7f1ac8c8e5a754a43844ff3164f2da2d3fe49a26a36ede080dd23
-``pbuf_func_FF.lib``  ``make lib``     3,505,075   cd87394086895bf7259b72146b3261e7b4612b42e2768d363a046d5b94245e52
-``pbuf_func_SS.lib``  ``make lib``     3,466,930   c2ee1d7dc2d62d1d28a0d37d33b2197c9eb338cebe21a712de6b33a8807e11fd
-``pbuf_func_TT.lib``  ``make lib``     3,535,310   a1b42e6251d4e0dd718af2f717832b6613ea4815b607b0df9bbedb2e621e407a
+``pbuf_func_FF.lib``  ``make lib``     3,498,806   6ad480de26fca51b26d6f4e8871bf667fa127a11d76382ad6486df434a71b8d9
+``pbuf_func_SS.lib``  ``make lib``     3,458,898   cb0c282ba1ec6f3799662cb3b62b9eec597c653e1256a93258e81399654f623f
+``pbuf_func_TT.lib``  ``make lib``     3,529,773   8c753ff03beded11c227a04ec6c219b8993767d0b18348425bc47f2d78c5386b
 ``pbuf_shift.sdc``    ``make sdc``     619,116     ba31b429029b66088a4314cc482e112bb8bbeaf96fc2f7df58f761e6b24a2db0
-``pbuf_shift_FF.lib`` ``make lib``     3,505,138   dfe8fcac12799bf91e834b4ebf2df70f84df15b481985656eaf1fdeb73d01986
-``pbuf_shift_SS.lib`` ``make lib``     3,466,932   5d5842c3907eb68e58c1602c59df29f6bf1d8caf63af792dd25c33c737e28a23
-``pbuf_shift_TT.lib`` ``make lib``     3,535,312   96ae1ebb87d74dcb74c19a34b96a085459bbc394008a4d9d0bc07a795f6e6c28
-``pbuf_sim.v``        ``make netlist`` 12,311,978  3da72da6f88ea67e712f518f1df7a18a08eaae5209000a87588876835f4d01ff
+``pbuf_shift_FF.lib`` ``make lib``     3,498,828   71e60e8c4e04d2f56ed01d03c1f40e00f310f54a4631ffff4ee20c9aea691889
+``pbuf_shift_SS.lib`` ``make lib``     3,458,899   185c77a5a51d008071e105ff111a8273a84b194a2b2ca7dd471f4d3799b76521
+``pbuf_shift_TT.lib`` ``make lib``     3,529,775   e80037dd3c692b0f0d828198265b1518702f6190722f42f2ebaeb7347214cd55
+``pbuf_sim.v``        ``make netlist`` 12,314,358  0c5fba76472493c9f0c08d056d975fbd3d92759c76e84837d70b1f76cee26ff8
 ===================== ================ =========== ================================================================
 
 The drop maps of both rails at 1.25 times the derivative's own workload power,
@@ -254,6 +260,10 @@ Release 1.2 changes the items below against release 1.1.
   trip of 120 cycles, against 56.
 * The outline, the pin places and the LEF are new. The ports, pin edges, bump
   grid, registers, modes and port budgets are those of release 1.1.
+* 22 inputs have a buffer (BUFx4) within 4.5 um of their pin, added on the
+  routed database to every input whose nearest load lay over 50 um from its
+  pin (``flow/pin_buffers.tcl``). The models then lie within 0.69 ps of flat
+  timing, and the chip needs no extra hold margin at those inputs.
 * The ``clk`` tree uses stronger buffers (BUFx12f to BUFx24 at a 50 ps slew
   aim), since the tree of release 1.0 gave 364.9 ps of insertion on the
   derivative's first pass.
@@ -287,19 +297,15 @@ the list below gives them.
   references the SRAM macros by name only, and the layout has no metal fill.
 * The static drops stand 0.41 (VDD) and 1.36 (VSS) points under the 3% limit at
   1.25 times the workload's power.
-* The timing models differ from flat timing by up to 7.2 ps at three inputs
-  with long port wires (``m_axi_bresp[1]``, ``m_axi_rdata[79]``,
-  ``lrx_data[36]``), against the project's tolerance of 5 ps, so ``make
-  t32-check-models`` fails. 19 inputs have such wires, and "Seacliff-PBUF
-  Integration Notes", Section 12.3, lists them with the hold margin that the
-  chip must add. A buffer at each of those pins would end the miss, and needs a
-  layout change that this release does not make.
 * The clock-to-output arcs of the models carry no derate, and the models leave
   out the bounds on the reset crossings, as in release 1.0.
-* Sign-off's DRC judges a sample of the die's 609 windows on each run. The
-  default draw and further seeds judged 411 of them with no marker, and the
-  other 198, mostly over the SRAM macros and in the sparse corners below the
-  bank row, have not been judged ("pbuf layout runs", Run 14).
+* Sign-off's DRC judges a sample of the die's 609 windows on each run. On the
+  GDS of release 1.2 the default draw and 13 further seeds judged 402 of
+  them with no marker, and 409 count as judged with the windows that Run 14
+  judged on the same geometry before the pin buffers. 200 have not been
+  judged, 33 of them among the 69 windows that the pin buffers changed,
+  mostly over the SRAM macros, at the west edge and in the sparse corners
+  below the bank row ("pbuf layout runs", Run 15).
 * Mutant 12 survives, and differs only in values that the specification leaves
   undefined. Mutant 91 is proved equivalent unit by unit from the first core
   reset, but sign-off still counts it as a survivor.

@@ -1964,3 +1964,37 @@ of the derivative with that outline. A later RTL change of the derivative needs
 a reason from a report, a review or a failing test. The derivative is not
 signed off for hand-off: its views, its release run and the outline's entry in
 its locked limits follow.
+
+18.8 Pin buffers
+----------------
+
+The timing models of the layout of Run 13 missed flat timing by up to 7.16 ps
+at ``m_axi_bresp[1]``, ``m_axi_rdata[79]`` and ``lrx_data[36]``, against the
+project's 5 ps ("pbuf layout runs", Run 14). In that layout 22 inputs drove
+a single cell 66 to 114 um from their pin, with the whole port wire on the pin,
+and three more a cell 24 to 39 um away, while every other input had its first
+cell, its port buffer, within 7 um. The far cells were already so in the
+database after global placement, the step in which the flow adds its port
+buffers (``lrx_data[36]`` drove an inverter 112.9 um away there); why that step
+left these inputs without a buffer at the pin was not traced. A model puts a port wire's capacitance at the pin,
+where a driver outside the block sees it without the wire's resistance, and
+the driver's delay then differed by up to 6 ps.
+
+The stage ``make t32-pinbuf`` (``flow/pin_buffers.tcl``) runs on the routed
+database, after the detailed route and before the final stage. It gives each
+input whose nearest load lies over 50 um from its pin a BUFx4 beside the pin,
+moves the input's loads to the buffer's output, legalizes the new cells with
+every other cell held in place, and routes the 44 nets without wires; the
+other nets keep theirs. The buffers stand 2.3 to 4.5 um from their pins, the
+router ended with no violation and the antenna check with none. The threshold
+leaves out ``lrx_data[129]`` (23.6 um), ``lrx_data[32]`` (39.1 um) and
+``m_axi_awready`` (29.3 um). In a trial at 20 um the buffer on
+``m_axi_awready`` made the flow's worst setup path 4.8 ps worse (46.2 to
+41.4 ps), and the models of the three lie within 0.7 ps of flat timing
+without one.
+
+With the buffers the models lie within 0.69 ps of flat timing at every port,
+mode and corner (Run 15). The flow's setup and hold slacks stayed at +46.2 and
++13.1 ps, and sign-off's at +42.2 and +12.9 ps, since no worst path passes
+through a buffered input. The RTL is unchanged, and the stage changes no pin,
+so the LEF and SDC views equal those of Run 13.

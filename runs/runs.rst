@@ -29,6 +29,7 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 12  9af9086, pbuf_t32           GDS, sign-off  +28.2    0        +31.5/+13.5     203      0       15,533 um2, 51.6%
 13  1f9550b, pbuf_t32 tree      GDS, sign-off  +46.2    0        +26.4/+13.1     232      0       15,562 um2, 51.6%
 14  df53a9a, release 1.2        GDS, release   +46.2    0        +26.4/+13.1     232      0       15,562 um2, 51.6%
+15  778e37f, pin buffers        GDS, release   +46.2    0        +26.4/+13.1     232      0       15,564 um2, 51.6%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -61,7 +62,7 @@ The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
 ``r05_mouth_blockages.rst``, ``r06_north_m7.rst``,
 ``r07_moved_queues.rst``, ``r08_queue_grid.rst``,
 ``r09_final_signoff.rst``, ``r10_release.rst``, ``r11_eco1.rst``,
-``r12_t32.rst`` and ``r14_release.rst``.
+``r12_t32.rst``, ``r14_release.rst`` and ``r15_release.rst``.
 
 Run 11 is release 1.1, ECO 1 on the final database of Run 10, which its fresh
 clone rebuilt byte for byte. Its timing is the router's own report after the
@@ -78,8 +79,17 @@ builds the tree from stronger buffers at a 50 ps slew aim (340.5 ps) with the
 derivative's bench patch, and its sign-off passed every check. Their record is
 ``r12_t32.rst``.
 
-Run 14 is release 1.2, the layout of Run 13 rebuilt byte for byte in a fresh
-clone, with releases 1.0 and 1.1 rebuilt beside it. Its sign-off at the
-release bars passed with 31 checks, and it is the first sign-off of the
-derivative that holds its hand-off views. Its record is
+Run 14 is the first candidate of release 1.2 (4e8d11c), the layout of Run 13
+rebuilt byte for byte in a fresh clone, with releases 1.0 and 1.1 rebuilt
+beside it. Its sign-off at the release bars passed with 31 checks, and it is
+the first sign-off of the derivative that holds its hand-off views, but its
+timing models missed flat timing by up to 7.16 ps against 5 ps. Its record is
 ``r14_release.rst``.
+
+Run 15 is release 1.2: the layout of Runs 13 and 14 with a buffer beside the
+pin of each of 22 inputs whose first cell lay over 50 um away, added by a
+stage on the routed database before the final one. Its overflow is that of
+the global route before that stage, which routes its 44 nets incrementally
+with no violation. A fresh clone of 778e37f rebuilt all three levels and
+passed the whole sign-off of each, and the derivative's release bars. Its
+timing models lie within 0.69 ps of flat timing, against 7.16 ps in Run 14.
