@@ -94,7 +94,7 @@ $(BUILD)/floorplan.done: $(KEYS)/floorplan.key
 place: $(BUILD)/place.done
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	@$(call update_key,$@,$(KEYS)/floorplan.key $(FLOW_CONFIG_FILES) flow/pins.tcl flow/scan_stitch.tcl,)
+	@$(call update_key,$@,$(KEYS)/floorplan.key $(FLOW_CONFIG_FILES) flow/pins.tcl flow/scan_stitch.tcl flow/input_buffers.tcl,)
 
 $(BUILD)/place.done: $(KEYS)/place.key $(BUILD)/floorplan.done
 	rm -f $(ORFS_RESULTS)/3_*
@@ -103,6 +103,7 @@ $(BUILD)/place.done: $(KEYS)/place.key $(BUILD)/floorplan.done
 	$(call write_def,$(CURDIR)/$(BUILD)/place.odb,$(CURDIR)/$(BUILD)/place.def)
 	$(call report_stage,place)
 	cat $(BUILD)/scan_chains.txt $(BUILD)/report_place.txt
+	if [ -f $(BUILD)/input_buffers.txt ]; then tail -1 $(BUILD)/input_buffers.txt; fi
 	touch $@
 
 # ---------------------------------------------------------------
@@ -548,4 +549,5 @@ include ci.mk
 include models.mk
 include eco1.mk
 include t32.mk
+include hs.mk
 include tools/eco.mk

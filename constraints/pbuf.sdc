@@ -20,7 +20,12 @@ if {$mode eq "shift"} {
     set clk_period  10000
     set qclk_period 10000
 } else {
+    # The core period of the level: 943 ps, or that of a speed grade
+    # given as PBUF_CLK_PERIOD_PS (870 ps for pbuf_hs)
     set clk_period  943
+    if {[info exists ::env(PBUF_CLK_PERIOD_PS)] && $::env(PBUF_CLK_PERIOD_PS) ne ""} {
+        set clk_period $::env(PBUF_CLK_PERIOD_PS)
+    }
     set qclk_period 1250
 }
 
@@ -143,8 +148,17 @@ set_false_path -hold -to $sync_inputs
 # Each reset also clears the other domain's half of both queues, through
 # that domain's reset synchronizer. Those paths cross clocks and get the
 # same bound; the reset's own domain keeps its recovery and removal checks.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]  -to [get_clocks qclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports qrst_n] -to [get_clocks clk]
+# A speed grade may bound the queue reset's crossing by the period of its
+# own clock instead (PBUF_QRST_CROSSING_PS, 1250 ps for pbuf_hs), since at
+# a shorter core period the bound, which counts from the queue clock's
+# mean arrival and the port's budget, leaves too little for the wire from
+# the reset pin to the queues.
+set qrst_crossing_bound $crossing_bound
+if {[info exists ::env(PBUF_QRST_CROSSING_PS)] && $::env(PBUF_QRST_CROSSING_PS) ne ""} {
+    set qrst_crossing_bound $::env(PBUF_QRST_CROSSING_PS)
+}
+set_max_delay $crossing_bound      -ignore_clock_latency -from [get_ports rst_n]  -to [get_clocks qclk]
+set_max_delay $qrst_crossing_bound -ignore_clock_latency -from [get_ports qrst_n] -to [get_clocks clk]
 # Removal into the other domain is absorbed by its synchronizer
 set_false_path -hold -from [get_ports rst_n]  -to [get_clocks qclk]
 set_false_path -hold -from [get_ports qrst_n] -to [get_clocks clk]
