@@ -93,8 +93,11 @@ $(BUILD)/floorplan.done: $(KEYS)/floorplan.key
 # ---------------------------------------------------------------
 place: $(BUILD)/place.done
 
+# Files that a level's placement hooks read besides the flow's own
+PLACE_INPUTS ?=
+
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	@$(call update_key,$@,$(KEYS)/floorplan.key $(FLOW_CONFIG_FILES) flow/pins.tcl flow/scan_stitch.tcl flow/input_buffers.tcl,)
+	@$(call update_key,$@,$(KEYS)/floorplan.key $(FLOW_CONFIG_FILES) flow/pins.tcl flow/scan_stitch.tcl flow/input_buffers.tcl flow/pins_frozen.tcl $(PLACE_INPUTS),)
 
 $(BUILD)/place.done: $(KEYS)/place.key $(BUILD)/floorplan.done
 	rm -f $(ORFS_RESULTS)/3_*
@@ -464,6 +467,18 @@ test-own-checks:
 	$(MAKE) --no-print-directory test-check-four-state CI_OUT=$(BUILD)/cases/ci
 	$(MAKE) --no-print-directory test-check-models OWN=/dev/null
 	@echo "test-own-checks: every check rejected its bad input"
+
+# ---------------------------------------------------------------
+# Setup endpoints by class
+# ---------------------------------------------------------------
+# Every setup endpoint at the slow corner under FAILING_SLACK_PS (ps) at
+# FAILING_STAGE (place, cts or grt), then grouped by class
+.PHONY: failing-endpoints
+failing-endpoints:
+	FAILING_STAGE=$(FAILING_STAGE) FAILING_SLACK_PS=$(FAILING_SLACK_PS) \
+	    FAILING_OUT=$(CURDIR)/$(BUILD)/failing_$(FAILING_STAGE).txt \
+	    $(call pnr_script,scripts/failing_endpoints.tcl,failing_$(FAILING_STAGE))
+	python3 scripts/endpoint_classes.py $(BUILD)/failing_$(FAILING_STAGE).txt --top 60 | tee $(BUILD)/failing_$(FAILING_STAGE)_classes.txt
 
 # ---------------------------------------------------------------
 # Global route for congestion, and a first static IR estimate

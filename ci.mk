@@ -10,7 +10,7 @@ CI_THREADS   ?= 8
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early check-four-state test-check-four-state ci-eco1-function ci-eco1-four-state \
-        ci-t32-function ci-t32-four-state t32-function
+        ci-t32-function ci-t32-four-state t32-function ci-hs-function
 
 # ---------------------------------------------------------------
 # RTL and bench
@@ -56,6 +56,13 @@ ci-t32-function: t32-src
 ci-t32-four-state: t32-src
 	python3 scripts/four_state.py --design t32/design.json --command "$(four_state_command)" --out $(CI_OUT)/t32_four_state
 
+# The speed grade pbuf_hs, patched into its own copy, with the bench of
+# release 1.1 at 870 ps. Its goals, the frozen outline among them, are
+# judged at sign-off.
+ci-hs-function: hs-src
+	mkdir -p $(CI_OUT)
+	signoff run signoff/pbuf_hs.toml --only lock,design,bench --out $(CI_OUT)/hs_function -j $(CI_THREADS)
+
 # Coverage and mutants of the derivative, outside CI
 t32-function: t32-src
 	signoff run signoff/pbuf_t32.toml --only coverage,mutants --out build/t32_mutants -j $(CI_THREADS)
@@ -74,7 +81,7 @@ ci-early: ci-flow
 # miss, and the target fails if any step failed.
 CI_STEPS := ci-function check-four-state test-check-four-state ci-flow equiv ci-early \
             ci-eco1-function ci-eco1-four-state ci-t32-function ci-t32-four-state ci-t32-early \
-            reset-edge-mutant-12 test-reset-edge formal-mutant-91
+            ci-hs-function ci-hs-early reset-edge-mutant-12 test-reset-edge formal-mutant-91
 
 ci:
 	@passed=0; failed=0; \

@@ -16,8 +16,9 @@ of the RTL that the bench did not kill. Every fix stands in "Seacliff-PBUF
 Specification" or in "Seacliff-PBUF Port and Register Interface".
 
 ECO 1, the configuration read-back of release 1.1, was reviewed in the same way
-before the RTL was changed (Section 3), and so was the plan of the derivative
-``pbuf_t32`` with 32 trackers (Section 4).
+before the RTL was changed (Section 3), and so were the plan of the derivative
+``pbuf_t32`` with 32 trackers (Section 4) and that of the speed grade
+``pbuf_hs`` at 870 ps (Section 5).
 
 2. Findings
 ===========
@@ -288,3 +289,91 @@ T11   Section 18.2 cited a head copy in Section 8, Low       Corrected.         
       left out the write-side slots and named
       only the first of the derivative's patches.
 ===== ============================================ ========= ============================================ ===============================================
+
+5. Review of the speed grade pbuf_hs
+====================================
+
+The plan of the speed grade ``pbuf_hs`` ("Seacliff-PBUF Specification",
+Section 19, with its period budget and its four pipeline changes, as drafted
+after the trial of release 1.1's RTL at 870 ps) was reviewed by a reviewer who
+had no part in the changes and was given only the requirements and that
+section. The cases worked by hand were the port budgets at SS and FF in both
+modes, the latency bounds of 6 and 2 cycles, full rate in both directions under
+host back-pressure on AW, W and AR, the core and queue resets alone and
+together, scan with the new registers, and the section's own figures. Nothing
+was simulated or laid out for the review. The cases that passed include the
+budget table, the gate budget of about 18 levels, the scaled SRAM power, the
+queue reset's bound, the W and AR skid registers under every pattern of
+``ready`` tried (no beat lost, repeated or held back a cycle), the unchanged
+latency, shift mode and the clock gates' test enable. The review reported the
+faults H1 to H10 and ten questions.
+
+The table below gives each fault with its failing case, its severity, the fix
+or the reason for none, and what covers it. Specification stands for
+"Seacliff-PBUF Specification" and Interface for "Seacliff-PBUF Port and
+Register Interface". The layout runs are those of "pbuf layout runs".
+
+===== ============================================ ========= ============================================ ===============================================
+ID    Failing case                                 Severity  Fix or reason for none                       Covered by
+===== ============================================ ========= ============================================ ===============================================
+H1    ``m_axi_wready`` reaches 289 output          High      No RTL change. The estimate took the wire    The flow's and sign-off's setup checks of the
+      flip-flops through a buffer tree and a mux             from release 1.1, where the ready paths      speed grade, and its worst paths in the run
+      each. With 220 ps of wire from the pin, the            ended at clock gates in the middle of the    records
+      budget of 372 ps less setup and derate                 die. The output registers now sit at the
+      leaves 99 to 115 ps against 140 to 160 ps              pins, and the placed and routed layouts
+      for gate, buffers and mux.                             time these paths with margin (Specification,
+                                                             Section 19.6).
+H2    The acknowledgement stall of Section 19.5,   High      Fixed in the speed grade (change 4). Not     ``fairness`` on the speed grade (15 cycles to
+      item 4, stays in releases 1.0 to 1.2 and               fixed in releases 1.0 to 1.2, which stay as  AR against table writes and reads, where
+      stops transmit for as long as table writes             released; it is listed among their open      release 1.1's RTL at 870 ps took 703 and 723).
+      come every fourth cycle in the phase of a              items. A run that sends configuration        Not covered on releases 1.0 to 1.2, and no
+      waiting record's start slot.                           packets in each phase of the rotation would  run sends configuration packets in each phase
+                                                             need a change of the locked bench.
+H3    With the first form of change 4, records     Medium    Fixed. A record that has let one             ``fairness`` and ``workload`` on the speed
+      of 4 beats and acknowledgements every 4                acknowledgement pass takes the next cycle in grade. The case of a record and
+      cycles leave ``ltx`` idle for 3 cycles of              which it can start, and acknowledgements use  acknowledgements every fourth cycle is not run
+      8, and the n-th acknowledgement waits about            the cycles between (Specification, Section   on its own
+      4(n - 1) cycles.                                       19.5).
+H4    The new rule sends A1, R1, A2 where release  Medium    No fault at the ports. The order of          The reference model, which accepts either
+      1.1 sends A1, A2, R1, so the claim that the            acknowledgements against transmit packets is order, in every bench run
+      order of every stream is unchanged is false.           free (Interface, Section 5.2). The claim now
+                                                             says so.
+H5    The bench of release 1.1 has no read-back    Medium    Declined: release 1.1 is ECO 1, and its      ``config``, ``reset_core``, ``fairness`` and
+      run, so ECO 1 is not verified on the speed             bench is release 1.0's with ECO 1's bench    ``mixed`` on the speed grade
+      grade.                                                 patch. The section now names it so.
+H6    The rate limit is 99%, where the             Medium    No change. The 99% is the locked limits'     ``workload`` on the speed grade: receive and
+      requirements ask for one beat per cycle.               floor at every level; the speed grade keeps  transmit at 100%
+                                                             100%, which the section now states.
+H7    ``m_axi_awready`` reaches the AW queue's     Low       Stated. The path is 2 gates to a 2-bit count The flow's and sign-off's setup checks
+      count and pointers, which the budget table             and two pointer bits, in the budget table.
+      denies.
+H8    The three output registers hold 433          Low       Corrected to 433, and the 361 skid           The documents
+      flip-flops, not 362.                                   flip-flops are counted apart.
+H9    2.0 x 1.042 = 2.084 mW, not 2.09 mW.         Low       No fault: the locked limits round each       The documents
+                                                             figure up, which the section now says.
+H10   The section skips 19.4 and counts three      Low       19.4 holds the trial of release 1.1's RTL;   The documents
+      changes where it lists four.                           the count is corrected.
+===== ============================================ ========= ============================================ ===============================================
+
+The questions were answered in the section or in the table below.
+
+===== ============================================ ================================================================================
+ID    Question                                     Answer
+===== ============================================ ================================================================================
+Q1    Which register paths had 40.8 to 73 ps of    The trial of release 1.1's RTL at 870 ps lists them by class (Specification,
+      slack at 943 ps?                             Section 19.4). After the tree only the ready classes and the queue reset failed.
+Q2    Do the port budgets allow for the derate     Sign-off times the ports so, from the mean arrival with the derates on both
+      and skew of the capturing register?          clocks; the slack figures include them.
+Q3    What slack has ``rst_n`` into ``qclk``?      Its budget is 40% of the core period. The trial had +34.5 ps after the tree.
+Q4    Is the queue reset's bound a number that     A number, set in function mode and in the layout flow only; shift mode keeps
+      shift mode would also take?                  10 ns (Section 19.3).
+Q5    Does a queue reset alone still behave, and   The reset's arrival is bounded at 1250 ps against a minimum length of eight
+      what of a descriptor in the AR skid          periods. The skid register lies in the core domain and behaves as the AR
+      register?                                    register of release 1.1 does under a queue reset (Specification, Section 9).
+Q6    Are the skid valid bits reset?               Yes, by the core reset with the output valid bits (Section 19.5).
+Q7    At a full AW queue, does a decision wait?    Yes: a decision needs a free entry by the registered count.
+Q8    Which estimate supports the drop and         Measured on the speed grade's layouts (Section 19.6).
+      insertion margins?
+Q9    Is the round trip for this bin in cycles?    Yes. Full rate holds up to 56 cycles, 48.7 ns at 870 ps (Section 19.2).
+Q10   Why release 1.1 and not 1.2?                 The speed grade replaces release 1.1 on its outline (Section 19.1).
+===== ============================================ ================================================================================

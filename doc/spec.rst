@@ -1998,3 +1998,199 @@ mode and corner (Run 15). The flow's setup and hold slacks stayed at +46.2 and
 +13.1 ps, and sign-off's at +42.2 and +12.9 ps, since no worst path passes
 through a buffered input. The RTL is unchanged, and the stage changes no pin,
 so the LEF and SDC views equal those of Run 13.
+
+19. Speed grade pbuf_hs
+=======================
+
+19.1 Purpose and sources
+------------------------
+
+A faster bin of the adapter runs the core clock at 1.15 GHz. The speed grade
+``pbuf_hs`` is that bin of the block: the function of release 1.1, with ECO 1's
+read-back, at a ``clk`` period of 870 ps. It replaces release 1.1 in the chip's
+floorplan unchanged, with the same ports, pin positions, pin order and outline,
+and the same bumps. Everything else is as the rest of this specification has
+it: ``qclk`` at 1250 ps, 28 and 38 ps of setup uncertainty and 8 ps of hold
+uncertainty, setup at SS and hold at SS and FF with 5% OCV, the port budgets of
+380 ps (link), 470 ps (AXI) and 560 ps (queue engine) as absolute figures,
+both modes with full scan and clock gating, 80 ps of skew and 350 ps of
+insertion at most, at most 25% SLVT, and a static drop of at most 3% per rail
+at 1.25 times the power-virus power at the new clock (2.4% at 1.0 times).
+
+The speed grade is a level of its own, with its limits
+(``signoff/pbuf_hs.limits.toml``), configuration (``signoff/pbuf_hs.toml``),
+flow settings (``hs/config.mk``), make targets (``hs.mk``) and build folder
+(``build/hs``). Its RTL is that of release 1.1 with the speed grade's own patch
+(``hs/rtl.patch``), applied by make to a copy of the sources in
+``build/hs/src`` after the ECO 1 patches, as the derivative's is. Its bench and
+reference model are those of release 1.1, that is, those of release 1.0 with
+ECO 1's bench and model patches, whose ``config``, ``reset_core``, ``fairness``
+and ``mixed`` runs issue and check table and register reads. They are
+unchanged, with their twelve runs, and the bench takes the period from the
+level's description (``hs/design.json``). The speed grade starts from release
+1.1, not from release 1.2, because it replaces release 1.1 on its outline; the
+derivative has 32 trackers on a larger outline of its own.
+Releases 1.0, 1.1 and 1.2 build from their own sources as before. The
+constraints take the core period from the level (``PBUF_CLK_PERIOD_PS``) and
+the queue reset's crossing bound (Section 19.3), and with neither given they
+are those of the other levels.
+
+19.2 Targets
+------------
+
+The table below gives the targets of the speed grade that differ from those of
+release 1.1, or that it must keep although they are tighter at the new clock.
+
+=================================== ========================= =========================================
+Target                              Limit                     Release 1.1 (Run 11)
+=================================== ========================= =========================================
+``clk`` period at SS, 5% OCV        870 ps (1.149 GHz)        943 ps, +40.8 ps of setup slack
+Port budgets                        380, 470, 560 ps          The same figures
+Header to AW valid                  at most 6 cycles          5 cycles
+AW valid to first W                 at most 2 cycles          2 cycles
+Receive and transmit rate           at least 99%              100% and 100%
+``clk`` insertion and skew          350 and 80 ps             342.0 and 52.9 ps (SS)
+Static drop at 1.25 times           3% per rail               2.66% and 2.69%, at 943 ps
+SRAM power assumed                  4.34, 2.17 and 2.09 mW    4.0, 2.0 and 2.0 mW
+Outline, pins, pin order, ports     those of release 1.1      279.845 x 199.298 um
+Cells                               at most 120,000           58,031 synthesized
+Models against flat timing          5 ps, with no stage after 3.90 ps
+                                    routing
+=================================== ========================= =========================================
+
+The SRAM power of the locked limits scales the assumed figures with the access
+rate: by 943/870 on ``clk``, and by half as much for the two-clock queues, one
+of whose ports runs on ``qclk``, each rounded up (2.0 x 1.042 = 2.084 mW is
+given as 2.09 mW). The rates of 99% are the limits' floor, as at every level;
+the speed grade is meant to keep 100% in both directions, as release 1.1 does.
+The round trip at which 16 trackers keep full rate stays 56 cycles, which is
+48.7 ns at 870 ps against 52.8 ns at 943 ps.
+
+19.3 Period budget
+------------------
+
+At 870 ps less 28 ps of setup uncertainty, 842 ps remain for a path between
+registers, 73 ps less than at 943 ps. At SS a scan flip-flop takes 70 to 90 ps
+from clock to output and about 20 ps of setup, which leaves about 730 ps for
+logic and wire, or about 695 ps after the 5% derate: some 18 gate levels of
+35 to 40 ps. The port budgets keep their absolute figures, because the
+neighbours' own delays do not shrink, so each interface loses the whole 73 ps.
+The table below gives the budgets at 870 ps, each counted, as in Section 11.1,
+from the mean clock arrival at the registers.
+
+=================================== ========== ========== ===============================================
+Path                                943 ps     870 ps     Basis at 870 ps
+                                    (ps)       (ps)
+=================================== ========== ========== ===============================================
+Register to register, ``clk``       915        842        870 less 28
+Register to register, ``qclk``      1212       1212       1250 less 38, unchanged
+Link input and output               535        462        870 less 380 less 28
+AXI input and output                445        372        870 less 470 less 28
+Queue engine input and output       652        652        1250 less 560 less 38, unchanged
+AXI ``ready`` to a register          445        372        One gate and a buffer tree to the output
+                                                          register's load enable (289 flip-flops on W,
+                                                          72 on AW and AR), and two gates to the valid
+                                                          bits, the AW queue's 2-bit count and its
+                                                          pointers (Section 19.5), less setup
+AXI ``ready`` to a clock gate's     about 260  about 187  372 less the gate's setup (about 69 ps) and its
+enable                                                    earlier clock (about 115 ps), no longer used
+Crossing between clocks             943        870        One core period, on every synchronized
+                                                          pointer path, 10 ns in shift mode
+``rst_n`` into ``qclk``             943        870        One core period
+``qrst_n`` into ``clk``             943        1250       One ``qclk`` period (below)
+=================================== ========== ========== ===============================================
+
+An input's budget leaves its logic what is left of 372 ps once the wire from
+the pin has been crossed. On the east edge that wire took 100 to 220 ps in
+release 1.1, where the worst path, from ``m_axi_arready`` into the enable of
+the AR register's clock gate, had 40.8 ps of slack at 943 ps. At 870 ps such a
+path misses by about 30 ps, so each ``ready`` input must reach registers only,
+through one or two gates.
+
+The queue reset's crossing into ``clk`` is bounded by one ``qclk`` period in
+the speed grade, and by one core period in the other levels. The bound counts
+from the queue clock's mean arrival (about 240 ps) and the reset port's budget
+of 500 ps (40% of 1250 ps), so at 870 ps it left 129 ps for the wire from the
+reset pin at the south-west corner to the synchronizers in the two queues on
+the north edge, about 250 um away, where the trial needed 198 ps. The bound
+keeps the reset's arrival within a fixed time and is not a functional limit:
+the reset is asserted asynchronously and released through each domain's
+synchronizer (Section 9.1), and a bound of 1250 ps lies far below the reset's
+minimum length of eight periods of the slower clock. In shift mode both
+bounds stay at one period of 10 ns.
+
+19.5 Pipeline changes
+---------------------
+
+The speed grade changes the RTL of release 1.1 in four places, each given
+below with its cost in cycles. None adds a cycle to a stream that is not held
+back, so header to AW valid stays at 5 cycles at worst and AW valid to the
+first W at 2, as the ``latency`` run measures on the speed grade.
+
+1. W skid register (``axi_wr``). In release 1.1 ``m_axi_wready`` opened the W
+   output register and, through the same load enable, moved the W queue's
+   pointers and count, freed packet records, and opened the clock gates of the
+   queue entries. In the speed grade a beat leaves the queue whenever a skid
+   register beside the output register is empty, which a register tells. The
+   beat goes to the output register if that is empty or taken in the same
+   cycle, and to the skid register otherwise; the output register takes the
+   skid register's beat first. ``m_axi_wready`` thus reaches only the output
+   register's load enable, its valid bit and the skid register's valid bit.
+   Cost: none while the host takes every beat. After a cycle in which the host
+   held a full output register, the queue side pauses one cycle while the
+   skid register drains, and the host still sees a beat on offer in every
+   cycle, so W keeps one beat per cycle. A beat in the skid register counts
+   as left, so the read-out credit and the packet record free as in release
+   1.1, one beat earlier at most.
+2. AR skid register (``axi_rd``). The AR address register was loaded from the
+   descriptor intake when it was empty or taken, and ``m_axi_arready`` thereby
+   reached the tracker counts, the intake, the tracker entries' clock gates and
+   the address register's clock gate. In the speed grade a descriptor leaves the
+   intake, taking its tracker slot, whenever an AR skid register is empty, and
+   ``m_axi_arready`` reaches only the output register's load enable and the two
+   valid bits. Cost: as for W; a tracker slot is taken in the same cycle as in
+   release 1.1 unless the host held the AR register, and one more address may
+   wait beside it.
+3. AW queue and output registers (``axi_wr``). The AW queue's entry at the
+   write pointer is written on every decision, and only its pointers and count,
+   which ``m_axi_awready`` moves, say whether it holds an address; in release
+   1.1 the write enable of the entries depended on ``m_axi_awready`` too. The
+   AW, W and AR output registers have load enables in place of clock gates, so
+   that a ``ready`` input meets a register's setup at the mean clock arrival
+   instead of a clock gate's setup on a clock about 115 ps earlier. Cost: no
+   cycle; the three registers, 433 flip-flops, are clocked in every cycle and
+   hang on the clock tree directly instead of behind three gates. The two
+   skid registers add 361 flip-flops behind clock gates of their own. The
+   skid registers' valid bits are
+   cleared by the core reset with the output valid bits, and no valid output
+   is offered while the core reset is asserted (Section 1).
+4. Acknowledgement yield (``tx_dma``). Found by the locked ``fairness`` run at
+   870 ps, which release 1.1's RTL fails: with table writes back to back, a
+   transmit descriptor waited 703 cycles for its AR against 15 with the table
+   idle. An acknowledgement goes ahead of the next transmit record, and a
+   record can start only in the cycle that its start pair allows, one in four
+   (Section 4.2). Acknowledgements of writes that followed each other every
+   fourth cycle took exactly the cycles in which the record could start, so
+   transmit stopped for as long as they came, its records filled, and its
+   trackers with them. At 943 ps the run begins in another phase of the
+   rotation and passes. In the speed grade, once an acknowledgement has gone
+   ahead of a waiting record, the record takes the next cycle in which it can
+   start, and acknowledgements use the cycles between. Cost: an
+   acknowledgement waits at most for the one cycle in which such a record
+   starts and then for the record's read-out, which it waited for in release
+   1.1 as well, so no acknowledgement waits more than one record and no
+   record more than one acknowledgement. The rule of Section 6 becomes: an
+   acknowledgement goes ahead of the next packet, except in the cycle in which
+   a packet that has already let one pass can start. Their order on ``ltx``
+   stays free by "Seacliff-PBUF Port and Register Interface", Section 5.2.
+   Releases 1.0 to 1.2 keep the old rule, and the same stall can arise there
+   when table writes or reads come back to back for long; their benches at
+   943 ps do not reach it, and the locked benches have no run that sends
+   configuration packets in each phase of the rotation.
+
+The four changes leave every port's behaviour within "Seacliff-PBUF Port and
+Register Interface": the streams keep the hold rules, the order within every
+stream and of the completions is unchanged, acknowledgements and transmit
+packets meet in an order that the interface leaves free, and the reference
+model of release 1.1 accepts the speed grade's traffic in all twelve bench
+runs.

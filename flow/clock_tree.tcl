@@ -132,11 +132,16 @@ set tree_slew {}
 if {[info exists ::env(PBUF_TREE_SLEW_PS)]} {
     set tree_slew [list -max_slew $::env(PBUF_TREE_SLEW_PS)]
 }
+# Further options of the builder that a level may give (PBUF_TREE_OPTIONS)
+set tree_options {}
+if {[info exists ::env(PBUF_TREE_OPTIONS)]} {
+    set tree_options $::env(PBUF_TREE_OPTIONS)
+}
 clock_tree_synthesis \
     -buf_list $tree_buffers \
     -root_buf BUFx24_ASAP7_75t_SL \
     -max_skew $::env(PBUF_TREE_SKEW_PS) \
-    -no_inverters {*}$tree_slew
+    -no_inverters {*}$tree_slew {*}$tree_options
 
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage

@@ -34,12 +34,10 @@ export PBUF_INPUT_BUFFER_CELL   = BUFx4_ASAP7_75t_L
 export PBUF_INPUT_BUFFER_REPORT = $(PBUF_BUILD)/input_buffers.txt
 
 # ---------------------------------------------------------------
-# Clock tree
+# Pins
 # ---------------------------------------------------------------
-# With pbuf's buffers and slew aim the first full pass reached 369.4 ps
-# of insertion at SS, over the 350 ps limit, at the link input register,
-# behind BUFx8 leaves driving 18 loads with 71 ps of slew at the stage
-# before. As for pbuf_t32, the tree is built from BUFx12f, BUFx16f and
-# BUFx24 alone, aiming at 50 ps of slew at the registers.
-export PBUF_TREE_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export PBUF_TREE_SLEW_PS = 50
+# Every signal pin is placed and fixed as release 1.1's hand-off LEF has
+# it, so that the speed grade keeps its pin positions and order; the pin
+# placer then has nothing left to place.
+export PRE_IO_PLACEMENT_TCL = $(PBUF_ROOT)/flow/pins_frozen.tcl
+export PBUF_FROZEN_PINS_LEF = $(PBUF_ROOT)/views/eco1/pbuf.lef
