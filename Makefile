@@ -60,9 +60,13 @@ all: final
 # ---------------------------------------------------------------
 synth: $(BUILD)/synth.done
 
+# Settings that a level gives its constraints from the command line; they
+# count in the stage keys like the files
+LEVEL_SETTINGS = $(if $(PBUF_CLK_PERIOD_PS), clk $(PBUF_CLK_PERIOD_PS))$(if $(PBUF_QRST_CROSSING_PS), qrst $(PBUF_QRST_CROSSING_PS))
+
 $(KEYS)/synth.key: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
-	@$(call update_key,$@,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP))
+	@$(call update_key,$@,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP)$(LEVEL_SETTINGS))
 
 $(BUILD)/synth.done: $(KEYS)/synth.key
 	mkdir -p $(LOGS)
@@ -348,6 +352,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-pbuf || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-t32 || status=1; \
+	$(MAKE) --no-print-directory signoff-hs || status=1; \
 	exit $$status
 
 signoff-pbuf: $(FINAL_DONE) views

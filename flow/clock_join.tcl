@@ -54,6 +54,23 @@ proc tree_below {net} {
 set early_lo 20.0
 set early_hi 40.0
 set report [open $::env(PBUF_BUILD)/clock_join.txt w]
+
+# A level may give each macro clock pin a buffer of its own
+# (PBUF_JOIN_BUFFER), placed beside the tree buffer that it joins, so that
+# the macro's pin and wire load that buffer and not the tree buffer's
+# other sinks. The candidates are then aimed about 20 ps earlier.
+set join_master {}
+set join_delay 0.0
+set tried 5
+if {[info exists ::env(PBUF_JOIN_BUFFER)] && $::env(PBUF_JOIN_BUFFER) ne ""} {
+    set join_master [[ord::get_db] findMaster $::env(PBUF_JOIN_BUFFER)]
+    if {$join_master eq "NULL"} {
+        error "clock_join.tcl: no cell $::env(PBUF_JOIN_BUFFER)"
+    }
+    set join_delay 20.0
+    set tried 11
+}
+set join_index 0
 foreach entry $::pbuf_macro_clocks {
     lassign $entry inst_name pin_name root_name
     lassign [tree_below [$block findNet $root_name]] buffers sinks
@@ -78,28 +95,52 @@ foreach entry $::pbuf_macro_clocks {
         set lead [expr {$mean - [arrival_of [$buffer getName] Y]}]
         lassign [$buffer getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
-        set aim [expr {$early_hi - 5.0 + 0.05 * $distance}]
+        set aim [expr {$early_hi - 5.0 + $join_delay + 0.05 * $distance}]
         lappend ranked [list [expr {abs($lead - $aim) + 0.2 * $distance}] $buffer]
     }
     if {![llength $ranked]} {
         error "clock_join.tcl: no tree buffer under $root_name for $inst_name/$pin_name"
     }
+    set join {}
+    if {$join_master ne ""} {
+        set join [odb::dbInst_create $block $join_master "clk_join_buffer_$join_index"]
+        set join_net [odb::dbNet_create $block "clk_join_net_$join_index"]
+        $join_net setSigType CLOCK
+        [$join findITerm Y] connect $join_net
+        $iterm connect $join_net
+        incr join_index
+    }
     set best {}
     set best_miss 1e9
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 $tried] {
         set buffer [lindex $entry 1]
-        $iterm connect [[$buffer findITerm Y] getNet]
+        if {$join ne ""} {
+            $join setLocation {*}[$buffer getLocation]
+            $join setPlacementStatus PLACED
+            [$join findITerm A] connect [[$buffer findITerm Y] getNet]
+        } else {
+            $iterm connect [[$buffer findITerm Y] getNet]
+        }
         estimate_parasitics -placement
         set lead [expr {$mean - [arrival_of $inst_name $pin_name]}]
         set miss [expr {$lead < $early_lo ? $early_lo - $lead : ($lead > $early_hi ? $lead - $early_hi : 0.0)}]
-        $iterm disconnect
+        if {$join ne ""} {
+            [$join findITerm A] disconnect
+        } else {
+            $iterm disconnect
+        }
         if {$miss < $best_miss} {
             set best_miss $miss
             set best $buffer
         }
         if {$miss == 0.0} break
     }
-    $iterm connect [[$best findITerm Y] getNet]
+    if {$join ne ""} {
+        $join setLocation {*}[$best getLocation]
+        [$join findITerm A] connect [[$best findITerm Y] getNet]
+    } else {
+        $iterm connect [[$best findITerm Y] getNet]
+    }
     set ::pbuf_joined($inst_name/$pin_name) [list $best $mean]
 }
 

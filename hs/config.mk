@@ -41,3 +41,17 @@ export PBUF_INPUT_BUFFER_REPORT = $(PBUF_BUILD)/input_buffers.txt
 # placer then has nothing left to place.
 export PRE_IO_PLACEMENT_TCL = $(PBUF_ROOT)/flow/pins_frozen.tcl
 export PBUF_FROZEN_PINS_LEF = $(PBUF_ROOT)/views/eco1/pbuf.lef
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+# With pbuf's join of the SRAM clock pins, the descriptor queue's read
+# clock went onto a BUFx4 leaf, whose 36 fF then gave 108 ps of slew and
+# took its other sinks to 369.4 ps of insertion at SS. Each macro clock
+# pin gets a buffer of its own beside the tree buffer that it joins, and
+# the tree, as for pbuf_t32, is built from BUFx12f, BUFx16f and BUFx24
+# alone, aiming at 50 ps of slew at the registers: pbuf's buffers then
+# still reached 349.8 ps, these 323.3 ps.
+export PBUF_JOIN_BUFFER  = BUFx12f_ASAP7_75t_SL
+export PBUF_TREE_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export PBUF_TREE_SLEW_PS = 50
