@@ -347,12 +347,27 @@ SIGNOFF_ARGS ?=
 
 # Every level: release 1.0, ECO 1 on its routed database, and the
 # derivative pbuf_t32
+# With SIGNOFF_JOBS=2 the derivative is signed off beside the chain of
+# release 1.0, ECO 1 and the speed grade, which needs release 1.1's final
+# layout; each chain's output goes to its own log under build/.
+SIGNOFF_JOBS ?= 1
+
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-pbuf || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-t32 || status=1; \
-	$(MAKE) --no-print-directory signoff-hs || status=1; \
+	if [ "$(SIGNOFF_JOBS)" = 2 ]; then \
+	    mkdir -p build; \
+	    $(MAKE) --no-print-directory signoff-t32 > build/signoff_t32.log 2>&1 & t32=$$!; \
+	    { $(MAKE) --no-print-directory signoff-pbuf || status=1; \
+	      $(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	      $(MAKE) --no-print-directory signoff-hs || status=1; }; \
+	    wait $$t32 || status=1; \
+	    cat build/signoff_t32.log; \
+	else \
+	    $(MAKE) --no-print-directory signoff-pbuf || status=1; \
+	    $(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	    $(MAKE) --no-print-directory signoff-t32 || status=1; \
+	    $(MAKE) --no-print-directory signoff-hs || status=1; \
+	fi; \
 	exit $$status
 
 signoff-pbuf: $(FINAL_DONE) views

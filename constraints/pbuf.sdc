@@ -148,13 +148,13 @@ set_false_path -hold -to $sync_inputs
 # Each reset also clears the other domain's half of both queues, through
 # that domain's reset synchronizer. Those paths cross clocks and get the
 # same bound; the reset's own domain keeps its recovery and removal checks.
-# A speed grade may bound the queue reset's crossing by the period of its
-# own clock instead (PBUF_QRST_CROSSING_PS, 1250 ps for pbuf_hs), since at
-# a shorter core period the bound, which counts from the queue clock's
-# mean arrival and the port's budget, leaves too little for the wire from
-# the reset pin to the queues.
+# A speed grade may bound the queue reset's crossing in function mode by
+# the period of its own clock instead (PBUF_QRST_CROSSING_PS, 1250 ps for
+# pbuf_hs), since at a shorter core period the bound, which counts from
+# the queue clock's mean arrival and the port's budget, leaves too little
+# for the wire from the reset pin to the queues. Shift mode keeps 10 ns.
 set qrst_crossing_bound $crossing_bound
-if {[info exists ::env(PBUF_QRST_CROSSING_PS)] && $::env(PBUF_QRST_CROSSING_PS) ne ""} {
+if {$mode ne "shift" && [info exists ::env(PBUF_QRST_CROSSING_PS)] && $::env(PBUF_QRST_CROSSING_PS) ne ""} {
     set qrst_crossing_bound $::env(PBUF_QRST_CROSSING_PS)
 }
 set_max_delay $crossing_bound      -ignore_clock_latency -from [get_ports rst_n]  -to [get_clocks qclk]

@@ -364,7 +364,7 @@ Q1    Which register paths had 40.8 to 73 ps of    The trial of release 1.1's RT
       slack at 943 ps?                             Section 19.4). After the tree only the ready classes and the queue reset failed.
 Q2    Do the port budgets allow for the derate     Sign-off times the ports so, from the mean arrival with the derates on both
       and skew of the capturing register?          clocks; the slack figures include them.
-Q3    What slack has ``rst_n`` into ``qclk``?      Its budget is 40% of the core period. The trial had +34.5 ps after the tree.
+Q3    What slack has ``rst_n`` into ``qclk``?      Its budget is 40% of the core period. The trial had over 60 ps after the tree.
 Q4    Is the queue reset's bound a number that     A number, set in function mode and in the layout flow only; shift mode keeps
       shift mode would also take?                  10 ns (Section 19.3).
 Q5    Does a queue reset alone still behave, and   The reset's arrival is bounded at 1250 ps against a minimum length of eight

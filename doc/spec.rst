@@ -2112,12 +2112,57 @@ the speed grade, and by one core period in the other levels. The bound counts
 from the queue clock's mean arrival (about 240 ps) and the reset port's budget
 of 500 ps (40% of 1250 ps), so at 870 ps it left 129 ps for the wire from the
 reset pin at the south-west corner to the synchronizers in the two queues on
-the north edge, about 250 um away, where the trial needed 198 ps. The bound
+the north edge, about 250 um away. The trial of Section 19.4 kept 3.0 ps
+there after the tree, before routing, which leaves nothing for the route. The
+bound
 keeps the reset's arrival within a fixed time and is not a functional limit:
 the reset is asserted asynchronously and released through each domain's
 synchronizer (Section 9.1), and a bound of 1250 ps lies far below the reset's
 minimum length of eight periods of the slower clock. In shift mode both
 bounds stay at one period of 10 ns.
+
+19.4 Trial of release 1.1 at 870 ps
+-----------------------------------
+
+Release 1.1's RTL and constraints were synthesized at 870 ps and placed on
+release 1.1's floorplan and pins with the speed grade's flow, with scan, clock
+gates, the 5% derate and the setup uncertainty, through the clock tree (``make
+hs-trial``, Run 16 in "pbuf layout runs"). Synthesis gave 57,226 cells and
+21,443 registers. The table below gives the setup endpoints at SS by class,
+worst first, after global placement with ideal clocks and after the tree with
+propagated clocks.
+
+=================================================== ============ ============= ============= =============
+Class (startpoint to endpoints)                     Endpoints    Worst, placed Endpoints     Worst, tree
+                                                    placed       (ps)          after tree    (ps)
+=================================================== ============ ============= ============= =============
+``m_axi_wready`` to the W queue entries' clock      7            +53.9         8             -72.4
+gates
+``m_axi_wready`` to the W queue's count, pointers   15           -45.3         15            -45.6
+and read-out credit
+``m_axi_wready`` to the packet records' flags       56           -72.8         56            -20.3
+``m_axi_wready`` to the W queue's last, final and   40           +0.4          40            +7.4
+index fields
+``m_axi_awready`` to the AW queue's count and the   3            -5.0          3             -29.8
+AW register's clock gate
+``m_axi_arready`` to the read tracker counts        3            -4.1          5             -9.3
+``qrst_n`` into the ``clk`` side of the queues      none         --            4             +3.0
+(crossing bound of one core period)
+Completion queue count (``c_rd`` to ``c_used``,     15           -33.8         3             +44.8
+``b_count``)
+Receive FIFO count to the bank SRAM inputs          8            -6.2          none          --
+All endpoints under 60 ps                           257 in 54    -72.8         245 in 50     -72.4
+                                                    classes                    classes
+=================================================== ============ ============= ============= =============
+
+After the tree, every failing endpoint starts at an AXI ``ready`` input: the
+W queue's clock gates and counts (-72.4 ps), the packet records (-20.3 ps),
+the AW queue (-29.8 ps) and the read trackers (-9.3 ps). The register paths
+that failed at placement, the completion count and the receive FIFO count,
+passed once the clock arrivals and the repair of the tree stage were in. The
+queue reset's crossing kept 3.0 ps before routing. The changes of Section 19.5
+take each ``ready`` input to registers only, so that no class of the trial
+remains.
 
 19.5 Pipeline changes
 ---------------------
