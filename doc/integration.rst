@@ -797,3 +797,109 @@ The items below differ from releases 1.0 and 1.1.
   SDC views are those of that candidate.
 * 1.5 mW more power at the workload, with the drop of 12.4.
 * Chains of 1,490 and 1,491 flip-flops in place of 1,396 and 1,397 (12.5).
+
+13. Release 1.3: speed grade pbuf_hs
+====================================
+
+13.1 Design
+-----------
+
+Release 1.3 is the speed grade ``pbuf_hs`` for the adapter's faster bin. It
+has the function of release 1.1, read-back included, and runs ``clk`` at
+870 ps (1.149 GHz); ``qclk`` stays at 1250 ps ("Seacliff-PBUF
+Specification", Section 19). Its ports, registers, port budgets and scan ports
+are those of release 1.1, and Sections 2 to 9 hold for it with the figures
+below. It replaces a copy of release 1.1 in the chip's floorplan unchanged.
+
+13.2 Outline, pins and bumps
+----------------------------
+
+The outline, the pin places, the pin order and the layers of the pins are
+those of release 1.1: the speed grade places and fixes its pins from release
+1.1's hand-off LEF, and its sign-off compares them with release 1.1's final
+layout. Its LEF (``views/hs/pbuf.lef``) is byte for byte that of release 1.1,
+with the same obstructions and supply pins. The bumps, the M8 and M9 straps
+and the placement rules of Section 7 are unchanged, and the pin table of
+Section 7.2 holds.
+
+13.3 Clocks and port timing
+---------------------------
+
+The table below gives the insertion delay from each clock pin to the block's
+registers and macros as the timing models of both releases carry it, and the
+worst port of each interface at SS, all as the first entry of the models'
+tables (the smallest input slew and load), written by
+``scripts/model_summary.py``. Function and shift mode give the same figures.
+
+========================== ====================== ======================
+Figure at SS               Release 1.1 (ps)       Release 1.3 (ps)
+========================== ====================== ======================
+``clk`` insertion          256.6 to 318.0         229.8 to 302.1
+``qclk`` insertion         155.7 to 196.5         171.2 to 203.3
+Link input setup, hold     77.2, 203.4            61.7, 227.2
+Link clock to output       380.5 to 647.4         383.3 to 576.7
+AXI input setup, hold      92.6, 194.2            -13.9, 230.9
+AXI clock to output        363.8 to 622.4         381.6 to 521.6
+Queue input setup, hold    117.0, 99.5            173.8, 114.4
+Queue clock to output      268.7 to 447.9         270.1 to 435.0
+Scan input setup, hold     -30.1, 199.4           -24.5, 205.3
+Scan clock to output       352.6 to 603.2         370.2 to 577.4
+========================== ====================== ======================
+
+The ``clk`` tree of release 1.3 is built from stronger buffers and reaches
+the registers 16 to 27 ps earlier, and its ``qclk`` tree 7 to 16 ps later, so
+a chip that balances its clocks to the block must use the new figures. The
+layout check of the speed grade measured 323.3 ps of insertion and 61.2 ps of
+skew for ``clk`` at SS, and 222.6 and 23.3 ps for ``qclk``, against 350 and
+80 ps. The AXI inputs reach registers only, so their setup figure fell by
+about 100 ps, and every input takes more hold. The port budgets of the
+specification hold at 870 ps with the absolute figures of Section 6: 380 ps
+on the link, 470 ps on the host bus and 560 ps on the queue engine.
+
+No input needs a stage after routing for its model: each input whose nearest
+load lay over 50 um from its pin after global placement, 19 of them, has a
+BUFx4 beside the pin, and the models lie within 0.73 ps of flat timing at
+every port, mode and corner. The buffered inputs are ``lrx_count[0]``,
+``[4]`` and ``[11]``, ``lrx_data[17]``, ``[19]``, ``[20]``, ``[22]``, ``[27]``,
+``[38]``, ``[83]`` and ``[104]``, ``lrx_eop``, ``m_axi_rdata[37]``, ``[55]``,
+``[190]``, ``[211]``, ``[244]`` and ``[252]``, and ``scan_in[15]``.
+
+13.4 Power and drop
+-------------------
+
+The workload's full-rate window draws 140.9 mW at TT at the speed grade's
+clock, 11.7 mW more than release 1.1, with the assumed SRAM power scaled to
+the access rate (Specification, Section 19.2). The block's own drop at 1.25
+times that power is 2.55% on VDD, over the descriptor queue's register file at
+(125.9, 182.4) um, and 2.05% on VSS, in the cell row south of bank pair 2 at
+(160.5, 57.2) um, against 3%. Release 1.1 read 2.66% and 2.69%. The drop maps
+are ``views/hs/ir_VDD.png`` and ``views/hs/ir_VSS.png``, with the worst
+instances in ``views/hs/ir_worst.txt``. Like every power figure of the block,
+these rest on the assumed SRAM power and are estimates.
+
+13.5 Scan
+---------
+
+The block has 16 chains, as in Section 9. The 15 ``clk`` chains hold 1,420 or
+1,421 flip-flops, and the ``qclk`` chain 453. A chain of 1,420 delivers its
+input unchanged, and one of 1,421 or 453 delivers it inverted.
+
+13.6 What changes for the chip
+------------------------------
+
+The items below differ from release 1.1. The outline, pins, pin order, LEF,
+bumps and grid do not.
+
+* ``clk`` runs at 870 ps. The host bus, the link and the queue engine keep
+  their absolute port budgets, so their own timing must hold at the faster
+  clock.
+* The clock insertion delays and port timing of the models (13.3), and the
+  timing models and SDC of ``views/hs``.
+* 11.7 mW more power at the workload, with the drop of 13.4.
+* Full rate on minimum-size packets holds up to a host round trip of 56
+  cycles, as in release 1.1, which is 48.7 ns at 870 ps against 52.8 ns at
+  943 ps.
+* Acknowledgements and transmit packets may meet on ``ltx`` in another order
+  than in release 1.1, within the freedom that the interface leaves
+  ("Seacliff-PBUF Port and Register Interface", Section 5.2).
+* Chains of 1,420 and 1,421 flip-flops in place of 1,396 and 1,397 (13.5).

@@ -2112,8 +2112,8 @@ the speed grade, and by one core period in the other levels. The bound counts
 from the queue clock's mean arrival (about 240 ps) and the reset port's budget
 of 500 ps (40% of 1250 ps), so at 870 ps it left 129 ps for the wire from the
 reset pin at the south-west corner to the synchronizers in the two queues on
-the north edge, about 250 um away. The trial of Section 19.4 kept 3.0 ps
-there after the tree, before routing, which leaves nothing for the route. The
+the north edge, about 250 um away. In the trial of Section 19.4 that path missed
+by 13.9 ps after the tree. The
 bound
 keeps the reset's arrival within a fixed time and is not a functional limit:
 the reset is asserted asynchronously and released through each domain's
@@ -2128,41 +2128,46 @@ Release 1.1's RTL and constraints were synthesized at 870 ps and placed on
 release 1.1's floorplan and pins with the speed grade's flow, with scan, clock
 gates, the 5% derate and the setup uncertainty, through the clock tree (``make
 hs-trial``, Run 16 in "pbuf layout runs"). Synthesis gave 57,226 cells and
-21,443 registers. The table below gives the setup endpoints at SS by class,
-worst first, after global placement with ideal clocks and after the tree with
-propagated clocks.
+21,443 registers. Placed timing at SS with ideal clocks was -72.8 ps (TNS
+-3,513.7 ps, 76 failing endpoints), and after the tree, with propagated
+clocks, -69.1 ps (TNS -635.1 ps, 24 failing endpoints). The table below gives
+the setup endpoints under 60 ps at SS by class, with the count that fails and
+the worst slack at each of the two stages.
 
-=================================================== ============ ============= ============= =============
-Class (startpoint to endpoints)                     Endpoints    Worst, placed Endpoints     Worst, tree
-                                                    placed       (ps)          after tree    (ps)
-=================================================== ============ ============= ============= =============
-``m_axi_wready`` to the W queue entries' clock      7            +53.9         8             -72.4
+=================================================== ================= ======== ================= ========
+Class (startpoint to endpoints)                     Placed: under 60, Worst    Tree: under 60,   Worst
+                                                    failing           (ps)     failing           (ps)
+=================================================== ================= ======== ================= ========
+``m_axi_wready`` to the W queue entries' clock      0, 0              --       8, 8              -69.1
 gates
-``m_axi_wready`` to the W queue's count, pointers   15           -45.3         15            -45.6
+``m_axi_wready`` to the W queue's count, pointers   14, 6             -45.3    14, 7             -16.5
 and read-out credit
-``m_axi_wready`` to the packet records' flags       56           -72.8         56            -20.3
-``m_axi_wready`` to the W queue's last, final and   40           +0.4          40            +7.4
+``m_axi_wready`` to the packet records' flags       57, 57            -72.8    57, 0             +0.4
+``m_axi_wready`` to the W queue's last, final and   40, 0             +0.4     40, 2             -0.2
 index fields
-``m_axi_awready`` to the AW queue's count and the   3            -5.0          3             -29.8
-AW register's clock gate
-``m_axi_arready`` to the read tracker counts        3            -4.1          5             -9.3
-``qrst_n`` into the ``clk`` side of the queues      none         --            4             +3.0
+``m_axi_awready`` to the AW queue and its output    54, 1             -5.0     42, 2             -24.2
+register's clock gate
+``m_axi_arready`` to the read tracker counts,       5, 1              -4.1     14, 0             +6.1
+intake and entry gates
+``qrst_n`` into the ``clk`` side of the queues      3, 0              +21.9    4, 4              -13.9
 (crossing bound of one core period)
-Completion queue count (``c_rd`` to ``c_used``,     15           -33.8         3             +44.8
+Completion queue count (``c_rd`` to ``c_used``,     16, 8             -33.8    1, 0              +59.0
 ``b_count``)
-Receive FIFO count to the bank SRAM inputs          8            -6.2          none          --
-All endpoints under 60 ps                           257 in 54    -72.8         245 in 50     -72.4
-                                                    classes                    classes
-=================================================== ============ ============= ============= =============
+Receive FIFO count to the bank SRAM inputs          9, 1              -6.2     none              --
+Others (scan outputs with ideal clocks, and paths   50, 2             -41.9    30, 0             +21.9
+with 20 ps or more to spare after the tree)
+All classes                                         257, 76           -72.8    210, 24           -69.1
+=================================================== ================= ======== ================= ========
 
-After the tree, every failing endpoint starts at an AXI ``ready`` input: the
-W queue's clock gates and counts (-72.4 ps), the packet records (-20.3 ps),
-the AW queue (-29.8 ps) and the read trackers (-9.3 ps). The register paths
-that failed at placement, the completion count and the receive FIFO count,
-passed once the clock arrivals and the repair of the tree stage were in. The
-queue reset's crossing kept 3.0 ps before routing. The changes of Section 19.5
-take each ``ready`` input to registers only, so that no class of the trial
-remains.
+After the tree every failing endpoint starts at ``m_axi_wready`` or
+``m_axi_awready`` or at the queue reset: the W queue's clock gates and counts
+(-69.1 ps), the AW queue (-24.2 ps) and the queue reset's crossing
+(-13.9 ps). The read trackers kept 6.1 ps and the packet records 0.4 ps, both
+less than routing takes back. The register paths that failed at placement,
+the completion count and the receive FIFO count, passed once the tree stage
+had repaired them. The changes of Section 19.5 take each ``ready`` input to
+registers only, and the queue reset's bound of Section 19.3 covers the last
+class.
 
 19.5 Pipeline changes
 ---------------------
@@ -2239,3 +2244,91 @@ stream and of the completions is unchanged, acknowledgements and transmit
 packets meet in an order that the interface leaves free, and the reference
 model of release 1.1 accepts the speed grade's traffic in all twelve bench
 runs.
+
+19.6 Floorplan, pins, grid and clock
+------------------------------------
+
+The outline, core, macro places, bumps and power grid are those of releases
+1.0 and 1.1, which the settings of ``pbuf`` give (Sections 12 to 14). The pin
+placer would have placed the pins anew for the speed grade's netlist, and in a
+first pass 1,412 of the 1,419 signal pins moved. The speed grade therefore
+places and fixes every signal pin before pin placement with the layer and
+shape that release 1.1's hand-off LEF (``views/eco1/pbuf.lef``) gives it
+(``flow/pins_frozen.tcl``), so that the placer has none left to place.
+``scripts/check_pins.py`` compares the placed layout's pins and outline with
+that LEF in CI, and the sign-off's frozen table compares the final layout
+with release 1.1's final layout, which ``make signoff`` builds first: ports,
+pin positions, pin order and outline.
+
+The derivative of release 1.2 needed a stage after routing to buffer 22
+inputs whose first cell lay 66 to 114 um from the pin (Section 18.8). The
+cause lies in global placement. The flow buffers every port before it, and
+the placer's timing-driven steps then repair the design, which removes some
+of those buffers and buffers their nets anew. At the end the placer moves the
+port buffers that are left back to their pins, but not the new cells, which
+stay among the loads. In the speed grade's layout of Run 17 global placement
+inserted 622 input buffers and moved 537 port buffers back to their pins. The
+speed grade gives each input whose nearest load lies over 50 um from its pin
+a BUFx4 beside the pin right after global placement
+(``flow/input_buffers.tcl``), which the later repair neither resizes nor
+removes, so that detailed placement legalizes it there and no stage follows
+the route. In Run 17 that took 19 inputs, whose nearest load lay 58 to 130 um
+away.
+
+Power rises with the clock. Scaling release 1.1's drops at 1.25 times, 2.66%
+on VDD and 2.69% on VSS, by the 8% more power of the faster clock gives about
+2.9% on each rail, under the 3% limit with about 0.1 point to spare. Straps
+below M8 take tracks from the read buses of the bank row (Section 12.3), and a
+denser M8 slowed the clock trunk on M7 by about 27 ps in the trials of Run 10,
+so the grid of release 1.1 was kept and the drop measured on the first full
+pass. Release 1.1's peak lay at a clock buffer at the north-east corner of the
+table channel, which the speed grade's tree, built anew, does not have. The
+first full pass (Run 17) drew 140.9 mW over the workload's full-rate window
+and read 2.55% on VDD, over the descriptor queue's register file at (125.9,
+182.4) um, and 2.05% on VSS, in the cell row south of bank pair 2 at (160.5,
+57.2) um, at 1.25 times. That leaves 0.45 and 0.95 points, and the grid stays
+as it is.
+
+The clock plan of Section 13 stays: the trunks, the tree from the clock pins,
+the skew goal of 40 ps and the SRAM clock pins joined to the tree after it is
+built. Two settings of the speed grade differ. With ``pbuf``'s settings the
+first pass reached 369.4 ps of insertion at SS, because the descriptor queue's
+read clock pin had been joined to a BUFx4 leaf, whose load then rose to 36 fF
+and whose output slew to 108 ps, so that its other sinks came late. Each SRAM
+clock pin now has a BUFx12f of its own beside the tree buffer that it joins,
+so that the macro's pin and wire load that buffer alone (``PBUF_JOIN_BUFFER``).
+That gave 349.8 ps, with the latest registers spread evenly under the limit.
+The tree is then built from BUFx12f, BUFx16f and BUFx24 alone, aiming at
+50 ps of slew at the registers, as for the derivative (Section 18.5), which
+has fewer and stronger levels. The first full pass (Run 17) measured 323.3 ps
+of insertion and 61.2 ps of skew for ``clk`` at SS (233.2 and 47.0 ps at
+FF), and 222.6 and 23.3 ps for ``qclk``, in both modes. The 433 output
+flip-flops that the speed grade takes off clock gates, and the 361 of its skid
+registers, are among those sinks.
+
+19.7 First full pass
+--------------------
+
+The speed grade went through synthesis, floorplan, scan, placement, clock
+trees, routing, fill and GDS, followed by the whole sign-off command in both
+modes and the project's own checks ("pbuf layout runs", Run 17). Synthesis
+gave 58,511 cells, and the final layout 92,291 logic cells on 52.2% of the
+core with the macros. Every check passed but two. The queue reset's bound of
+1250 ps had reached shift mode too, where the reset's budget is 4000 ps, and
+its recovery missed by 3.26 ns; the bound now holds in function mode only
+(Section 19.3). The record check had no row of the speed grade yet. In function
+mode sign-off read a setup slack of +82.1 ps at SS and a hold slack of +7.8 ps
+at FF. The models lay within 0.73 ps of flat timing at every port, mode and
+corner, with the input buffers of Section 19.6 and no stage after the route.
+The scan chains hold 1,420 or 1,421 flip-flops on ``clk`` and 453 on
+``qclk``, and every chain shifted its pattern through.
+
+19.8 RTL freeze
+---------------
+
+The speed grade's RTL is frozen with its first full pass: the RTL of release
+1.1 with ``hs/rtl.patch`` as of commit 7ae0d79, which changed last on commit
+b4c0c11 (the acknowledgement rule of review item H3), and gave 58,511 cells.
+A later RTL change of the speed grade needs a reason from a report, a review
+or a failing test. The outline, pins and pin order are those of release 1.1,
+held by the sign-off's frozen table.

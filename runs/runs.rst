@@ -30,6 +30,8 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 13  1f9550b, pbuf_t32 tree      GDS, sign-off  +46.2    0        +26.4/+13.1     232      0       15,562 um2, 51.6%
 14  df53a9a, release 1.2        GDS, release   +46.2    0        +26.4/+13.1     232      0       15,562 um2, 51.6%
 15  778e37f, pin buffers        GDS, release   +46.2    0        +26.4/+13.1     232      0       15,564 um2, 51.6%
+16  7ae0d79, pbuf_hs trial      clock tree     -69.1    -635.1   +8.5/+6.8       not run  not run 13,876 um2, 50.2%
+17  3fe22ec, pbuf_hs            GDS, sign-off  +73.7    0        +25.8/+14.0     395      0       14,945 um2, 52.2%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -62,7 +64,8 @@ The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
 ``r05_mouth_blockages.rst``, ``r06_north_m7.rst``,
 ``r07_moved_queues.rst``, ``r08_queue_grid.rst``,
 ``r09_final_signoff.rst``, ``r10_release.rst``, ``r11_eco1.rst``,
-``r12_t32.rst``, ``r14_release.rst`` and ``r15_release.rst``.
+``r12_t32.rst``, ``r14_release.rst``, ``r15_release.rst``,
+``r16_hs_trial.rst`` and ``r17_hs_first_pass.rst``.
 
 Run 11 is release 1.1, ECO 1 on the final database of Run 10, which its fresh
 clone rebuilt byte for byte. Its timing is the router's own report after the
@@ -93,3 +96,17 @@ the global route before that stage, which routes its 44 nets incrementally
 with no violation. A fresh clone of 778e37f rebuilt all three levels and
 passed the whole sign-off of each, and the derivative's release bars. Its
 timing models lie within 0.69 ps of flat timing, against 7.16 ps in Run 14.
+
+Run 16 is the trial of the speed grade ``pbuf_hs``: release 1.1's RTL and
+constraints at a core period of 870 ps on release 1.1's floorplan and pins,
+through the clock tree. Every failing endpoint after the tree started at
+``m_axi_wready``, ``m_axi_awready`` or the queue reset. Its record is
+``r16_hs_trial.rst``, with the endpoint classes in ``r16_trial_classes.txt``.
+
+Run 17 is the speed grade's first full pass, with its RTL patch, release 1.1's
+pins, a buffer beside each far input pin after global placement and the clock
+tree of its record, which also lists the trials of pins and trees before it.
+Its sign-off read +82.1 ps of setup and +7.8 ps of hold in function mode and
+failed in shift mode on the queue reset's crossing bound, which reached that
+mode too, and on the record check, which had no row of the speed grade yet.
+Its record is ``r17_hs_first_pass.rst``.
