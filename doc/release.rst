@@ -1,5 +1,5 @@
 =========================================
-Seacliff-PBUF Releases 1.0, 1.1 and 1.2
+Seacliff-PBUF Releases 1.0 to 1.3
 =========================================
 
 1. Release
@@ -313,3 +313,88 @@ the list below gives them.
   cycles it runs at about 94.8% and receive at about 97.7%.
 * The page-budget check of the backlog run catches transmit two pages short of
   its cap but not one page short, since its bounds are about two pages wide.
+
+7. Release 1.3
+==============
+
+Release 1.3, commit 7ae0d79, hands over the speed grade ``pbuf_hs``: the
+function of release 1.1, read-back included, with ``clk`` at 870 ps
+(1.149 GHz), on the outline, pins and pin order of release 1.1, so that it
+replaces release 1.1 in the chip's floorplan unchanged ("Seacliff-PBUF
+Specification", Section 19). Its RTL is release 1.1's with four changes that
+take the AXI ``ready`` inputs to registers only and keep a waiting transmit
+record from being held back by acknowledgements. Run 18 in "pbuf layout runs"
+built it from a fresh clone of the release commit, beside releases 1.0, 1.1
+and 1.2, and signed it off by the whole sign-off command and then by its
+release bars. "Seacliff-PBUF Integration Notes", Section 13, give what
+differs for the chip.
+
+The table below gives each view of release 1.3 with its size and SHA-256
+checksum, as the manifest of ``views/hs`` lists them. ``make signoff-hs``
+builds them from the speed grade's final layout in ``build/hs/flow/views``,
+and ``make hs-views-update`` copies the text views, models and manifest into
+``views/hs``. The LEF is that of release 1.1, byte for byte.
+
+===================== ================ =========== ================================================================
+View                  Target           Bytes       SHA-256
+===================== ================ =========== ================================================================
+``pbuf.gds.gz``       ``make gds``     20,276,085  d5942f70d66a22aa630709ca0780a2ef6c62526335681d541fbf2fb6c2fa7529
+``pbuf.lef``          ``make lef``     231,165     a6f4ec791800def39c95f42806c572eb680499fac998ec2876e1c10e5d0371b2
+``pbuf.spef``         ``make spef``    163,649,216 41290fcc7fbcd046e070a23400158a4a73aa66c3efd44dc44fa4188555c68b9c
+``pbuf.v``            ``make netlist`` 23,908,975  2f965174ceab0e30726c2ca59b4286140205faddd339752c4bb5c42684385030
+``pbuf_func.sdc``     ``make sdc``     606,491     6dbdd18a7f37e22a734471a75e27cbcf2b53dade57603048fc2fcfda25afbb5f
+``pbuf_func_FF.lib``  ``make lib``     3,572,617   5ec1c47ad8c8f4fb0cc14e7803b28b437212711b1c6018f56c31509ebbff8fac
+``pbuf_func_SS.lib``  ``make lib``     3,535,484   d3d6fb84a0a03aeee8c50e9d8792be13cdbebc14b068be2651ad439f43b60009
+``pbuf_func_TT.lib``  ``make lib``     3,611,030   8164a649733478458fa9b27f4a7dead29dc98055dc3abac8cd682991a793edba
+``pbuf_shift.sdc``    ``make sdc``     607,914     3b01319332212b64d97e66a41ba241cbc78e0f119e36e4c0a6cfbff45ecb698d
+``pbuf_shift_FF.lib`` ``make lib``     3,572,611   e0c00fa04f70821a2fe9b62213852489c788e82197ace1c69eb6b777dd890d83
+``pbuf_shift_SS.lib`` ``make lib``     3,535,488   948deff60c12874d6404326912f65e5b2249fc8f14a259cdf233de69e0ef36e9
+``pbuf_shift_TT.lib`` ``make lib``     3,611,032   dde125afd8282e7f3a1aeaf9db7e0500dc63339732eef14310822213456b7db8
+``pbuf_sim.v``        ``make netlist`` 11,742,778  fac5e98e876f149d4df0e732e119134507052a9b21111368bbfb4aa7d8c850bc
+===================== ================ =========== ================================================================
+
+The drop maps of both rails at 1.25 times the speed grade's own workload
+power, with their worst instances, are kept beside these views (``make
+hs-ir-views``).
+
+Release 1.3 changes the items below against release 1.1.
+
+* ``clk`` runs at 870 ps. The port budgets keep their absolute figures, so the
+  host bus, the link and the queue engine must meet them at the faster clock.
+* The W and AR streams have a skid register beside their output register, the
+  AW queue is written on every decision, and the three output registers have
+  load enables in place of clock gates. No stream gains a cycle while it is
+  not held back: header to AW valid stays at 5 cycles and AW valid to the
+  first W at 2.
+* A transmit packet that has let one acknowledgement pass goes before the
+  next. The order of acknowledgements against packets stays free at the port.
+* The queue reset's crossing into ``clk`` is bounded by one ``qclk`` period in
+  function mode.
+* The ``clk`` tree is built from BUFx12f to BUFx24 at a 50 ps slew aim, and
+  each SRAM clock pin joins it through a buffer of its own.
+* 19 inputs have a buffer beside their pin, placed after global placement.
+  The models lie within 0.73 ps of flat timing without a stage after routing.
+* The workload power rises to 140.9 mW, 11.7 mW more than release 1.1.
+
+The limitations of Section 3 hold for release 1.3, with the figures below.
+
+* Every power and drop figure rests on the assumed SRAM power, scaled with the
+  access rate, and every path through an SRAM on its typical-only timing view
+  with a 10% derate. The GDS references the SRAM macros by name only, and the
+  layout has no metal fill.
+* The static drops stand 0.45 (VDD) and 0.95 (VSS) points under the 3% limit
+  at 1.25 times the workload's power.
+* Hold at FF is +7.8 ps, on ``lrx_data[248]`` into its input register, the
+  thinnest hold margin of the releases.
+* The clock-to-output arcs of the models carry no derate, and the models leave
+  out the bounds on the reset crossings, as in release 1.0.
+* Sign-off's DRC judges a sample of the die's 560 windows on each run. On the
+  GDS of release 1.3 the default draw and four further seeds judged 292 of
+  them with no marker, and 268 have not been judged ("pbuf layout runs",
+  Run 18).
+* Mutants 12 and 91 survive as in release 1.1. The bench does not reach the AW
+  queue's push and pop under host back-pressure (two branches of
+  ``axi_wr``), as in release 1.1's runs at 943 ps, and the locked bench has no
+  run that sends configuration packets in each phase of the bank rotation.
+* The acknowledgement stall that change 4 removes remains in releases 1.0 to
+  1.2, which stay as released. Their benches do not reach it.

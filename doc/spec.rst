@@ -65,7 +65,9 @@ table and the registers by configuration packets (Section 5.3) and changes no
 port. Each paragraph that ECO 1 changed ends with the note "Changed in release
 1.1 (ECO 1)", and each changed table row is marked "ECO 1". The layout, timing,
 power and test results of Sections 11 to 16.4 are those of release 1.0 unless a
-section says otherwise.
+section says otherwise. Section 18 gives the derivative ``pbuf_t32`` of release
+1.2, and Section 19 the speed grade ``pbuf_hs`` of release 1.3, which runs
+``clk`` at 870 ps on the outline and pins of release 1.1.
 
 2. Clocks, resets and modes
 ===========================
@@ -2322,6 +2324,10 @@ at FF. The models lay within 0.73 ps of flat timing at every port, mode and
 corner, with the input buffers of Section 19.6 and no stage after the route.
 The scan chains hold 1,420 or 1,421 flip-flops on ``clk`` and 453 on
 ``qclk``, and every chain shifted its pattern through.
+
+A fresh clone of commit 7ae0d79 rebuilt the same layout byte for byte beside
+releases 1.0 to 1.2 and passed the whole sign-off in both modes, with +5,490 ps
+of setup in shift mode, every project check and the release bars (Run 18).
 
 19.8 RTL freeze
 ---------------

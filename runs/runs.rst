@@ -32,6 +32,7 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 15  778e37f, pin buffers        GDS, release   +46.2    0        +26.4/+13.1     232      0       15,564 um2, 51.6%
 16  7ae0d79, pbuf_hs trial      clock tree     -69.1    -635.1   +8.5/+6.8       not run  not run 13,876 um2, 50.2%
 17  3fe22ec, pbuf_hs            GDS, sign-off  +73.7    0        +25.8/+14.0     395      0       14,945 um2, 52.2%
+18  7ae0d79, release 1.3        GDS, release   +73.7    0        +25.8/+14.0     395      0       14,945 um2, 52.2%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -65,7 +66,7 @@ The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
 ``r07_moved_queues.rst``, ``r08_queue_grid.rst``,
 ``r09_final_signoff.rst``, ``r10_release.rst``, ``r11_eco1.rst``,
 ``r12_t32.rst``, ``r14_release.rst``, ``r15_release.rst``,
-``r16_hs_trial.rst`` and ``r17_hs_first_pass.rst``.
+``r16_hs_trial.rst``, ``r17_hs_first_pass.rst`` and ``r18_release.rst``.
 
 Run 11 is release 1.1, ECO 1 on the final database of Run 10, which its fresh
 clone rebuilt byte for byte. Its timing is the router's own report after the
@@ -110,3 +111,10 @@ Its sign-off read +82.1 ps of setup and +7.8 ps of hold in function mode and
 failed in shift mode on the queue reset's crossing bound, which reached that
 mode too, and on the record check, which had no row of the speed grade yet.
 Its record is ``r17_hs_first_pass.rst``.
+
+Run 18 is release 1.3: a fresh clone of 7ae0d79 rebuilt releases 1.0, 1.1 and
+1.2 byte for byte and the layout of Run 17, and passed the whole sign-off of
+all four levels, with the speed grade's shift mode now met, and the speed
+grade's release bars. Its record is ``r18_release.rst``, with the report lines
+in ``r18_signoff_excerpt.txt`` and ``r18_release_excerpt.txt``, the worst paths
+in ``r18_worst_paths.txt`` and the DRC windows in ``r18_drc_windows.txt``.

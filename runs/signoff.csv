@@ -97,6 +97,55 @@ pbuf_eco1,setup_slack_ns,0.040825
 pbuf_eco1,synth_cells,58031
 pbuf_eco1,timed_endpoints,90254
 pbuf_eco1,wire_length_um,916112
+pbuf_hs,bench_aw_latency_cycles,5
+pbuf_hs,bench_bank_pair0_busy_pct,100
+pbuf_hs,bench_bank_pair0_busy_run_pct,66.11
+pbuf_hs,bench_bank_pair0_host_fill_pct,25
+pbuf_hs,bench_bank_pair0_host_read_pct,25
+pbuf_hs,bench_bank_pair0_link_read_pct,25
+pbuf_hs,bench_bank_pair0_link_write_pct,25
+pbuf_hs,bench_bank_pair1_busy_pct,100
+pbuf_hs,bench_bank_pair1_busy_run_pct,66.11
+pbuf_hs,bench_bank_pair1_host_fill_pct,25
+pbuf_hs,bench_bank_pair1_host_read_pct,25
+pbuf_hs,bench_bank_pair1_link_read_pct,25
+pbuf_hs,bench_bank_pair1_link_write_pct,25
+pbuf_hs,bench_bank_pair2_busy_pct,100
+pbuf_hs,bench_bank_pair2_busy_run_pct,66.11
+pbuf_hs,bench_bank_pair2_host_fill_pct,25
+pbuf_hs,bench_bank_pair2_host_read_pct,25
+pbuf_hs,bench_bank_pair2_link_read_pct,25
+pbuf_hs,bench_bank_pair2_link_write_pct,25
+pbuf_hs,bench_bank_pair3_busy_pct,100
+pbuf_hs,bench_bank_pair3_busy_run_pct,66.11
+pbuf_hs,bench_bank_pair3_host_fill_pct,25
+pbuf_hs,bench_bank_pair3_host_read_pct,25
+pbuf_hs,bench_bank_pair3_link_read_pct,25
+pbuf_hs,bench_bank_pair3_link_write_pct,25
+pbuf_hs,bench_rx_rate_pct,100
+pbuf_hs,bench_table_read_pct,50
+pbuf_hs,bench_table_read_run_pct,33.06
+pbuf_hs,bench_tx_rate_cap96_pct,61.54
+pbuf_hs,bench_tx_rate_capped_128_pct,100
+pbuf_hs,bench_tx_rate_capped_4096_pct,100
+pbuf_hs,bench_tx_rate_capped_pct,100
+pbuf_hs,bench_tx_rate_pct,100
+pbuf_hs,bench_w_lag_cycles,2
+pbuf_hs,bench_workload_end_ns,2160.6
+pbuf_hs,bench_workload_start_ns,420.6
+pbuf_hs,cell_area_um2,14954
+pbuf_hs,core_area_um2,53760.2
+pbuf_hs,die_area_um2,55772.5
+pbuf_hs,excepted_endpoints,144
+pbuf_hs,exceptions,8
+pbuf_hs,hold_slack_ns,0.007838
+pbuf_hs,max_delays_ns,12.12
+pbuf_hs,period_ns,0.87
+pbuf_hs,power_mw,140.864
+pbuf_hs,setup_slack_ns,0.082071
+pbuf_hs,synth_cells,58511
+pbuf_hs,timed_endpoints,91704
+pbuf_hs,wire_length_um,911932
 pbuf_t32,bench_aw_latency_cycles,5
 pbuf_t32,bench_bank_pair0_busy_pct,100
 pbuf_t32,bench_bank_pair0_busy_run_pct,74.22
