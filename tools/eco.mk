@@ -72,3 +72,10 @@ test-eco1-equiv: $(ECO1)/synth.done $(BUILD)/final.done
 	test "$$(cat $(ECO1)/equiv_case/status)" != 0 || \
 	    { echo "test-eco1-equiv: FAIL, the patch without forced inputs was proved"; exit 1; }
 	@echo "test-eco1-equiv: PASS, the patch without forced inputs ended without a proof"
+
+# The same proof for a later ECO, whose folders are given as ECO1_EQUIV
+# and ECO1_PATCH_DIR on the command line (make eco2-equiv)
+.PHONY: eco-equiv-only
+eco-equiv-only:
+	$(call eco1_equiv_run,all)
+	test "$$(cat $(ECO1_EQUIV)/status)" = 0
