@@ -35,9 +35,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # before it. A key file is rewritten only when that hash moves, so a
 # stage reruns on a change of content, never on a new date alone.
 # $(call update_key,KEY,FILES,TEXT)
+# The new key goes to a file of the calling shell's own, so that two
+# chains of make signoff can check a shared key at once.
 update_key = mkdir -p $(dir $(1)); \
-             { sha256sum $(2) /dev/null; echo '$(3)'; } | sed 's|  $(CURDIR)/|  |' | sha256sum > $(1).new; \
-             if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage key changed: $(notdir $(1))"; fi
+             { sha256sum $(2) /dev/null; echo '$(3)'; } | sed 's|  $(CURDIR)/|  |' | sha256sum > $(1).new.$$$$; \
+             if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); echo "stage key changed: $(notdir $(1))"; fi
 
 # $(call pnr_script,SCRIPT,LOG): a script in the ORFS environment
 pnr_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) > $(LOGS)/$(2).log 2>&1
@@ -345,28 +347,36 @@ OWN            := $(BUILD)/own_checks.txt
 # SIGNOFF_ARGS passes options through, such as --record.
 SIGNOFF_ARGS ?=
 
-# Every level: release 1.0, ECO 1 on its routed database, and the
-# derivative pbuf_t32
-# With SIGNOFF_JOBS=2 the derivative is signed off beside the chain of
-# release 1.0, ECO 1 and the speed grade, which needs release 1.1's final
-# layout; each chain's output goes to its own log under build/.
+# Every level: release 1.0, ECO 1 on its routed database, the derivative
+# pbuf_t32, the speed grade pbuf_hs and ECO 2 on release 1.1's routed
+# database. With SIGNOFF_JOBS=2 a second chain signs off the derivative
+# beside the chain of release 1.0, ECO 1 and the speed grade, and then
+# ECO 2 once ECO 1 is signed off, since ECO 2 starts from release 1.1's
+# final layout. The second chain's output goes to build/signoff_t32.log.
 SIGNOFF_JOBS ?= 1
 
 signoff:
 	status=0; \
 	if [ "$(SIGNOFF_JOBS)" = 2 ]; then \
 	    mkdir -p build; \
-	    $(MAKE) --no-print-directory signoff-t32 > build/signoff_t32.log 2>&1 & t32=$$!; \
+	    rm -f build/signoff_eco1.done; \
+	    { second=0; \
+	      $(MAKE) --no-print-directory signoff-t32 || second=1; \
+	      while [ ! -f build/signoff_eco1.done ]; do sleep 30; done; \
+	      $(MAKE) --no-print-directory signoff-eco2 || second=1; \
+	      exit $$second; } > build/signoff_t32.log 2>&1 & chain=$$!; \
 	    { $(MAKE) --no-print-directory signoff-pbuf || status=1; \
 	      $(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	      touch build/signoff_eco1.done; \
 	      $(MAKE) --no-print-directory signoff-hs || status=1; }; \
-	    wait $$t32 || status=1; \
+	    wait $$chain || status=1; \
 	    cat build/signoff_t32.log; \
 	else \
 	    $(MAKE) --no-print-directory signoff-pbuf || status=1; \
 	    $(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	    $(MAKE) --no-print-directory signoff-t32 || status=1; \
 	    $(MAKE) --no-print-directory signoff-hs || status=1; \
+	    $(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	fi; \
 	exit $$status
 
@@ -585,4 +595,5 @@ include models.mk
 include eco1.mk
 include t32.mk
 include hs.mk
+include eco2.mk
 include tools/eco.mk

@@ -164,6 +164,15 @@ foreach entry $eco_neighbours {
 source $::env(PBUF_ROOT)/flow/scan_links.tcl
 set chain_of [scan_chain_of $block]
 set chain_report {}
+
+# With ECO_CHAIN_CHOICE=shortest a new flop joins only the shortest
+# chains of its clock's siblings, so that the chains stay within one
+# flop of each other.
+set chain_length [dict create]
+dict for {name chain} $chain_of {
+    dict incr chain_length $chain
+}
+set shortest_only [expr {[info exists ::env(ECO_CHAIN_CHOICE)] && $::env(ECO_CHAIN_CHOICE) eq "shortest"}]
 set used_clocks [dict create]
 set used_chains [dict create]
 foreach flop $eco_flops {
@@ -172,11 +181,23 @@ foreach flop $eco_flops {
     lassign [centre $inst] x y
     set best {}
     set best_distance {}
+    set floor {}
+    if {$shortest_only} {
+        foreach sibling $siblings {
+            set sibling_name [[find_inst $sibling] getName]
+            if {![dict exists $chain_of $sibling_name]} continue
+            set length [dict get $chain_length [dict get $chain_of $sibling_name]]
+            if {$floor eq "" || $length < $floor} {
+                set floor $length
+            }
+        }
+    }
     foreach sibling $siblings {
         set sibling_inst [find_inst $sibling]
         if {[dict exists $used_clocks [[[$sibling_inst findITerm CLK] getNet] getName]]} continue
         if {![dict exists $chain_of [$sibling_inst getName]]} continue
         if {[dict exists $used_chains [dict get $chain_of [$sibling_inst getName]]]} continue
+        if {$floor ne "" && [dict get $chain_length [dict get $chain_of [$sibling_inst getName]]] > $floor} continue
         lassign [centre $sibling_inst] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "" || $distance < $best_distance} {

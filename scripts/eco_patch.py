@@ -452,6 +452,247 @@ def sinks_of(netlist, cells, skip_ports):
 
 
 # ---------------------------------------------------------------
+# Rectification at internal nets
+# ---------------------------------------------------------------
+class Cones:
+    """Combinational gates of a netlist in topological order, with the
+    fanout cone and the compared inputs behind each net."""
+
+    def __init__(self, netlist, cells, sinks):
+        self.netlist = netlist
+        self.cells = cells
+        self.gates = {}
+        for inst, (master, pins) in netlist.insts.items():
+            cell = cells.get(master)
+            if cell is None or cell["seq"] or not cell["func"]:
+                continue
+            inputs = [pin for pin, direction in cell["pins"].items() if direction == "input"]
+            self.gates[inst] = (master, inputs)
+        self.sink_of_pin = {}
+        for key, (inst, pin, net) in sinks.items():
+            self.sink_of_pin[(inst, pin)] = key
+        self.order = {}
+        indegree = {}
+        for inst, (master, inputs) in self.gates.items():
+            pins = netlist.insts[inst][1]
+            indegree[inst] = sum(1 for pin in inputs if pin in pins
+                                 and netlist.drivers.get(pins[pin][0][1], ("", ""))[0] in self.gates)
+        ready = [inst for inst, count in indegree.items() if count == 0]
+        while ready:
+            inst = ready.pop()
+            self.order[inst] = len(self.order)
+            for net in self.outputs(inst):
+                for load, _ in netlist.loads.get(net, []):
+                    if load in indegree:
+                        indegree[load] -= 1
+                        if indegree[load] == 0:
+                            ready.append(load)
+
+    def outputs(self, inst):
+        master, pins = self.netlist.insts[inst]
+        return [nets[0][1] for pin, nets in pins.items() if self.cells[master]["pins"].get(pin) == "output"]
+
+    def fanout(self, net, limit):
+        gates = set()
+        sinks = set()
+        stack = [net]
+        seen = {net}
+        while stack:
+            current = stack.pop()
+            for load, pin in self.netlist.loads.get(current, []):
+                if load in self.gates:
+                    if load not in gates:
+                        gates.add(load)
+                        if len(gates) > limit:
+                            return None, None
+                        for output in self.outputs(load):
+                            if output not in seen:
+                                seen.add(output)
+                                stack.append(output)
+                elif (load, pin) in self.sink_of_pin:
+                    sinks.add(self.sink_of_pin[(load, pin)])
+        return sorted(gates, key=self.order.get), sinks
+
+    def evaluate(self, gates, values, overrides, ones, zeros, compiled, pin_overrides=None):
+        local = dict(overrides)
+        pin_overrides = pin_overrides or {}
+        for inst in gates:
+            master, inputs = self.gates[inst]
+            pins = self.netlist.insts[inst][1]
+            operands = []
+            for pin in inputs:
+                if (inst, pin) in pin_overrides:
+                    operands.append(pin_overrides[(inst, pin)])
+                elif pin in pins:
+                    net = pins[pin][0][1]
+                    operands.append(local[net] if net in local else values[net])
+                else:
+                    operands.append(zeros)
+            for pin, function in self.cells[master]["func"].items():
+                if pin not in pins:
+                    continue
+                key = (master, pin)
+                if key not in compiled:
+                    compiled[key] = compile_function(function, inputs)
+                result = compiled[key](operands, ones, zeros)
+                if not isinstance(result, np.ndarray):
+                    result = np.full(len(ones), np.uint64(result))
+                local[pins[pin][0][1]] = result
+        return local
+
+
+def rectify(start, new, cells, start_sinks, new_sinks, start_values, new_values, remaining, added_outputs, limit=4000):
+    """Start nets whose new value, taken from a net of the new netlist,
+    makes every compared input behind them equal to the new netlist.
+    Chosen greedily, most fixed inputs first; returns (net, new net,
+    complemented) for each, and the inputs that none fixed."""
+    width = len(next(iter(start_values.values())))
+    ones = np.full(width, np.uint64(0xFFFFFFFFFFFFFFFF))
+    zeros = np.zeros(width, dtype=np.uint64)
+    cones = Cones(start, cells, start_sinks)
+    compiled = {}
+    values = dict(start_values)
+    expected = {key: new_values[new_sinks[key][2]] for key in start_sinks if key in new_sinks}
+
+    # Candidate nets of the new netlist: the fanin of its changed inputs
+    pool = []
+    stack = [new_sinks[key][2] for key in remaining]
+    seen = set(stack)
+    while stack:
+        net = stack.pop()
+        driver = new.drivers.get(net)
+        if driver is None:
+            continue
+        pool.append(net)
+        inst, _ = driver
+        if inst == "" or cells[new.insts[inst][0]]["seq"] or not cells[new.insts[inst][0]]["func"]:
+            continue
+        master, pins = new.insts[inst]
+        for pin, nets in pins.items():
+            if cells[master]["pins"].get(pin) == "input" and nets[0][1] not in seen:
+                seen.add(nets[0][1])
+                stack.append(nets[0][1])
+    pool_values = np.stack([new_values[net] for net in pool])
+
+    chosen = []
+    remaining = set(remaining)
+    while remaining:
+        # Start nets in the fanin of the inputs still to fix
+        candidates = []
+        stack = [start_sinks[key][2] for key in remaining]
+        seen = set(stack)
+        while stack:
+            net = stack.pop()
+            driver = start.drivers.get(net)
+            if driver is None or driver[0] not in cones.gates:
+                continue
+            if not net.startswith("clknet"):
+                candidates.append(net)
+            master, pins = start.insts[driver[0]]
+            for pin, nets in pins.items():
+                if cells[master]["pins"].get(pin) == "input" and nets[0][1] not in seen:
+                    seen.add(nets[0][1])
+                    stack.append(nets[0][1])
+        best = None
+        for net in candidates:
+            if any(load[0] == "" for load in start.loads.get(net, [])):
+                continue
+            gates, sinks = cones.fanout(net, limit)
+            if gates is None or not sinks & remaining:
+                continue
+            if best is not None and len(sinks & remaining) < len(best[3]):
+                continue
+            checks = [(start_sinks[key][2], expected[key]) for key in sinks if key in expected]
+            outcome = []
+            for forced in (zeros, ones):
+                local = cones.evaluate(gates, values, {net: forced}, ones, zeros, compiled)
+                good = ones.copy()
+                for sink_net, wanted in checks:
+                    good &= ~((local[sink_net] if sink_net in local else values[sink_net]) ^ wanted)
+                outcome.append(good)
+            if not np.all((outcome[0] | outcome[1]) == ones):
+                continue
+            must_one = outcome[1] & ~outcome[0]
+            must_zero = outcome[0] & ~outcome[1]
+            match = np.all((pool_values & must_one) == must_one, axis=1) & np.all((pool_values & must_zero) == 0, axis=1)
+            inverse = np.all((~pool_values & must_one) == must_one, axis=1) & np.all((~pool_values & must_zero) == 0, axis=1)
+            found = None
+            for index in list(np.nonzero(match)[0]):
+                found = (pool[index], False)
+                break
+            if found is None:
+                for index in list(np.nonzero(inverse)[0]):
+                    found = (pool[index], True)
+                    break
+            if found is None:
+                continue
+            fixed = sinks & remaining
+            if best is None or len(fixed) > len(best[3]) or (len(fixed) == len(best[3]) and len(gates) < len(best[4])):
+                best = (net, found[0], found[1], fixed, gates)
+        if best is None:
+            break
+        net, source, inverted, fixed, gates = best
+        value = ~new_values[source] if inverted else new_values[source]
+        plan = refine(cones, start, net, value, gates, values, expected, start_sinks, added_outputs,
+                      ones, zeros, compiled)
+        values.update(cones.evaluate(gates, values, {}, ones, zeros, compiled,
+                                     {load: choice[1] for load, choice in plan.items()}))
+        chosen.append((net, source, inverted, gates, plan))
+        remaining -= fixed
+    return chosen, remaining
+
+
+# Each load of a rectified net keeps the net, takes the new value, or
+# takes a two-input gate of the net and an added register. The cheapest
+# assignment that keeps every compared input right is used, so that
+# loads that only need the register do not wait for the new logic.
+GATE_CHOICES = [("AND2x2_ASAP7_75t_L", lambda a, b: a & b), ("OR2x2_ASAP7_75t_L", lambda a, b: a | b),
+                ("NAND2xp5_ASAP7_75t_L", lambda a, b: ~(a & b)), ("NOR2xp33_ASAP7_75t_L", lambda a, b: ~(a | b))]
+
+
+def refine(cones, start, net, value, gates, values, expected, start_sinks, added_outputs, ones, zeros, compiled):
+    loads = [tuple(load) for load in start.loads.get(net, [])]
+    plan = {load: ("new", value, 2) for load in loads}
+    if len(loads) > 3 or not added_outputs:
+        return plan
+    old = values[net]
+    options = [("keep", old, 0), ("new", value, 2)]
+    for base, register in added_outputs.items():
+        for master, function in GATE_CHOICES:
+            for flipped in (False, True):
+                operand = ~old if flipped else old
+                options.append((("gate", master, flipped, base), function(operand, register), 1 + flipped))
+    sink_pins = {(start_sinks[key][0], start_sinks[key][1]): key for key in start_sinks}
+    checks = []
+    for inst in gates:
+        for output in cones.outputs(inst):
+            for load, pin in start.loads.get(output, []):
+                if (load, pin) in sink_pins and sink_pins[(load, pin)] in expected:
+                    checks.append((sink_pins[(load, pin)], output))
+    direct = [(sink_pins[load], load) for load in loads if load in sink_pins and sink_pins[load] in expected]
+    best = None
+    stack = [(0, [])]
+    while stack:
+        index, picked = stack.pop()
+        cost = sum(option[2] for option in picked)
+        if best is not None and cost >= best[0]:
+            continue
+        if index < len(loads):
+            for option in options:
+                stack.append((index + 1, picked + [option]))
+            continue
+        overrides = {load: option[1] for load, option in zip(loads, picked)}
+        local = cones.evaluate(gates, values, {}, ones, zeros, compiled, overrides)
+        good = all(np.array_equal(local.get(output, values[output]), expected[key]) for key, output in checks) \
+            and all(np.array_equal(overrides[load], expected[key]) for key, load in direct)
+        if good:
+            best = (cost, picked)
+    if best is None:
+        return plan
+    return {load: option for load, option in zip(loads, best[1])}
+
+
+# ---------------------------------------------------------------
 # Patch
 # ---------------------------------------------------------------
 def balanced(value):
@@ -466,8 +707,11 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--skip-port", nargs="*", default=[], help="output ports not compared (regex)")
     parser.add_argument("--scan-map", nargs=2, default=[r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$", r"SDFHx\1_ASAP7_75t_\2"])
-    parser.add_argument("--force", help="inputs (INSTANCE/PIN, one a line) whose logic is copied whole")
+    parser.add_argument("--force", help="inputs (INSTANCE/PIN, one a line) whose logic is copied whole, "
+                        "and start nets (net NAME) that are never reused")
     parser.add_argument("--whole", action="store_true", help="copy the logic of every changed input whole")
+    parser.add_argument("--rectify", action="store_true",
+                        help="give new values to internal nets of the start netlist where that fixes the changed inputs")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True)
@@ -531,10 +775,13 @@ def main():
         added = [base for base in added if base not in merged]
 
     forced = set()
+    shunned = set()
     if arguments.force:
         with open(arguments.force) as handle:
             for line in handle:
-                if line.strip() and not line.startswith("#"):
+                if line.startswith("net "):
+                    shunned.add(line.split()[1])
+                elif line.strip() and not line.startswith("#"):
                     base, pin = line.strip().rsplit("/", 1)
                     forced.add((base, pin))
 
@@ -568,7 +815,30 @@ def main():
         master = start.insts[inst][0]
         if master.startswith(("ICG", "CKINV", "TIE")) or net.startswith("clknet"):
             continue
+        if net in shunned:
+            continue
         by_value.setdefault(start_values[net].tobytes() + start_second[net].tobytes(), net)
+
+    # Internal nets that take the change, where the option allows. Nets
+    # behind them take new values, so none of them is reused.
+    targets = []
+    if arguments.rectify:
+        joined_start = {net: np.concatenate([start_values[net], start_second[net]]) for net in start_values}
+        joined_new = {net: np.concatenate([new_values[net], new_second[net]]) for net in new_values}
+        plain = [key for key in changed if key[0] not in added and key not in forced]
+        added_outputs = {base: joined_new[new.insts[new_seq[base]][1]["QN"][0][1]] for base in added
+                         if "QN" in new.insts[new_seq[base]][1]}
+        targets, unfixed = rectify(start, new, cells, start_sinks, new_sinks, joined_start, joined_new, plain,
+                                   added_outputs)
+        settled = set(plain) - unfixed
+        changed = [key for key in changed if key not in settled]
+        stale = set()
+        for net, _, _, gates, _ in targets:
+            for inst in gates:
+                master, pins = start.insts[inst]
+                stale.update(nets[0][1] for pin, nets in pins.items() if cells[master]["pins"].get(pin) == "output")
+        by_value = {key: net for key, net in by_value.items() if net not in stale}
+        del joined_start, joined_new
 
     # ---------------------------------------------------------------
     # Copy gates from the new netlist
@@ -695,6 +965,37 @@ def main():
         if start_inst == "":
             sys.exit("eco_patch: output port %s changed; ports are not patched" % start_pin)
         rewired.append((start_inst, start_pin, start_net, target))
+    def inverter(net):
+        gate = fresh("inv")
+        result = new_net()
+        created_insts.append((gate, "INVx1_ASAP7_75t_L"))
+        connections.append((gate, "A", net))
+        connections.append((gate, "Y", result))
+        return result
+
+    for net, source, inverted, _, plan in targets:
+        for (inst, pin), choice in plan.items():
+            kind = choice[0]
+            if kind == "keep":
+                continue
+            if kind == "new":
+                target = realize(source, True)
+                if inverted:
+                    if "inverted" not in memo:
+                        memo["inverted"] = {}
+                    if source not in memo["inverted"]:
+                        memo["inverted"][source] = inverter(target)
+                    target = memo["inverted"][source]
+            else:
+                _, master, flipped, base = kind
+                operand = inverter(net) if flipped else net
+                gate = fresh("gate")
+                target = new_net()
+                created_insts.append((gate, master))
+                connections.append((gate, "A", operand))
+                connections.append((gate, "B", flop_output(base)))
+                connections.append((gate, "Y", target))
+            rewired.append((inst, pin, net, target))
     for base in added:
         flop_output(base)
         inst = new_seq[base]
@@ -824,6 +1125,20 @@ def main():
         for inst, pin, old, net in rewired:
             connect(rename.get(inst, inst), pin, net)
         write_netlist(arguments.candidate, start, cells, insts, arguments.skip_port)
+
+        # The patched netlist against the new one on a third draw, every
+        # compared input, before the equivalence check proves it
+        check = read_netlist(arguments.candidate, cells)
+        third = Stimulus(arguments.seed + 2000)
+        for base, partner in merged.items():
+            third.values[(base, "QN")] = third.value((partner, "QN"))
+        check_values = simulate(check, cells, third, {})
+        golden_values = simulate(new, cells, third, {})
+        check_sinks = sinks_of(check, cells, arguments.skip_port)
+        differ = [key for key, (_, _, net) in new_sinks.items() if key[0] not in merged
+                  and (key not in check_sinks or not np.array_equal(check_values[check_sinks[key][2]], golden_values[net]))]
+        if differ:
+            sys.exit("eco_patch: the patched netlist differs from the new one at %d inputs, such as %s" % (len(differ), differ[:5]))
         if os.environ.get("ECO_DEBUG"):
             check = read_netlist(arguments.candidate, cells)
             other = Stimulus(7)
@@ -883,6 +1198,14 @@ def main():
         line("inputs rewired        %d" % len(rewired))
         line("gates removed         %d" % len(removed))
         line("start nets reused     %d" % len(used_start_nets))
+        line("nets rectified        %d" % len(targets))
+        for net, source, inverted, gates, plan in targets:
+            out.write("rectified %s from %s%s, %d gates behind it\n" % (net, "~" if inverted else "", source, len(gates)))
+            for (inst, pin), choice in sorted(plan.items()):
+                kind = choice[0]
+                text = kind if isinstance(kind, str) else "%s of %s%s and %s" % (
+                    kind[1], "~" if kind[2] else "", net, kind[3])
+                out.write("  load %s/%s: %s\n" % (inst, pin, text))
         for key in changed:
             out.write("changed %s/%s\n" % key)
 
