@@ -152,3 +152,7 @@ max    = 150
 [[fault]]
 patch = "tests/faults/eco2_release_1_1_rule.patch"
 fails = "bench:run/test=fairness,seed=6"
+
+[[fault]]
+patch = "tests/faults/eco2_speed_grade_rule.patch"
+fails = "bench:run/test=fairness,seed=6"
