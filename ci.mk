@@ -10,7 +10,8 @@ CI_THREADS   ?= 8
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early check-four-state test-check-four-state ci-eco1-function ci-eco1-four-state \
-        ci-t32-function ci-t32-four-state t32-function ci-hs-function
+        ci-t32-function ci-t32-four-state t32-function ci-hs-function ci-eco2-function ci-eco2-four-state \
+        ci-sources
 
 # ---------------------------------------------------------------
 # RTL and bench
@@ -63,6 +64,12 @@ ci-hs-function: hs-src
 	mkdir -p $(CI_OUT)
 	signoff run signoff/pbuf_hs.toml --only lock,design,bench --out $(CI_OUT)/hs_function -j $(CI_THREADS)
 
+# ECO 2, on release 1.1's sources with its own patches
+ci-eco2-function: eco2-function
+
+ci-eco2-four-state: eco2-src
+	python3 scripts/four_state.py --design eco2/design.json --command "$(four_state_command)" --out $(CI_OUT)/eco2_four_state
+
 # Coverage and mutants of the derivative, outside CI
 t32-function: t32-src
 	signoff run signoff/pbuf_t32.toml --only coverage,mutants --out build/t32_mutants -j $(CI_THREADS)
@@ -79,21 +86,109 @@ ci-early: ci-flow
 # ---------------------------------------------------------------
 # Each step runs even after a failure, so that one landing shows every
 # miss, and the target fails if any step failed.
-CI_STEPS := ci-function check-four-state test-check-four-state ci-flow equiv ci-early \
-            ci-eco1-function ci-eco1-four-state ci-t32-function ci-t32-four-state ci-t32-early \
-            ci-hs-function ci-hs-early reset-edge-mutant-12 test-reset-edge formal-mutant-91
+#
+# The steps run in lanes side by side, and one after another within a
+# lane. Steps that build the same folder share a lane, and the others
+# are spread so that the lanes' CPU time comes out about even. The
+# number after each lane is its share of the cores.
+CI_LANES := flow:3 t32:3 hs:2 function:3 eco1:2 eco2:2
 
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== make $$step"; \
+# Flow through placement, equivalence and early sign-off
+CI_LANE_flow := ci-flow equiv ci-early
+
+# Derivative through placement, and mutant 91
+CI_LANE_t32 := ci-t32-early ci-t32-four-state formal-mutant-91
+
+# Speed grade through placement, and the high-phase resets
+CI_LANE_hs := ci-hs-early reset-edge-mutant-12 test-reset-edge
+
+# Function of release 1.0, the derivative and the speed grade
+CI_LANE_function := ci-function ci-t32-function ci-hs-function check-four-state test-check-four-state
+
+# ECO 1
+CI_LANE_eco1 := ci-eco1-function ci-eco1-four-state
+
+# ECO 2
+CI_LANE_eco2 := ci-eco2-function ci-eco2-four-state eco2-before
+
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(firstword $(subst :, ,$(lane)))))
+
+# Every core, but no more than one for each 2 GB of memory. No single
+# process of a step took over 1.8 GB.
+CI_CORES = $(shell cores=$$(nproc); memory=$$(awk '/^MemTotal/ { print int($$2 / 2097152) }' /proc/meminfo); \
+               echo $$(( memory < cores ? memory : cores )))
+
+CI_LANES_OUT := $(CI_OUT)/lanes
+
+# Patched sources that several lanes read are made once, before the
+# lanes start. Every step then takes them as made (make -o), so that an
+# edit during the run cannot have two lanes rebuild sources that a third
+# is reading.
+CI_SOURCES      := eco1-src eco2-src t32-src hs-src
+CI_LANE_sources := ci-sources
+CI_MADE          = $(addprefix -o ,$(CI_SOURCES) $(addsuffix /src.done,$(ECO1) $(ECO2) $(T32) $(HS)))
+
+ci-sources: $(CI_SOURCES)
+
+# ---------------------------------------------------------------
+# Lanes
+# ---------------------------------------------------------------
+# Each step's output goes to its own log, and to the screen whole once
+# the step ends. A step runs with -j1 even under make -j, because the
+# prerequisites of ci-hs-early would otherwise build one placement twice
+# at once.
+CI_LANE_THREADS ?= $(CI_THREADS)
+
+ci-lane-%:
+	@threads=$(CI_LANE_THREADS); \
+	for step in $(CI_LANE_$*); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	        echo "=== make $$step: passed in $$(( $$(date +%s) - start )) s"; \
+	    if $(MAKE) --no-print-directory -j1 $(if $(filter sources,$*),,$(CI_MADE)) \
+	            CI_THREADS=$$threads THREADS=$$threads SIM_THREADS=$$threads $$step \
+	            > $(CI_LANES_OUT)/$$step.log 2>&1 < /dev/null; then \
+	        result=passed; words="passed in"; \
 	    else \
-	        failed=$$((failed + 1)); \
-	        echo "=== make $$step: FAILED after $$(( $$(date +%s) - start )) s"; \
+	        result=FAILED; words="FAILED after"; \
+	    fi; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    echo "$$result $$seconds $* $$threads" > $(CI_LANES_OUT)/$$step.result; \
+	    { echo "=== make $$step"; cat $(CI_LANES_OUT)/$$step.log; echo "=== make $$step: $$words $$seconds s"; } \
+	        > $(CI_LANES_OUT)/$$step.block; \
+	    cat $(CI_LANES_OUT)/$$step.block >> $(CI_LANES_OUT)/lane_$*.log; \
+	    flock $(CI_LANES_OUT)/print.lock cat $(CI_LANES_OUT)/$$step.block; \
+	done
+
+# The cores are dealt out in proportion to the shares, at least one for
+# each lane
+ci:
+	@rm -rf $(CI_LANES_OUT)
+	@mkdir -p $(CI_LANES_OUT)
+	@date +%s > $(CI_LANES_OUT)/start
+	@echo "ci: $(words $(CI_LANES)) lanes on $(CI_CORES) cores, load average $$(cut -d' ' -f1-3 /proc/loadavg) at the start"
+	@$(MAKE) --no-print-directory ci-lane-sources CI_LANE_THREADS=$(CI_CORES)
+	@cores=$(CI_CORES); total=0; \
+	for lane in $(CI_LANES); do total=$$(( total + $${lane#*:} )); done; \
+	shares=0; jobs=; \
+	for lane in $(CI_LANES); do \
+	    first=$$(( cores * shares / total )); \
+	    shares=$$(( shares + $${lane#*:} )); \
+	    threads=$$(( cores * shares / total - first )); \
+	    [ $$threads -ge 1 ] || threads=1; \
+	    $(MAKE) --no-print-directory ci-lane-$${lane%%:*} CI_LANE_THREADS=$$threads & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || true; done
+	@passed=0; failed=0; \
+	echo "=== ci: steps in $$(( $$(date +%s) - $$(cat $(CI_LANES_OUT)/start) )) s, by lane"; \
+	for step in $(CI_LANE_sources) $(CI_STEPS); do \
+	    set -- FAILED - none -; \
+	    [ ! -f $(CI_LANES_OUT)/$$step.result ] || set -- $$(cat $(CI_LANES_OUT)/$$step.result); \
+	    printf "%-22s %-6s %5s s  %-8s %2s threads\n" $$step $$1 $$2 $$3 $$4 | tee -a $(CI_LANES_OUT)/summary.txt; \
+	    if [ $$1 = passed ]; then passed=$$(( passed + 1 )); else failed=$$(( failed + 1 )); fi; \
+	done; \
+	for step in $(CI_LANE_sources) $(CI_STEPS); do \
+	    if ! grep -qs "^passed" $(CI_LANES_OUT)/$$step.result; then \
+	        echo "=== make $$step: FAILED, last 40 lines of $(CI_LANES_OUT)/$$step.log"; \
+	        tail -40 $(CI_LANES_OUT)/$$step.log 2>/dev/null || echo "no log"; \
 	    fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
