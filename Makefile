@@ -449,7 +449,7 @@ IR_LIMITS ?= signoff/pbuf.limits.toml
 
 ir-views:
 	python3 scripts/ir_map.py --ir $(IR_RUN)/ir --out $(VIEWS_COMMITTED) --die $$(python3 scripts/die_size.py $(BUILD)/final.def) \
-	    --worst $(VIEWS_COMMITTED)/ir_worst.txt --report $(IR_RUN)/report.json --limits $(IR_LIMITS) \
+	    --worst $(VIEWS_COMMITTED)/ir_worst.txt --report $(IR_RUN)/report.json --limits $(IR_LIMITS) --layout $(BUILD)/final.def \
 	    --run "$(IR_RUN_TEXT)"
 
 # Every bench run in four states, through the landing check of ci.mk

@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import os
 import struct
 import sys
 import tomllib
@@ -162,11 +163,17 @@ def worst_instances(names, xs, ys, percent, count):
     return list(best.values())
 
 
-def write_worst(path, results, run, report, macro_mw):
+def write_worst(path, results, run, report, macro_mw, layout_path):
     power_mw = float(report["figures"]["power_mw"])
-    layout = next((digest for name, digest in report["inputs"].items() if name.endswith("final.def")), None)
+    # An ECO level's report also names the final layout it started from,
+    # so the layout is the one given, or else the only final.def named.
+    layouts = {name: digest for name, digest in report["inputs"].items() if name.endswith("final.def")}
+    if layout_path:
+        layout = layouts.get(os.path.normpath(layout_path))
+    else:
+        layout = next(iter(layouts.values())) if len(layouts) == 1 else None
     if layout is None:
-        raise ValueError("the run's report names no final.def among its inputs")
+        raise ValueError("the run's report names no single final.def among its inputs: %s" % sorted(layouts))
     rule = "# " + "-" * 63
     assumed = ", ".join(f"{mw:.1f} mW a {macro}" for macro, mw in sorted(macro_mw.items()))
     lines = [
@@ -207,6 +214,7 @@ def main():
     parser.add_argument("--run", help="the sign-off run that wrote the ir folder, for the text")
     parser.add_argument("--report", help="that run's report.json, for its workload power")
     parser.add_argument("--limits", help="limits file with the assumed SRAM power")
+    parser.add_argument("--layout", help="the final DEF that the run judged, as its report names it")
     arguments = parser.parse_args()
     if arguments.worst and not (arguments.run and arguments.report and arguments.limits):
         parser.error("--worst needs --run, --report and --limits")
@@ -244,7 +252,7 @@ def main():
             report = json.load(stream)
         with open(arguments.limits, "rb") as stream:
             macro_mw = tomllib.load(stream)["power"]["macro_mw"]
-        write_worst(arguments.worst, results, arguments.run, report, macro_mw)
+        write_worst(arguments.worst, results, arguments.run, report, macro_mw, arguments.layout)
 
     print("ir_map FAIL" if failed else "ir_map PASS")
     return 1 if failed else 0
