@@ -330,10 +330,10 @@ H2    The acknowledgement stall of Section 19.5,   High      Fixed in the speed 
       waiting record's start slot.                           packets in each phase of the rotation would  run sends configuration packets in each phase
                                                              need a change of the locked bench.
 H3    With the first form of change 4, records     Medium    Fixed. A record that has let one             ``fairness`` and ``workload`` on the speed
-      of 4 beats and acknowledgements every 4                acknowledgement pass takes the next cycle in grade. The case of a record and
-      cycles leave ``ltx`` idle for 3 cycles of              which it can start, and acknowledgements use  acknowledgements every fourth cycle is not run
-      8, and the n-th acknowledgement waits about            the cycles between (Specification, Section   on its own
-      4(n - 1) cycles.                                       19.5).
+      of 4 beats and acknowledgements every 4                acknowledgement pass takes the next cycle    grade. The case of a record and
+      cycles leave ``ltx`` idle for 3 cycles of              in which it can start, and                   acknowledgements every fourth cycle is not run
+      8, and the n-th acknowledgement waits about            acknowledgements use the cycles between      on its own
+      4(n - 1) cycles.                                       (Specification, Section 19.5).
 H4    The new rule sends A1, R1, A2 where release  Medium    No fault at the ports. The order of          The reference model, which accepts either
       1.1 sends A1, A2, R1, so the claim that the            acknowledgements against transmit packets is order, in every bench run
       order of every stream is unchanged is false.           free (Interface, Section 5.2). The claim now
@@ -377,3 +377,80 @@ Q8    Which estimate supports the drop and         Measured on the speed grade's
 Q9    Is the round trip for this bin in cycles?    Yes. Full rate holds up to 56 cycles, 48.7 ns at 870 ps (Section 19.2).
 Q10   Why release 1.1 and not 1.2?                 The speed grade replaces release 1.1 on its outline (Section 19.1).
 ===== ============================================ ================================================================================
+
+6. Review of ECO 2
+==================
+
+ECO 2 ("Seacliff-PBUF Specification", Section 20, as first drafted with the
+speed grade's form of the acknowledgement yield) was reviewed by a reviewer
+who had no part in the change and was given the requirements and that
+section, with the design's sources and documents to read for facts. The
+reviewer read the RTL of both rules and simulated directed cases in a copy of
+the sources: ``tx_dma`` alone with a patterned ``ltx_ready``, and the whole
+block with table loads back to back, reads and writes mixed, 128-byte and
+4 KB transmit packets, ``HOSTERR`` records, and core and queue resets alone
+and together in mid-burst. The cases that passed include every reset case
+(``ack_yield`` clears with the read-out state, and no record or
+acknowledgement was lost or repeated), the new flip-flop's scan type, reset
+and clock leaf, and the twelve locked bench runs on the first form. The
+review reported the faults E1 to E9 and four questions. Nothing of the
+reviewer's own was synthesized, laid out or signed off.
+
+The table below gives each fault with its failing case, its severity, the fix
+or the reason for none, and what covers it. Specification stands for
+"Seacliff-PBUF Specification" and Interface for "Seacliff-PBUF Port and
+Register Interface".
+
+===== ============================================ ========= ============================================ ===============================================
+ID    Failing case                                 Severity  Fix or reason for none                       Covered by
+===== ============================================ ========= ============================================ ===============================================
+E1    With ``ltx_ready`` high one cycle in four,   High      Fixed in the RTL before layout: once an      ``fairness`` on ECO 2: 24 slow-link cases (one
+      room in the link beat queue comes only in              acknowledgement has gone ahead of a waiting  cycle in four in each phase, 25% and 50% at
+      cycles in which the waiting record cannot              record, no acknowledgement goes until it has random, backlog first and load first), at most
+      start. Acknowledgements took all of them,              started (Specification, Section 20.2). The   one acknowledgement ahead of a record. The
+      and 3 packets were sent during a 300-write             speed grade keeps the first form and is      fault ``eco2_speed_grade_rule`` fails 22 of
+      table load.                                            listed open.                                 them
+E2    Queued acknowledgements go one per           Medium    No RTL change: one per record is what the    ``fairness`` on ECO 2, 4 KB case: 1.00
+      transmit record while transmit is                      bound of one acknowledgement ahead of a      acknowledgement per record, worst wait 132
+      backlogged, so with 4 KB packets a table               record allows. The cost is stated            cycles. The receive figure under a table load
+      load holds ``lrx_ready`` low, and the k-th             (Specification, Section 20.4, Interface,     beside 4 KB transmit is not measured by the
+      queued acknowledgement waits k packets.                Section 9.1), and the bound counts from when bench
+                                                             an acknowledgement is the oldest waiting.
+E3    A ``HOSTERR`` record is read out without a   Low       Stated: the bound counts that read-out as a  ``fairness`` on ECO 2, HOSTERR case: worst wait
+      packet, and acknowledgements wait behind               record (Interface, Section 5.2). The pages   132 cycles
+      it with ``ltx`` idle.                                  must be freed, so the record keeps its turn.
+E4    The first routed patch missed setup by       Medium    Setup repair confined to the patch's cone    The ECO's route stage report and sign-off's
+      53.5 ps at SS from ``stored_read_index``               (Specification, Section 20.6), and the new   setup check of ``pbuf_eco2``
+      through the new cells to ``ack_busy``,                 rule drops the start-pair compare from
+      and Section 20.6 still said that no timing             ``ack_go``. The record gives the figures.
+      repair runs.
+E5    The new flip-flop joined a chain of 1,397    Medium    The new flip-flop joins only the shortest    The chain table of the final layout (1,396 or
+      flip-flops, leaving chains of 1,396 to                 chains of its clock (``ECO_CHAIN_CHOICE``);  1,397) and sign-off's scan check; Integration
+      1,398, and Section 20.1 claimed that only              Section 20.1 lists every view that changes   Section 14.5
+      the timing models change.                              and the longer chain.
+E6    Release 1.1's stall is certain with a        Medium    Stated in Specification, Section 20.3, and   ``make eco2-before``: release 1.1's RTL fails
+      transmit backlog and any load of more than             in the integration notes for releases 1.0    the ECO's fairness run (384 cycles behind 96
+      four configuration packets, not a matter               to 1.2 and the derivative.                   acknowledgements)
+      of phase.
+E7    Interface Section 5.2 gave no bound, and     Medium    Interface Sections 5.2, 7 and 9.1 give the   The documents
+      Sections 7 and 9.1 described release 1.1.              bound in cycles, the turn taking and the
+                                                             acknowledgement rate, marked ECO 2.
+E8    Section 20.2 said every record starts one    Low       Reworded: the start cycle holds for packet   The documents
+      cycle in four; a record without a packet               records, and a record without a packet is
+      completes in any cycle with room.                      defined by its status.
+E9    The bench's bound case ran only with the     Medium    Added: the slow-link, 4 KB and HOSTERR cases ``fairness`` on ECO 2, and both faults of its
+      link always ready and 128-byte packets.                above.                                       sign-off configuration
+===== ============================================ ========= ============================================ ===============================================
+
+The questions and their answers follow.
+
+* Q1. Is one acknowledgement per transmit record acceptable? It is what the
+  bound of one acknowledgement ahead of a record gives, and its cost is
+  stated (E2).
+* Q2. ``head_can_go`` repeated the start condition of ``first_go``. The final
+  rule no longer needs it.
+* Q3. Why does the bench patch add an AW queue case? It closes the bench gap
+  of release 1.1 in which a push and a pop of the AW queue never met under
+  ``m_axi_awready`` back-pressure, which the same ECO's bench patch carries.
+* Q4. The speed grade has the first form of the rule, so E1 holds there. It
+  stays as released and is listed among its open items.

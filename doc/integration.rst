@@ -789,7 +789,7 @@ The items below differ from releases 1.0 and 1.1.
 * The clock insertion delays and port timing of the models (12.3), and the
   timing models, SDC and LEF of ``views/t32``. The SDC views are written as
   sign-off times the clock gates, so their shift-mode reference pins are those
-  of sign-off and Section 5 of "Seacliff-PBUF Releases 1.0 to 1.3" does
+  of sign-off and Section 5 of "Seacliff-PBUF Releases 1.0 to 1.4" does
   not apply to them.
 * The 22 inputs of 12.3 that have a buffer beside their pin load the chip's
   drivers with 0.7 to 1.5 fF in the models, where the layout of the candidate
@@ -903,3 +903,72 @@ bumps and grid do not.
   than in release 1.1, within the freedom that the interface leaves
   ("Seacliff-PBUF Port and Register Interface", Section 5.2).
 * Chains of 1,420 and 1,421 flip-flops in place of 1,396 and 1,397 (13.5).
+
+14. Release 1.4: ECO 2 on release 1.1
+=====================================
+
+14.1 Design
+-----------
+
+Release 1.4 (level ``pbuf_eco2``) is release 1.1 with the acknowledgement
+yield of ECO 2 ("Seacliff-PBUF Specification", Section 20), built on release
+1.1's routed database. It has the function, ports, registers, clocks and port
+budgets of release 1.1, and Sections 2 to 11 hold for it with the changes
+below. It replaces a copy of release 1.1 in the chip's floorplan unchanged.
+
+14.2 Outline, pins, bumps and LEF
+---------------------------------
+
+The outline, the pin places, the pin order, the pin layers, the bumps, the
+grid and the placement rules of Section 7 are those of release 1.1, and the
+sign-off's frozen table holds them against release 1.1's final layout. The LEF
+(``views/eco2/pbuf.lef``) is byte for byte that of release 1.1.
+
+14.3 Clocks and port timing
+---------------------------
+
+The patch adds one flip-flop on a ``clk`` leaf of the existing tree, and the
+tree is otherwise unchanged. The timing models of ``views/eco2`` differ from
+release 1.1's by at most 0.1 ps in the figures of Section 13.3 at SS (the link
+inputs' setup 77.1 ps and hold 203.3 ps, and the link's shortest clock to
+output 380.4 ps), so a chip balanced to release 1.1 needs no change. The SDC
+of both modes keeps every budget of release 1.1, and the function-mode view
+counts its budgets from another register of the same arrival
+(``u_page_alloc.tx_cap[6]`` in place of ``u_tx_dma.lookup_tag[1][3]``), since
+the reference is chosen from the arrivals of the hand-off parasitics.
+
+14.4 Power and drop
+-------------------
+
+@@POWER@@
+
+14.5 Scan
+---------
+
+The new flip-flop enters chain 5 of ``clk``, which grows from 1,396 to 1,397
+flip-flops and then delivers its input inverted. The ``clk`` chains hold 1,396
+or 1,397 flip-flops and the ``qclk`` chain 453, so they stay within one
+flip-flop of each other. Chains 0, 3, 6 and 14 hold 1,396 and deliver their
+input unchanged.
+
+14.6 What changes for the chip
+------------------------------
+
+The items below differ from release 1.1.
+
+* Acknowledgements and transmit packets take turns on ``ltx`` when both wait,
+  within the bound of "Seacliff-PBUF Port and Register Interface", Section
+  5.2. A table load during a transmit backlog no longer stops transmit.
+* While transmit is backlogged, acknowledgements go at one per transmit
+  record, so configuration packets faster than that hold ``lrx_ready`` low
+  until the backlog ends (Interface, Section 9.1). With 4 KB transmit packets
+  back to back that is one acknowledgement per 132 cycles.
+* The timing models, netlists, GDS, SPEF and SDC of ``views/eco2``, with the
+  model figures of 14.3.
+* Chain 5 of ``clk`` is one flip-flop longer (14.5).
+
+Releases 1.0 to 1.2 keep release 1.1's rule, so a table load of more than
+four configuration packets back to back stops their transmit while transmit
+is backlogged. The speed grade of release 1.3 keeps the first form of the
+yield, which holds the bound while ``ltx_ready`` stays high but can starve a
+waiting record when the link takes beats slowly.

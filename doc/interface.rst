@@ -10,11 +10,14 @@ are sent to the link layer. Both directions move one 256-bit beat per cycle at
 once. This document states what is seen at the ports, fully enough to verify the
 block from them.
 
-This edition describes release 1.1. ECO 1 adds read-back of the translation
-table and the registers by configuration packets, and leaves the ports as they
-were. Each paragraph that ECO 1 changed ends with the note "Changed in release
-1.1 (ECO 1)", each changed table row is marked "ECO 1", and nothing else differs
-from release 1.0.
+This edition describes release 1.4. ECO 1 (release 1.1) adds read-back of the
+translation table and the registers by configuration packets, and ECO 2
+(release 1.4) bounds how long acknowledgements and transmit packets wait for
+each other on ``ltx``. Both leave the ports as they were. Each paragraph that
+an ECO changed ends with the note "Changed in release 1.1 (ECO 1)" or "Changed
+in release 1.4 (ECO 2)", each changed table row is marked "ECO 1" or "ECO 2",
+and nothing else differs from release 1.0. Releases 1.2 and 1.3 hold the
+function of release 1.1.
 
 1. Conventions
 ==============
@@ -292,7 +295,25 @@ count are zero.
 Each configuration packet is answered by a one-beat packet on ``ltx`` with
 ``ltx_sop``, ``ltx_eop`` and ``ltx_count`` of 32, laid out as the table below
 gives. Acknowledgements are sent in configuration packet order, between transmit
-packets, never inside one. Their order against transmit packets is free.
+packets, never inside one. Their order against transmit packets is free within
+the bound below.
+
+Acknowledgements and transmit records take turns when both wait. A transmit
+record is a descriptor that passed its checks and is sent as a packet, or one
+whose read returned ``HOSTERR``, whose pages are read out without a packet.
+Counted from the cycle in which it becomes the oldest waiting one, a
+transmit record starts before a second acknowledgement starts, and an
+acknowledgement starts before a second transmit record starts. A record waits
+from the transfer of the last R beat of its read plus 9 cycles, or from the
+transfer of the previous packet's last beat on ``ltx`` if that is later. An
+acknowledgement waits from the transfer of its header on ``lrx`` plus 7 cycles
+for a write (plus 10 at the earliest for a table read, Section 5.3), or from 4
+cycles after the previous acknowledgement started if that is later. With
+``ltx_ready`` high, a waiting packet's first beat follows within 4 cycles, and
+an acknowledgement within 4 cycles and one record's read-out (one cycle a beat,
+so 132 cycles behind a 4 KB record).
+When both keep waiting, acknowledgements go at one per transmit record.
+Changed in release 1.4 (ECO 2).
 
 ========= ============ ==========================================================
 Bits      Field        Meaning
@@ -388,9 +409,10 @@ Receive and transmit pages              Each direction holds at most its cap (Se
                                         neither can starve the other
 Table read acknowledgement and later    Configuration packet order. Later acknowledgements wait
 acknowledgements                        while a read's value is due (ECO 1)
-Acknowledgement and transmit packet     Between packets, in either order. A table read's
-                                        acknowledgement can follow one transmit packet later than
-                                        a write's would (Section 9.1, ECO 1)
+Acknowledgement and transmit packet     Between packets, in either order, taking turns when both
+                                        wait (Section 5.2, ECO 2). A table read's acknowledgement
+                                        can follow one transmit packet later than a write's would
+                                        (Section 9.1, ECO 1)
 Receive and transmit completions        Alternate while both wait (Section 6)
 ======================================= =============================================================
 
@@ -471,6 +493,15 @@ configuration packets before the next gap, stops receive. When the last of the
 four comes 102 cycles after the read, ``lrx_ready`` is low for about 20 cycles.
 The same packets with a write in place of the read cause no stall. Changed in
 release 1.1 (ECO 1).
+
+Since acknowledgements and transmit records take turns when both wait
+(Section 5.2), acknowledgements go at one per transmit record while transmit
+is backlogged: one per 8 cycles with 128-byte packets and one per 132 cycles
+with 4 KB packets. Configuration packets that come faster fill the four
+acknowledgement entries and then hold the receive intake, so ``lrx_ready``
+falls until the transmit backlog ends. In releases 1.0 to 1.2 such a load
+stopped transmit instead, for as long as acknowledgements came every fourth
+cycle. Changed in release 1.4 (ECO 2).
 
 ``OUTSTANDING`` host-bus transactions of each direction are tracked. The host
 round trip is counted at the pins, from the AW handshake to the B handshake for

@@ -1,15 +1,43 @@
 =========================================
-Seacliff-PBUF Releases 1.0 to 1.3
+Seacliff-PBUF Releases 1.0 to 1.4
 =========================================
 
 1. Release
 ==========
 
 Release 1.0 hands over the hardened ``pbuf`` block, which the chip places
-twice, once per network port. It is the layout of Run 10 in "pbuf layout
-runs", signed off by the whole sign-off command from a fresh clone and then
-by its release bars (``SIGNOFF PASS`` with 30 checks). "Seacliff-PBUF Integration Notes" give
-what the chip must provide around each copy.
+twice, once per network port. It is commit 02e4ada, the layout of Run 10 in
+"pbuf layout runs". ``make signoff`` in a fresh clone of that commit gave
+``SIGNOFF PASS`` with 29 checks and passed every project check, and
+``signoff run signoff/pbuf.toml --release`` on the same build gave
+``SIGNOFF PASS`` with 30 checks, the record check included.
+``signoff/pending`` is empty. "Seacliff-PBUF Integration Notes" give what the
+chip must provide around each copy.
+
+The RTL was frozen at commit 19d8e53 with ``OUTSTANDING`` at 16, which gave
+57,380 cells at the first synthesis of the frozen RTL (the sign-off's own
+count is 57,368). The outline was frozen at a die of 279.845 x 199.298 um and
+a core of (2.052, 2.160) to (277.830, 197.100) um, 53,760 um2, which is what
+46% utilization gave at 1.4:1. "Run record: RTL freeze" and "Run record:
+choice of OUTSTANDING" give the figures. The locked limits hold the frozen
+outline as a goal, and the die of 55,772.5 um2 meets it. A later RTL change
+of any level needs a reason from a report, a review or a failing test. The
+frozen RTL stays as it is in the later releases, which apply their changes to
+a copy as patches.
+
+The power figure is taken over the workload's full-rate window, in which every
+bank pair serves each of its four ports in 25% of the cycles and is busy in
+all of them. The table is read in 50% of the cycles, because each 128-byte
+packet of each direction needs one lookup and a packet takes four cycles, so
+two lookups fall in every four cycles. That power is 8.6% above the
+whole-run average that earlier runs used, and Run 10 changed the grid to hold
+the drop at it. Section 3 gives the margin that the change cost.
+
+Transmit keeps full rate beside a receive side that holds its whole page cap,
+with 128-byte and 4 KB packets (100% against a bound of 99%). The worst paths
+of the release run are kept with its record, and the SLVT share is counted
+over logic cells alone as well as over all instances. The design has one
+hardened level, so flat timing across a hierarchy has nothing to join.
 
 2. Views
 ========
@@ -42,6 +70,11 @@ The drop maps of both rails at 1.25 times the workload's power, with their
 worst instances, are kept beside these views and named by the sign-off run
 that made them.
 
+Sign-off checks the views against a fresh build, and the timing models are
+checked against flat timing. Run 11 rebuilt release 1.0 from commit 078a93a
+byte for byte, with every view of ``views/MANIFEST.txt`` unchanged, and its
+sign-off passed again.
+
 3. Known limitations
 ====================
 
@@ -65,11 +98,47 @@ them.
 * The static drops stand 0.34 (VDD) and 0.32 (VSS) points under the 3% limit
   at 1.25 times the workload's power.
 * Sign-off's DRC judges a sample of the die's 560 windows of 10 um on each
-  run. The release candidate's runs judged 377 of them with no
-  marker, and the others have not been judged.
-* Two mutants of the sign-off's draw survive the bench. One differs only in
-  values that the specification leaves undefined, and the equivalence check of
-  the other gave no answer.
+  run. The release candidate's runs judged 377 of them with no marker, over
+  the default draw and the further seeds that the record of Run 10 lists, and
+  the others have not been judged.
+* The grid change of Run 10 moved the placement. Against Run 9, setup at SS
+  fell from +62.5 to +46.0 ps, hold at FF from +12.3 to +11.2 ps, and
+  ``clk`` insertion rose from 331.2 to 340.6 ps, while its skew fell from
+  54.5 to 51.4 ps. Every figure stays within its limit.
+* Two mutants of the sign-off's draw, 12 and 91, survive the bench. Mutant 12
+  differs only in values that the specification leaves undefined, and the
+  equivalence check of mutant 91 gave no answer. Both were examined further
+  with release 1.2, as given below.
+* The check of the completion merge order, which caught mutant 102, sees a
+  direction held back only when it is shut out for a long run, because the
+  entry into the completion queue cannot be seen at the ports.
+
+Mutant 12 inverts the clock of the clock gate of the first entry of the
+receive lookup queue, so that the entry loads half a cycle early. ``make
+reset-edge-mutant-12`` asserts ``rst_n`` in the high phase of ``clk`` while a
+request waits in that entry, 45 times over five seeds. The bench checks the
+ports every 5 ps through the reset, checks that the block stays quiet and
+leaves the table alone for 40 cycles after the release, and checks the
+packets sent after it against the model. The RTL and the mutant both pass,
+and ``make test-reset-edge`` shows the bench failing on a lookup queue that
+keeps its request through the reset. The mutant differs only in the table
+macro's address and write-enable pins at the first edge, while the macro is
+not enabled, and in ``m_axi_awaddr`` and ``m_axi_araddr`` at the fourth and
+sixth edges, while their valids are low. "Seacliff-PBUF Port and Register
+Interface", Sections 1 and 8, and "Seacliff-PBUF Specification", Section
+5.3, leave all of these undefined, so mutant 12 stays a survivor that no port
+can show.
+
+Mutant 91 reloads ``stored_start`` in every cycle. The equivalence check gave
+no answer at 900 s nor at 4,500 s (``tools/logs/equiv_mutant_91.txt``), so
+``make formal-mutant-91`` proves it unit by unit with the open tools. The
+read unit matches the mutant's in every register but ``stored_start``, the
+two hold the same value at every push, and transmit reads a stored start only
+from an entry loaded at a push. Mutant 91 is therefore equivalent from the
+first core reset on, in function mode, although sign-off still counts it as a
+survivor. The proof models the mutant's register from its patch in the last
+two of its three steps and takes the units' inputs as registers of ``clk``.
+``make test-formal-mutant-91`` shows each step failing on a fault of its own.
 
 4. Release 1.1
 ==============
@@ -83,6 +152,36 @@ command at both levels from a fresh clone and then by its release bars. Its
 ports, outline, pins, pin order and scan ports are those of release 1.0, and so
 is its LEF, whose checksum is unchanged. "Seacliff-PBUF Integration Notes",
 Section 11, give what changes for the chip.
+
+Release 1.1 is commit 078a93a. ``make signoff`` in a fresh clone of it
+rebuilt release 1.0 byte for byte and gave ``SIGNOFF PASS`` at both levels,
+``pbuf`` and ``pbuf_eco1``, and every project check of both levels passed.
+``signoff run signoff/pbuf_eco1.toml --release`` on the same build gave
+``SIGNOFF PASS``. The ECO level has the limits of ``pbuf``, a frozen table
+that holds the ports, pins, pin order, outline and placement of release 1.0
+with each exception listed, and targets of its own for what it changes. These
+targets are the project's own, set in "Seacliff-PBUF Specification", Section
+17, with the causes of the ECO's changes to the margins of release 1.0.
+
+The read-back is specified with its order against writes, data packets and
+resets, and tested in four bench runs, each check seen to fail on the RTL of
+release 1.0 or on a single fault. The change was reviewed against the
+requirements and the specification before the patch, and its twelve faults,
+their fixes and their cover stand in "Seacliff-PBUF Design Review",
+Section 3. ECO 1 is a scripted stage on the routed database of release 1.0.
+Its patch is proved equal to the changed RTL's netlist before layout, and the
+new flip-flops are in the scan chains.
+
+Later commits add the derivative, faults for three read-back checks in the
+ECO level's sign-off, and options of the clock tree and constraint scripts
+whose defaults leave releases 1.0 and 1.1 as they were. A fresh clone of
+commit 643acb6 rebuilt both releases byte for byte, with every view of both
+manifests equal, and ``make signoff`` gave ``SIGNOFF PASS`` at ``pbuf`` and
+``pbuf_eco1`` with every project check passing ("Runs 12 and 13: first full
+pass of the derivative t32", Section 6). The three read-back checks that had
+never been seen to fail now each fail on a fault of their own, kept in the
+ECO level's sign-off configuration ("Seacliff-PBUF Specification", Section
+16.5).
 
 The table below gives each view of release 1.1 with its size and SHA-256
 checksum, as the manifest of ``views/eco1`` lists them. ``make signoff-eco1``
@@ -117,14 +216,33 @@ Release 1.1 changes the items below.
   every port still meets its budget.
 * Ten scan flip-flops join ten of the ``clk`` chains, so chains 1, 2, 4 and 7 to
   13 hold 1,397 flip-flops and deliver their input inverted.
-* Setup at SS holds +40.8 ps against +46.0 ps in release 1.0, for the cause
-  given in "Seacliff-PBUF Specification", Section 17.2.
+* Setup at SS holds +40.8 ps against +46.0 ps in release 1.0. The repair
+  after routing weakened three cells of the path from ``m_axi_arready`` to the
+  AR clock gate, which ECO 1 does not change ("Seacliff-PBUF Specification",
+  Section 17.2). The repair also resized 1,479 and moved 1,725 cells of
+  release 1.0, all listed in the frozen table.
+* The worst-path excerpt equals sign-off's worst setup and hold in both modes
+  and at both corners. In release 1.0 the excerpt listed a worst shift-mode
+  hold of +13.9 ps where sign-off reads +11.2 ps, because the kit's clock
+  gates disable their rising arc when ``SE`` is held high.
 
 The limitations of release 1.0 in Section 3 hold for release 1.1, with the
-figures of Run 11: the drops stand 0.34 (VDD) and 0.31 (VSS) points under the
-3% limit at 1.25 times the workload's power, the same two mutants survive,
-and sign-off's DRC judged 320 of the 428 windows that ECO 1 changed, with no
-marker, and not the others.
+figures of Run 11. The drops stand 0.34 (VDD) and 0.31 (VSS) points under the
+3% limit at 1.25 times the workload's power, and the same two mutants
+survive. Release 1.1 leaves the items below open as well.
+
+* Sign-off's DRC judged 320 of the 428 windows of 10 um that ECO 1 changed,
+  over the default draw and nine seeds, with no marker. The others have not
+  been judged. The rerouted wires cross most of the die.
+* The stale bits of an entry not written since a core reset are masked, not
+  checked. The ``reset_core`` sweep reaches a lost read only while its
+  acknowledgement is still in ``cfg_regs``, and the intake stall is caught
+  only where more than four acknowledgements are held ("Seacliff-PBUF
+  Specification", Section 16.5).
+* The shift-mode constraint views of releases 1.0 and 1.1 count their
+  ``qclk`` budgets from a register 4.4 to 6.4 ps earlier, and their ``clk``
+  budgets 1.3 to 1.7 ps later, than sign-off does. The chip should use the
+  function-mode view's reference pins in shift mode (Section 5).
 
 5. Shift-mode constraint views
 ==============================
@@ -221,15 +339,40 @@ clone of the release commit and signed it off by the whole sign-off command
 and then by its release bars. "Seacliff-PBUF Integration Notes", Section 12,
 give what differs for the chip.
 
+``make signoff`` in a fresh clone of 778e37f rebuilt releases 1.0 and 1.1
+byte for byte, with ECO 1's patches applied as before, and gave ``SIGNOFF
+PASS`` at ``pbuf``, ``pbuf_eco1`` and ``pbuf_t32``, with every project check
+of the three levels passing. ``signoff run signoff/pbuf_t32.toml --release``
+on the same build gave ``SIGNOFF PASS`` with 31 checks, the record check
+included.
+
 Commit 4e8d11c, the candidate of Run 14, had the layout of Run 13 without
-these buffers. Its models missed flat timing by up to 7.2 ps at three of those
-inputs, against the project's 5 ps, and release 1.2 replaces it.
+these buffers. Its models missed flat timing by up to 7.16 ps at three of
+those inputs, against the project's 5 ps, and release 1.2 replaces it.
+
+The derivative's plan was reviewed against the requirements and the
+specification before its layout. Its eleven faults, their fixes or the
+reasons for none, and their cover stand in "Seacliff-PBUF Design Review",
+Section 4, and the clock tree's insertion (T1) was confirmed by Run 12 and
+fixed. The first full pass (Runs 12 and 13) took the derivative through
+synthesis, floorplan, scan, placement, clock trees, routing and GDS, and its
+sign-off in both modes passed on Run 13 with every project check. Its bench
+measures full rate at a round trip of 120 cycles. The RTL was then frozen as
+release 1.1's with ``OUTSTANDING`` at 32 (``t32/rtl.patch``), 60,981 cells at
+its synthesis. The outline that Run 12 fixed was frozen with it, a die of
+284.222 x 202.397 um (57,525.7 um2) and a core of (2.052, 2.160) to
+(282.204, 200.340) um, 55,520.5 um2, which is what 46% utilization gave at
+1.4:1 ("Seacliff-PBUF Specification", Section 18.7). The derivative's locked
+limits hold that outline as a goal of 57,475 to 57,575 um2, and the die
+meets it.
 
 The table below gives each view of release 1.2 with its size and SHA-256
 checksum, as the manifest of ``views/t32`` lists them. ``make signoff-t32``
 builds them from the derivative's final layout in ``build/t32/flow/views``
 (``make t32-views`` alone), and ``make t32-views-update`` copies the text
-views, models and manifest into ``views/t32``.
+views, models and manifest into ``views/t32``. Sign-off's ``rebuilt`` check
+holds them, and the manifest gives the checksums of the GDS, the netlists and
+the SPEF.
 
 ===================== ================ =========== ================================================================
 View                  Target           Bytes       SHA-256
@@ -251,7 +394,8 @@ View                  Target           Bytes       SHA-256
 
 The drop maps of both rails at 1.25 times the derivative's own workload power,
 with their worst instances, are kept beside these views
-(``make t32-ir-views``).
+(``make t32-ir-views``). "Seacliff-PBUF Integration Notes", Section 12.4,
+give where each rail peaks and why the rails differ.
 
 Release 1.2 changes the items below against release 1.1.
 
@@ -271,7 +415,8 @@ Release 1.2 changes the items below against release 1.1.
   (``SDC_LIBERTY=mended``), so that their shift-mode reference pins are those of
   sign-off. Section 5 applies to releases 1.0 and 1.1 only.
 * The backlog run of the derivative's bench also checks 128-byte transmit at
-  receive caps of 96 and 111 ("Seacliff-PBUF Specification", Section 18.3).
+  receive caps of 96 and 111, within bounds whose derivation was corrected
+  ("Seacliff-PBUF Specification", Section 18.3).
 
 Three margins are thinner than the others, and each has a known cause.
 
@@ -308,9 +453,11 @@ the list below gives them.
   below the bank row ("pbuf layout runs", Run 15).
 * Mutant 12 survives, and differs only in values that the specification leaves
   undefined. Mutant 91 is proved equivalent unit by unit from the first core
-  reset, but sign-off still counts it as a survivor.
-* Transmit keeps full rate up to a host round trip of 120 cycles. At 128
-  cycles it runs at about 94.8% and receive at about 97.7%.
+  reset, but sign-off still counts it as a survivor. The unit proof models the
+  mutant's register from its patch in two of its three steps and takes the
+  units' inputs as registers of ``clk`` (Section 3).
+* Transmit keeps full rate up to a host round trip of 120 cycles, the locked
+  goal. At 128 cycles it runs at about 94.8% and receive at about 97.7%.
 * The page-budget check of the backlog run catches transmit two pages short of
   its cap but not one page short, since its bounds are about two pages wide.
 
@@ -329,11 +476,45 @@ and 1.2, and signed it off by the whole sign-off command and then by its
 release bars. "Seacliff-PBUF Integration Notes", Section 13, give what
 differs for the chip.
 
+``make signoff SIGNOFF_JOBS=2`` in a fresh clone of 7ae0d79 rebuilt releases
+1.0, 1.1 and 1.2 byte for byte and gave ``SIGNOFF PASS`` at ``pbuf``,
+``pbuf_eco1``, ``pbuf_t32`` and ``pbuf_hs``, with every project check of the
+four levels passing. ``signoff run signoff/pbuf_hs.toml --release`` on the
+same build gave ``SIGNOFF PASS``. The RTL is release 1.1's with the patch
+``hs/rtl.patch``. The pins are placed from release 1.1's hand-off LEF, and
+CI and the sign-off's frozen table check the pins, pin order and outline
+against release 1.1.
+
+The speed grade is a level of its own, with its configuration, patched
+sources, flow settings, make targets and build folder. Its limits are locked
+and copied unchanged, and ``signoff lock`` passes. "Seacliff-PBUF
+Specification", Section 19, gives its targets, period budget, trial, pipeline
+changes with their cycle costs, floorplan, clock and freeze. Its plan was
+reviewed by a reviewer given only the requirements and that section, and the
+faults H1 to H10, their fixes and their cover stand in "Seacliff-PBUF Design
+Review", Section 5.
+
+The trial of release 1.1's RTL at 870 ps (Run 16) listed the failing
+endpoints by class before any change. Every failing class started at an AXI
+``ready`` input or the queue reset, and the RTL patch takes each ``ready`` to
+registers only. Release 1.1's RTL also fails the locked ``fairness`` run at
+870 ps (703 cycles to AR against 15), because acknowledgements every fourth
+cycle held a transmit record back. The speed grade lets a record that has let
+one acknowledgement pass go first, and its bench passes all twelve runs. The
+far input pins of the derivative were traced to the timing-driven repairs of
+global placement, which rebuffer input nets and leave their new first cells
+among the loads, so the speed grade buffers such inputs right after global
+placement. The RTL was frozen with the first full pass, as release 1.1's with
+``hs/rtl.patch`` as of commit 7ae0d79, 58,511 cells at its synthesis, on the
+outline, pins and pin order of release 1.1 ("Seacliff-PBUF Specification",
+Section 19.8).
+
 The table below gives each view of release 1.3 with its size and SHA-256
 checksum, as the manifest of ``views/hs`` lists them. ``make signoff-hs``
 builds them from the speed grade's final layout in ``build/hs/flow/views``,
 and ``make hs-views-update`` copies the text views, models and manifest into
-``views/hs``. The LEF is that of release 1.1, byte for byte.
+``views/hs``, and sign-off's ``rebuilt`` check holds them. The LEF is that of
+release 1.1, byte for byte.
 
 ===================== ================ =========== ================================================================
 View                  Target           Bytes       SHA-256
@@ -371,10 +552,13 @@ Release 1.3 changes the items below against release 1.1.
 * The queue reset's crossing into ``clk`` is bounded by one ``qclk`` period in
   function mode.
 * The ``clk`` tree is built from BUFx12f to BUFx24 at a 50 ps slew aim, and
-  each SRAM clock pin joins it through a buffer of its own.
+  each SRAM clock pin joins it through a buffer of its own. Its insertion
+  stays at 323.3 ps against 350 ps.
 * 19 inputs have a buffer beside their pin, placed after global placement.
   The models lie within 0.73 ps of flat timing without a stage after routing.
-* The workload power rises to 140.9 mW, 11.7 mW more than release 1.1.
+* The workload power rises to 140.9 mW, 11.7 mW more than release 1.1. Both
+  rails stay under 3% at 1.25 times the new power with the grid of release
+  1.1 (2.55% and 2.05%).
 
 The limitations of Section 3 hold for release 1.3, with the figures below.
 
@@ -392,9 +576,19 @@ The limitations of Section 3 hold for release 1.3, with the figures below.
   GDS of release 1.3 the default draw and four further seeds judged 292 of
   them with no marker, and 268 have not been judged ("pbuf layout runs",
   Run 18).
-* Mutants 12 and 91 survive as in release 1.1. The bench does not reach the AW
-  queue's push and pop under host back-pressure (two branches of
-  ``axi_wr``), as in release 1.1's runs at 943 ps, and the locked bench has no
-  run that sends configuration packets in each phase of the bank rotation.
+* Mutants 12 and 91 survive as in release 1.1, and sign-off still counts both
+  as survivors. The bench does not reach the AW queue's push and pop under
+  host back-pressure (two branches of ``axi_wr``), as in release 1.1's runs
+  at 943 ps, and the locked bench has no run that sends configuration packets
+  in each phase of the bank rotation. Both would need a change of the locked
+  bench.
 * The acknowledgement stall that change 4 removes remains in releases 1.0 to
   1.2, which stay as released. Their benches do not reach it.
+
+8. Release 1.4
+==============
+
+Release 1.4 is ECO 2, the acknowledgement yield built as a functional ECO on
+the routed database of release 1.1 at level ``pbuf_eco2``, with the chip's
+views unchanged but for new timing models. The figures follow its release
+run.

@@ -66,8 +66,10 @@ port. Each paragraph that ECO 1 changed ends with the note "Changed in release
 1.1 (ECO 1)", and each changed table row is marked "ECO 1". The layout, timing,
 power and test results of Sections 11 to 16.4 are those of release 1.0 unless a
 section says otherwise. Section 18 gives the derivative ``pbuf_t32`` of release
-1.2, and Section 19 the speed grade ``pbuf_hs`` of release 1.3, which runs
-``clk`` at 870 ps on the outline and pins of release 1.1.
+1.2, Section 19 the speed grade ``pbuf_hs`` of release 1.3, which runs ``clk``
+at 870 ps on the outline and pins of release 1.1, and Section 20 ECO 2 of
+release 1.4, the acknowledgement yield built on release 1.1's routed
+database.
 
 2. Clocks, resets and modes
 ===========================
@@ -441,6 +443,11 @@ acknowledgement is held until its value has arrived (Section 5.3). Changed in
 release 1.1 (ECO 1). The transmit completion follows the transfer of the
 packet's last beat on ``ltx``, in descriptor order, and alternates with receive
 completions while both wait.
+
+In release 1.4 an acknowledgement that has gone ahead of a waiting record is
+the last one to do so until that record has started, so acknowledgements and
+records take turns when both wait (Section 20.2). Changed in release 1.4
+(ECO 2).
 
 7. Page budget
 ==============
@@ -2338,3 +2345,165 @@ b4c0c11 (the acknowledgement rule of review item H3), and gave 58,511 cells.
 A later RTL change of the speed grade needs a reason from a report, a review
 or a failing test. The outline, pins and pin order are those of release 1.1,
 held by the sign-off's frozen table.
+
+20. ECO 2 on the routed database of release 1.1
+===============================================
+
+20.1 Purpose and sources
+------------------------
+
+Release 1.4 (level ``pbuf_eco2``) is release 1.1 with an acknowledgement yield
+in the transmit read-out at 943 ps. It is built as a functional ECO on the
+final database of release 1.1, which the flows of releases 1.0 and 1.1 rebuild
+unchanged. The chip keeps release 1.1's outline, pins, pin order, bumps and
+LEF. It takes new timing models, and with them the netlist, GDS and SPEF of
+the changed layout, and one scan chain of ``clk`` one flip-flop longer. Its
+sources are those of release 1.1 with ``eco2/rtl.patch``, patched into a copy,
+and its bench is release 1.1's with ``eco2/bench.patch``. The derivative
+``pbuf_t32`` keeps release 1.1's rule. The speed grade ``pbuf_hs`` keeps the
+first form of the yield (Section 19.5), which review item E1 below shows to
+starve a record when the link is slow.
+
+20.2 Rule
+---------
+
+Between packets, the link read-out of ``tx_dma`` chooses in each cycle between
+the oldest queued acknowledgement and the oldest transmit record. A record
+waits when it is a packet record (status ``OK``, or ``HOSTERR``, whose pages
+are read out without a packet) or a record without a packet (any other status)
+that has room in the pending completions. An acknowledgement goes first unless
+one has already gone ahead of the waiting record, and then no acknowledgement
+goes until that record has started. A flip-flop (``ack_yield``) holds that
+state. It is set when an acknowledgement goes while a record is valid, and
+cleared when a record starts, when a record without a packet completes, and
+when no record is valid. A packet record can start only in the one cycle in
+four in which link read-out reaches its start pair (Sections 4.2 and 4.3),
+and only with room in the link beat queue, and a record without a packet in
+any cycle with room in the pending completions.
+
+20.3 Why release 1.1 stalls
+---------------------------
+
+In release 1.1 an acknowledgement always goes ahead of the next record. An
+acknowledgement is one beat, and the read-out decides again exactly four
+cycles after it while acknowledgements are queued (``ack_busy`` holds for
+three). After a packet's last beat, the next decision falls in the start cycle
+of the next record of a backlog, since the start-slot rule keeps a backlog's
+records contiguous in the rotation (Section 4.3). The first acknowledgement
+takes that cycle, the next comes four cycles later in the record's next start
+cycle, and so on. With transmit backlogged, any table load of more than four
+configuration packets back to back therefore stops transmit until the load
+ends, its records fill, and its trackers with them. Loading the translation
+table is exactly such a burst. The benches of releases 1.0 to 1.2 at 943 ps
+send configuration packets too sparsely to reach it, and the speed grade's
+fairness run found it (Section 19.5). Releases 1.0 to 1.2 and the derivative
+``pbuf_t32`` keep the stall.
+
+The speed grade's rule let an acknowledgement go in every cycle in which the
+waiting record could not start. When the link takes beats slowly, room in the
+link beat queue can come only in cycles in which the record cannot start, so
+acknowledgements took all of them and the record starved again. Review item
+E1 of "Seacliff-PBUF Design Review", Section 6, found this, and ECO 2
+blocks every further acknowledgement instead.
+
+20.4 Cost
+---------
+
+The oldest waiting record waits behind at most one acknowledgement, and the
+oldest waiting acknowledgement behind at most one record's read-out: a
+transmit packet, or the read-out of a ``HOSTERR`` record's pages without a
+packet, up to 128 cycles for 4 KB. "Seacliff-PBUF Port and Register
+Interface", Section 5.2, states the bound in cycles. The order of
+acknowledgements and packets on ``ltx`` stays free.
+
+When both wait, acknowledgements and records alternate every four cycles, so
+acknowledgements go at one per transmit record. With 128-byte packets that is
+one per eight cycles, more than one table write every 20 cycles needs. With
+4 KB packets back to back it is one per 132 cycles, and configuration packets that
+come faster fill the four acknowledgement entries and then hold the receive
+intake, so ``lrx_ready`` falls until the transmit backlog ends. In release 1.1
+the same load stopped transmit instead. Receive data, completions and the host
+bus are otherwise not affected.
+
+20.5 Cones
+----------
+
+The change reads signals that the read-out already has (the head record's
+valid flag and packet flag, and the pending-completion room) and changes one
+decision, ``ack_go``. Every register behind ``ack_go`` (the read-out state,
+the beat pipeline, the pending-completion entries, the acknowledgement
+queue's pop and the packet registers) keeps its own logic and sees only the
+new value of that decision. The ECO's cones are therefore the new flip-flop,
+the logic of its data input, the new ``ack_go``, the cells whose inputs the
+patch rewires, and the wires of the nets that these join.
+
+20.6 Method
+-----------
+
+The changed RTL is synthesized by the script of release 1.0. The patch
+compares the netlist with the routed netlist of release 1.1 by simulation, as
+for ECO 1 (Section 17.1), and then looks for internal nets of the routed
+netlist where a new value, taken from the new netlist, makes every register,
+clock gate, macro and port behind them equal to the new netlist. One net is
+found, and it carries ``ack_go``. Each of its two loads then takes the
+cheapest source that keeps every register behind it right: the load that
+decides the start of a record takes ``ack_go`` of release 1.1 gated by
+``ack_yield`` (two cells), since a record that can start needs nothing more
+of the new decision, and the load that leads to the acknowledgement's own
+registers takes a copy of the new decision. The new flip-flop's data input is
+copied too. Both copies go down to nets that the routed netlist already
+computes. Reused nets are matched by simulation, so a net that the patch's
+equivalence check found different is listed in ``eco2/forced_inputs.txt`` and
+never reused. The patched netlist is proved equal to the new netlist,
+register by register with ``scan_en`` low, before layout takes it.
+
+In layout, the new cells are placed in free sites beside the cells that they
+join, with every other cell held in place, and the new flip-flop takes the
+clock leaf and scan enable of the nearest flip-flop of ``clk`` and enters that
+flip-flop's scan chain just ahead of it. Setup is then repaired on the global
+route's wires in the patch's cone alone: the new cells and the cells whose
+inputs the patch rewired may be resized or buffered, and every other cell and
+net is marked dont_touch. Only new and resized cells are legalized. The nets
+that gained or lost a pin, and the new ones, lose their wires, and the router
+routes those alone. Fill and the GDS follow as in release 1.0.
+
+20.7 Targets and results
+------------------------
+
+The ECO's own targets bound what it changes in the layout of release 1.1, and
+follow from its size: one flip-flop, about ten gates for its data input and
+as many for the new decision, each new cell with three or four nets, a few
+cells of the cone resized, and the router's reroutes around the new wires.
+They are far below those of ECO 1 (Section 17.2). The table below gives them
+with the figures of the ECO's final layout, as "pbuf layout runs", Run 19,
+records them. A cell counts as moved when its place or orientation changed
+and as resized when its cell type changed, and a net as rerouted when its
+wires differ.
+
+===================== =============== ========== ==========================================
+Figure                Target          Result     Cause
+===================== =============== ========== ==========================================
+Cells added           at most 40      15         The flip-flop and 14 gates of the patch
+Cells removed         at most 10      0          The patch keeps every gate of release 1.1
+Cells resized         at most 10      1          ``rebuffer40079``, a load of ``ack_go``,
+                                                 by the cone's setup repair
+Cells moved           at most 10      1          The same cell, legalized at its new size
+Nets rerouted         at most 150     56         29 touched nets and the wires that the
+                                                 router moved around them
+===================== =============== ========== ==========================================
+
+The patch is proved equal to the new netlist, and sign-off's equivalence
+checks prove the final netlist equal to the ECO's synthesized RTL. Setup at SS
+is +40.8 ps and hold at FF +11.3 ps, release 1.1's figures, since the worst
+paths lie outside the cone. The paths through the new cells have 146.2 ps of
+setup slack at SS and 55.3 ps of hold slack at FF on the route stage's
+extracted wires.
+
+20.8 RTL freeze
+---------------
+
+The ECO's RTL is release 1.1's with ``eco2/rtl.patch`` as of commit 55d79f4,
+which took the fix of review item E1 ("Seacliff-PBUF Design Review",
+Section 6) before layout. A later change needs a reason from a report, a
+review or a failing test.
+
