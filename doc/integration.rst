@@ -940,7 +940,15 @@ the reference is chosen from the arrivals of the hand-off parasitics.
 14.4 Power and drop
 -------------------
 
-@@POWER@@
+The workload's full-rate window draws 129.2 mW at TT, as in release 1.1; the
+15 new cells and the resized one add no figure that shows at that precision.
+The block's own drop at 1.25 times that power is 2.66% on VDD, at the clock
+buffer ``clkbuf_0__022821_`` near (219.0, 193.6) um, and 2.69% on VSS, in the
+cell row near (161.4, 58.3) um, against 3%, the same places and figures as
+release 1.1. The drop maps are ``views/eco2/ir_VDD.png`` and
+``views/eco2/ir_VSS.png``, with the worst instances in
+``views/eco2/ir_worst.txt``. These figures come from the sign-off of Run 19
+and rest on the assumed SRAM power, so they are estimates.
 
 14.5 Scan
 ---------
