@@ -584,11 +584,113 @@ The limitations of Section 3 hold for release 1.3, with the figures below.
   bench.
 * The acknowledgement stall that change 4 removes remains in releases 1.0 to
   1.2, which stay as released. Their benches do not reach it.
+* The review of ECO 2 later found that change 4 can still starve a waiting
+  record when the link takes beats slowly, since acknowledgements may take
+  every cycle in which the record cannot start ("Seacliff-PBUF Design
+  Review", Section 6, item E1). Release 1.3 stays as released with this item
+  open; release 1.4 has the corrected rule.
 
 8. Release 1.4
 ==============
 
-Release 1.4 is ECO 2, the acknowledgement yield built as a functional ECO on
-the routed database of release 1.1 at level ``pbuf_eco2``, with the chip's
-views unchanged but for new timing models. The figures follow its release
-run.
+Release 1.4, commit 64fab96, hands over ``pbuf_eco2``: release 1.1 with the
+acknowledgement yield of ECO 2, built as a functional ECO on release 1.1's
+routed database, so that it replaces release 1.1 in the chip's floorplan
+unchanged ("Seacliff-PBUF Specification", Section 20). Once an
+acknowledgement has gone ahead of a waiting transmit record, no further
+acknowledgement goes until that record has started, so acknowledgements and
+records take turns on ``ltx`` and a table load no longer stops transmit. Run
+20 in "pbuf layout runs" built it from a fresh clone of the release commit,
+beside releases 1.0 to 1.3, and signed it off by the whole sign-off command
+and then by its release bars. "Seacliff-PBUF Integration Notes", Section 14,
+give what differs for the chip.
+
+``make signoff SIGNOFF_JOBS=2`` in a fresh clone of 64fab96 rebuilt releases
+1.0 to 1.3 byte for byte and gave ``SIGNOFF PASS`` at ``pbuf``,
+``pbuf_eco1``, ``pbuf_t32``, ``pbuf_hs`` and ``pbuf_eco2``, with every
+project check of the five levels passing. ``signoff run
+signoff/pbuf_eco2.toml --release`` on the same build gave ``SIGNOFF PASS``.
+
+ECO 2 is a level of its own, with its configuration, patched sources, make
+targets and build folder, and with the limits of release 1.1, locked and
+copied unchanged. The patch adds one flip-flop and 14 gates and removes
+nothing: it gives the change to the one net of release 1.1 that carries the
+read-out's decision ``ack_go``, and keeps the 179 gates behind it. The new
+cells sit in free sites beside the cells that they join, setup is repaired in
+the patch's cone alone, which resized one cell of release 1.1 and moved it,
+and only the 29 nets that the patch touched were routed again. The frozen
+table holds the ports, pins, pin order, outline and placement of release 1.1
+with that one cell excepted. The change was reviewed by a reviewer given the
+requirements and the specification's section, and the faults E1 to E9 with
+their fixes and cover stand in "Seacliff-PBUF Design Review", Section 6. E1,
+the starving of a record on a slow link by the speed grade's form of the
+rule, was fixed in the RTL before layout.
+
+The table below gives each view of release 1.4 with its size and SHA-256
+checksum, as the manifest of ``views/eco2`` lists them. ``make
+signoff-eco2`` builds them from the ECO's final layout in
+``build/eco2/flow/views``, ``make eco2-views-update`` copies the text views,
+models and manifest into ``views/eco2``, and sign-off's ``rebuilt`` check
+holds them. The LEF is that of release 1.1, byte for byte.
+
+===================== ================ =========== ================================================================
+View                  Target           Bytes       SHA-256
+===================== ================ =========== ================================================================
+``pbuf.gds.gz``       ``make gds``     21,274,431  baa5550c0b37eae5dfcb9eafdbecbd398fa6daacf4bb7fb9a27e2b76087d3832
+``pbuf.lef``          ``make lef``     231,165     a6f4ec791800def39c95f42806c572eb680499fac998ec2876e1c10e5d0371b2
+``pbuf.spef``         ``make spef``    173,068,256 f761c334aa9e25ab4d427766c3df0af004d828ae6e1fba467ec1906761c8f0c6
+``pbuf.v``            ``make netlist`` 24,064,731  33ec2112ec2aabb39b37b0d4fcf71a4f437e483fc9c8eff6d54baf536c362358
+``pbuf_func.sdc``     ``make sdc``     601,048     d27e6d68b11e19306f2014739f917801c3005e3baba05a99e2bb6f0b3ad737dc
+``pbuf_func_FF.lib``  ``make lib``     3,530,726   bc179655f9caa6fce382491a4452bf7d983bbf41a73ee7555ca1c831018d31ce
+``pbuf_func_SS.lib``  ``make lib``     3,504,290   43b1d5aa335202193db6da3cf1eb01b3f248bacda919441a6d841d84e1bd659f
+``pbuf_func_TT.lib``  ``make lib``     3,568,012   84383bf11129eb42b228b90d2bba9c9aa1c61e0723cf2a9577f4fbfd3287e39e
+``pbuf_shift.sdc``    ``make sdc``     590,462     cdab9621639f11488416808e4bdd064b8d8fb8f515769d21362520c31e944e7f
+``pbuf_shift_FF.lib`` ``make lib``     3,530,742   8b1cc7d20eca6477c23bf9f16839659e490a2a2ea068f477029092ec8827f051
+``pbuf_shift_SS.lib`` ``make lib``     3,504,293   3addf03cfebd071ebc7e3750891f50ea31ecdafa49b5c155bc3433cd96632cbf
+``pbuf_shift_TT.lib`` ``make lib``     3,568,014   345d69753d9f9eecdad2cf7fdcfe2db4d67376161e1e22f0032b5a6b3c078d90
+``pbuf_sim.v``        ``make netlist`` 11,915,755  736f338c2b619e01a8f264d203da00af00d4b3da4935c396ada33208a72535f8
+===================== ================ =========== ================================================================
+
+The drop maps of both rails at 1.25 times the workload's power, with their
+worst instances, are kept beside these views (``make eco2-ir-views``).
+
+Release 1.4 changes the items below against release 1.1.
+
+* Acknowledgements and transmit records take turns on ``ltx`` when both
+  wait: no record waits behind more than one acknowledgement, and no
+  acknowledgement behind more than one record's read-out, counted from when
+  each is the oldest waiting ("Seacliff-PBUF Port and Register Interface",
+  Section 5.2). A table load during a transmit backlog no longer stops
+  transmit.
+* While transmit is backlogged, acknowledgements go at one per transmit
+  record, so configuration packets faster than that hold ``lrx_ready`` low
+  until the backlog ends (Interface, Section 9.1).
+* The netlist, GDS, SPEF, timing models and SDC follow the changed layout.
+  The models lie within 0.1 ps of release 1.1's figures, and the
+  function-mode SDC counts its budgets from another register of the same
+  arrival.
+* Chain 5 of ``clk`` holds one flip-flop more (1,397) and delivers its input
+  inverted.
+* The bench of the level adds the acknowledgement bound in each phase of the
+  bank rotation, on a slow link, with 4 KB packets and with ``HOSTERR``
+  records, and an AW queue case under ``m_axi_awready`` back-pressure. Faults
+  that restore release 1.1's rule and the speed grade's form of it both fail
+  it.
+
+The limitations of Section 4 hold for release 1.4, with the figures below.
+
+* Every power and drop figure rests on the assumed SRAM power, and every path
+  through an SRAM on its typical-only timing view with a 10% derate. The GDS
+  references the SRAM macros by name only, and the layout has no metal fill.
+* The static drops stand 0.34 (VDD) and 0.31 (VSS) points under the 3% limit
+  at 1.25 times the workload's power, as in release 1.1.
+* Setup at SS is +40.8 ps and hold at FF +11.3 ps, release 1.1's figures.
+* Mutant 12 survives as in release 1.1. Mutant 91 was set aside by sign-off's
+  own rule in the level's draw, which drew another control mutant in its
+  place.
+* The receive rate under a table load beside a 4 KB transmit backlog is
+  derived, not measured by the bench (review item E2).
+* The derivative ``pbuf_t32`` keeps release 1.1's rule, and the speed grade
+  ``pbuf_hs`` the first form of the yield, so both keep their stalls
+  (Sections 6 and 7).
+* @@DRC@@

@@ -100,7 +100,18 @@ register's clock gate, and the worst hold path ends in ``u_axi_rd.r0_data``.
 The picture ``doc/layout_eco2_changed.png`` (``make eco2-image``) shows the
 15 added cells and the resized one over release 1.1's layout.
 
-5. Not done here
+5. Checks of the patch
+======================
+
+``scripts/eco_patch.py`` now simulates the patched netlist against the new
+one on a third draw of random values at every compared input before it
+writes the patch. It was seen to fail once: a wrapper kept outside the
+project gave each rectified load a NOR2 of the right inputs in place of the
+chosen gate, and the script stopped with "the patched netlist differs from
+the new one at 101 inputs". The drop-map notes' new refusal of a report with
+two final DEFs and none given was seen to fail on ``pbuf_eco2``'s report.
+
+6. Not done here
 ================
 
 The DRC windows that the change touched are judged in the release record.

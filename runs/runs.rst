@@ -33,6 +33,7 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 16  7ae0d79, pbuf_hs trial      clock tree     -69.1    -635.1   +8.5/+6.8       not run  not run 13,876 um2, 50.2%
 17  3fe22ec, pbuf_hs            GDS, sign-off  +73.7    0        +25.8/+14.0     395      0       14,945 um2, 52.2%
 18  7ae0d79, release 1.3        GDS, release   +73.7    0        +25.8/+14.0     395      0       14,945 um2, 52.2%
+19  55d79f4, ECO 2 on run 11    GDS, sign-off  +43.0    0        +11.3 (FF)      not run  0       14,830 um2, 52.4%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -66,7 +67,8 @@ The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
 ``r07_moved_queues.rst``, ``r08_queue_grid.rst``,
 ``r09_final_signoff.rst``, ``r10_release.rst``, ``r11_eco1.rst``,
 ``r12_t32.rst``, ``r14_release.rst``, ``r15_release.rst``,
-``r16_hs_trial.rst``, ``r17_hs_first_pass.rst`` and ``r18_release.rst``.
+``r16_hs_trial.rst``, ``r17_hs_first_pass.rst``, ``r18_release.rst`` and
+``r19_eco2.rst``.
 
 Run 11 is release 1.1, ECO 1 on the final database of Run 10, which its fresh
 clone rebuilt byte for byte. Its timing is the router's own report after the
@@ -118,3 +120,11 @@ all four levels, with the speed grade's shift mode now met, and the speed
 grade's release bars. Its record is ``r18_release.rst``, with the report lines
 in ``r18_signoff_excerpt.txt`` and ``r18_release_excerpt.txt``, the worst paths
 in ``r18_worst_paths.txt`` and the DRC windows in ``r18_drc_windows.txt``.
+
+Run 19 is ECO 2, on the final database of release 1.1 (Run 11's layout,
+rebuilt byte for byte). Its timing is the flow's final report after the
+ECO's own stages, and hold is sign-off's at FF. The incremental global route
+of the patched nets reports no overflow figure. Its record gives the patches
+tried, the setup repair confined to the patch's cone and the development
+sign-off.
+
