@@ -1629,6 +1629,40 @@ the derivative does not change, and they stay listed for the same reasons. The
 gate-level runs, the scan shift and the layout checks of the derivative were
 not run for this section.
 
+16.7 Bench of ECO 2
+-------------------
+
+ECO 2's bench is release 1.1's with ``eco2/bench.patch``, which adds cases to
+two of the twelve runs. The ``fairness`` run sends configuration packets every
+fourth cycle in each of the four phases of the bank rotation while a transmit
+backlog waits, table writes and then table reads, and then the same loads on a
+slow link (``ltx_ready`` high one cycle in four in each phase, and at random
+25% and 50%, with the backlog first and the load first), with 4 KB transmit
+packets and acknowledgements queued, and with ``HOSTERR`` records. It checks
+the bound of "Seacliff-PBUF Port and Register Interface", Section 5.2, at the
+ports: no record starts behind more than one acknowledgement decided after it
+was waiting, no acknowledgement behind more than one record decided after it
+was offered, a waiting packet's first beat within 4 cycles with ``ltx_ready``
+high, an acknowledgement within 132 cycles behind 4 KB records, at least 10
+of 20 packets started during each slow-link load, and each descriptor's AR
+within one cycle of its idle latency. The ready times are taken from the
+ports: a record's from its last R beat and the previous packet's last beat,
+an acknowledgement's from its header on ``lrx``. A monitor of the internal
+decisions, bound into the simulator outside the bench, found the derived
+times exact for 288 records and 768 acknowledgements at full rate.
+
+The ``corners`` run holds ``m_axi_awready`` low while eight packets arrive,
+so that the AW queue fills while W beats leave, and then releases it, so that
+a push and a pop of the queue meet with an entry queued. The reference model
+checks the order of AW, W and B. A fault that stops the write pointer when a
+push and a pop meet fails the run; the bench of release 1.1 passes it.
+
+Release 1.1's RTL fails the ``fairness`` run (``make eco2-before``): a record
+waited 384 cycles behind 96 acknowledgements. The sign-off configuration of
+ECO 2 holds two faults that must fail that run, one that restores release
+1.1's rule and one that restores the speed grade's form of the yield, which
+fails 22 of the 24 slow-link cases with a record behind 40 acknowledgements.
+
 17. ECO 1 on the routed database
 ================================
 

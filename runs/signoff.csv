@@ -97,6 +97,55 @@ pbuf_eco1,setup_slack_ns,0.040825
 pbuf_eco1,synth_cells,58031
 pbuf_eco1,timed_endpoints,90254
 pbuf_eco1,wire_length_um,916112
+pbuf_eco2,bench_aw_latency_cycles,5
+pbuf_eco2,bench_bank_pair0_busy_pct,100
+pbuf_eco2,bench_bank_pair0_busy_run_pct,66.1
+pbuf_eco2,bench_bank_pair0_host_fill_pct,25
+pbuf_eco2,bench_bank_pair0_host_read_pct,25
+pbuf_eco2,bench_bank_pair0_link_read_pct,25
+pbuf_eco2,bench_bank_pair0_link_write_pct,25
+pbuf_eco2,bench_bank_pair1_busy_pct,100
+pbuf_eco2,bench_bank_pair1_busy_run_pct,66.1
+pbuf_eco2,bench_bank_pair1_host_fill_pct,25
+pbuf_eco2,bench_bank_pair1_host_read_pct,25
+pbuf_eco2,bench_bank_pair1_link_read_pct,25
+pbuf_eco2,bench_bank_pair1_link_write_pct,25
+pbuf_eco2,bench_bank_pair2_busy_pct,100
+pbuf_eco2,bench_bank_pair2_busy_run_pct,66.1
+pbuf_eco2,bench_bank_pair2_host_fill_pct,25
+pbuf_eco2,bench_bank_pair2_host_read_pct,25
+pbuf_eco2,bench_bank_pair2_link_read_pct,25
+pbuf_eco2,bench_bank_pair2_link_write_pct,25
+pbuf_eco2,bench_bank_pair3_busy_pct,100
+pbuf_eco2,bench_bank_pair3_busy_run_pct,66.1
+pbuf_eco2,bench_bank_pair3_host_fill_pct,25
+pbuf_eco2,bench_bank_pair3_host_read_pct,25
+pbuf_eco2,bench_bank_pair3_link_read_pct,25
+pbuf_eco2,bench_bank_pair3_link_write_pct,25
+pbuf_eco2,bench_rx_rate_pct,100
+pbuf_eco2,bench_table_read_pct,50
+pbuf_eco2,bench_table_read_run_pct,33.05
+pbuf_eco2,bench_tx_rate_cap96_pct,61.54
+pbuf_eco2,bench_tx_rate_capped_128_pct,100
+pbuf_eco2,bench_tx_rate_capped_4096_pct,100
+pbuf_eco2,bench_tx_rate_capped_pct,100
+pbuf_eco2,bench_tx_rate_pct,100
+pbuf_eco2,bench_w_lag_cycles,2
+pbuf_eco2,bench_workload_end_ns,2341
+pbuf_eco2,bench_workload_start_ns,455
+pbuf_eco2,cell_area_um2,14829.6
+pbuf_eco2,core_area_um2,53760.2
+pbuf_eco2,die_area_um2,55772.5
+pbuf_eco2,excepted_endpoints,144
+pbuf_eco2,exceptions,8
+pbuf_eco2,hold_slack_ns,0.011319
+pbuf_eco2,max_delays_ns,10.943
+pbuf_eco2,period_ns,0.943
+pbuf_eco2,power_mw,129.237
+pbuf_eco2,setup_slack_ns,0.040846
+pbuf_eco2,synth_cells,57925
+pbuf_eco2,timed_endpoints,90258
+pbuf_eco2,wire_length_um,916314
 pbuf_hs,bench_aw_latency_cycles,5
 pbuf_hs,bench_bank_pair0_busy_pct,100
 pbuf_hs,bench_bank_pair0_busy_run_pct,66.11
