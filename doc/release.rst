@@ -606,10 +606,14 @@ and then by its release bars. "Seacliff-PBUF Integration Notes", Section 14,
 give what differs for the chip.
 
 ``make signoff SIGNOFF_JOBS=2`` in a fresh clone of 64fab96 rebuilt releases
-1.0 to 1.3 byte for byte and gave ``SIGNOFF PASS`` at ``pbuf``,
-``pbuf_eco1``, ``pbuf_t32``, ``pbuf_hs`` and ``pbuf_eco2``, with every
-project check of the five levels passing. ``signoff run
-signoff/pbuf_eco2.toml --release`` on the same build gave ``SIGNOFF PASS``.
+1.0 to 1.3 byte for byte and gave ``SIGNOFF PASS`` at ``pbuf``, ``pbuf_hs``
+and ``pbuf_eco2``. The memory limit of the machine killed the sign-off runs
+of ``pbuf_t32`` and ``pbuf_eco1`` while other sign-offs ran beside them, and
+``make signoff-t32`` and ``make signoff-eco1`` in the same clone then gave
+``SIGNOFF PASS`` at both, so every level of the clone is signed off with
+every project check passing, but not by one ``make signoff`` ("pbuf layout
+runs", Run 20). ``signoff run signoff/pbuf_eco2.toml --release`` on the same
+build gave ``SIGNOFF PASS``.
 
 ECO 2 is a level of its own, with its configuration, patched sources, make
 targets and build folder, and with the limits of release 1.1, locked and
