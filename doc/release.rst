@@ -681,6 +681,12 @@ Release 1.4 changes the items below against release 1.1.
   that restore release 1.1's rule and the speed grade's form of it both fail
   it.
 
+CI runs its 20 steps in six lanes side by side, with the cores dealt out
+among them, and ECO 2's lock, design, bench, coverage, mutant and four-state
+checks and its bench on release 1.1's RTL are among them. On a clean clone
+of 31d6b96 on an idle machine it passed in 462 s, against about 1,277 s at
+release 1.3, and no step was moved out of it.
+
 The limitations of Section 4 hold for release 1.4, with the figures below.
 
 * Every power and drop figure rests on the assumed SRAM power, and every path
@@ -697,4 +703,8 @@ The limitations of Section 4 hold for release 1.4, with the figures below.
 * The derivative ``pbuf_t32`` keeps release 1.1's rule, and the speed grade
   ``pbuf_hs`` the first form of the yield, so both keep their stalls
   (Sections 6 and 7).
-* @@DRC@@
+* Sign-off's DRC judges a sample of the die's 560 windows on each run. On the
+  GDS of release 1.4 the default draw and 13 further seeds judged 20 of the 34
+  windows that ECO 2 changed, and 358 of the die's 560, with no marker. The
+  other 14 changed windows, beside the bank row where the draws seldom take
+  a window, have not been judged ("pbuf layout runs", Run 20).

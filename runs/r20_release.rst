@@ -78,7 +78,17 @@ at FF ends in ``u_axi_rd.r0_data[185]``.
 3. DRC windows
 ==============
 
-@@DRC@@
+Sign-off's DRC judges a sample of the die's 560 windows in each run.
+``scripts/eco_windows.py`` lists the 34 windows of the even grid where ECO 2
+added or resized a cell or rerouted a wire. The default draw and the draws of
+seeds 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13 (each ``signoff run
+signoff/pbuf_eco2.toml --only drc --seed N`` with its own output folder, on
+the GDS of Run 19, whose checksum Run 20's manifest repeats) gave no marker
+and judged 20 of those 34 windows and 358 of the die's 560.
+``runs/r20_drc_windows.txt`` maps them. The other 14 changed windows have not
+been judged: they lie in columns 6 to 9, rows 6 to 13, beside the bank row,
+where the draws seldom take a window, and the last five draws added none of
+them, so the draws were stopped there.
 
 4. Release run
 ==============
