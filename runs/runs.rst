@@ -34,6 +34,7 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 17  3fe22ec, pbuf_hs            GDS, sign-off  +73.7    0        +25.8/+14.0     395      0       14,945 um2, 52.2%
 18  7ae0d79, release 1.3        GDS, release   +73.7    0        +25.8/+14.0     395      0       14,945 um2, 52.2%
 19  55d79f4, ECO 2 on run 11    GDS, sign-off  +43.0    0        +11.3 (FF)      not run  0       14,830 um2, 52.4%
+20  64fab96, release 1.4        GDS, release   +43.0    0        +11.3 (FF)      not run  0       14,830 um2, 52.4%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -67,8 +68,8 @@ The records are ``r01_gated_trees.rst``, ``r02_first_gds.rst``,
 ``r07_moved_queues.rst``, ``r08_queue_grid.rst``,
 ``r09_final_signoff.rst``, ``r10_release.rst``, ``r11_eco1.rst``,
 ``r12_t32.rst``, ``r14_release.rst``, ``r15_release.rst``,
-``r16_hs_trial.rst``, ``r17_hs_first_pass.rst``, ``r18_release.rst`` and
-``r19_eco2.rst``.
+``r16_hs_trial.rst``, ``r17_hs_first_pass.rst``, ``r18_release.rst``,
+``r19_eco2.rst`` and ``r20_release.rst``.
 
 Run 11 is release 1.1, ECO 1 on the final database of Run 10, which its fresh
 clone rebuilt byte for byte. Its timing is the router's own report after the
@@ -127,4 +128,8 @@ ECO's own stages, and hold is sign-off's at FF. The incremental global route
 of the patched nets reports no overflow figure. Its record gives the patches
 tried, the setup repair confined to the patch's cone and the development
 sign-off.
+
+Run 20 rebuilt Run 19's layout from a fresh clone of 64fab96 beside releases
+1.0 to 1.3, each byte for byte, and signed off every level, two of them after
+reruns in the same clone, and then ECO 2's release bars.
 
