@@ -348,35 +348,43 @@ OWN            := $(BUILD)/own_checks.txt
 SIGNOFF_ARGS ?=
 
 # Every level: release 1.0, ECO 1 on its routed database, the derivative
-# pbuf_t32, the speed grade pbuf_hs and ECO 2 on release 1.1's routed
-# database. With SIGNOFF_JOBS=2 a second chain signs off the derivative
-# beside the chain of release 1.0, ECO 1 and the speed grade, and then
-# ECO 2 once ECO 1 is signed off, since ECO 2 starts from release 1.1's
-# final layout. The second chain's output goes to build/signoff_t32.log.
-SIGNOFF_JOBS ?= 1
+# pbuf_t32, the speed grade pbuf_hs, ECO 2 on release 1.1's routed
+# database and release 1.5's spares on release 1.4's. Every layout is
+# built first, one at a time, so that no two chains build the same
+# stage. With SIGNOFF_JOBS=2 (the default) two chains then sign off side
+# by side, each sign-off with SIGNOFF_THREADS=4 checks at once: release
+# 1.0, ECO 1 and the speed grade in one, the derivative, ECO 2 and the
+# spares in the other. A sign-off at 8 checks at once peaks near 30 GB,
+# since the drop solver takes 10 to 12 GB beside several timing
+# sessions of 2.4 GB each, and two such runs overflow a 48 GB machine;
+# at 4 checks each the two peaks stay within it (Run 21). The second
+# chain's output goes to build/signoff_chain2.log.
+SIGNOFF_JOBS    ?= 2
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_LAYOUTS := final eco1-final t32-final hs-final eco2-final spare-final eco1-src eco2-src spare-src
 
 signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	status=0; \
 	if [ "$(SIGNOFF_JOBS)" = 2 ]; then \
 	    mkdir -p build; \
-	    rm -f build/signoff_eco1.done; \
 	    { second=0; \
-	      $(MAKE) --no-print-directory signoff-t32 || second=1; \
-	      while [ ! -f build/signoff_eco1.done ]; do sleep 30; done; \
-	      $(MAKE) --no-print-directory signoff-eco2 || second=1; \
-	      exit $$second; } > build/signoff_t32.log 2>&1 & chain=$$!; \
-	    { $(MAKE) --no-print-directory signoff-pbuf || status=1; \
-	      $(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	      touch build/signoff_eco1.done; \
-	      $(MAKE) --no-print-directory signoff-hs || status=1; }; \
+	      $(MAKE) --no-print-directory signoff-t32 SIGNOFF_THREADS=4 || second=1; \
+	      $(MAKE) --no-print-directory signoff-eco2 SIGNOFF_THREADS=4 || second=1; \
+	      $(MAKE) --no-print-directory signoff-spare SIGNOFF_THREADS=4 || second=1; \
+	      exit $$second; } > build/signoff_chain2.log 2>&1 & chain=$$!; \
+	    { $(MAKE) --no-print-directory signoff-pbuf SIGNOFF_THREADS=4 || status=1; \
+	      $(MAKE) --no-print-directory signoff-eco1 SIGNOFF_THREADS=4 || status=1; \
+	      $(MAKE) --no-print-directory signoff-hs SIGNOFF_THREADS=4 || status=1; }; \
 	    wait $$chain || status=1; \
-	    cat build/signoff_t32.log; \
+	    cat build/signoff_chain2.log; \
 	else \
 	    $(MAKE) --no-print-directory signoff-pbuf || status=1; \
 	    $(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	    $(MAKE) --no-print-directory signoff-t32 || status=1; \
 	    $(MAKE) --no-print-directory signoff-hs || status=1; \
 	    $(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	    $(MAKE) --no-print-directory signoff-spare || status=1; \
 	fi; \
 	exit $$status
 
@@ -385,7 +393,7 @@ signoff-pbuf: $(FINAL_DONE) views
 
 signoff-run:
 	rm -f $(OWN)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.txt 2>&1 || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.txt 2>&1 || status=$$?; \
 	    echo "signoff exit $$status" >> $(OWN); tail -1 $(BUILD)/signoff_run.txt >> $(OWN)
 	$(MAKE) --no-print-directory -k own-checks || true
 	$(MAKE) --no-print-directory test-own-checks > $(LOGS)/test_own_checks.log 2>&1 \
@@ -596,4 +604,5 @@ include eco1.mk
 include t32.mk
 include hs.mk
 include eco2.mk
+include spare.mk
 include tools/eco.mk
