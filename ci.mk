@@ -11,7 +11,7 @@ CI_FUNCTION  := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early check-four-state test-check-four-state ci-eco1-function ci-eco1-four-state \
         ci-t32-function ci-t32-four-state t32-function ci-hs-function ci-eco2-function ci-eco2-four-state \
-        ci-sources
+        ci-sources ci-spare-function ci-spare-trial-design spare-before
 
 # ---------------------------------------------------------------
 # RTL and bench
@@ -70,6 +70,28 @@ ci-eco2-function: eco2-function
 ci-eco2-four-state: eco2-src
 	python3 scripts/four_state.py --design eco2/design.json --command "$(four_state_command)" --out $(CI_OUT)/eco2_four_state
 
+# Release 1.5's lock, design and bench, the trial's lock and design, and
+# the receive-rate case on release 1.1's RTL, which must fail
+ci-spare-function: spare-src
+	mkdir -p $(CI_OUT)
+	signoff run signoff/pbuf_spare.toml --only lock,design,bench --out $(CI_OUT)/spare_function -j $(CI_THREADS)
+
+ci-spare-trial-design: eco2-src
+	mkdir -p $(CI_OUT)
+	signoff run signoff/pbuf_spare_trial.toml --only lock,design --out $(CI_OUT)/spare_trial_design -j $(CI_THREADS)
+
+SPARE_BEFORE = $(SPARE)/before
+spare-before: spare-src eco1-src
+	rm -rf $(SPARE_BEFORE)
+	mkdir -p $(SPARE_BEFORE)
+	if python3 scripts/bench_case.py --design $(SPARE_DESIGN) --command "$(bench_command)" --plusargs "+test=table_rate +seed=11" \
+	    --rtl-dir $(ECO1_SRC)/rtl --out $(SPARE_BEFORE)/run > $(SPARE_BEFORE)/result.txt; then \
+	    cat $(SPARE_BEFORE)/result.txt; \
+	    echo "spare-before: the receive-rate case accepted release 1.1's acknowledgement rule"; exit 1; \
+	fi
+	cat $(SPARE_BEFORE)/result.txt
+	grep -m2 "ERROR" $(SPARE_BEFORE)/run/run.log
+
 # Coverage and mutants of the derivative, outside CI
 t32-function: t32-src
 	signoff run signoff/pbuf_t32.toml --only coverage,mutants --out build/t32_mutants -j $(CI_THREADS)
@@ -109,7 +131,7 @@ CI_LANE_function := ci-function ci-t32-function ci-hs-function check-four-state 
 CI_LANE_eco1 := ci-eco1-function ci-eco1-four-state
 
 # ECO 2
-CI_LANE_eco2 := ci-eco2-function ci-eco2-four-state eco2-before
+CI_LANE_eco2 := ci-eco2-function ci-eco2-four-state eco2-before ci-spare-function ci-spare-trial-design spare-before
 
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(firstword $(subst :, ,$(lane)))))
 
@@ -124,7 +146,7 @@ CI_LANES_OUT := $(CI_OUT)/lanes
 # lanes start. Every step then takes them as made (make -o), so that an
 # edit during the run cannot have two lanes rebuild sources that a third
 # is reading.
-CI_SOURCES      := eco1-src eco2-src t32-src hs-src
+CI_SOURCES      := eco1-src eco2-src t32-src hs-src spare-src
 CI_LANE_sources := ci-sources
 CI_MADE          = $(addprefix -o ,$(CI_SOURCES) $(addsuffix /src.done,$(ECO1) $(ECO2) $(T32) $(HS)))
 
