@@ -30,7 +30,7 @@ SPARE_TIE_CELL       := TIELOx1_ASAP7_75t_L
 SPARE_INPUTS_PER_TIE := 24
 SPARE_WINDOW_UM      := 6
 SPARE_SETTINGS       := tie $(SPARE_TIE_CELL) per $(SPARE_INPUTS_PER_TIE) window $(SPARE_WINDOW_UM)
-SPARE_FROZEN_REASON  := spare and tie cells take free sites; the fill cells that they cover are taken out and the gaps beside them filled anew, and no other cell moves
+SPARE_FROZEN_REASON  := spare and tie cells take free sites, and the fill that they cover is replaced; the spare flip-flops, whose clocks are tied low and so off the tree, are excepted because the clock tree item counts every added flip-flop as a sink
 
 .PHONY: spare-src spare-plan spare-place spare-route spare-final spare signoff-spare spare-views-update spare-ir-views \
         spare-own-checks spare-image spare-list trial-base trial-map trial-route trial-final trial signoff-spare-trial \
@@ -102,7 +102,7 @@ $(SP)/final.done: $(SP_KEYS)/final.key $(SP)/route.done
 	cat $(SP_FLOW)/scan_chains.txt
 	python3 scripts/spare_frozen.py --start $(SP_BASE)/final.def --final $(SP_FLOW)/final.def \
 	    --frozen $(SP_FLOW)/frozen.toml --frozen-start $(SP_FROZEN_START) --keep $(SP_KEEP) \
-	    --generator "make $(SP_TARGET)" --reason "$(SPARE_FROZEN_REASON)"
+	    --generator "make $(SP_TARGET)" --reason "$(SPARE_FROZEN_REASON)" --except-flops
 	touch $(SP_FLOW)/final.done
 	touch $@
 
@@ -194,8 +194,9 @@ $(TRIAL)/route.done: $(TRIAL_KEYS)/route.key $(TRIAL)/map.done
 	cat $(TRIAL_FLOW)/spare_route.txt
 	touch $@
 
-# Layers that the trial holds unchanged, judged by the sign-off's frozen check
-TRIAL_LAYERS := M1,V7,M8,V8,M9
+# Layers that the trial holds unchanged, judged by the sign-off's frozen
+# check, which counts a via on the metal layers above and below it too
+TRIAL_LAYERS := V7,M8,V8,M9
 
 trial: trial-final
 
@@ -260,11 +261,12 @@ spare-ir-views: spare-src
 spare-own-checks: spare-src
 	$(MAKE) --no-print-directory $(SPARE_LEVEL) -k own-checks
 
-# The trial is signed off whole once, outside make signoff; its
-# folder holds only the layout and the frozen table
+# The trial is signed off whole once, outside make signoff; it has no
+# hand-off views, so the model check is not among its own checks
 TRIAL_LEVEL = BUILD=$(TRIAL_FLOW) FINAL_DONE= SIGNOFF_CONFIG=signoff/pbuf_spare_trial.toml \
               SIGNOFF_OUT=build/signoff/pbuf_spare_trial FOUR_STATE_DESIGN=$(ECO2_DESIGN) RTL_FILES="$(ECO2_RTL)" \
-              IR_LIMITS=signoff/pbuf_spare_trial.limits.toml
+              IR_LIMITS=signoff/pbuf_spare_trial.limits.toml \
+              OWN_CHECKS="check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state worst-paths"
 
 signoff-spare-trial: trial-final eco2-src
 	$(MAKE) --no-print-directory $(TRIAL_LEVEL) signoff-run

@@ -357,9 +357,26 @@ proc clock_port_of {inst} {
     return {}
 }
 
+# Unused spare flops stay out of the chains, their clocks on a tie cell
+proc tied_spare {inst} {
+    if {![string match spare_c* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[tied_spare $inst]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
 if {$scan_flops} {
     set stitched 0
@@ -411,7 +428,9 @@ if {$scan_flops} {
         set chain_fail 1
     }
     if {!$chain_fail} {
-        pass "16 chains: 15 on clk of [lindex $clk_lengths 0] flops, one on qclk of [lindex $lengths 15], all $scan_flops scan flops"
+        set spares ""
+        if {$spare_flops} { set spares ", and $spare_flops unused spare flops outside them, clocks tied" }
+        pass "16 chains: 15 on clk of [lindex $clk_lengths 0] flops, one on qclk of [lindex $lengths 15], all $scan_flops scan flops$spares"
     }
 } else {
     pass "no scan flops, no chains to trace"
