@@ -350,51 +350,82 @@ SIGNOFF_ARGS ?=
 # Every level: release 1.0, ECO 1 on its routed database, the derivative
 # pbuf_t32, the speed grade pbuf_hs, ECO 2 on release 1.1's routed
 # database and release 1.5's spares on release 1.4's. Every layout is
-# built first, one at a time, so that no two chains build the same
-# stage. With SIGNOFF_JOBS=2 (the default) two chains then sign off side
-# by side, each sign-off with SIGNOFF_THREADS=4 checks at once: release
-# 1.0, ECO 1 and the speed grade in one, the derivative, ECO 2 and the
-# spares in the other. A sign-off at 8 checks at once peaks near 30 GB,
-# since the drop solver takes 10 to 12 GB beside several timing
-# sessions of 2.4 GB each, and two such runs overflow a 48 GB machine;
-# at 4 checks each the two peaks stay within it (Run 21). The second
-# chain's output goes to build/signoff_chain2.log.
-SIGNOFF_JOBS    ?= 2
+# built first. The sign-off runs then follow one another, each at 8
+# checks at once, which peaks near 30 GB; two side by side at 4 checks
+# each reached 43 GB of this machine's 47 GB (Run 21). Beside them, one
+# lane writes each level's views ahead of its sign-off and runs its own
+# checks once its sign-off has ended, which adds a few GB. Each lane's
+# log is in build/pipeline.
 SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_LEVELS  := pbuf eco1 t32 hs eco2 spare
 SIGNOFF_LAYOUTS := final eco1-final t32-final hs-final eco2-final spare-final eco1-src eco2-src spare-src
+PIPELINE        := build/pipeline
+
+LEVEL_VARS_pbuf   =
+LEVEL_VARS_eco1   = $(ECO1_LEVEL)
+LEVEL_VARS_t32    = $(T32_LEVEL)
+LEVEL_VARS_hs     = $(HS_LEVEL)
+LEVEL_VARS_eco2   = $(ECO2_LEVEL)
+LEVEL_VARS_spare  = $(SPARE_LEVEL)
+
+level-views-%:
+	$(MAKE) --no-print-directory $(LEVEL_VARS_$*) views
+	if [ "$*" = spare ]; then $(MAKE) --no-print-directory spare-list; fi
+
+level-signoff-%:
+	$(MAKE) --no-print-directory $(LEVEL_VARS_$*) signoff-only
+
+level-own-%:
+	$(MAKE) --no-print-directory $(LEVEL_VARS_$*) signoff-own
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	rm -rf $(PIPELINE)
+	mkdir -p $(PIPELINE)
 	status=0; \
-	if [ "$(SIGNOFF_JOBS)" = 2 ]; then \
-	    mkdir -p build; \
-	    { second=0; \
-	      $(MAKE) --no-print-directory signoff-t32 SIGNOFF_THREADS=4 || second=1; \
-	      $(MAKE) --no-print-directory signoff-eco2 SIGNOFF_THREADS=4 || second=1; \
-	      $(MAKE) --no-print-directory signoff-spare SIGNOFF_THREADS=4 || second=1; \
-	      exit $$second; } > build/signoff_chain2.log 2>&1 & chain=$$!; \
-	    { $(MAKE) --no-print-directory signoff-pbuf SIGNOFF_THREADS=4 || status=1; \
-	      $(MAKE) --no-print-directory signoff-eco1 SIGNOFF_THREADS=4 || status=1; \
-	      $(MAKE) --no-print-directory signoff-hs SIGNOFF_THREADS=4 || status=1; }; \
-	    wait $$chain || status=1; \
-	    cat build/signoff_chain2.log; \
-	else \
-	    $(MAKE) --no-print-directory signoff-pbuf || status=1; \
-	    $(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	    $(MAKE) --no-print-directory signoff-t32 || status=1; \
-	    $(MAKE) --no-print-directory signoff-hs || status=1; \
-	    $(MAKE) --no-print-directory signoff-eco2 || status=1; \
-	    $(MAKE) --no-print-directory signoff-spare || status=1; \
-	fi; \
+	{ for level in $(SIGNOFF_LEVELS); do \
+	      $(MAKE) --no-print-directory level-views-$$level > $(PIPELINE)/views_$$level.log 2>&1 \
+	          || touch $(PIPELINE)/views_$$level.failed; \
+	      touch $(PIPELINE)/views_$$level.done; \
+	  done; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	      while [ ! -f $(PIPELINE)/signoff_$$level.done ]; do sleep 20; done; \
+	      $(MAKE) --no-print-directory level-own-$$level > $(PIPELINE)/own_$$level.log 2>&1 \
+	          || touch $(PIPELINE)/own_$$level.failed; \
+	  done; } & light=$$!; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    while [ ! -f $(PIPELINE)/views_$$level.done ]; do sleep 20; done; \
+	    if [ -f $(PIPELINE)/views_$$level.failed ]; then \
+	        echo "signoff $$level: views failed, not signed off"; status=1; \
+	    else \
+	        $(MAKE) --no-print-directory level-signoff-$$level || status=1; \
+	    fi; \
+	    touch $(PIPELINE)/signoff_$$level.done; \
+	done; \
+	wait $$light || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    echo "=== $$level"; \
+	    grep -h "^signoff exit\|^SIGNOFF\|PASS\|FAIL" $(PIPELINE)/own_$$level.log || true; \
+	    if [ -f $(PIPELINE)/views_$$level.failed ] || [ -f $(PIPELINE)/own_$$level.failed ]; then \
+	        echo "signoff $$level FAIL"; status=1; \
+	    else \
+	        echo "signoff $$level PASS, with every own check"; \
+	    fi; \
+	done; \
 	exit $$status
 
 signoff-pbuf: $(FINAL_DONE) views
 	$(MAKE) --no-print-directory signoff-run
 
-signoff-run:
+signoff-run: signoff-only
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-only:
 	rm -f $(OWN)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.txt 2>&1 || status=$$?; \
 	    echo "signoff exit $$status" >> $(OWN); tail -1 $(BUILD)/signoff_run.txt >> $(OWN)
+
+signoff-own:
 	$(MAKE) --no-print-directory -k own-checks || true
 	$(MAKE) --no-print-directory test-own-checks > $(LOGS)/test_own_checks.log 2>&1 \
 	    && echo "test-own-checks PASS every check rejected its bad input" >> $(OWN) \
