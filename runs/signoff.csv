@@ -195,6 +195,108 @@ pbuf_hs,setup_slack_ns,0.082071
 pbuf_hs,synth_cells,58511
 pbuf_hs,timed_endpoints,91704
 pbuf_hs,wire_length_um,911932
+pbuf_spare,bench_ack_gap_max_cycles,132
+pbuf_spare,bench_ack_interval_cycles,132
+pbuf_spare,bench_aw_latency_cycles,5
+pbuf_spare,bench_bank_pair0_busy_pct,100
+pbuf_spare,bench_bank_pair0_busy_run_pct,66.1
+pbuf_spare,bench_bank_pair0_host_fill_pct,25
+pbuf_spare,bench_bank_pair0_host_read_pct,25
+pbuf_spare,bench_bank_pair0_link_read_pct,25
+pbuf_spare,bench_bank_pair0_link_write_pct,25
+pbuf_spare,bench_bank_pair1_busy_pct,100
+pbuf_spare,bench_bank_pair1_busy_run_pct,66.1
+pbuf_spare,bench_bank_pair1_host_fill_pct,25
+pbuf_spare,bench_bank_pair1_host_read_pct,25
+pbuf_spare,bench_bank_pair1_link_read_pct,25
+pbuf_spare,bench_bank_pair1_link_write_pct,25
+pbuf_spare,bench_bank_pair2_busy_pct,100
+pbuf_spare,bench_bank_pair2_busy_run_pct,66.1
+pbuf_spare,bench_bank_pair2_host_fill_pct,25
+pbuf_spare,bench_bank_pair2_host_read_pct,25
+pbuf_spare,bench_bank_pair2_link_read_pct,25
+pbuf_spare,bench_bank_pair2_link_write_pct,25
+pbuf_spare,bench_bank_pair3_busy_pct,100
+pbuf_spare,bench_bank_pair3_busy_run_pct,66.1
+pbuf_spare,bench_bank_pair3_host_fill_pct,25
+pbuf_spare,bench_bank_pair3_host_read_pct,25
+pbuf_spare,bench_bank_pair3_link_read_pct,25
+pbuf_spare,bench_bank_pair3_link_write_pct,25
+pbuf_spare,bench_rx_rate_pct,100
+pbuf_spare,bench_rx_rate_table_load_pct,0.76
+pbuf_spare,bench_table_read_pct,50
+pbuf_spare,bench_table_read_run_pct,33.05
+pbuf_spare,bench_tx_rate_cap96_pct,61.54
+pbuf_spare,bench_tx_rate_capped_128_pct,100
+pbuf_spare,bench_tx_rate_capped_4096_pct,100
+pbuf_spare,bench_tx_rate_capped_pct,100
+pbuf_spare,bench_tx_rate_pct,100
+pbuf_spare,bench_tx_rate_table_load_pct,96.97
+pbuf_spare,bench_w_lag_cycles,2
+pbuf_spare,bench_workload_end_ns,2341
+pbuf_spare,bench_workload_start_ns,455
+pbuf_spare,cell_area_um2,15034.5
+pbuf_spare,core_area_um2,53760.2
+pbuf_spare,die_area_um2,55772.5
+pbuf_spare,excepted_endpoints,144
+pbuf_spare,exceptions,8
+pbuf_spare,hold_slack_ns,0.011326
+pbuf_spare,max_delays_ns,10.943
+pbuf_spare,period_ns,0.943
+pbuf_spare,power_mw,129.243
+pbuf_spare,setup_slack_ns,0.04089
+pbuf_spare,synth_cells,57925
+pbuf_spare,timed_endpoints,90258
+pbuf_spare,wire_length_um,917692
+pbuf_spare_trial,bench_aw_latency_cycles,5
+pbuf_spare_trial,bench_bank_pair0_busy_pct,100
+pbuf_spare_trial,bench_bank_pair0_busy_run_pct,66.1
+pbuf_spare_trial,bench_bank_pair0_host_fill_pct,25
+pbuf_spare_trial,bench_bank_pair0_host_read_pct,25
+pbuf_spare_trial,bench_bank_pair0_link_read_pct,25
+pbuf_spare_trial,bench_bank_pair0_link_write_pct,25
+pbuf_spare_trial,bench_bank_pair1_busy_pct,100
+pbuf_spare_trial,bench_bank_pair1_busy_run_pct,66.1
+pbuf_spare_trial,bench_bank_pair1_host_fill_pct,25
+pbuf_spare_trial,bench_bank_pair1_host_read_pct,25
+pbuf_spare_trial,bench_bank_pair1_link_read_pct,25
+pbuf_spare_trial,bench_bank_pair1_link_write_pct,25
+pbuf_spare_trial,bench_bank_pair2_busy_pct,100
+pbuf_spare_trial,bench_bank_pair2_busy_run_pct,66.1
+pbuf_spare_trial,bench_bank_pair2_host_fill_pct,25
+pbuf_spare_trial,bench_bank_pair2_host_read_pct,25
+pbuf_spare_trial,bench_bank_pair2_link_read_pct,25
+pbuf_spare_trial,bench_bank_pair2_link_write_pct,25
+pbuf_spare_trial,bench_bank_pair3_busy_pct,100
+pbuf_spare_trial,bench_bank_pair3_busy_run_pct,66.1
+pbuf_spare_trial,bench_bank_pair3_host_fill_pct,25
+pbuf_spare_trial,bench_bank_pair3_host_read_pct,25
+pbuf_spare_trial,bench_bank_pair3_link_read_pct,25
+pbuf_spare_trial,bench_bank_pair3_link_write_pct,25
+pbuf_spare_trial,bench_rx_rate_pct,100
+pbuf_spare_trial,bench_table_read_pct,50
+pbuf_spare_trial,bench_table_read_run_pct,33.05
+pbuf_spare_trial,bench_tx_rate_cap96_pct,61.54
+pbuf_spare_trial,bench_tx_rate_capped_128_pct,100
+pbuf_spare_trial,bench_tx_rate_capped_4096_pct,100
+pbuf_spare_trial,bench_tx_rate_capped_pct,100
+pbuf_spare_trial,bench_tx_rate_pct,100
+pbuf_spare_trial,bench_w_lag_cycles,2
+pbuf_spare_trial,bench_workload_end_ns,2341
+pbuf_spare_trial,bench_workload_start_ns,455
+pbuf_spare_trial,cell_area_um2,15033
+pbuf_spare_trial,core_area_um2,53760.2
+pbuf_spare_trial,die_area_um2,55772.5
+pbuf_spare_trial,excepted_endpoints,144
+pbuf_spare_trial,exceptions,8
+pbuf_spare_trial,hold_slack_ns,0.011313
+pbuf_spare_trial,max_delays_ns,10.943
+pbuf_spare_trial,period_ns,0.943
+pbuf_spare_trial,power_mw,129.247
+pbuf_spare_trial,setup_slack_ns,0.039975
+pbuf_spare_trial,synth_cells,57925
+pbuf_spare_trial,timed_endpoints,90258
+pbuf_spare_trial,wire_length_um,918003
 pbuf_t32,bench_aw_latency_cycles,5
 pbuf_t32,bench_bank_pair0_busy_pct,100
 pbuf_t32,bench_bank_pair0_busy_run_pct,74.22
