@@ -10,14 +10,16 @@ are sent to the link layer. Both directions move one 256-bit beat per cycle at
 once. This document states what is seen at the ports, fully enough to verify the
 block from them.
 
-This edition describes release 1.4. ECO 1 (release 1.1) adds read-back of the
+This edition describes releases 1.4 and 1.5. ECO 1 (release 1.1) adds read-back of the
 translation table and the registers by configuration packets, and ECO 2
 (release 1.4) bounds how long acknowledgements and transmit packets wait for
 each other on ``ltx``. Both leave the ports as they were. Each paragraph that
 an ECO changed ends with the note "Changed in release 1.1 (ECO 1)" or "Changed
 in release 1.4 (ECO 2)", each changed table row is marked "ECO 1" or "ECO 2",
 and nothing else differs from release 1.0. Releases 1.2 and 1.3 hold the
-function of release 1.1.
+function of release 1.1. This edition also covers release 1.5, which holds
+the function and ports of release 1.4 and adds spare cells, and the paragraph
+that gives its measured figure ends with "Changed in release 1.5".
 
 1. Conventions
 ==============
@@ -502,6 +504,15 @@ acknowledgement entries and then hold the receive intake, so ``lrx_ready``
 falls until the transmit backlog ends. In releases 1.0 to 1.2 such a load
 stopped transmit instead, for as long as acknowledgements came every fourth
 cycle. Changed in release 1.4 (ECO 2).
+
+The bench of release 1.5 measured this rate (Run 21). With 4 KB transmit
+packets back to back and ``ltx_ready`` high, a load of 40 one-beat table
+writes back to back had one acknowledgement every 132 cycles, and the longest
+gap was 132 cycles. After the first six configuration packets were taken,
+``lrx_ready`` held the load, and receive took 34 beats in 4,477 cycles
+(0.76% of full rate), while transmit kept 96.97% of its rate. A slow link
+lowers the receive rate further, and that was not measured. Changed in
+release 1.5.
 
 ``OUTSTANDING`` host-bus transactions of each direction are tracked. The host
 round trip is counted at the pins, from the AW handshake to the B handshake for

@@ -67,9 +67,10 @@ port. Each paragraph that ECO 1 changed ends with the note "Changed in release
 power and test results of Sections 11 to 16.4 are those of release 1.0 unless a
 section says otherwise. Section 18 gives the derivative ``pbuf_t32`` of release
 1.2, Section 19 the speed grade ``pbuf_hs`` of release 1.3, which runs ``clk``
-at 870 ps on the outline and pins of release 1.1, and Section 20 ECO 2 of
+at 870 ps on the outline and pins of release 1.1, Section 20 ECO 2 of
 release 1.4, the acknowledgement yield built on release 1.1's routed
-database.
+database, and Section 21 the spare cells of release 1.5 and the metal-only
+trial of ECO 2 on them.
 
 2. Clocks, resets and modes
 ===========================
@@ -1147,6 +1148,14 @@ The scan shift simulation expects that polarity, and passed its pattern
 through all 16 chains of the final netlist of Run 11.
 The scan ports do not change. Changed in release 1.1 (ECO 1).
 
+The spare flip-flops of release 1.5 (Section 21.5) are in no chain, and
+their clock, data, scan enable and scan input are tied low. Scan therefore
+tests no fault inside them, nor in the spare gates, whose inputs are tied
+and whose outputs drive nothing. That costs the block's own test nothing,
+since no logic of the block passes through a spare, and a fix that later
+takes a spare flip-flop joins it to a chain by metal, as the trial of
+Section 21.8 does. Changed in release 1.5.
+
 16. Verification plan
 =====================
 
@@ -1662,6 +1671,40 @@ waited 384 cycles behind 96 acknowledgements. The sign-off configuration of
 ECO 2 holds two faults that must fail that run, one that restores release
 1.1's rule and one that restores the speed grade's form of the yield, which
 fails 22 of the 24 slow-link cases with a record behind 40 acknowledgements.
+
+16.8 Bench of release 1.5
+-------------------------
+
+Release 1.5's bench is release 1.4's with ``spare/bench.patch``, which
+measures the receive rate of a table load beside a 4 KB transmit backlog
+(review item E2, "Seacliff-PBUF Design Review", Section 6). Four table
+entries are set up, 56 transmit packets of 4 KB follow back to back at the
+longest host round trip that full rate allows, with ``ltx_ready`` high, and
+once the first record starts, 40 table writes follow back to back on
+``lrx``, one beat each. The case runs alone as ``+test=table_rate`` and at
+the end of the ``backlog`` run, so that sign-off's twelve runs hold it. It
+checks that every acknowledgement comes within 136 cycles of the one
+before (a turn of four cycles, one 128-cycle read-out and four cycles),
+that receive keeps at least 100/136 of a beat per 100 cycles and transmit
+at least 128/136 of full rate, that all 40 acknowledgements come, that the
+load held ``lrx_ready`` low, and that the backlog outlasted the load. The
+table below gives its figures, which sign-off records.
+
+============================== ========== =====================================================
+Figure                         Value      Window
+============================== ========== =====================================================
+``rx_rate_table_load_pct``     0.76       34 beats in 4,477 cycles, from the first refused beat
+                                          to the load's last beat
+``ack_interval_cycles``        132.00     Mean over the 40 acknowledgements
+``ack_gap_max_cycles``         132        Longest gap between acknowledgements
+``tx_rate_table_load_pct``     96.97      Record beats between the first and last
+                                          acknowledgement
+============================== ========== =====================================================
+
+The measured interval equals the derivation of Section 20.4. Release 1.1's
+RTL fails the case, with transmit at 0.00% during the load, and so does the
+fault that restores release 1.1's rule. The case runs with ``ltx_ready``
+high only, and with table writes only.
 
 17. ECO 1 on the routed database
 ================================
@@ -2512,7 +2555,13 @@ They are far below those of ECO 1 (Section 17.2). The table below gives them
 with the figures of the ECO's final layout, as "pbuf layout runs", Run 19,
 records them. A cell counts as moved when its place or orientation changed
 and as resized when its cell type changed, and a net as rerouted when its
-wires differ.
+wires differ. These are the definitions of the frozen table and of sign-off,
+so the cell that was resized and then legalized counts as both. The final
+stage's window report (``scripts/eco_windows.py``) counts each changed cell
+once, by the first of added, resized and moved, and so gives 0 moved. It
+lists 33 windows on a 10 um grid from the die's origin, and the same changes
+fall in 34 windows of the grid that the DRC draws use, which divides the die
+evenly into 28 by 20.
 
 ===================== =============== ========== ==========================================
 Figure                Target          Result     Cause
@@ -2541,3 +2590,253 @@ which took the fix of review item E1 ("Seacliff-PBUF Design Review",
 Section 6) before layout. A later change needs a reason from a report, a
 review or a failing test.
 
+
+21. Spare cells (release 1.5)
+=============================
+
+21.1 Purpose and sources
+------------------------
+
+Release 1.5 (level ``pbuf_spare``) is release 1.4 with spare cells spread
+over its standard-cell area, so that a fix after tapeout can be made in the
+metal and via layers alone. Its function, outline, pins, pin order, bumps and
+LEF are those of release 1.4. Its sources are release 1.4's, and its bench is
+release 1.4's with ``spare/bench.patch``, which adds the receive-rate case of
+Section 16.8. The spares are added to release 1.4's final database by a
+stage of their own, which moves, resizes and removes no cell of release 1.4
+and takes out only the fill cells that the spares cover. The plan below was
+revised once before release: its first form kept every grid point over a
+macro out, which left logic cells in the channels between bank macros up to
+65 um from a spare flip-flop, beyond the bound of Section 21.3, and grid
+points over macros now move into those channels. The trial of Section 21.8
+judged the revised plan.
+
+21.2 Kinds and counts
+---------------------
+
+The mix follows what this block's fixes have needed. ECO 1 added 1,593 gates
+and ten flip-flops, mostly inverters, AO32 and OA332 gates of the
+acknowledgement queue and two- to four-input AND and OR gates. ECO 2 added
+14 gates and one flip-flop. Both used LVT for 86% and 71% of their gates, so
+every spare is LVT: a patch gate in SLVT takes the LVT spare of its function,
+and the leakage of the idle spares stays low. Spares stand in clusters. A
+basic cluster holds the kinds that nearly every fix needs, and a full
+cluster adds the other kinds that the two ECOs used and inverters and
+buffers of drive 3 and 4 for wire repair. The table below gives the mix,
+which ``scripts/spare_plan.py`` holds.
+
+=================== ======= ====== ======= ===============================================
+Kind                Basic   Full   Total   Reason
+=================== ======= ====== ======= ===============================================
+SDFHx1              1       1      143     The scan flip-flop of the chains; ECO 1 added
+                                           ten, ECO 2 one
+INVx1               2       3      320     The kind both ECOs used most (ECO 2 five)
+INVx2               1       1      143     ECO 2 one, ECO 1 45; wire repair
+INVx3, INVx4        0       1      34 each Wire repair
+BUFx2               1       1      143     Wire repair, and a stronger driver where a fix
+                                           adds logic ahead of a weak buffer
+BUFx3, BUFx4        0       1      34 each Wire repair
+NAND2xp5            1       1      143     ECO 2 one
+NOR2x1              1       0      109     ECO 1 27 two-input NOR gates
+AOI21x1             1       1      143     ECO 2 one
+AND3x1              1       1      143     ECO 2 one, ECO 1 eight
+OR4x1               1       1      143     ECO 2 two, ECO 1 seven
+AND2x2, OR2x2       0       1      34 each ECO 1 49 and 30
+OR2x4, OR3x1        0       1      34 each ECO 2 one each
+OAI22x1             0       1      34      ECO 1 63
+AO32x1              0       1      34      ECO 1 427, the selects of its queue entries
+AO332x1, OA332x1    0       1      34 each ECO 2 one AO332, ECO 1 26 and 93
+XOR2xp5             0       1      34      ECO 1 12 XOR and XNOR gates
+TIELOx1             1       3      211     Ties, at most 24 inputs each (Section 21.5)
+=================== ======= ====== ======= ===============================================
+
+A basic cluster holds ten spares and a full one 23. The 143 clusters hold
+1,872 spares and 211 tie cells (Run 21).
+
+21.3 Place
+----------
+
+Basic clusters stand on a 20 um grid over the die, at (10 + 20i, 10 + 20j)
+um. A grid point within 4 um of a macro moves up to 8 um east or west into
+the channel beside it, and otherwise stays out. A point in the 10 um band
+along the die's edges, where the pins enter, or within 5 um of a clock
+trunk's line (the ``clk`` trunk along the south band and up the middle of
+the bank row, and the ``qclk`` trunk up the west band, Section 13) moves up
+to 6 um to the nearest allowed place. Of the 140 grid points, 31 stay out
+(29 over macros and 2 in the edge band) and 47 move. A full cluster stands at the middle of each 20 um grid square
+whose 20 um window holds at least 24 registers of the control units
+(``tx_dma``, ``cfg_regs``, ``axi_wr``, ``axi_rd``, ``page_alloc`` and the
+arbiter and checks of ``xlate``, their data arrays aside) or at least four
+cells of ECO 1 or ECO 2, as release 1.4's final layout places them. There
+are 34: 14 in the south band between x = 60 and 200 um, where
+``page_alloc``, ``tx_dma`` and both ECOs' cells lie, nine in the north band,
+four in the east band beside the AXI logic, and seven in the channels of the
+bank row beside bank pairs 0 and 3. Each cluster's cells are legalized into the free
+sites of a 6 um square around its place, and a cluster that finds too few
+spreads up to 17 um.
+
+The reach bound is the longest net that ECO 2 created, by the half
+perimeter of its pins in release 1.4's final layout: 58.3 um, the output of
+``ack_yield``. ECO 2 met timing with that wire at 943 ps, so a spare within
+the bound costs a fix no more wire than ECO 2's own cells had. The table
+below gives, for all 94,036 logic cells of the final layout of Run 21, the
+distance between cell centres to the nearest spare of each kind, as
+``scripts/spare_reach.py`` measures it. Every kind of the basic cluster
+lies within the bound of every logic cell, and the check fails otherwise.
+
+======================================= ========== ========== ========== ==============
+Kinds                                   Median     95%        Farthest   Beyond 58.3 um
+                                        (um)       (um)       (um)       (cells)
+======================================= ========== ========== ========== ==============
+INVx1                                   7.2        14.8       28.8       0
+Other kinds of the basic cluster        7.7-9.5    15.1-17.4  29.3-33.2  0
+Kinds of the full cluster alone         14.9-15.1  51.8-52.9  112-116    2,595-2,942
+======================================= ========== ========== ========== ==============
+
+A kind of the full cluster alone lies beyond the bound of about 3% of the
+logic cells, in the datapath of the north band and the ends of the bank row,
+where a fix builds it from basic kinds or takes a farther spare at the cost
+of more wire.
+
+21.4 Size
+---------
+
+The spares are 1.99% of the standard cells of release 1.4 (1,872 of
+94,261), 2.16% with the ties, and 1.36% of their area (204.8 um2 of
+15,034.5 um2). The starting utilization of the floorplan was 46.1%
+(Section 12.1). On the final layout, sign-off's utilization (standard cells
+and macros over the core) rises from 52.41% to 52.79% (Run 21).
+
+21.5 Ties and test
+------------------
+
+Every spare input is tied low through a TIELOx1 of its own cluster, at most
+24 inputs to a tie, so that a tie net stays within its cluster and a fix
+that takes a spare cuts only that spare's inputs off it. A cluster has one
+tie, or three for a full cluster's 61 inputs. Outputs are left open. Spares
+and ties are marked dont_touch, so that no later repair of the base uses
+them. The spare flip-flops have their clock, data, scan enable and scan
+input tied low. They are in no scan chain and off the clock tree, since a
+tied clock draws no clock power and puts no load on a leaf, and a fix joins
+a flip-flop to a ``clk`` leaf with the rest of its wiring. Section 15 gives
+what this leaves untested.
+
+21.6 Targets of the stage
+-------------------------
+
+The stage adds the spares and their ties and nothing else. It moves,
+resizes and removes no cell of release 1.4, fill aside. It routes the 211
+tie nets, and the router may move wires of other nets around them. The
+table below gives the targets with the results of Run 21. A cell counts as
+added, removed or moved as in Section 20.7, and a net as rerouted when its
+wires differ.
+
+===================== ================ =============== ==============================================
+Figure                Target           Result          Cause
+===================== ================ =============== ==============================================
+Spares and ties added 2,083            2,083           The plan
+Cells moved, resized  0                0               Every cell of release 1.4 is held
+Fill removed          the fill that    2,029           The fill cells that spares and ties cover;
+                      spares cover                     the frozen table lists them
+Fill added            gaps beside      1,367           New fill in the gaps that those leave
+                      spares
+Nets rerouted         at most 422,     351             211 tie nets and 140 whose wires the router
+                      twice the ties                   moved around them
+===================== ================ =============== ==============================================
+
+21.7 Leakage and drop
+---------------------
+
+The spares' leakage is 1.09 uW at the typical corner by the mean of each
+kind's Liberty states. Sign-off's power analysis of the workload puts the
+block's leakage at 1.767 mW against release 1.4's 1.765 mW, 2.3 uW more,
+and the workload's power at 129.24 mW against 129.24 mW. The drop at 1.25
+times the workload's power stays at 2.66% on VDD and 2.69% on VSS, at the
+same places as in release 1.4 (Run 21).
+
+21.8 Metal-only trial of ECO 2
+------------------------------
+
+The level ``pbuf_spare_trial`` tests the plan on the last real fix. It runs
+the spare stage on release 1.1's final database, on which ECO 2 was made,
+and then builds ECO 2's patch from those spares with wires alone. The patch
+is the one of Section 20.6, since the spare base holds release 1.1's netlist
+unchanged beside the spares. Each patch gate takes the nearest free spare of
+its function, placed at the middle of the cells that it joins, and prefers
+at least the patch's drive within 10 um. ECO 2's repair had resized
+``rebuffer40079``, an HB1xp67 that drives 14 loads of ``ack_go``. In metal
+its load passes to the nearest spare BUFx2 or stronger, and its own input
+goes to that spare's tie. The spare flip-flop takes the clock net and scan
+enable of the nearest ``clk`` flip-flop and enters the nearest of the
+shortest scan chains just ahead of one of its flip-flops. The table below
+gives the mapping of Run 21 (``flow/spare_eco.tcl``).
+
+================================ ======================== ======================= ===========
+Patch cell                       Kind in ECO 2            Spare                   Distance
+                                                                                  (um)
+================================ ======================== ======================= ===========
+``ack_yield`` flip-flop          SDFHx1                   ``spare_c032_00``       3.3
+``eco2_cell_1``                  AOI21x1                  ``spare_c036_17``       6.4
+``eco2_cell_4``                  INVx1                    ``spare_c036_01``       3.6
+``eco2_cell_6``                  AO332x2 (SLVT)           ``spare_c037_20``       20.0
+                                                          (AO332x1)
+``eco2_inv_9``                   INVx1                    ``spare_c046_01``       6.7
+``eco2_cell_10``                 AND3x1                   ``spare_c046_08``       3.5
+``eco2_cell_12``                 OR4x1                    ``spare_c046_09``       24.5
+``eco2_cell_14``                 INVx1                    ``spare_c046_02``       0.3
+``eco2_cell_16``                 OR4x1                    ``spare_c047_09``       19.8
+``eco2_cell_18``                 OR3x1 (SLVT)             ``spare_c037_15``       17.2
+``eco2_cell_20``                 INVx2 (SLVT)             ``spare_c046_03``       0.5
+``eco2_cell_22``                 OR2x4 (SLVT)             ``spare_c037_13``       8.2
+``eco2_inv_25``                  INVx1                    ``spare_c032_02``       13.0
+``eco2_inv_26``                  INVx1                    ``spare_c036_04``       11.7
+                                                          (INVx2)
+``eco2_gate_28``                 NAND2xp5                 ``spare_c032_05``       9.2
+``rebuffer40079``'s load         HB1xp67 (SLVT)           ``spare_c036_08``       7.2
+                                                          (BUFx3)
+================================ ======================== ======================= ===========
+
+The distance is from the spare's centre to the middle of the cells that the
+patch cell joins. The flip-flop takes the clock leaf of a flip-flop 0.6 um
+away and enters chain 6 (1,396 to 1,397 flip-flops) ahead of
+``u_axi_wr.shift[0]``, 63.6 um away, since the chains of 1,396 have no
+flip-flop nearer. No cell is added, moved, resized or removed, fill
+included. The global route of the changed nets was held to M2 to M6, and
+the router still changed 57 M7 pieces on 15 nets, moving neighbours.
+``scripts/layer_changes.py`` counts the changed wire pieces and vias of
+each layer against the spare base. M1, V7, M8, V8 and M9 are unchanged, and
+the sign-off's frozen check holds them with the base layers. V1 to V6 and
+M2 to M7 changed, as the table below gives.
+
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Layer   V1      M2      V2      M3      V3      M4      V4      M5      V5      M6      V6      M7
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Pieces  223     455     411     472     283     324     182     334     143     142     99      57
+Nets    44      61      58      61      49      54      38      40      27      29      15      15
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The table below compares the trial with release 1.4's ECO 2. Slack through
+the patch is on the route stage's extracted wires, and the rest is
+sign-off's.
+
+========================================== ===================== =====================
+Figure                                     ECO 2 (release 1.4)   Trial, metal only
+========================================== ===================== =====================
+Cells added, removed, resized, moved       15, 0, 1, 1           0, 0, 0, 0
+Spares used                                none                  16
+Nets rerouted                              56                    72
+Setup slack through the patch, SS          +146.2 ps             +28.0 ps
+Hold slack through the patch, FF           +55.3 ps              +44.8 ps
+Setup, function mode, SS                   +40.8 ps              +40.0 ps
+Hold, FF                                   +11.3 ps              +11.3 ps
+Equivalence with ECO 2's RTL               proved                proved
+Sign-off                                   SIGNOFF PASS          SIGNOFF PASS
+========================================== ===================== =====================
+
+The spares are farther from the cells that they join than ECO 2's new
+cells, which were placed beside them, and they are LVT where four of ECO
+2's were SLVT, so the trial keeps 28.0 ps of ECO 2's 146.2 ps through the
+patch. The worst path runs from ``u_tx_dma.stored_read_index[1]`` through
+the head record's compare and the spare gates to the spare flip-flop's data
+input. The plan therefore took ECO 2 in metal alone, and it stands as
+drawn.
