@@ -454,3 +454,40 @@ The questions and their answers follow.
   ``m_axi_awready`` back-pressure, which the same ECO's bench patch carries.
 * Q4. The speed grade has the first form of the rule, so E1 holds there. It
   stays as released and is listed among its open items.
+
+7. Findings on release 1.4
+==========================
+
+Six findings were raised on release 1.4 and its records after its release.
+The table below gives each with its cause and what was done in release 1.5.
+Release note stands for "Seacliff-PBUF Releases 1.0 to 1.5" and Runs for
+"pbuf layout runs".
+
+===== ============================================ ============================================ ===============================================
+ID    Finding                                      Cause                                        Done in release 1.5
+===== ============================================ ============================================ ===============================================
+R1    Run 20 was not one clean ``make signoff``:   Two sign-offs of 8 checks at once peak near  ``make signoff`` builds every layout first and
+      the memory limit killed two sign-offs        60 GB together on a 48 GB machine, and the   then signs off in two chains, each sign-off with
+      beside others, and ECO 2's chain was held    schedule let them meet                       4 checks at once. Run 21 measured the peak of two
+      back by hand                                                                              such sign-offs side by side (43 of 47 GB, 3 GB free at the worst), and Run 22
+                                                                                                is one ``make signoff`` with no rerun
+R2    The ECO stage's window report gives 33       Two definitions: the report counts each      Specification, Section 20.7, and the release
+      windows and 0 cells moved, the documents     changed cell once, by the first of added,    note now name the definition of each figure
+      34 and 1                                     resized and moved, on a 10 um grid from the
+                                                   die's origin; the frozen table and sign-off
+                                                   count the resized cell as moved too, and the
+                                                   DRC draws divide the die evenly (28 by 20)
+R3    The picture of ECO 2's change shows no new   Cells of 0.1 to 0.4 um2 are under a pixel    ``doc/layout_eco2_changed.png`` rings every
+      cell at the page's scale                     at 0.35 um a pixel                           added and resized cell and adds an inset of the
+                                                                                                cone drawn six times larger
+R4    The workload power has no breakdown          Only the total was quoted                    Integration notes, Section 8: SRAMs, clock
+                                                                                                network, registers, other logic and leakage
+                                                                                                for releases 1.4 and 1.5
+R5    Review item E2's receive rate under a table  No bench case measured it                    The bench of release 1.5 measures it: one
+      load beside a 4 KB transmit backlog is                                                    acknowledgement per 132 cycles, receive at
+      derived                                                                                   0.76% (Interface, Section 9.1; Specification,
+                                                                                                Section 16.8)
+R6    The README is 204 lines again                Each release added a column and narrative    The README keeps to a hand-off page under 200
+                                                                                                lines, and the narratives stand in the release
+                                                                                                note
+===== ============================================ ============================================ ===============================================

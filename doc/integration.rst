@@ -382,6 +382,24 @@ power. Every power and drop figure therefore rests on that assumption and is an
 estimate. The drop maps of both rails are delivered with the views
 (Section 10).
 
+The table below splits the workload power of releases 1.4 and 1.5 by the
+groups of sign-off's power analysis, at TT over the workload's full-rate
+window. Each group holds its internal, switching and leakage power, and
+leakage is also given on its own. The SRAM row holds the assumed power above.
+The clock network is the tree's buffers and clock gates, and the registers
+are the flip-flops with their clock pins.
+
+============================== ============================= =============================
+Group                          Release 1.4 (Run 20)          Release 1.5 (Run 21)
+============================== ============================= =============================
+SRAM macros (assumed)          81.15 mW                      81.15 mW
+Clock network                  8.70 mW                       8.70 mW
+Registers                      19.48 mW                      19.48 mW
+Other logic                    19.91 mW                      19.91 mW
+Total                          129.24 mW                     129.24 mW
+Leakage, within the above      1.765 mW                      1.767 mW
+============================== ============================= =============================
+
 9. Scan
 =======
 
@@ -789,7 +807,7 @@ The items below differ from releases 1.0 and 1.1.
 * The clock insertion delays and port timing of the models (12.3), and the
   timing models, SDC and LEF of ``views/t32``. The SDC views are written as
   sign-off times the clock gates, so their shift-mode reference pins are those
-  of sign-off and Section 5 of "Seacliff-PBUF Releases 1.0 to 1.4" does
+  of sign-off and Section 5 of "Seacliff-PBUF Releases 1.0 to 1.5" does
   not apply to them.
 * The 22 inputs of 12.3 that have a buffer beside their pin load the chip's
   drivers with 0.7 to 1.5 fF in the models, where the layout of the candidate
@@ -980,3 +998,82 @@ four configuration packets back to back stops their transmit while transmit
 is backlogged. The speed grade of release 1.3 keeps the first form of the
 yield, which holds the bound while ``ltx_ready`` stays high but can starve a
 waiting record when the link takes beats slowly.
+
+15. Release 1.5: spare cells on release 1.4
+===========================================
+
+15.1 Design
+-----------
+
+Release 1.5 (level ``pbuf_spare``) is release 1.4 with 1,872 spare cells and
+211 tie cells in 143 clusters over the standard-cell area ("Seacliff-PBUF
+Specification", Section 21). It has the function, ports, registers, clocks
+and port budgets of release 1.4, and Sections 2 to 14 hold for it with the
+changes below. It is the base for tapeout, and it replaces a copy of release
+1.4 in the chip's floorplan unchanged.
+
+15.2 Outline, pins, bumps and LEF
+---------------------------------
+
+The outline, the pin places, the pin order, the pin layers, the bumps, the
+grid and the placement rules of Section 7 are those of release 1.4, and the
+sign-off's frozen table holds them, every cell's place and the clock tree
+against release 1.4's final layout. The LEF (``views/spare/pbuf.lef``) is
+byte for byte that of release 1.1.
+
+15.3 Clocks and port timing
+---------------------------
+
+The spares are off the clock tree, and no cell of the tree moved. The timing
+models of ``views/spare`` differ from release 1.4's by at most 3.0 ps, on the
+outputs ``m_axi_wdata[197]`` and ``ltx_data[71]``, whose wires the router
+moved beside a tie net, and lie within 3.90 ps of flat timing. The SDC of
+both modes keeps every budget of release 1.4.
+
+15.4 Power and drop
+-------------------
+
+The workload draws 129.24 mW at TT, as release 1.4 does, and the spares add
+2.3 uW of leakage (Section 8 gives the split). The block's own drop at 1.25
+times that power is 2.66% on VDD and 2.69% on VSS, at release 1.4's places,
+against 3%. The drop maps are
+``views/spare/ir_VDD.png`` and ``views/spare/ir_VSS.png``, with the worst
+instances in ``views/spare/ir_worst.txt``. These figures come from the
+sign-off of Run 21 and rest on the assumed SRAM power.
+
+15.5 Scan
+---------
+
+The chains are those of release 1.4. The spare flip-flops are in no chain,
+and scan tests no spare cell, which costs the block's own logic nothing
+(Specification, Section 15).
+
+15.6 Using the spares
+---------------------
+
+``views/spare/spares.txt`` lists every spare and tie cell with its kind, the
+place of its lower-left corner and orientation, and the tie net of each
+input. A fix in metal alone takes the nearest free spare of each function
+it needs, cuts that spare's inputs off its tie net, and joins its pins to the
+nets of the fix. A spare flip-flop also takes the clock net of a nearby
+``clk`` flip-flop and enters a scan chain by metal, ahead of one of the
+chain's flip-flops, at the cost of one more flip-flop in that chain. The
+spares are dont_touch in the database, and a fix clears that on the spares
+that it takes. Every cell and all fill then keep their kind and place, so the
+base layers do not change. The trial of the specification's Section 21.8
+built ECO 2 so, from 16 spares, changing only V1 to V6 and M2 to M7.
+
+15.7 What changes for the chip
+------------------------------
+
+The items below differ from release 1.4.
+
+* The GDS holds the spare and tie cells, in fill sites of release 1.4, and
+  2,029 fill cells fewer and 1,367 new ones in the gaps beside them.
+* The netlists, SPEF, timing models and SDC of ``views/spare``, with the
+  figures of 15.3, and the spare list of 15.6.
+* The spares' leakage (15.4).
+
+The outline, pins, bumps, LEF, function, scan chains and clock tree are those
+of release 1.4.
+
