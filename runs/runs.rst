@@ -35,6 +35,7 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 18  7ae0d79, release 1.3        GDS, release   +73.7    0        +25.8/+14.0     395      0       14,945 um2, 52.2%
 19  55d79f4, ECO 2 on run 11    GDS, sign-off  +43.0    0        +11.3 (FF)      not run  0       14,830 um2, 52.4%
 20  64fab96, release 1.4        GDS, release   +43.0    0        +11.3 (FF)      not run  0       14,830 um2, 52.4%
+21  c382601, spares and trial  GDS, sign-off  +40.9    0        +11.3 (FF)      not run  0       15,034 um2, 52.8%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -132,4 +133,14 @@ sign-off.
 Run 20 rebuilt Run 19's layout from a fresh clone of 64fab96 beside releases
 1.0 to 1.3, each byte for byte, and signed off every level, two of them after
 reruns in the same clone, and then ECO 2's release bars.
+
+Run 21 added the spare cells of release 1.5 to the final databases of
+releases 1.4 and 1.1 and built ECO 2 from the spares of the second in metal
+alone. Its timing is sign-off's at SS and FF, since the spare stage routes
+only the tie nets and reports no flow timing of its own, and the trial
+matches it within 1 ps. Its record is ``r21_spare.rst``, with the stage's
+figures in ``r21_spare_stage.txt``, the trial's mapping and changed layers in
+``r21_trial.txt``, the report lines in ``r21_signoff_excerpt.txt``, the
+memory of two sign-offs side by side in ``r21_memory.txt`` and the new
+checks on bad inputs in ``r21_bad_inputs.txt``.
 
