@@ -122,8 +122,12 @@ of 20 um, and the receive-rate case on release 1.1's RTL
 6. Not run
 ==========
 
-DRC judged the default draw of 112 windows on each layout, and no further
-seeds were drawn for the windows that the spare stage or the trial changed.
+DRC judged the default draw of 112 windows on each layout, with no marker,
+and no further seeds were drawn, since a draw beside a sign-off risks the
+memory limit. The spare stage changed 343 of the die's 560 windows (a cell
+added or a net rerouted there), of which the draw judged 99, and the trial
+changed 33, of which its draw judged 15. ``r21_drc_windows.txt`` maps the
+windows not judged.
 ``pbuf_spare``'s whole sign-off ran once, before the frozen table's fix; the
 fixed table was judged by ``--only frozen,rebuilt``, and the whole run is
 that of Run 22.
