@@ -2744,6 +2744,10 @@ Nets rerouted         at most 422,     351             211 tie nets and 140 whos
                       twice the ties                   moved around them
 ===================== ================ =============== ==============================================
 
+The stage's new cells and wires fall in 343 of the die's 560 DRC windows.
+Sign-off's default draw judged 99 of them with no marker, and the other 244
+have not been judged (Run 21).
+
 21.7 Leakage and drop
 ---------------------
 
@@ -2839,4 +2843,5 @@ cells, which were placed beside them, and they are LVT where four of ECO
 patch. The worst path runs from ``u_tx_dma.stored_read_index[1]`` through
 the head record's compare and the spare gates to the spare flip-flop's data
 input. The plan therefore took ECO 2 in metal alone, and it stands as
-drawn.
+drawn. The trial's wires fall in 33 DRC windows, of which sign-off's default
+draw judged 15 with no marker.
