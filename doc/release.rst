@@ -1,5 +1,5 @@
 =========================================
-Seacliff-PBUF Releases 1.0 to 1.4
+Seacliff-PBUF Releases 1.0 to 1.5
 =========================================
 
 1. Release
@@ -699,12 +699,104 @@ The limitations of Section 4 hold for release 1.4, with the figures below.
   own rule in the level's draw, which drew another control mutant in its
   place.
 * The receive rate under a table load beside a 4 KB transmit backlog is
-  derived, not measured by the bench (review item E2).
+  derived, not measured by the bench (review item E2). Release 1.5's bench
+  measures it (Section 9).
 * The derivative ``pbuf_t32`` keeps release 1.1's rule, and the speed grade
   ``pbuf_hs`` the first form of the yield, so both keep their stalls
   (Sections 6 and 7).
 * Sign-off's DRC judges a sample of the die's 560 windows on each run. On the
   GDS of release 1.4 the default draw and 13 further seeds judged 20 of the 34
-  windows that ECO 2 changed, and 358 of the die's 560, with no marker. The
+  windows that ECO 2 changed (on the draws' grid, which divides the die
+  evenly into 28 by 20; the ECO's own report counts 33 on a 10 um grid from
+  the origin), and 358 of the die's 560, with no marker. The
   other 14 changed windows, beside the bank row where the draws seldom take
   a window, have not been judged ("pbuf layout runs", Run 20).
+
+9. Release 1.5
+==============
+
+Release 1.5, commit c382601, hands over ``pbuf_spare``: release 1.4 with
+1,872 spare cells and 211 tie cells in 143 clusters over the standard-cell
+area, the base for tapeout ("Seacliff-PBUF Specification", Section 21). The
+spares were added to release 1.4's final database by a stage of their own,
+which moved, resized and removed no cell and took out only the 2,029 fill
+cells that the spares cover, so the function, outline, pins, bumps, LEF,
+scan chains and clock tree are those of release 1.4. A trial built ECO 2 on
+the same spares over release 1.1's final database in metal alone and passed
+the whole sign-off (Specification, Section 21.8). "Seacliff-PBUF Integration
+Notes", Section 15, give what differs for the chip and how a fix uses the
+spares.
+
+Run 22 in "pbuf layout runs" ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` in a fresh clone of c382601, as one run with no
+rerun and no step held by hand. It rebuilt releases 1.0 to 1.4 byte for byte
+and release 1.5's layout of Run 21, and gave ``SIGNOFF PASS`` at ``pbuf``,
+``pbuf_eco1``, ``pbuf_t32``, ``pbuf_hs``, ``pbuf_eco2`` and ``pbuf_spare``,
+each under the release bars, with every project check passing. The release
+bars were applied within that run rather than by a separate
+``signoff run signoff/pbuf_spare.toml --release`` afterwards. The run signed
+off one level at a time and kept at least 17 GB of the machine's 47 GB free.
+
+The table below gives each view of release 1.5 with its size and SHA-256
+checksum, as the manifest of ``views/spare`` lists them. ``make
+signoff-spare`` builds them in ``build/spare/flow/views``, ``make
+spare-views-update`` copies the text views, models, manifest and the spare
+list into ``views/spare``, and sign-off's ``rebuilt`` check holds them. The
+LEF is that of release 1.1, byte for byte.
+
+===================== =================== =========== ================================================================
+View                  Target              Bytes       SHA-256
+===================== =================== =========== ================================================================
+``pbuf.gds.gz``       ``make gds``        21,426,689  8c69b9f725dec429f49f45ec8b0e5718a345100982335b93dec57e5bb8ef8aa2
+``pbuf.lef``          ``make lef``        231,165     a6f4ec791800def39c95f42806c572eb680499fac998ec2876e1c10e5d0371b2
+``pbuf.spef``         ``make spef``       174,332,586 972715db348b47f43d5eef72926a00350db55ed90edbfb8ae943851d043a0cf2
+``pbuf.v``            ``make netlist``    24,289,594  09d3ccb0affc136b9534bcb3e528c186aeb6538414067f989292a6fcf9650155
+``pbuf_func.sdc``     ``make sdc``        601,048     89303c9c76093062bae20f3dfe56e4adb2e980a212a5c916254a75f408b779a7
+``pbuf_func_FF.lib``  ``make lib``        3,530,109   187793f7ccf674fa095bfca0ee829a637a273b8004ceb8f10314e21e301d9d37
+``pbuf_func_SS.lib``  ``make lib``        3,503,721   0b85283b2c287be1a5c91c473c60c161ceda52de8f22d681e23f6647a9aed8b9
+``pbuf_func_TT.lib``  ``make lib``        3,567,913   1f783028b8c6d1388492ba3ee98f02402e07bce5e80993bdf5b0d0cc7f6ed440
+``pbuf_shift.sdc``    ``make sdc``        590,462     cdab9621639f11488416808e4bdd064b8d8fb8f515769d21362520c31e944e7f
+``pbuf_shift_FF.lib`` ``make lib``        3,530,125   40dba1153cfba4bd1c62cc6d3ab8849cd9b9d8a6dde69ae2ff2a19e166a12553
+``pbuf_shift_SS.lib`` ``make lib``        3,503,723   4b3627db42f55745cda0e7ce2e8eae55d3dfe6d70a2bbf00ce83575fbbb5383a
+``pbuf_shift_TT.lib`` ``make lib``        3,567,914   7be2aef42c7f11b2d5eb4c4f4ead98f91131d7f49700d06eae6ada4d8f6f00d6
+``pbuf_sim.v``        ``make netlist``    12,116,046  36c90cf450df74a49dc9bc2ed710044a9d2d6d10639bea11b10667772b258502
+``spares.txt``        ``make spare-list`` 232,988     018d071eff22acf88d7697e04cadb256cc4d2bba54c6cb953471729116569bcf
+===================== =================== =========== ================================================================
+
+Release 1.5 changes the items below against release 1.4.
+
+* Spare and tie cells in fill sites of release 1.4, listed in
+  ``views/spare/spares.txt`` for the chip's later ECOs, with their leakage
+  (Integration notes, Section 15.4).
+* The netlist, GDS, SPEF, timing models and SDC follow the spare layout.
+  The models lie within 3.0 ps of release 1.4's figures, on two outputs
+  whose wires the router moved beside a tie net, and within 3.90 ps of flat
+  timing.
+* The bench measures the receive rate of a table load beside a 4 KB
+  transmit backlog (review item E2): one acknowledgement per 132 cycles and
+  receive at 0.76% of full rate (Interface, Section 9.1).
+* ``make signoff`` builds every layout first and then signs off in two chains
+  of three levels, each sign-off with four checks at once, which keeps two
+  sign-offs within the machine's memory (finding R1, "Seacliff-PBUF Design
+  Review", Section 7).
+
+The limitations of Section 4 hold for release 1.5, with the figures below.
+
+* Every power and drop figure rests on the assumed SRAM power, and every path
+  through an SRAM on its typical-only timing view with a 10% derate. The GDS
+  references the SRAM macros by name only, and the layout has no metal fill.
+* Setup at SS is +40.9 ps and hold at FF +11.3 ps, and the static drops
+  stand 0.34 (VDD) and 0.31 (VSS) points under the 3% limit, release 1.4's
+  figures.
+* Sign-off's DRC judged the default draw of 112 windows, with no marker:
+  99 of the 343 windows that the spare stage changed, and on the trial 15 of
+  its 33. The others have not been judged ("pbuf layout runs", Run 21).
+* Scan tests no spare cell, and the spares of the full cluster alone lie
+  beyond the reach bound of about 3% of the logic cells (Specification,
+  Sections 15 and 21.3).
+* The trial changed M7 on 15 nets, where its own global route kept to M6,
+  because the router moved neighbours' wires.
+* The receive-rate case runs with ``ltx_ready`` high and with table writes
+  only, so the rate on a slow link or with table reads is not measured.
+* The derivative ``pbuf_t32`` keeps release 1.1's rule, and the speed grade
+  ``pbuf_hs`` the first form of the yield.

@@ -36,6 +36,7 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 19  55d79f4, ECO 2 on run 11    GDS, sign-off  +43.0    0        +11.3 (FF)      not run  0       14,830 um2, 52.4%
 20  64fab96, release 1.4        GDS, release   +43.0    0        +11.3 (FF)      not run  0       14,830 um2, 52.4%
 21  c382601, spares and trial  GDS, sign-off  +40.9    0        +11.3 (FF)      not run  0       15,034 um2, 52.8%
+22  c382601, release 1.5        GDS, release   +40.9    0        +11.3 (FF)      not run  0       15,034 um2, 52.8%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -143,4 +144,10 @@ figures in ``r21_spare_stage.txt``, the trial's mapping and changed layers in
 ``r21_trial.txt``, the report lines in ``r21_signoff_excerpt.txt``, the
 memory of two sign-offs side by side in ``r21_memory.txt`` and the new
 checks on bad inputs in ``r21_bad_inputs.txt``.
+
+Run 22 is release 1.5: a fresh clone of c382601 rebuilt releases 1.0 to 1.4
+byte for byte and Run 21's layout of release 1.5, and one ``make signoff``
+under the release bars passed at all six levels. Its record is
+``r22_release.rst``, with the report lines and own checks in
+``r22_signoff_excerpt.txt`` and the worst paths in ``r22_worst_paths.txt``.
 
