@@ -736,6 +736,9 @@ each under the release bars, with every project check passing. The release
 bars were applied within that run rather than by a separate
 ``signoff run signoff/pbuf_spare.toml --release`` afterwards. The run signed
 off one level at a time and kept at least 17 GB of the machine's 47 GB free.
+CI runs 23 steps in six lanes, release 1.5's lock, design and bench, the
+trial's lock and design and the receive-rate case on release 1.1's RTL among
+them. On a clean clone of 45ccbe8 its steps took 512 s.
 
 The table below gives each view of release 1.5 with its size and SHA-256
 checksum, as the manifest of ``views/spare`` lists them. ``make
