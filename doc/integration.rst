@@ -198,6 +198,8 @@ Queue reset alone   The queue engine is reset with it. Descriptors that the
                     completions are dropped, however many queue resets come in
                     a row. Receive completions made after the reset are
                     delivered, including those of packets received before it.
+                    Receive completions made before the reset may be lost,
+                    and those delivered keep packet order.
 Both resets         Everything in flight is lost, and the block starts empty.
 =================== ==========================================================
 
@@ -775,8 +777,8 @@ synchronizer first stages and reset synchronizers of Section 9.
 Full rate on 128-byte packets holds while the host round trip at the pins is at
 most ``4 x OUTSTANDING - 8`` = 120 cycles. At a round trip of 128 cycles, the
 "about 128" of the requirements, transmit runs at about 94.8% of full rate and
-receive at about 97.7%, since a read slot is held for the round trip and its
-7 cycles of overhead, and a write slot for the round trip and 3
+receive at about 97.0%, since a read slot is held for the round trip and its
+7 cycles of overhead, and a write slot for the round trip and 4
 ("Seacliff-PBUF Specification", Section 18.2).
 
 With a receive backlog, the receive cap decides how much transmit rate is

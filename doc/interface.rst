@@ -244,10 +244,16 @@ Number Name             Reset   Fields
 1      ``RX_PAGE_CAP``  48      Bits 6:0: pages that receive may hold, 17 to 111
 ====== ================ ======= ==================================================
 
-Transmit may hold ``128 - RX_PAGE_CAP`` pages. A cap below the pages that a
-direction holds stops its new allocations until it holds fewer. Clearing
-``CONTROL`` bit 1 completes every transmit descriptor taken afterwards with
-status ``OFF``, with no host-bus traffic.
+Transmit may hold ``128 - RX_PAGE_CAP`` pages. A direction takes no new page
+while it holds its cap or more, as it can after the cap is lowered. Pages that
+it has already taken stay held and can still be used, the page on offer and its
+spare among them ("Seacliff-PBUF Specification", Section 7.1), so reads whose
+pages are already reserved can issue above the new cap.
+
+A register write that clears ``CONTROL`` bit 1 completes with status ``OFF``,
+with no host-bus traffic, every transmit descriptor accepted on ``qdesc`` after
+the write's acknowledgement has been transferred on ``ltx``. A descriptor
+accepted earlier is either completed with ``OFF`` or served as usual.
 
 A write of ``RX_PAGE_CAP`` whose bits 6:0 lie outside 17 to 111 is rejected with
 status 1 and leaves the register unchanged. The range applies to bits 6:0 only,
@@ -302,18 +308,25 @@ the bound below.
 
 Acknowledgements and transmit records take turns when both wait. A transmit
 record is a descriptor that passed its checks and is sent as a packet, or one
-whose read returned ``HOSTERR``, whose pages are read out without a packet.
+whose read returned ``HOSTERR``, whose pages are read out without a packet. A
+descriptor that failed its checks is a record with neither packet nor pages,
+and it waits only while the block has room for its completion.
 Counted from the cycle in which it becomes the oldest waiting one, a
 transmit record starts before a second acknowledgement starts, and an
-acknowledgement starts before a second transmit record starts. A record waits
-from the transfer of the last R beat of its read plus 9 cycles, or from the
-transfer of the previous packet's last beat on ``ltx`` if that is later. An
+acknowledgement starts before a second transmit record starts. An
+acknowledgement or record starts when the read-out chooses it. After
+``ltx_ready`` has been low, beats chosen earlier can still wait ahead of it on
+their way to ``ltx``. A record waits from the transfer of the last R beat of
+its read plus 12 cycles, or from the transfer of the previous packet's last
+beat on ``ltx`` if that is later. An
 acknowledgement waits from the transfer of its header on ``lrx`` plus 7 cycles
-for a write (plus 10 at the earliest for a table read, Section 5.3), or from 4
-cycles after the previous acknowledgement started if that is later. With
-``ltx_ready`` high, a waiting packet's first beat follows within 4 cycles, and
-an acknowledgement within 4 cycles and one record's read-out (one cycle a beat,
-so 132 cycles behind a 4 KB record).
+for a write (plus 10 for a table read that finds the table idle, and later, by
+an amount left free, under table contention), or from 4 cycles after the
+previous acknowledgement started if that is later. With ``ltx_ready`` high, a
+waiting packet's first beat follows within 4 cycles, or within 8 when an
+acknowledgement goes first. A waiting acknowledgement follows within 4 cycles
+and one record's read-out (one cycle a beat, so 132 cycles behind a 4 KB
+record).
 When both keep waiting, acknowledgements go at one per transmit record.
 Changed in release 1.4 (ECO 2).
 
@@ -447,7 +460,8 @@ Event                            Behaviour at the ports
                                  host-bus traffic continues. The completions of every descriptor
                                  that the core took before the flush began are dropped, although
                                  their packets are still sent. Receive completions made after the
-                                 flush are delivered.
+                                 flush are delivered, those made before it may be lost, and those
+                                 delivered keep packet order.
 Either reset, queue side         From the assertion of either reset until its release has reached
                                  the ``qclk`` side, ``qdesc_ready`` is low, and ``qcpl_valid`` is low once
                                  no completion is on offer. Descriptors and completions held in the
@@ -486,8 +500,9 @@ is transferred on ``lrx``, and a table read's only once the table has returned
 the entry, at the earliest 4 cycles after the transfer. A table read's
 acknowledgement can therefore miss a gap between transmit packets that a
 write's would catch, and it then waits for the end of the next transmit packet,
-up to about 128 cycles behind a 4 KB packet. The block holds at most four
-acknowledgements. A further configuration packet then waits inside the block,
+up to about 128 cycles behind a 4 KB packet. The acknowledgement queue holds
+four, and while ``ltx_ready`` is low up to nine more wait on their way to
+``ltx``. A further configuration packet then waits inside the block,
 the beats behind it fill the receive intake's seven beats, and ``lrx_ready``
 falls. With 4 KB transmit packets back to back and receive at full rate, a
 table read whose header arrives 2 cycles before a gap, followed by four more
@@ -516,10 +531,12 @@ release 1.5.
 
 ``OUTSTANDING`` host-bus transactions of each direction are tracked. The host
 round trip is counted at the pins, from the AW handshake to the B handshake for
-a write and from the AR handshake to the first R handshake for a read. A
-tracker slot is held for the round trip plus at most 8 cycles. Full rate on
-128-byte packets holds while that sum is at most ``4 * OUTSTANDING`` cycles, so
-the round trip may be up to ``4 * OUTSTANDING - 8`` cycles.
+a write and from the AR handshake to the first R handshake for a read, less any
+time that the response waited for the burst's own W beats or for the R beats of
+earlier reads. A tracker slot is held for the round trip plus at most 8
+cycles. Full rate on 128-byte packets holds while that sum is at most
+``4 * OUTSTANDING`` cycles, so the round trip may be up to
+``4 * OUTSTANDING - 8`` cycles.
 
 9.2 Receive latency
 -------------------
@@ -528,7 +545,9 @@ Without contention for the table and with the host ready, ``m_axi_awvalid`` for 
 packet rises at most 6 cycles after its header beat is transferred on ``lrx``,
 and the first ``m_axi_wvalid`` of the packet at most 2 cycles after that. An
 idle cycle inside the previous packet, followed by back-to-back packets, keeps
-both bounds. A transmit lookup in the same cycle can add one cycle to the first.
+both bounds. A transmit lookup in the same cycle can add one cycle to the first
+bound. Behind unaligned packets that need one more host beat than link beats
+(Section 9.1), the first bound is 8 cycles.
 
 9.3 Bench figures
 -----------------

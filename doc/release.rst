@@ -457,7 +457,7 @@ the list below gives them.
   mutant's register from its patch in two of its three steps and takes the
   units' inputs as registers of ``clk`` (Section 3).
 * Transmit keeps full rate up to a host round trip of 120 cycles, the locked
-  goal. At 128 cycles it runs at about 94.8% and receive at about 97.7%.
+  goal. At 128 cycles it runs at about 94.8% and receive at about 97.0%.
 * The page-budget check of the backlog run catches transmit two pages short of
   its cap but not one page short, since its bounds are about two pages wide.
 

@@ -589,7 +589,8 @@ Address register load to address handshake                 1          1
 R beats after the first, 128-byte burst of up to 5 beats   0          4
 Response input register                                    1          1
 Slot release                                               1          1
-Total beyond the round trip                                3          7
+Completion record release, one cycle after the slot        1          0
+Total beyond the round trip                                4          7
 ========================================================== ========== ==========
 
 A 128-byte packet takes 4 cycles at full rate and one transaction, so full rate
@@ -1845,7 +1846,7 @@ The workload runs at the largest round trip at full rate, 120 cycles, and
 prints it as ``round_trip_cycles``, and both rates must reach 99% there. The
 requirements give about 128 cycles for 32 trackers, counting four cycles a
 slot with no overhead. With the overhead of Section 8, a round trip of 128
-cycles gives about 94.8% on transmit and 97.7% on receive.
+cycles gives about 94.8% on transmit and 97.0% on receive.
 
 The slot overhead of Section 8 does not depend on the number of slots, so full
 rate holds up to ``4 x 32 - 8`` = 120 cycles. The paths that grow with the slot
