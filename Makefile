@@ -64,7 +64,7 @@ synth: $(BUILD)/synth.done
 
 # Settings that a level gives its constraints from the command line; they
 # count in the stage keys like the files
-LEVEL_SETTINGS = $(if $(PBUF_CLK_PERIOD_PS), clk $(PBUF_CLK_PERIOD_PS))$(if $(PBUF_QRST_CROSSING_PS), qrst $(PBUF_QRST_CROSSING_PS))
+LEVEL_SETTINGS = $(if $(PBUF_CLK_PERIOD_PS), clk $(PBUF_CLK_PERIOD_PS))$(if $(PBUF_QRST_CROSSING_PS), qrst $(PBUF_QRST_CROSSING_PS))$(if $(PBUF_RESET_EXCEPTIONS), reset $(PBUF_RESET_EXCEPTIONS))
 
 $(KEYS)/synth.key: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
@@ -636,4 +636,5 @@ include t32.mk
 include hs.mk
 include eco2.mk
 include spare.mk
+include eco3.mk
 include tools/eco.mk

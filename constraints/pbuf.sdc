@@ -157,11 +157,31 @@ set qrst_crossing_bound $crossing_bound
 if {$mode ne "shift" && [info exists ::env(PBUF_QRST_CROSSING_PS)] && $::env(PBUF_QRST_CROSSING_PS) ne ""} {
     set qrst_crossing_bound $::env(PBUF_QRST_CROSSING_PS)
 }
-set_max_delay $crossing_bound      -ignore_clock_latency -from [get_ports rst_n]  -to [get_clocks qclk]
-set_max_delay $qrst_crossing_bound -ignore_clock_latency -from [get_ports qrst_n] -to [get_clocks clk]
-# Removal into the other domain is absorbed by its synchronizer
-set_false_path -hold -from [get_ports rst_n]  -to [get_clocks qclk]
-set_false_path -hold -from [get_ports qrst_n] -to [get_clocks clk]
+#
+# From ECO 3 on (PBUF_RESET_EXCEPTIONS = synchronizers) the exceptions
+# name only the synchronizers that their reason gives: the clear pins of
+# each side's reset synchronizer of the other domain's pin. Behind each,
+# the other domain's registers see the reset through two more clocked
+# stages, whose first stage has the bound of every synchronizer input.
+# Every other path of a reset into the other clock is timed, so that a
+# register that the asynchronous edge still reached would show. Releases
+# 1.0 to 1.5 keep the bound on every path of each reset into the other
+# clock, with which they were signed off.
+if {[info exists ::env(PBUF_RESET_EXCEPTIONS)] && $::env(PBUF_RESET_EXCEPTIONS) eq "synchronizers"} {
+    set rst_n_receivers  [get_pins {u_cpl_queue.u_read_peer_reset.*/RESETN u_desc_queue.u_write_peer_reset.*/RESETN}]
+    set qrst_n_receivers [get_pins {u_cpl_queue.u_write_peer_reset.*/RESETN u_desc_queue.u_read_peer_reset.*/RESETN}]
+    set_max_delay $crossing_bound      -ignore_clock_latency -from [get_ports rst_n]  -to $rst_n_receivers
+    set_max_delay $qrst_crossing_bound -ignore_clock_latency -from [get_ports qrst_n] -to $qrst_n_receivers
+    # Removal into the other domain is absorbed by its synchronizer
+    set_false_path -hold -from [get_ports rst_n]  -to $rst_n_receivers
+    set_false_path -hold -from [get_ports qrst_n] -to $qrst_n_receivers
+} else {
+    set_max_delay $crossing_bound      -ignore_clock_latency -from [get_ports rst_n]  -to [get_clocks qclk]
+    set_max_delay $qrst_crossing_bound -ignore_clock_latency -from [get_ports qrst_n] -to [get_clocks clk]
+    # Removal into the other domain is absorbed by its synchronizer
+    set_false_path -hold -from [get_ports rst_n]  -to [get_clocks qclk]
+    set_false_path -hold -from [get_ports qrst_n] -to [get_clocks clk]
+}
 
 if {$mode eq "flow"} {
     # scan_en changes only in shift mode, where both clocks run at 10 ns,
