@@ -166,6 +166,12 @@ clock domain inside the block, through a reset synchronizer of that domain on
 each side of both two-clock queues, so either reset clears both queues from its
 assertion on.
 
+In releases 1.6 to 1.8 the side of each queue in the other domain sees a reset
+through two more stages of its own clock, from its second edge after the
+assertion until four edges after the pin rises. The rules above and the limits
+below hold unchanged ("Seacliff-PBUF Specification", Sections 2.3 and 9.1).
+Changed in releases 1.6 to 1.8 (ECO 3).
+
 After the last reset is released, ``lrx_ready`` rises within 8 cycles of ``clk``
 and ``qdesc_ready`` within 16 cycles of ``qclk``. A core reset clears the
 translation table's valid bits and returns the registers to their reset values,
@@ -205,6 +211,18 @@ Both resets         Everything in flight is lost, and the block starts empty.
 
 A descriptor offered while a core reset alone is in progress is not taken,
 since ``qdesc_ready`` is low. It is taken once the reset has been released.
+
+In releases 1.6 to 1.8 the first cycles after a reset of one domain alone
+differ ("Seacliff-PBUF Port and Register Interface", Section 8). After a core
+reset alone, completions already in the completion queue can still be
+transferred on ``qcpl`` at the first three ``qclk`` edges after ``rst_n``
+falls, in order and with their data, and the completion on offer after the
+third edge is the one held. They belong to descriptors and packets from before
+the reset, and the queue engine must count them as delivered. After a queue
+reset alone, the core can still take descriptors that the queue held at the
+first two ``clk`` edges after ``qrst_n`` falls, and their packets are sent on
+``ltx`` with their completions dropped. ``qdesc_ready`` still falls at the
+assertion of either reset. Changed in releases 1.6 to 1.8 (ECO 3).
 
 6. Port timing
 ==============
@@ -1079,3 +1097,90 @@ The items below differ from release 1.4.
 The outline, pins, bumps, LEF, function, scan chains and clock tree are those
 of release 1.4.
 
+16. ECO 3 (releases 1.6 to 1.8)
+===============================
+
+16.1 Design
+-----------
+
+Releases 1.6, 1.7 and 1.8 are releases 1.5, 1.2 and 1.3 with ECO 3
+("Seacliff-PBUF Specification", Section 22). ECO 3 sizes the transmit
+stored-packet queue at 2 x ``OUTSTANDING`` records, so that transmit keeps its
+rate when short packets follow a long one, and lets each side of the two-clock
+queues see the other domain's reset at one clock edge. Each level has the
+function, ports, registers, clocks, modes and port budgets of its base, and
+the sections of these notes that hold for the base hold for it with the
+changes below. Release 1.6 is the new tapeout base and carries spare cells as
+release 1.5 does. The table below gives the three levels.
+
+======= ================= ============================ ====================
+Release Level             Replaces                     Views
+======= ================= ============================ ====================
+1.6     ``pbuf_eco3``     Release 1.5 (``pbuf_spare``) ``views/eco3``
+1.7     ``pbuf_t32_eco3`` Release 1.2 (``pbuf_t32``)   ``views/t32_eco3``
+1.8     ``pbuf_hs_eco3``  Release 1.3 (``pbuf_hs``)    ``views/hs_eco3``
+======= ================= ============================ ====================
+
+16.2 Outline, pins and LEF
+--------------------------
+
+Each level is laid out anew from synthesis on its base's outline, macro
+places, bumps and grid, with every signal pin placed and fixed as the base's
+hand-off LEF gives it. Its LEF is byte for byte that of its base, so it
+replaces the base in the chip's floorplan with the same outline, pins, pin
+order, pin layers, bumps and placement rules (Sections 7, 12.2 and 13.2).
+Everything inside the outline is new: the netlist, placement, clock tree,
+routing, GDS, SPEF, timing models and SDC, and for release 1.6 the spare list
+(``views/eco3/spares.txt``), drawn from the new layout. A chip timed
+with the base's views must be timed again with those of the new level.
+
+16.3 Resets
+-----------
+
+The reset pins, their minimum lengths and the rules of Section 5.2 are those
+of the base. The ports differ in the first cycles after a reset of one domain
+alone, as Section 5.3 gives.
+
+* After ``rst_n`` alone falls, completions already in the completion queue can
+  still be transferred on ``qcpl`` at the first three ``qclk`` edges, and the
+  completion on offer after the third edge is held until ``qcpl_ready`` takes
+  it.
+* After ``qrst_n`` alone falls, the core can still take descriptors that the
+  queue held at the first two ``clk`` edges, and it sends their packets and
+  drops their completions.
+* ``qdesc_ready`` falls at the assertion of either reset, as before. After
+  the release of a core reset it rises two ``qclk`` edges later than in the
+  base, within the limit of 16 cycles of Section 5.2.
+
+16.4 Scan
+---------
+
+The scan ports, the 16 chains and their clocks are those of the base. The
+chains hold the mend's new flip-flops, so their lengths differ from the base's.
+The first of the two stages behind each of the four reset synchronizers of
+the other domain's pin stays out of the chains, like every synchronizer first
+stage, so 44 synchronizer flip-flops are left off in place of the 40 of
+Section 9. The spare flip-flops of release 1.6 are in no chain, as in release
+1.5.
+
+16.5 Power and timing
+---------------------
+
+The power and timing figures of the three levels are given in the release
+note, Section 10.
+
+16.6 What changes for the chip
+------------------------------
+
+The items below differ from each level's base.
+
+* The netlists, GDS, SPEF, timing models and SDC of ``views/eco3``,
+  ``views/t32_eco3`` or ``views/hs_eco3``, and for release 1.6 the spare list.
+* Transmit keeps its rate when short packets follow a long one, where the
+  base can fall to about 58% ("Seacliff-PBUF Port and Register Interface",
+  Section 9.1).
+* The reset behaviour of 16.3 at ``qcpl`` and ``qdesc``.
+* The scan chains' lengths (16.4).
+
+The outline, pins, pin order, LEF, bumps, grid, ports and registers are those
+of the base.

@@ -21,6 +21,13 @@ function of release 1.1. This edition also covers release 1.5, which holds
 the function and ports of release 1.4 and adds spare cells, and the paragraph
 that gives its measured figure ends with "Changed in release 1.5".
 
+This edition also covers releases 1.6, 1.7 and 1.8, which are releases 1.5,
+1.2 and 1.3 with ECO 3 and keep their ports. ECO 3 mends the transmit rate
+when short packets follow a long one and changes what the ports show in the
+first cycles after a reset of one domain alone. The paragraphs that ECO 3
+changed end with "Changed in releases 1.6 to 1.8 (ECO 3)", and the table rows
+that it added are marked "ECO 3".
+
 1. Conventions
 ==============
 
@@ -443,6 +450,13 @@ that side's clock, so either reset flushes both queues: each side stays empty
 from the assertion until the reset has been released on that side. A core reset may be applied only while the host bus is idle
 or itself in reset, because AXI cannot abandon a burst.
 
+In releases 1.6 to 1.8 the side of each queue in the other domain sees a reset
+through two more stages of its own clock, from its second edge after the
+assertion until four edges after the pin rises. The minimum length covers
+those stages too. An assertion that falls within a flip-flop's setup and hold
+window of an edge may be seen one edge later. Changed in releases 1.6 to 1.8
+(ECO 3).
+
 The table below gives what each reset does.
 
 ================================ ==================================================================
@@ -470,7 +484,22 @@ Either reset, queue side         From the assertion of either reset until its re
 completion                       is held, with its data, until ``qcpl_ready`` takes it. The queue
                                  side is then flushed, and ``qdesc_ready`` stays low until the
                                  held completion has been taken.
+``rst_n`` alone, first ``qclk``  Completions already in the completion queue can still be offered
+edges                            and transferred on ``qcpl`` at the first three ``qclk`` edges after
+                                 ``rst_n`` falls, in order and with their data. The completion on
+                                 offer after the third edge is the one held. ``qdesc_ready``
+                                 falls at once (ECO 3).
+``qrst_n`` alone, first ``clk``  The core can still take descriptors that the queue held at the
+edges                            first two ``clk`` edges after ``qrst_n`` falls. Their packets are
+                                 sent and their completions dropped, like those of descriptors
+                                 taken before the reset. Completions that enter the completion
+                                 queue at those edges are lost (ECO 3).
 ================================ ==================================================================
+
+The last two rows hold for releases 1.6 to 1.8. In releases 1.0 to 1.5 a core
+reset alone offers no further completion, the one on offer at the assertion is
+the one held, and after a queue reset alone the core takes no further
+descriptor. Changed in releases 1.6 to 1.8 (ECO 3).
 
 After the last reset of a pair is released, ``lrx_ready`` rises within 8 cycles
 and ``qdesc_ready`` within 16 cycles of ``qclk``. A descriptor offered while a
@@ -488,6 +517,11 @@ at once, for packets of 128 to 4096 bytes at 32-byte aligned host offsets, while
 the host accepts every beat and the host round trip is within the bound below.
 An unaligned packet may need one more beat on the host bus than on the link, and
 then the link rate falls by that beat.
+
+In releases 1.0 to 1.5 transmit can fall below this rate when short packets
+follow a long one, to about 58% of cycles with packets of 2048, 128, 128 and
+128 bytes repeated ("Seacliff-PBUF Specification", Section 22.2). Changed in
+releases 1.6 to 1.8 (ECO 3).
 
 This rate holds for data packets. Each acknowledgement takes about 3 cycles of
 ``ltx`` between transmit packets, for writes and reads alike, as in release 1.0.

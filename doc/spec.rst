@@ -70,7 +70,10 @@ section says otherwise. Section 18 gives the derivative ``pbuf_t32`` of release
 at 870 ps on the outline and pins of release 1.1, Section 20 ECO 2 of
 release 1.4, the acknowledgement yield built on release 1.1's routed
 database, and Section 21 the spare cells of release 1.5 and the metal-only
-trial of ECO 2 on them.
+trial of ECO 2 on them. Section 22 gives ECO 3, which mends the transmit
+stored-packet queue and the reset crossings of the two-clock queues in
+releases 1.6 to 1.8, and each paragraph that it changed ends with "Changed in
+releases 1.6 to 1.8 (ECO 3)".
 
 2. Clocks, resets and modes
 ===========================
@@ -128,27 +131,40 @@ asynchronous reset. The ``clock_gate`` wrapper forces its gate open while its
 domain's reset is asserted, so that every synchronous reset reaches its
 registers whatever the gate's enable holds.
 
+In releases 1.6 to 1.8 each of the four synchronizers of the other domain's
+pin feeds two more clocked stages of its side's clock (``sync_cell``), and the
+side's registers see the other domain's reset only through them, all at the
+same edge (Section 22.3). Changed in releases 1.6 to 1.8 (ECO 3).
+
 Each reset must be held low for at least 8 cycles of ``clk`` and 8 cycles of
 ``qclk``, which is 10 ns in function mode and 80 ns in shift mode. The table
 below gives the steps that must be complete before the reset is released.
 
-===================================================================== =========================
-Step                                                                  Cycles
-===================================================================== =========================
-Every reset synchronizer of the reset's pin asserts its output        0 (asynchronous)
-Clock gate latches take the forced enable                             1 of the reset's clock
-First gated edge applies the synchronous reset                        1 of the reset's clock
-Other domain's side of each queue clears its pointers (ungated)       1 of the other clock
-===================================================================== =========================
+=============================================================== ====================== ======================
+Step                                                            Releases 1.0 to 1.5    Releases 1.6 to 1.8
+=============================================================== ====================== ======================
+Every reset synchronizer of the reset's pin asserts its output  0 (asynchronous)       0 (asynchronous)
+Clock gate latches take the forced enable                       1 of the reset's clock 1 of the reset's clock
+First gated edge applies the synchronous reset                  1 of the reset's clock 1 of the reset's clock
+Two stages behind each synchronizer of the other domain         none                   2 of the other clock
+Other domain's side of each queue clears its pointers (ungated) 1 of the other clock   1 of the other clock
+=============================================================== ====================== ======================
 
-The longest chain is therefore 2 cycles of the slower clock, 2.5 ns in
-function mode and 20 ns in shift mode, well within the minimum length. No
-register needs more than one clearing edge, because data registers without a
-reset are always qualified by a valid bit that has one. No handshake runs
+The longest chain is 2 cycles of the slower clock in releases 1.0 to 1.5,
+2.5 ns in function mode and 20 ns in shift mode. In releases 1.6 to 1.8 the two
+stages lengthen it to 3 cycles of the slower clock, 3.75 ns and 30 ns, still
+well within the minimum length. Changed in releases 1.6 to 1.8 (ECO 3).
+
+No register needs more than one clearing edge, because data registers without
+a reset are always qualified by a valid bit that has one. No handshake runs
 between the domains, so neither side waits for the other to start. On release,
 each synchronizer lets its reset go two edges of its own clock after the pin
 rises, and the two sides of a queue resume independently. The pointers of a
 side stay at zero until both resets have been released in its domain.
+
+In releases 1.6 to 1.8 a side's view of the other domain's reset ends four
+edges of its own clock after the pin rises, two in the reset synchronizer and
+two in the stages behind it. Changed in releases 1.6 to 1.8 (ECO 3).
 
 A core reset may be applied only while the host bus is idle or itself in reset.
 Idle means that every AW and AR that the block has issued has had its B response
@@ -492,6 +508,13 @@ the host round trip, because a receive page is freed when host read-out leaves
 it. The receive cap only bounds a backlog, and 48 pages still hold two 4 KB
 packets.
 
+The stored-packet queue of ``tx_dma``, which holds each packet's record from
+its last filled beat to the end of its read-out, has 2 x ``OUTSTANDING``
+entries, the count that the pages are sized for, so that only the pages and
+the trackers bound the read-ahead (Section 22.2). Changed in releases 1.6 to
+1.8 (ECO 3). In releases 1.0 to 1.5 it has four entries and can stop the fill
+when short packets follow a long one.
+
 7.2 Transmit beside a receive backlog
 -------------------------------------
 
@@ -567,7 +590,9 @@ reads                                                   on the packets that its 
 
 The last row was seen on the bench with ``ltx_ready`` held low under the
 workload's 128-byte descriptors, and no run of Section 16 prints it. Transmit
-then held about 25 of its 80 pages.
+then held about 25 of its 80 pages. These figures are those of a four-entry
+stored-packet queue, and the larger queue of releases 1.6 to 1.8 (Section
+22.2) was not measured in this case. Changed in releases 1.6 to 1.8 (ECO 3).
 
 8. Host-bus trackers
 ====================
@@ -629,6 +654,18 @@ synchronously in each domain, and only the Gray pointers cross between ``clk``
 and ``qclk`` otherwise. The crossings are listed in the sign-off configuration
 with these reset synchronizers as their only receivers.
 
+In releases 1.6 to 1.8 the output of each of these synchronizers reaches the
+side's registers only through two more stages of its clock
+(``u_write_peer_seen`` and ``u_read_peer_seen``). The side's view of the other
+domain's reset therefore rises at the second edge of its own clock after the
+assertion, every register of the side acts on it at the third, and it ends four
+edges after the pin rises. The synchronizer's asynchronous output reaches only
+the first of the two stages and, on the write side of the descriptor queue, the
+gate of ``qdesc_ready``. An assertion that falls within a flip-flop's setup and
+hold window of an edge may be seen one edge later. Changed in releases 1.6 to
+1.8 (ECO 3). In releases 1.0 to 1.5 the synchronizer's output reaches the
+side's registers directly, asserted asynchronously.
+
 From the assertion of either reset, ``qdesc_ready`` is low, and it stays low
 until both resets have been released in the ``qclk`` domain. A queue reset
 takes ``qcpl_valid`` low at once. A core reset alone lets no new completion be
@@ -636,6 +673,17 @@ offered, and a completion already on offer stays (Section 9.3). Descriptors and
 completions held in the queues are lost. After the last reset is released,
 ``lrx_ready`` rises within 8 cycles and ``qdesc_ready`` within 16 cycles of
 ``qclk``.
+
+In releases 1.6 to 1.8 ``qdesc_ready`` still falls at the assertion of either
+reset, and a queue reset still takes ``qcpl_valid`` low at once. After a core
+reset alone the completion queue can still deliver completions at the first
+three ``qclk`` edges (Section 9.3), and after a queue reset alone the core can
+still take descriptors at the first two ``clk`` edges (Section 9.2).
+``lrx_ready`` depends on the core reset alone and is unchanged. ``qdesc_ready``
+rises at the later of the third ``qclk`` edge after ``qrst_n`` rises and the
+fifth after ``rst_n`` rises (the third in releases 1.0 to 1.5), unless a held
+completion keeps it low (Section 9.3). Both limits above therefore still hold.
+Changed in releases 1.6 to 1.8 (ECO 3).
 
 A core reset loses every packet, descriptor, completion and acknowledgement in
 the core. It clears the 512 valid bits of the table and returns the registers to
@@ -665,6 +713,20 @@ completed are part of it, so any number of queue resets in a row stays exact.
 While the flush output is high, receive completions wait and the staging
 register of the completion queue is cleared.
 
+In releases 1.6 to 1.8 the flush output rises at the second ``clk`` edge after
+``qrst_n`` falls and ends four ``clk`` edges after it rises (Section 9.1), and
+every register of ``cpl_gen`` and ``tx_dma`` sees it at the same edge. Until it
+rises, the core can still take descriptors that the queue held. They count
+among the descriptors without a completion when the drop count is copied, so
+their packets are sent, their completions are dropped and the count stays
+exact. Completions that enter the completion queue in those cycles are lost
+with its flush. They are stale transmit completions, which have already left
+the count, or receive completions made before the flush. Changed in releases
+1.6 to 1.8 (ECO 3). In releases 1.0 to 1.5 the flush reaches these registers
+from the synchronizer's asynchronous output through gates alone, at whatever
+point of a ``clk`` cycle it arrives, so a queue reset can leave the count one
+off (Section 22.3).
+
 A single epoch bit carried with each descriptor does not work. It returns to
 its old value after two queue resets in a row, so a descriptor taken before the
 first reset and still in flight after the second carries the current epoch, and
@@ -681,6 +743,18 @@ stays closed. The completion queue's holding flag drives the descriptor queue's
 hold input, which keeps ``qdesc_ready`` low until one ``qclk`` cycle after the
 held completion has been taken. When ``qrst_n`` is asserted as well, the queue
 engine is itself in reset and the offer ends at once.
+
+In releases 1.6 to 1.8 the read side of the completion queue sees a core reset
+alone at its second ``qclk`` edge (Section 9.1), and until then it loads and
+offers words as before. Completions already in the queue, all made before the
+reset, can therefore be transferred on ``qcpl`` at the first three ``qclk``
+edges after ``rst_n`` falls, in order and with their data. The completion on
+offer after the third edge is held, with its data, until ``qcpl_ready`` takes
+it, and the holding flag, the output register and its clock gate see the reset
+at the same edge. ``qdesc_ready`` falls at the assertion, through the
+asynchronous output of the write side's synchronizer, and is then kept low as
+above. Changed in releases 1.6 to 1.8 (ECO 3). In releases 1.0 to 1.5 the
+completion on offer at the assertion is the one held, and no other is offered.
 
 10. Memories
 ============
@@ -774,10 +848,17 @@ Exception                              Modes            Reason
 Maximum delay of one core period to    All              A synchronizer samples at any phase. The bound
 every synchronizer first stage, and                     keeps the bits of one Gray pointer within one
 no hold check there                                     capture period of each other.
-Maximum delay of one core period from  All              Each reset pin also clears the other domain's
-``rst_n`` to ``qclk`` and from                          side of both queues, through that domain's reset
-``qrst_n`` to ``clk``, and no hold                      synchronizer, which absorbs removal. The reset's
-check on these paths                                    own domain keeps its recovery and removal checks.
+Releases 1.0 to 1.5: maximum delay     All              Each reset pin also clears the other domain's
+of one core period from ``rst_n`` to                    side of both queues, through that domain's reset
+``qclk`` and from ``qrst_n`` to                         synchronizer, which absorbs removal. The reset's
+``clk``, and no hold check on these                     own domain keeps its recovery and removal checks.
+paths
+Releases 1.6 to 1.8: maximum delay     All              Each reset pin clears the other domain's reset
+of one core period from each reset                      synchronizers in both queues, which absorb
+to the clear pins of the other                          removal. Every other path of a reset into the
+domain's reset synchronizers, and no                    other clock is timed, so that a register still
+hold check there (ECO 3)                                reached by the asynchronous edge shows (Section
+                                                        22.4).
 ``scan_en`` to ``clk``: setup          Layout flow      ``scan_en`` is static in function mode and
 multicycle of 10, hold of 9                             changes only in shift mode, where both clocks run
                                                         at 10 ns.
@@ -1156,6 +1237,12 @@ and whose outputs drive nothing. That costs the block's own test nothing,
 since no logic of the block passes through a spare, and a fix that later
 takes a spare flip-flop joins it to a chain by metal, as the trial of
 Section 21.8 does. Changed in release 1.5.
+
+In releases 1.6 to 1.8 the first of the two stages behind each of the four
+reset synchronizers of the other domain's pin (Section 22.3) stays plain as
+well, since the scan flow keeps every synchronizer first stage by its name,
+and the second joins a chain of its clock. Changed in releases 1.6 to 1.8
+(ECO 3).
 
 16. Verification plan
 =====================
@@ -2846,3 +2933,224 @@ the head record's compare and the spare gates to the spare flip-flop's data
 input. The plan therefore took ECO 2 in metal alone, and it stands as
 drawn. The trial's wires fall in 33 DRC windows, of which sign-off's default
 draw judged 15 with no marker.
+
+22. ECO 3 (releases 1.6 to 1.8)
+===============================
+
+22.1 Purpose and sources
+------------------------
+
+ECO 3 mends three faults of the RTL that releases 1.0 to 1.5 share, and the
+constraints that keep two of them out of timing. The stored-packet queue of
+``tx_dma`` holds four records, which can stop the fill when short packets
+follow a long one (Section 22.2). On each side of the two two-clock queues, the
+asynchronous output of the reset synchronizer of the other domain's pin reaches
+registers of a domain that keeps running, which can then see that reset at
+different edges. A queue reset alone can thereby leave the count of stale
+transmit completions wrong, and a core reset alone can repeat or corrupt the
+completion on offer (Section 22.3). The constraints of releases 1.0 to 1.5
+bound every path of each reset into the other clock, so timing does not see
+those registers (Section 22.4).
+
+The mend is made once in the RTL and applied to the tapeout base, the
+derivative and the speed grade, each as a level of its own, as the table below
+gives. Releases 1.0 to 1.5 build from their own sources and stay as released.
+
+======= ================= ============================ ================ ====================
+Release Level             Base                         Target prefix    Build folder, views
+======= ================= ============================ ================ ====================
+1.6     ``pbuf_eco3``     Release 1.5 (``pbuf_spare``) ``eco3-``        ``build/eco3``,
+                                                                        ``views/eco3``
+1.7     ``pbuf_t32_eco3`` Release 1.2 (``pbuf_t32``)   ``t32-eco3-``    ``build/t32_eco3``,
+                                                                        ``views/t32_eco3``
+1.8     ``pbuf_hs_eco3``  Release 1.3 (``pbuf_hs``)    ``hs-eco3-``     ``build/hs_eco3``,
+                                                                        ``views/hs_eco3``
+======= ================= ============================ ================ ====================
+
+Each level's sources are its base's, followed by the two patches of the table
+below and the level's bench patch, copied and patched into its build folder by
+``make eco3-src``, ``make t32-eco3-src`` or ``make hs-eco3-src``
+(``eco3.mk``). Its flow settings (``eco3/config.mk``, ``eco3/t32_config.mk``,
+``eco3/hs_config.mk``) read the base's, and its sign-off configuration is
+``signoff/pbuf_eco3.toml``, ``signoff/pbuf_t32_eco3.toml`` or
+``signoff/pbuf_hs_eco3.toml``.
+
+======================= ==============================================================
+Patch                   Change
+======================= ==============================================================
+``eco3/rtl.patch``      ``STORED_DEPTH`` of ``tx_dma`` at 2 x ``OUTSTANDING``
+                        (Section 22.2). In ``cdc_queue``, two clocked stages behind
+                        each side's reset synchronizer of the other domain's pin,
+                        and the parameter ``PORT_READY``, set on the descriptor
+                        queue, by which that synchronizer's output takes
+                        ``write_ready`` low at once (Section 22.3)
+``eco3/model.patch``    The reference model and the bench take the completions that
+                        leave the completion queue at the first three ``qclk``
+                        edges after a core reset alone, in order, and expect the one
+                        on offer after the third edge to be held
+======================= ==============================================================
+
+Each level is laid out anew from synthesis with its base's flow, outline, macro
+places, bumps and grid. Every signal pin is placed and fixed before pin
+placement as the base's hand-off LEF gives it (``flow/pins_frozen.tcl``), and
+an own check of sign-off requires the level's LEF to equal the base's byte for
+byte, so that the level replaces its base in the chip's floorplan. The tapeout
+base then takes the spare stage of Section 21 on its own final database, with a
+plan drawn from that database, and the stage keeps its ports, pins, pin order,
+outline, placement and clock tree. Its clock tree takes the speed grade's
+settings (Section 19.6), a buffer of its own for each macro clock pin and
+BUFx12f, BUFx16f and BUFx24 alone at 50 ps of slew, because the mend's
+flip-flops deepen the tree.
+
+22.2 Stored packets
+-------------------
+
+The stored-packet queue of ``tx_dma`` holds a record for each packet, and for
+each record without a packet, from the edge after ``axi_rd`` writes its last
+beat until link read-out has issued that beat. ``axi_rd`` writes a packet's
+last beat only while ``stored_ready`` is high. The push is registered, so
+``stored_ready`` keeps one entry in hand and is high while at most
+``STORED_DEPTH - 2`` records are used. A record holds 50 bits: the tag, count,
+status, start slot, first page and beat count. The table below gives the
+queue's sizes.
+
+=============================== ==================== ==================== ====================
+Item                            Releases 1.0 to 1.5  16 trackers (1.6,    32 trackers (1.7)
+                                                     1.8)
+=============================== ==================== ==================== ====================
+Records (``STORED_DEPTH``)      4                    32                   64
+Used at most for a last beat    2                    30                   62
+Index and count bits            2 and 3              5 and 6              6 and 7
+Record bits in all              200                  1,600                3,200
+Entry clock gates               4                    32                   64
+=============================== ==================== ==================== ====================
+
+Section 7.1 sizes the transmit pages for 2 x ``OUTSTANDING`` minimum-size
+packets, as many as the read trackers can have on the host bus and as many
+again filled and waiting for read-out, so that waiting packets never stop a
+read. The queue takes the same count, so that each of those packets has a
+record and the read-ahead is left to the pages and the trackers. It is the one
+size outside those of Section 18.2 that follows ``OUTSTANDING``.
+
+A long packet followed by short ones shows the need. With descriptors of 2048,
+128, 128 and 128 bytes repeated on one readable entry, every ``ready`` high
+and the host at the longest round trip at which full rate holds, the 2048-byte
+packet takes 64 cycles on ``ltx``. In that time the fill completes the short
+packets behind it and goes on into the next 2048-byte packet. With four
+records, and a last beat written only while two or fewer are used, the record
+of the packet on ``ltx`` and those of two short packets stop the third short
+packet's last beat. The fill waits behind it, and ``m_axi_rready`` falls inside
+the next 2048-byte burst. Once the long packet has left, the three short ones
+go in 12 cycles, and ``ltx`` idles until the held burst has been filled.
+Transmit then carries beats in about 58% of cycles. With 2 x ``OUTSTANDING``
+records, the 64 cycles of the long packet's read-out can fill at most 16 short
+packets behind it, well below the 30 or 62 records at which ``stored_ready``
+falls, so the records no longer stop the fill.
+
+22.3 Reset crossings
+--------------------
+
+Each side of a two-clock queue passes the other domain's reset pin through a
+``reset_sync`` of its own clock, which the pin clears asynchronously. In
+releases 1.6 to 1.8 the synchronizer's output feeds two more stages of the same
+clock (``sync_cell``), and the side's registers see the other domain's reset
+only through them. The table below gives the four sides.
+
+================== ======== ========== ========================== ==========================================
+Queue and side     Clock    Other pin  Synchronizer, stages       Registers behind the stages
+================== ======== ========== ========================== ==========================================
+Descriptor, write  ``qclk`` ``rst_n``  ``u_write_peer_reset``,    Input register's take, pointers and
+                                       ``u_write_peer_seen``      ready register
+Descriptor, read   ``clk``  ``qrst_n`` ``u_read_peer_reset``,     Pointers, stage buffer, offer to
+                                       ``u_read_peer_seen``       ``tx_dma``, and the flush output that
+                                                                  ``cpl_gen`` and ``tx_dma`` see
+Completion, write  ``clk``  ``qrst_n`` ``u_write_peer_reset``,    Input register's take, pointers, and
+                                       ``u_write_peer_seen``      the ready that ``cpl_gen`` sees
+Completion, read   ``qclk`` ``rst_n``  ``u_read_peer_reset``,     Pointers, stage buffer, output register's
+                                       ``u_read_peer_seen``       load and clock gate, holding flag
+================== ======== ========== ========================== ==========================================
+
+The first stage samples the synchronizer's output, which may change at any
+point of a cycle, and the second gives it a cycle to settle, as in the pointer
+synchronizers. The side's view of the reset is the second stage's output, so
+every register of a running domain sees the other domain's reset at one edge,
+the third of its clock after the assertion, however the wires delay the
+asynchronous edge. That edge reaches nothing but the first stage and, where
+``PORT_READY`` is set, the gate of ``write_ready``. Only ``qdesc_ready`` must
+fall at once at the other domain's reset (Section 1). It is an output, so no
+register inside the block samples it. A word that the descriptor queue's write
+side takes in the two cycles before its view rises, with ``qdesc_ready``
+already low, is transferred on no port and is cleared by the flush that
+follows.
+
+In releases 1.0 to 1.5 the synchronizer's output reaches the side's registers
+through gates, and in a domain that keeps running each register samples it at
+whatever point of the cycle it arrives. A queue reset alone can then let
+``cpl_gen`` and the offer register of ``tx_dma`` disagree about a completion
+and leave the count of stale completions one off. A core reset alone can let
+the completion queue transfer the completion on offer twice, or hold an offer
+that carries part of the next word. "Seacliff-PBUF Design Review", Section 8,
+gives both cases (F2 and F3).
+
+The table below sums up what the ports show after an assertion in releases
+1.6 to 1.8, as Sections 9.1 to 9.3 give it. Edges are counted from the
+assertion, in the clock of the side named.
+
+================================== ===============================================================
+Event                              Ports
+================================== ===============================================================
+Either reset asserted              ``qdesc_ready`` low at once
+``qrst_n`` asserted                ``qcpl_valid`` low at once
+``rst_n`` alone, ``qclk`` edges 1  Completions already in the completion queue can be transferred
+to 3                               on ``qcpl``, in order and with their data
+``rst_n`` alone, after ``qclk``    The completion on offer is held, with its data, until
+edge 3                             ``qcpl_ready`` takes it, and no other is offered
+``qrst_n`` alone, ``clk`` edges 1  The core can take descriptors that the queue held. Their
+and 2                              packets are sent and their completions dropped
+Release of the last reset          ``qdesc_ready`` rises at the later of the third ``qclk`` edge
+                                   after ``qrst_n`` rises and the fifth after ``rst_n`` rises,
+                                   unless a held completion keeps it low
+================================== ===============================================================
+
+22.4 Constraints and crossing lists
+-----------------------------------
+
+The constraints choose the reset exceptions by ``PBUF_RESET_EXCEPTIONS``, which
+the flow settings and sign-off configurations of releases 1.6 to 1.8 set to
+``synchronizers``. The exceptions then name only the clear pins of each side's
+reset synchronizer of the other domain's pin, the receivers that their reason
+gives (Section 11.2), as the table below lists. Each path to these pins has a
+maximum delay of one core period, counted without clock latency, and no hold
+check. In function mode ``pbuf_hs_eco3`` bounds the queue reset by one ``qclk``
+period, as the speed grade does (Section 19.3).
+
+========== ======================================================================
+Reset      Clear pins of the flip-flops in
+========== ======================================================================
+``rst_n``  ``u_cpl_queue.u_read_peer_reset`` and ``u_desc_queue.u_write_peer_reset``
+``qrst_n`` ``u_cpl_queue.u_write_peer_reset`` and ``u_desc_queue.u_read_peer_reset``
+========== ======================================================================
+
+Every other path of a reset into the other clock is timed, so that a register
+still reached by the asynchronous edge would show in timing at sign-off. The
+first of the two stages behind each synchronizer is named as a synchronizer
+first stage, so it takes their bound of one core period and stays out of the
+scan chains (Section 15). Releases 1.0 to 1.5 keep the bound on every path of
+each reset into the other clock, with which they were signed off.
+
+The sign-off configurations of the three levels list each reset crossing with
+both flip-flops of the two synchronizers of the other domain's pin as its only
+receivers, as those of releases 1.0 to 1.5 do. Their reasons state that the
+other side's registers see the reset through the two stages behind those
+synchronizers and that, of the ports, only ``qdesc_ready`` sees a core reset at
+once. The crossings of the Gray pointers are unchanged.
+
+22.5 Bench
+----------
+
+The bench runs of ECO 3 are listed in Section 16.
+
+22.6 Layout and results
+-----------------------
+
+Figures are given in the release note, Section 10.

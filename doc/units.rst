@@ -11,6 +11,8 @@ synchronous core reset from the core reset synchronizer.
 This edition describes release 1.1. The signals and behaviour that ECO 1
 (configuration read-back) added are marked "ECO 1" in the tables, and the
 paragraphs that it changed end with the note "Changed in release 1.1 (ECO 1)".
+The paragraphs that ECO 3 changed in releases 1.6 to 1.8 end with "Changed in
+releases 1.6 to 1.8 (ECO 3)".
 
 1. Conventions
 ==============
@@ -286,7 +288,9 @@ Signal                       Dir   Meaning (seen from ``axi_rd``)
 ``fill_page_ready``          out   Room for a page (registered)
 ``fill_page[6:0]``           in
 ``stored_push``              out   A record (registered)
-``stored_ready``             in    Room for two records (registered)
+``stored_ready``             in    Room for two records (registered). The
+                                   queue holds four records, 2 x ``OUTSTANDING``
+                                   in releases 1.6 to 1.8 (ECO 3)
 ``stored_tag[15:0]``         out
 ``stored_count[12:0]``       out
 ``stored_status[3:0]``       out   ``OK``, ``HOSTERR`` or the check result
@@ -337,6 +341,18 @@ cycle later than the other queue's ready rises. The top connects
 ``read_holding`` of the completion queue to ``write_hold`` of the descriptor
 queue, and ties the completion queue's ``write_hold`` low. The descriptor
 queue's ``read_flush`` drives ``queue_flush`` of ``cpl_gen``.
+
+In releases 1.6 to 1.8 each side's ``reset_sync`` of the other domain's pin
+feeds two more stages of its own clock (``sync_cell`` instances
+``u_write_peer_seen`` and ``u_read_peer_seen``). The side's flush, and with it
+the pointers, the input register's take, ``write_ready``, the stage buffer, the
+output register and the holding flag, sees the other domain's reset only
+through them, from the second edge after the assertion. The synchronizer's
+asynchronous output reaches only the first stage and, with the parameter
+``PORT_READY`` set, ``write_ready``, which then falls at once. The top sets
+``PORT_READY`` on the descriptor queue, so that ``qdesc_ready`` falls at either
+reset, and clears it on the completion queue. Changed in releases 1.6 to 1.8
+(ECO 3).
 
 
 10. Receive path ``rx_dma`` and ``axi_wr``
