@@ -349,7 +349,8 @@ SIGNOFF_ARGS ?=
 
 # Every level: release 1.0, ECO 1 on its routed database, the derivative
 # pbuf_t32, the speed grade pbuf_hs, ECO 2 on release 1.1's routed
-# database and release 1.5's spares on release 1.4's. Every layout is
+# database, release 1.5's spares on release 1.4's, and the ECO 3 levels
+# of releases 1.6 to 1.8. SIGNOFF_LEVELS may name fewer. Every layout is
 # built first. The sign-off runs then follow one another, each at 8
 # checks at once, which peaks near 30 GB; two side by side at 4 checks
 # each reached 43 GB of this machine's 47 GB (Run 21). Beside them, one
@@ -357,9 +358,21 @@ SIGNOFF_ARGS ?=
 # checks once its sign-off has ended, which adds a few GB. Each lane's
 # log is in build/pipeline.
 SIGNOFF_THREADS ?= $(THREADS)
-SIGNOFF_LEVELS  := pbuf eco1 t32 hs eco2 spare
-SIGNOFF_LAYOUTS := final eco1-final t32-final hs-final eco2-final spare-final eco1-src eco2-src spare-src
+SIGNOFF_LEVELS  ?= pbuf eco1 t32 hs eco2 spare eco3 t32-eco3 hs-eco3
 PIPELINE        := build/pipeline
+
+# What each level's views and sign-off read: its layout, its patched
+# sources and, for a frozen table, its base's layout
+LAYOUTS_pbuf     := final
+LAYOUTS_eco1     := eco1-final eco1-src
+LAYOUTS_t32      := t32-final
+LAYOUTS_hs       := hs-final eco1-final
+LAYOUTS_eco2     := eco2-final eco2-src
+LAYOUTS_spare    := spare-final spare-src
+LAYOUTS_eco3     := eco3-layout eco3-src
+LAYOUTS_t32-eco3 := t32-eco3-layout t32-eco3-src t32-final
+LAYOUTS_hs-eco3  := hs-eco3-layout hs-eco3-src hs-final
+SIGNOFF_LAYOUTS  := $(foreach level,$(SIGNOFF_LEVELS),$(LAYOUTS_$(level)))
 
 LEVEL_VARS_pbuf   =
 LEVEL_VARS_eco1   = $(ECO1_LEVEL)
@@ -367,10 +380,14 @@ LEVEL_VARS_t32    = $(T32_LEVEL)
 LEVEL_VARS_hs     = $(HS_LEVEL)
 LEVEL_VARS_eco2   = $(ECO2_LEVEL)
 LEVEL_VARS_spare  = $(SPARE_LEVEL)
+LEVEL_VARS_eco3     = $(ECO3_LEVEL)
+LEVEL_VARS_t32-eco3 = $(T32_ECO3_LEVEL)
+LEVEL_VARS_hs-eco3  = $(HS_ECO3_LEVEL)
 
 level-views-%:
 	$(MAKE) --no-print-directory $(LEVEL_VARS_$*) views
 	if [ "$*" = spare ]; then $(MAKE) --no-print-directory spare-list; fi
+	if [ "$*" = eco3 ]; then $(MAKE) --no-print-directory eco3-spare-list; fi
 
 level-signoff-%:
 	$(MAKE) --no-print-directory $(LEVEL_VARS_$*) signoff-only

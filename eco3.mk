@@ -15,7 +15,8 @@
 # the constraints (PBUF_RESET_EXCEPTIONS).
 
 ECO3_RESET_EXCEPTIONS := synchronizers
-ECO3_OWN_CHECKS := check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state check-models worst-paths
+ECO3_OWN_CHECKS := check-scan check-final-floorplan check-clocks check-slvt check-ir own-four-state check-models worst-paths \
+                   check-lef test-check-lef
 
 # $(call eco3_files,DESIGN): the RTL that a design description lists
 eco3_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
@@ -35,7 +36,7 @@ E3_CONFIG_FILES_eco3 := flow/config.mk eco3/config.mk
 E3_NAME_eco3         := pbuf_eco3
 E3_VIEWS_eco3        := views/eco3
 E3_IMAGE_eco3        := layout_eco3
-E3_BASE_eco3         := eco1-final
+E3_BASE_eco3         :=
 E3_PINS_LEF_eco3     := views/spare/pbuf.lef
 E3_SETTINGS_eco3     := PLACE_INPUTS=views/spare/pbuf.lef
 
@@ -79,7 +80,7 @@ eco3_level = BUILD=$(E3_LAYOUT_$(1)) FINAL_DONE= FLOW_CONFIG=$(E3_CONFIG_$(1)) \
              FOUR_STATE_DESIGN=$(E3_DESIGN_$(1)) IR_LIMITS=signoff/$(E3_NAME_$(1)).limits.toml \
              OWN_CHECKS="$(ECO3_OWN_CHECKS)" SDC_LIBERTY=mended IMAGE_NAME=$(E3_IMAGE_$(1)) \
              VIEWS_COMMITTED=$(E3_VIEWS_$(1)) MANIFEST_FOLDER=$(E3_LAYOUT_$(1))/views MODEL_HOLD_CHECKS=timer \
-             PBUF_RESET_EXCEPTIONS=$(ECO3_RESET_EXCEPTIONS) $(E3_SETTINGS_$(1))
+             PBUF_RESET_EXCEPTIONS=$(ECO3_RESET_EXCEPTIONS) BASE_LEF=$(E3_PINS_LEF_$(1)) $(E3_SETTINGS_$(1))
 eco3_flow_level = $(call eco3_level,$(1)) BUILD=$(E3_DIR_$(1))/flow
 
 ECO3_LEVEL     = $(call eco3_level,eco3)
@@ -114,14 +115,17 @@ $(addprefix $(1)-,image views check-models): $(1)-%: $(1)-layout
 
 $(1): $(1)-layout
 
-# The base level's final layout, which the frozen table compares with,
-# and the level's hand-off views, then the whole sign-off and own checks
+# The base level's final layout, which the frozen table of the
+# derivative and the speed grade compares with, and the level's hand-off
+# views, then the whole sign-off and own checks
 signoff-$(1): $(1)-layout $(E3_BASE_$(1))
 	$$(MAKE) --no-print-directory $$(call eco3_level,$(1)) views
+	$(if $(filter eco3,$(1)),$$(MAKE) --no-print-directory eco3-spare-list)
 	$$(MAKE) --no-print-directory $$(call eco3_level,$(1)) signoff-run
 
 $(1)-views-update: $(1)-layout
 	$$(MAKE) --no-print-directory $$(call eco3_level,$(1)) views-update
+	$(if $(filter eco3,$(1)),$$(MAKE) --no-print-directory eco3-spare-list && cp $(E3_LAYOUT_eco3)/views/spares.txt $(E3_VIEWS_eco3)/)
 
 $(1)-ir-views: $(1)-src
 	$$(MAKE) --no-print-directory $$(call eco3_level,$(1)) IR_RUN=build/signoff/$(E3_NAME_$(1)) \
@@ -184,3 +188,30 @@ eco3-spare-list: eco3-layout
 	mkdir -p $(E3_LAYOUT_eco3)/views
 	python3 scripts/spare_list.py --def $(E3_LAYOUT_eco3)/final.def --lef $(SPARE_LEFS) --liberty $(SPARE_LIBS_TT) \
 	    --list $(E3_LAYOUT_eco3)/views/spares.txt --summary $(E3_LAYOUT_eco3)/spare_summary.txt --generator "make eco3-spare-list"
+
+# ---------------------------------------------------------------
+# Hand-off LEF against the base release's
+# ---------------------------------------------------------------
+# Each level replaces its base release in the chip's floorplan, so its
+# hand-off LEF (outline, pins, obstructions) must equal the base's byte
+# for byte. The check must fail on a copy with one pin moved.
+.PHONY: check-lef test-check-lef
+
+check-lef:
+	@test -f $(VIEWS)/pbuf.lef || { echo "check_lef FAIL no hand-off LEF; run make views" | tee -a $(OWN); exit 1; }
+	if cmp -s $(VIEWS)/pbuf.lef $(BASE_LEF); then \
+	    echo "check_lef PASS $(VIEWS)/pbuf.lef equals $(BASE_LEF)" | tee -a $(OWN); \
+	else \
+	    echo "check_lef FAIL $(VIEWS)/pbuf.lef differs from $(BASE_LEF)" | tee -a $(OWN); exit 1; \
+	fi
+
+test-check-lef:
+	rm -rf $(BUILD)/cases/lef
+	mkdir -p $(BUILD)/cases/lef
+	awk '/^ *PIN lrx_data\[0\]/ { pin = 1 } pin && $$1 == "RECT" && !done { $$2 += 0.216; $$4 += 0.216; done = 1 } { print }' \
+	    $(BASE_LEF) > $(BUILD)/cases/lef/pbuf.lef
+	! cmp -s $(BUILD)/cases/lef/pbuf.lef $(BASE_LEF)
+	if $(MAKE) --no-print-directory check-lef OWN=/dev/null VIEWS=$(BUILD)/cases/lef; then \
+	    echo "test_check_lef FAIL the check accepted a LEF with lrx_data[0] moved" | tee -a $(OWN); exit 1; \
+	fi
+	echo "test_check_lef PASS the check rejected a LEF with lrx_data[0] moved" | tee -a $(OWN)

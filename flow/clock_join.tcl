@@ -53,6 +53,13 @@ proc tree_below {net} {
 # hold, and stays inside the skew target.
 set early_lo 20.0
 set early_hi 40.0
+
+# A level may aim its macros at a window of its own (PBUF_JOIN_EARLY_PS,
+# two numbers), where the routed tree left them further ahead of the
+# registers than the skew target allows.
+if {[info exists ::env(PBUF_JOIN_EARLY_PS)] && $::env(PBUF_JOIN_EARLY_PS) ne ""} {
+    lassign $::env(PBUF_JOIN_EARLY_PS) early_lo early_hi
+}
 set report [open $::env(PBUF_BUILD)/clock_join.txt w]
 
 # A level may give each macro clock pin a buffer of its own
@@ -166,6 +173,19 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------
+# A level that sets PBUF_TREE_FIRM holds the tree's buffers where the
+# builder put them while the repair's buffers and the join buffers above
+# are legalized, so that the legalizer cannot stretch the tree's nets.
+if {[info exists ::env(PBUF_TREE_FIRM)] && $::env(PBUF_TREE_FIRM) eq "1"} {
+    set firm 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus FIRM
+        incr firm
+    }
+    puts "clock_join: $firm tree buffers held in place"
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -2,15 +2,16 @@
 # pbuf_eco3.toml  Sign-off configuration of ECO 3 on the tapeout base
 # ---------------------------------------------------------------
 
-include = ["signoff/pbuf_eco3.limits.toml", "flow/power_sources.toml"]
+include = ["signoff/pbuf_eco3.limits.toml", "flow/power_sources.toml", "eco3/frozen.toml"]
 design  = "eco3/design.json"
 
-# The level's build folder; -D flow=FOLDER judges another run
+# The spare stage's build folder; -D flow=FOLDER judges another run
 [vars]
-flow = "build/eco3/flow"
+flow = "build/eco3_spare/flow"
 
+# The level's own synthesis, from the flow that the spare stage started on
 [files]
-synth = "$flow/synth/pbuf.v"
+synth = "build/eco3/flow/synth/pbuf.v"
 def   = "$flow/final.def"
 gds   = "$flow/final.gds"
 
@@ -107,6 +108,17 @@ built     = "$flow/views/pbuf_shift.sdc"
 committed = "views/eco3/MANIFEST.txt"
 built     = "$flow/views/MANIFEST.txt"
 
+# The spare list, which the chip's later ECOs start from
+[[rebuilt]]
+committed = "views/eco3/spares.txt"
+built     = "$flow/views/spares.txt"
+
+# The frozen table lists the fill cells that the spares took, so it is
+# compared with the one that the spare stage writes
+[[rebuilt]]
+committed = "eco3/frozen.toml"
+built     = "$flow/frozen.toml"
+
 # ---------------------------------------------------------------
 # Power workload
 # ---------------------------------------------------------------
@@ -118,9 +130,25 @@ from_ns = "workload_start_ns"
 to_ns   = "workload_end_ns"
 
 # ---------------------------------------------------------------
-# Outline and pins of the base level
+# Targets of the spare stage, from the specification
 # ---------------------------------------------------------------
-[frozen]
-start  = "build/eco1/flow/final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the level replaces release 1.5 in the chip's floorplan unchanged; its cells, wires and grid may differ"
+[[goal]]
+figure = "cells_added"
+max    = 2005
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The 202 tie nets, and as many of the nets around them
+[[goal]]
+figure = "nets_rerouted"
+max    = 404
