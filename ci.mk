@@ -113,7 +113,7 @@ ci-early: ci-flow
 # lane. Steps that build the same folder share a lane, and the others
 # are spread so that the lanes' CPU time comes out about even. The
 # number after each lane is its share of the cores.
-CI_LANES := flow:3 t32:3 hs:2 function:3 eco1:2 eco2:2
+CI_LANES := flow:3 t32:3 hs:2 function:3 eco1:2 eco2:2 eco3:3
 
 # Flow through placement, equivalence and early sign-off
 CI_LANE_flow := ci-flow equiv ci-early
@@ -133,6 +133,11 @@ CI_LANE_eco1 := ci-eco1-function ci-eco1-four-state
 # ECO 2
 CI_LANE_eco2 := ci-eco2-function ci-eco2-four-state eco2-before ci-spare-function ci-spare-trial-design spare-before
 
+# ECO 3: the tapeout base through placement, each level's lock, design
+# and bench, and the new bench runs on the RTL that each level mends
+CI_LANE_eco3 := ci-eco3-early eco3-function t32-eco3-function hs-eco3-function eco3-before t32-eco3-before \
+                hs-eco3-before
+
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(firstword $(subst :, ,$(lane)))))
 
 # Every core, but no more than one for each 2 GB of memory. No single
@@ -146,9 +151,9 @@ CI_LANES_OUT := $(CI_OUT)/lanes
 # lanes start. Every step then takes them as made (make -o), so that an
 # edit during the run cannot have two lanes rebuild sources that a third
 # is reading.
-CI_SOURCES      := eco1-src eco2-src t32-src hs-src spare-src
+CI_SOURCES      := eco1-src eco2-src t32-src hs-src spare-src eco3-src t32-eco3-src hs-eco3-src
 CI_LANE_sources := ci-sources
-CI_MADE          = $(addprefix -o ,$(CI_SOURCES) $(addsuffix /src.done,$(ECO1) $(ECO2) $(T32) $(HS)))
+CI_MADE          = $(addprefix -o ,$(CI_SOURCES) $(addsuffix /src.done,$(ECO1) $(ECO2) $(T32) $(HS) $(SPARE) build/eco3 build/t32_eco3 build/hs_eco3))
 
 ci-sources: $(CI_SOURCES)
 

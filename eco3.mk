@@ -72,6 +72,12 @@ E3_LAYOUT_eco3     := build/eco3_spare/flow
 E3_LAYOUT_t32-eco3 := build/t32_eco3/flow
 E3_LAYOUT_hs-eco3  := build/hs_eco3/flow
 
+# The level whose RTL each mends, on which its new bench runs must fail
+E3_PRESENT_eco3     := spare
+E3_PRESENT_t32-eco3 := t32
+E3_PRESENT_hs-eco3  := hs
+ECO3_NEW_RUNS       := tx_long_short reset_queue_skew reset_core_skew
+
 # The make settings that run the top Makefile's rules on a level's
 # layout, and on its flow folder
 eco3_level = BUILD=$(E3_LAYOUT_$(1)) FINAL_DONE= FLOW_CONFIG=$(E3_CONFIG_$(1)) \
@@ -93,7 +99,7 @@ HS_ECO3_LEVEL  = $(call eco3_level,hs-eco3)
 define eco3_rules
 
 .PHONY: $(1)-src $(1)-final $(1) signoff-$(1) $(1)-views-update $(1)-ir-views $(1)-own-checks \
-        $(1)-function $(1)-check-pins test-$(1)-check-pins ci-$(1)-early
+        $(1)-function $(1)-before $(1)-check-pins test-$(1)-check-pins ci-$(1)-early
 
 $(1)-src: $(E3_DIR_$(1))/src.done
 
@@ -138,6 +144,22 @@ $(1)-own-checks: $(1)-src
 $(1)-function: $(1)-src
 	mkdir -p $$(CI_OUT)
 	signoff run signoff/$(E3_NAME_$(1)).toml --only lock,design,bench --out $$(CI_OUT)/$(1)_function -j $$(CI_THREADS)
+
+# The new bench runs on the RTL of the level that ECO 3 mends, with the
+# mended level's bench and model: each must fail there
+$(1)-before: $(1)-src $(E3_PRESENT_$(1))-src
+	rm -rf $(E3_DIR_$(1))/before
+	mkdir -p $(E3_DIR_$(1))/before
+	status=0; for run in $(ECO3_NEW_RUNS); do \
+	    if python3 scripts/bench_case.py --design $(E3_DESIGN_$(1)) --command "$$(bench_command)" --plusargs "+test=$$$$run" \
+	            --rtl-dir build/$(E3_PRESENT_$(1))/src/rtl --out $(E3_DIR_$(1))/before/$$$$run > $(E3_DIR_$(1))/before/$$$$run.txt; then \
+	        cat $(E3_DIR_$(1))/before/$$$$run.txt; \
+	        echo "$(1)-before: $$$$run passed on the RTL of build/$(E3_PRESENT_$(1))"; status=1; \
+	    else \
+	        echo "$(1)-before: $$$$run failed on the RTL of build/$(E3_PRESENT_$(1)), as it must"; \
+	        grep -m2 "ERROR" $(E3_DIR_$(1))/before/$$$$run/run.log || { echo "$(1)-before: $$$$run gave no ERROR line"; status=1; }; \
+	    fi; \
+	done; exit $$$$status
 
 # Pins, pin order and outline of the placed level against its base's
 # hand-off LEF, and the same check failing with two pins swapped

@@ -57,6 +57,8 @@
       "build/eco3/src/tb/pbuf_tb_link.sv",
       "build/eco3/src/tb/pbuf_tb_host.sv",
       "build/eco3/src/tb/pbuf_tb_queue.sv",
+      "build/eco3/src/tb/pbuf_tb_slice.sv",
+      "build/eco3/src/tb/pbuf_tb_skew.sv",
       "build/eco3/src/tb/pbuf_tb.sv"
     ],
     "inc": [],

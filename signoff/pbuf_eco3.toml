@@ -152,3 +152,17 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 404
+
+# ---------------------------------------------------------------
+# Faults of the ECO 3 mends
+# ---------------------------------------------------------------
+# The patches change the patched RTL of the level, which its make
+# target for the sources writes, and each must fail the run that holds
+# the case of its mend.
+[[fault]]
+patch = "tests/faults/eco3_stored_depth.patch"
+fails = "bench:run/test=length,seed=4"
+
+[[fault]]
+patch = "tests/faults/eco3_async_flush.patch"
+fails = "bench:run/test=reset_core,seed=7"

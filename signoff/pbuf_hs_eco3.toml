@@ -124,3 +124,17 @@ to_ns   = "workload_end_ns"
 start  = "build/hs/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the level replaces release 1.3 in the chip's floorplan unchanged; its cells, wires and grid may differ"
+
+# ---------------------------------------------------------------
+# Faults of the ECO 3 mends
+# ---------------------------------------------------------------
+# The patches change the patched RTL of the level, which its make
+# target for the sources writes, and each must fail the run that holds
+# the case of its mend.
+[[fault]]
+patch = "tests/faults/eco3_hs_stored_depth.patch"
+fails = "bench:run/test=length,seed=4"
+
+[[fault]]
+patch = "tests/faults/eco3_hs_async_flush.patch"
+fails = "bench:run/test=reset_core,seed=7"
