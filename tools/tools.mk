@@ -22,8 +22,12 @@ synth_run = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(2)
 PNR_EXE = /usr/local/bin/laypnr
 PNR_RUN = $(PNR_EXE) -threads $(THREADS) -exit
 
+# The tree builder's option that lets it copy a clock gate to a far group
+# of its registers, for a level that sets PBUF_TREE_COPY_GATES = 1
+PNR_COPY_GATES_OPTION = -clone_clock_gates
+
 # The ORFS stages run on the same program.
-ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PBUF_TREE_COPY_GATES_OPTION=$(PNR_COPY_GATES_OPTION)
 
 # ---------------------------------------------------------------
 # Simulation and equivalence
