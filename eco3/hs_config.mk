@@ -19,4 +19,4 @@ export PBUF_TREE_FIRM = 1
 # skew against the 80 ps limit. The macros are aimed 5 to 20 ps early,
 # and the builder may copy a gate to a group of its registers.
 export PBUF_JOIN_EARLY_PS = 5 20
-export PBUF_TREE_OPTIONS  = -clone_clock_gates
+export PBUF_TREE_COPY_GATES = 1

@@ -28,4 +28,4 @@ export PBUF_TREE_FIRM   = 1
 # 272 registers by the link pins, and its branch reached 355 ps against
 # the 350 ps limit. The builder may copy a gate to a group of its
 # registers.
-export PBUF_TREE_OPTIONS = -clone_clock_gates
+export PBUF_TREE_COPY_GATES = 1

@@ -137,6 +137,13 @@ set tree_options {}
 if {[info exists ::env(PBUF_TREE_OPTIONS)]} {
     set tree_options $::env(PBUF_TREE_OPTIONS)
 }
+
+# A level may let the builder copy a clock gate to a far group of its
+# registers (PBUF_TREE_COPY_GATES); the router's option for it comes from
+# the tool include
+if {[info exists ::env(PBUF_TREE_COPY_GATES)] && $::env(PBUF_TREE_COPY_GATES) eq "1"} {
+    lappend tree_options {*}$::env(PBUF_TREE_COPY_GATES_OPTION)
+}
 clock_tree_synthesis \
     -buf_list $tree_buffers \
     -root_buf BUFx24_ASAP7_75t_SL \
