@@ -389,8 +389,10 @@ level-views-%:
 	if [ "$*" = spare ]; then $(MAKE) --no-print-directory spare-list; fi
 	if [ "$*" = eco3 ]; then $(MAKE) --no-print-directory eco3-spare-list; fi
 
+# SIGNOFF_ARGS_LEVEL, where given, replaces SIGNOFF_ARGS for that level
+# (a level's first run writes its rows with --record)
 level-signoff-%:
-	$(MAKE) --no-print-directory $(LEVEL_VARS_$*) signoff-only
+	$(MAKE) --no-print-directory $(LEVEL_VARS_$*) signoff-only $(if $(SIGNOFF_ARGS_$*),SIGNOFF_ARGS="$(SIGNOFF_ARGS_$*)")
 
 level-own-%:
 	$(MAKE) --no-print-directory $(LEVEL_VARS_$*) signoff-own
