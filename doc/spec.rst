@@ -1794,6 +1794,69 @@ RTL fails the case, with transmit at 0.00% during the load, and so does the
 fault that restores release 1.1's rule. The case runs with ``ltx_ready``
 high only, and with table writes only.
 
+16.9 Bench of ECO 3
+-------------------
+
+The bench of each ECO 3 level is its base's, with ``eco3/model.patch`` and the
+level's own patch (``eco3/bench.patch``, ``eco3/t32_bench.patch`` or
+``eco3/hs_bench.patch``), which add the three cases of the table below.
+Sign-off takes twelve runs at most, and each base already has twelve, so each
+case is appended to an existing run and also runs alone under its own name.
+
+============================ ============================= ==========================================================
+Case, run alone as           Appended to                   Checks
+============================ ============================= ==========================================================
+``tx_long_short``            ``length +seed=4``            One readable entry, 16 descriptors always waiting on
+                                                           ``qdesc``, every ``ready`` high and R beats back to back.
+                                                           Over 12,000 cycles ``ltx`` carries beats in at least 99%
+                                                           of cycles behind 2048-, 128-, 128- and 128-byte
+                                                           descriptors repeated, at a round trip of
+                                                           ``4 x OUTSTANDING - 8`` cycles, and behind random aligned
+                                                           sizes from 128 to 4096 bytes at a 2-cycle round trip
+``reset_queue_skew``         ``reset_queue +seed=8``       A queue reset reaches ``tx_dma`` 30 ps after a ``clk``
+                                                           edge and the rest of the core 30 ps before it, at an edge
+                                                           where a transmit completion is offered while the merge
+                                                           takes a receive one: no completion of a descriptor taken
+                                                           before the reset arrives, and every later one arrives
+                                                           once, in order, with its data, also over a second queue
+                                                           reset with nothing open
+``reset_core_skew``          ``reset_core +seed=7``        A core reset reaches the completion queue's ``out_valid``
+                                                           30 ps after a ``qclk`` edge and the rest 30 ps before it,
+                                                           with six completions staged and ``qcpl_ready`` high:
+                                                           each completion is transferred once, with its data
+============================ ============================= ==========================================================
+
+The reset cases run on two copies of the completion path (``tb/pbuf_tb_slice.sv``
+and ``tb/pbuf_tb_skew.sv``): both queues, ``tx_dma``, ``axi_rd``, ``cpl_gen`` and
+the reset synchronizers, wired as in ``pbuf``, in lock step on clocks of their
+own that run only in these cases. The early copy's reset pin falls 30 ps before
+the chosen edge and the late copy's 30 ps after it, and one picosecond after
+the edge the bench copies the named registers of the late copy into the early
+one, which models the edge reaching those registers after the clock edge and
+every other register before it. Only the early copy is checked, at its ports.
+On the RTL of releases 1.6 to 1.8 the copied registers already equal the late
+copy's, because no register of a running domain sees the edge before the
+stages of Section 22.3.
+
+The table below gives the figures of the rate case. ``make eco3-before``,
+``make t32-eco3-before`` and ``make hs-eco3-before`` run the three cases
+alone on the RTL of the level that each mends, where each must fail.
+
+====================== ============================ ============================= ================
+Level                  ``tx_rate_long_short_pct``   ``tx_rate_random_sizes_pct``  On the base's RTL
+====================== ============================ ============================= ================
+``pbuf_eco3``          100.00                       99.97                         57.53 and 95.73
+``pbuf_t32_eco3``      100.00                       99.80                         57.59 and 96.30
+``pbuf_hs_eco3``       100.00                       99.90                         57.53 and 96.13
+====================== ============================ ============================= ================
+
+On the base's RTL the queue-reset case stops at ``cpl_gen``'s assertion that
+no transmit completion comes with no descriptor open, and the simulator then
+waits for transmit completions that the stale count drops. The core-reset case
+reports a receive completion taken twice. The fault patches
+``tests/faults/eco3*_stored_depth.patch`` and ``eco3*_async_flush.patch``
+restore each mend alone and fail the ``length`` and ``reset_core`` runs.
+
 17. ECO 1 on the routed database
 ================================
 
@@ -3148,7 +3211,10 @@ once. The crossings of the Gray pointers are unchanged.
 22.5 Bench
 ----------
 
-The bench runs of ECO 3 are listed in Section 16.
+Section 16.9 gives the bench cases of ECO 3: the transmit rate behind a long
+packet and behind random aligned sizes, and the reset edge reaching two
+receiving registers on either side of a clock edge in each domain. Each fails
+on the RTL of the level that it mends and passes on the mended one.
 
 22.6 Layout and results
 -----------------------

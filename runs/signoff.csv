@@ -146,6 +146,61 @@ pbuf_eco2,setup_slack_ns,0.040846
 pbuf_eco2,synth_cells,57925
 pbuf_eco2,timed_endpoints,90258
 pbuf_eco2,wire_length_um,916314
+pbuf_eco3,bench_ack_gap_max_cycles,132
+pbuf_eco3,bench_ack_interval_cycles,132
+pbuf_eco3,bench_aw_latency_cycles,5
+pbuf_eco3,bench_bank_pair0_busy_pct,100
+pbuf_eco3,bench_bank_pair0_busy_run_pct,66.09
+pbuf_eco3,bench_bank_pair0_host_fill_pct,25
+pbuf_eco3,bench_bank_pair0_host_read_pct,25
+pbuf_eco3,bench_bank_pair0_link_read_pct,25
+pbuf_eco3,bench_bank_pair0_link_write_pct,25
+pbuf_eco3,bench_bank_pair1_busy_pct,100
+pbuf_eco3,bench_bank_pair1_busy_run_pct,66.09
+pbuf_eco3,bench_bank_pair1_host_fill_pct,25
+pbuf_eco3,bench_bank_pair1_host_read_pct,25
+pbuf_eco3,bench_bank_pair1_link_read_pct,25
+pbuf_eco3,bench_bank_pair1_link_write_pct,25
+pbuf_eco3,bench_bank_pair2_busy_pct,100
+pbuf_eco3,bench_bank_pair2_busy_run_pct,66.09
+pbuf_eco3,bench_bank_pair2_host_fill_pct,25
+pbuf_eco3,bench_bank_pair2_host_read_pct,25
+pbuf_eco3,bench_bank_pair2_link_read_pct,25
+pbuf_eco3,bench_bank_pair2_link_write_pct,25
+pbuf_eco3,bench_bank_pair3_busy_pct,100
+pbuf_eco3,bench_bank_pair3_busy_run_pct,66.09
+pbuf_eco3,bench_bank_pair3_host_fill_pct,25
+pbuf_eco3,bench_bank_pair3_host_read_pct,25
+pbuf_eco3,bench_bank_pair3_link_read_pct,25
+pbuf_eco3,bench_bank_pair3_link_write_pct,25
+pbuf_eco3,bench_rx_rate_pct,100
+pbuf_eco3,bench_rx_rate_table_load_pct,0.76
+pbuf_eco3,bench_table_read_pct,50
+pbuf_eco3,bench_table_read_run_pct,33.04
+pbuf_eco3,bench_tx_rate_cap96_pct,61.54
+pbuf_eco3,bench_tx_rate_capped_128_pct,100
+pbuf_eco3,bench_tx_rate_capped_4096_pct,100
+pbuf_eco3,bench_tx_rate_capped_pct,100
+pbuf_eco3,bench_tx_rate_long_short_pct,100
+pbuf_eco3,bench_tx_rate_pct,100
+pbuf_eco3,bench_tx_rate_random_sizes_pct,99.97
+pbuf_eco3,bench_tx_rate_table_load_pct,96.97
+pbuf_eco3,bench_w_lag_cycles,2
+pbuf_eco3,bench_workload_end_ns,2343.8
+pbuf_eco3,bench_workload_start_ns,457.8
+pbuf_eco3,cell_area_um2,16016
+pbuf_eco3,core_area_um2,53760.2
+pbuf_eco3,die_area_um2,55772.5
+pbuf_eco3,excepted_endpoints,160
+pbuf_eco3,exceptions,8
+pbuf_eco3,hold_slack_ns,0.01346
+pbuf_eco3,max_delays_ns,10.943
+pbuf_eco3,period_ns,0.943
+pbuf_eco3,power_mw,129.701
+pbuf_eco3,setup_slack_ns,0.048864
+pbuf_eco3,synth_cells,60279
+pbuf_eco3,timed_endpoints,95950
+pbuf_eco3,wire_length_um,923185
 pbuf_hs,bench_aw_latency_cycles,5
 pbuf_hs,bench_bank_pair0_busy_pct,100
 pbuf_hs,bench_bank_pair0_busy_run_pct,66.11
