@@ -113,7 +113,7 @@ ci-early: ci-flow
 # lane. Steps that build the same folder share a lane, and the others
 # are spread so that the lanes' CPU time comes out about even. The
 # number after each lane is its share of the cores.
-CI_LANES := flow:3 t32:3 hs:2 function:3 eco1:2 eco2:2 eco3:3
+CI_LANES := flow:3 t32:3 hs:2 function:3 eco1:2 eco2:2 eco3:2 eco3t:2 eco3h:2
 
 # Flow through placement, equivalence and early sign-off
 CI_LANE_flow := ci-flow equiv ci-early
@@ -133,10 +133,11 @@ CI_LANE_eco1 := ci-eco1-function ci-eco1-four-state
 # ECO 2
 CI_LANE_eco2 := ci-eco2-function ci-eco2-four-state eco2-before ci-spare-function ci-spare-trial-design spare-before
 
-# ECO 3: the tapeout base through placement, each level's lock, design
-# and bench, and the new bench runs on the RTL that each level mends
-CI_LANE_eco3 := ci-eco3-early eco3-function t32-eco3-function hs-eco3-function eco3-before t32-eco3-before \
-                hs-eco3-before
+# ECO 3: each level through placement with its early sign-off, its
+# lock, design and bench, and its new bench runs on the RTL that it mends
+CI_LANE_eco3  := ci-eco3-early eco3-function eco3-before
+CI_LANE_eco3t := ci-t32-eco3-early t32-eco3-function t32-eco3-before
+CI_LANE_eco3h := ci-hs-eco3-early hs-eco3-function hs-eco3-before
 
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(firstword $(subst :, ,$(lane)))))
 

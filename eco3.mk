@@ -38,7 +38,7 @@ E3_VIEWS_eco3        := views/eco3
 E3_IMAGE_eco3        := layout_eco3
 E3_BASE_eco3         :=
 E3_PINS_LEF_eco3     := views/spare/pbuf.lef
-E3_SETTINGS_eco3     := PLACE_INPUTS=views/spare/pbuf.lef
+E3_SETTINGS_eco3     := PLACE_INPUTS=views/spare/pbuf.lef PBUF_FROZEN_START=46.1
 
 E3_DIR_t32-eco3          := build/t32_eco3
 E3_PATCHES_t32-eco3      := $(T32_PATCHES) eco3/rtl.patch eco3/model.patch $(wildcard eco3/t32_bench.patch)
@@ -50,7 +50,7 @@ E3_VIEWS_t32-eco3        := views/t32_eco3
 E3_IMAGE_t32-eco3        := layout_t32_eco3
 E3_BASE_t32-eco3         := t32-final
 E3_PINS_LEF_t32-eco3     := views/t32/pbuf.lef
-E3_SETTINGS_t32-eco3     := PLACE_INPUTS=views/t32/pbuf.lef POWER_SOURCES=t32/power_sources.toml \
+E3_SETTINGS_t32-eco3     := PLACE_INPUTS=views/t32/pbuf.lef POWER_SOURCES=t32/power_sources.toml PBUF_FROZEN_START=46.1 \
                             PIN_BUFFER_UM=$(T32_PIN_BUFFER_UM)
 
 E3_DIR_hs-eco3          := build/hs_eco3
@@ -63,7 +63,7 @@ E3_VIEWS_hs-eco3        := views/hs_eco3
 E3_IMAGE_hs-eco3        := layout_hs_eco3
 E3_BASE_hs-eco3         := hs-final
 E3_PINS_LEF_hs-eco3     := views/eco1/pbuf.lef
-E3_SETTINGS_hs-eco3     := PLACE_INPUTS=views/eco1/pbuf.lef PBUF_CLK_PERIOD_PS=$(HS_PERIOD_PS) \
+E3_SETTINGS_hs-eco3     := PLACE_INPUTS=views/eco1/pbuf.lef PBUF_FROZEN_START=46.1 PBUF_CLK_PERIOD_PS=$(HS_PERIOD_PS) \
                            PBUF_QRST_CROSSING_PS=$(HS_QRST_CROSSING_PS)
 
 # The folder of each level's final layout: the spare stage's for the

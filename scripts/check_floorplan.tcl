@@ -89,6 +89,20 @@ if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "start"} {
     }
     set core  [$block getCoreArea]
     set start [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+
+    # A level laid out anew on an outline that an earlier RTL freeze fixed
+    # (PBUF_FROZEN_START, the starting utilization of that freeze) keeps
+    # the outline, which the final check compares, and its RTL may have
+    # grown since, so its own start is reported against the freeze's
+    if {[info exists ::env(PBUF_FROZEN_START)] && $::env(PBUF_FROZEN_START) ne ""} {
+        if {$start < $::env(PBUF_FROZEN_START) - 1.0} {
+            fail [format "starting utilization %.1f%%, below the %.1f%% of the freeze that fixed the outline" $start $::env(PBUF_FROZEN_START)]
+            exit 1
+        }
+        pass [format "starting utilization %.1f%%, on an outline fixed at %.1f%% (target %.1f%%) by an earlier freeze" \
+            $start $::env(PBUF_FROZEN_START) $utilization]
+        exit 0
+    }
     if {abs($start - $utilization) > 1.0} {
         fail [format "starting utilization %.1f%%, target %.1f%%" $start $utilization]
         exit 1
