@@ -1799,7 +1799,7 @@ high only, and with table writes only.
 
 The bench of each ECO 3 level is its base's, with ``eco3/model.patch`` and the
 level's own patch (``eco3/bench.patch``, ``eco3/t32_bench.patch`` or
-``eco3/hs_bench.patch``), which add the three cases of the table below.
+``eco3/hs_bench.patch``), which add the four cases of the table below.
 Sign-off takes twelve runs at most, and each base already has twelve, so each
 case is appended to an existing run and also runs alone under its own name.
 
@@ -1824,6 +1824,12 @@ Case, run alone as           Appended to                   Checks
                                                            30 ps after a ``qclk`` edge and the rest 30 ps before it,
                                                            with six completions staged and ``qcpl_ready`` high:
                                                            each completion is transferred once, with its data
+``lookup_burst``             ``latency``                   With AR held until 90 descriptors of 128 bytes fill the
+                                                           descriptor queue, eight 128-byte receive packets arrive
+                                                           as transmit lookups ask for the table in every cycle:
+                                                           header to AW valid within 7 cycles, the bound of
+                                                           Interface 9.2 with one transmit lookup, printed as
+                                                           ``aw_latency_tx_burst_cycles`` (4 on every level)
 ============================ ============================= ==========================================================
 
 The reset cases run on two copies of the completion path (``tb/pbuf_tb_slice.sv``
@@ -1839,7 +1845,7 @@ copy's, because no register of a running domain sees the edge before the
 stages of Section 22.3.
 
 The table below gives the figures of the rate case. ``make eco3-before``,
-``make t32-eco3-before`` and ``make hs-eco3-before`` run the three cases
+``make t32-eco3-before`` and ``make hs-eco3-before`` run the first three cases
 alone on the RTL of the level that each mends, where each must fail.
 
 ====================== ============================ ============================= ================
