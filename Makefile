@@ -347,18 +347,20 @@ OWN            := $(BUILD)/own_checks.txt
 # SIGNOFF_ARGS passes options through, such as --record.
 SIGNOFF_ARGS ?=
 
-# Every level: release 1.0, ECO 1 on its routed database, the derivative
-# pbuf_t32, the speed grade pbuf_hs, ECO 2 on release 1.1's routed
-# database, release 1.5's spares on release 1.4's, and the ECO 3 levels
-# of releases 1.6 to 1.8. SIGNOFF_LEVELS may name fewer. Every layout is
-# built first. The sign-off runs then follow one another, each at 8
+# By default the levels whose layout and sign-off need no ECO stage on a
+# routed database: release 1.0, the derivative pbuf_t32 and the ECO 3
+# levels of releases 1.6 to 1.8. The ECO levels (eco1, eco2, spare) and
+# the speed grade pbuf_hs, whose frozen table compares with ECO 1's
+# layout, stay out, since the ECO 3 layouts need none of those stages;
+# SIGNOFF_LEVELS may name them, or fewer levels. Every layout is built
+# first. The sign-off runs then follow one another, each at 8
 # checks at once, which peaks near 30 GB; two side by side at 4 checks
 # each reached 43 GB of this machine's 47 GB (Run 21). Beside them, one
 # lane writes each level's views ahead of its sign-off and runs its own
 # checks once its sign-off has ended, which adds a few GB. Each lane's
 # log is in build/pipeline.
 SIGNOFF_THREADS ?= $(THREADS)
-SIGNOFF_LEVELS  ?= pbuf eco1 t32 hs eco2 spare eco3 t32-eco3 hs-eco3
+SIGNOFF_LEVELS  ?= pbuf t32 eco3 t32-eco3 hs-eco3
 PIPELINE        := build/pipeline
 
 # What each level's views and sign-off read: its layout, its patched

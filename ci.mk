@@ -113,7 +113,7 @@ ci-early: ci-flow
 # lane. Steps that build the same folder share a lane, and the others
 # are spread so that the lanes' CPU time comes out about even. The
 # number after each lane is its share of the cores.
-CI_LANES := flow:3 t32:3 hs:2 function:3 eco1:2 eco2:2 eco3:2 eco3t:2 eco3h:2
+CI_LANES := flow:3 t32:3 hs:2 function:3 eco3:2 eco3t:2 eco3h:2
 
 # Flow through placement, equivalence and early sign-off
 CI_LANE_flow := ci-flow equiv ci-early
@@ -127,11 +127,12 @@ CI_LANE_hs := ci-hs-early reset-edge-mutant-12 test-reset-edge
 # Function of release 1.0, the derivative and the speed grade
 CI_LANE_function := ci-function ci-t32-function ci-hs-function check-four-state test-check-four-state
 
-# ECO 1
-CI_LANE_eco1 := ci-eco1-function ci-eco1-four-state
-
-# ECO 2
-CI_LANE_eco2 := ci-eco2-function ci-eco2-four-state eco2-before ci-spare-function ci-spare-trial-design spare-before
+# The steps of ECO 1, ECO 2, release 1.5 and the spare trial
+# (ci-eco1-function, ci-eco1-four-state, ci-eco2-function,
+# ci-eco2-four-state, eco2-before, ci-spare-function,
+# ci-spare-trial-design, spare-before) stay defined but out of CI, since
+# the ECO 3 levels are laid out anew and need none of their stages; they
+# last ran in CI at commit bc7ef47.
 
 # ECO 3: each level through placement with its early sign-off, its
 # lock, design and bench, and its new bench runs on the RTL that it mends
@@ -152,9 +153,9 @@ CI_LANES_OUT := $(CI_OUT)/lanes
 # lanes start. Every step then takes them as made (make -o), so that an
 # edit during the run cannot have two lanes rebuild sources that a third
 # is reading.
-CI_SOURCES      := eco1-src eco2-src t32-src hs-src spare-src eco3-src t32-eco3-src hs-eco3-src
+CI_SOURCES      := t32-src hs-src spare-src eco3-src t32-eco3-src hs-eco3-src
 CI_LANE_sources := ci-sources
-CI_MADE          = $(addprefix -o ,$(CI_SOURCES) $(addsuffix /src.done,$(ECO1) $(ECO2) $(T32) $(HS) $(SPARE) build/eco3 build/t32_eco3 build/hs_eco3))
+CI_MADE          = $(addprefix -o ,$(CI_SOURCES) $(addsuffix /src.done,$(T32) $(HS) $(SPARE) build/eco3 build/t32_eco3 build/hs_eco3))
 
 ci-sources: $(CI_SOURCES)
 
