@@ -460,7 +460,7 @@ The questions and their answers follow.
 
 Six findings were raised on release 1.4 and its records after its release.
 The table below gives each with its cause and what was done in release 1.5.
-Release note stands for "Seacliff-PBUF Releases 1.0 to 1.5" and Runs for
+Release note stands for "Seacliff-PBUF Releases 1.0 to 1.8" and Runs for
 "pbuf layout runs".
 
 ===== ============================================ ============================================ ===============================================

@@ -827,7 +827,7 @@ The items below differ from releases 1.0 and 1.1.
 * The clock insertion delays and port timing of the models (12.3), and the
   timing models, SDC and LEF of ``views/t32``. The SDC views are written as
   sign-off times the clock gates, so their shift-mode reference pins are those
-  of sign-off and Section 5 of "Seacliff-PBUF Releases 1.0 to 1.5" does
+  of sign-off and Section 5 of "Seacliff-PBUF Releases 1.0 to 1.8" does
   not apply to them.
 * The 22 inputs of 12.3 that have a buffer beside their pin load the chip's
   drivers with 0.7 to 1.5 fF in the models, where the layout of the candidate

@@ -1,5 +1,5 @@
 =========================================
-Seacliff-PBUF Releases 1.0 to 1.5
+Seacliff-PBUF Releases 1.0 to 1.8
 =========================================
 
 1. Release
@@ -803,3 +803,73 @@ The limitations of Section 4 hold for release 1.5, with the figures below.
   only, so the rate on a slow link or with table reads is not measured.
 * The derivative ``pbuf_t32`` keeps release 1.1's rule, and the speed grade
   ``pbuf_hs`` the first form of the yield.
+
+10. Releases 1.6 to 1.8
+=======================
+
+Releases 1.6, 1.7 and 1.8 hand over ECO 3 on the three releases that share
+release 1.4's transmit and queue sources ("Seacliff-PBUF Specification",
+Section 22). ECO 3 sizes the transmit stored-packet queue at 2 x
+``OUTSTANDING`` records, so that transmit keeps full rate when short packets
+follow a long one, and passes each reset into the other clock's side of the
+two-clock queues through two clocked stages, so that no register of a running
+domain sees the asynchronous edge. Each level was laid out anew from synthesis
+on its base's outline, macro places, bumps, grid and pins, and its LEF equals
+its base's byte for byte. "Seacliff-PBUF Integration Notes", Section 16, give
+what changes for the chip.
+
+=========== ================= ========================= ==================================
+Release     Level             Replaces                  Final DEF, SHA-256 (first 16)
+=========== ================= ========================= ==================================
+1.6         ``pbuf_eco3``     Release 1.5, for tapeout  209a5683deb7d82c
+1.7         ``pbuf_t32_eco3`` Release 1.2               0b1c6e44e42c6c3a
+1.8         ``pbuf_hs_eco3``  Release 1.3               6912eb5cd378dc8c
+=========== ================= ========================= ==================================
+
+Release 1.6 carries release 1.5's spare stage on its own layout: 1,803 spares
+and 202 tie cells in 140 clusters (2,005 cells), placed in fill sites without
+moving any cell, and listed in ``views/eco3/spares.txt``. Releases 1.7 and 1.8
+let the tree builder copy clock gates to far groups of their registers, 732
+copies on release 1.7 and 571 on release 1.8 ("pbuf layout runs", Run 23).
+
+Run 24 in "pbuf layout runs" built the three layouts in a fresh clone of
+commit ab227a2, brought the clone to commit 0e9fe51, which changed no layout
+input, and ran ``make signoff THREADS=8 SIGNOFF_LEVELS="eco3 t32-eco3 hs-eco3"``
+with the release bars on release 1.6 and a first run with ``--record`` on
+releases 1.7 and 1.8. Each layout equals that of Run 23 byte for byte, and the
+bases of the two frozen tables, releases 1.2 and 1.3, rebuilt byte for byte.
+{RUN24_RESULT}
+
+The table below gives the main figures of Run 24.
+
+============================ ================= ================= =================
+Figure                       Release 1.6       Release 1.7       Release 1.8
+============================ ================= ================= =================
+{FIGURE_ROWS}
+============================ ================= ================= =================
+
+The views of each release are in ``views/eco3``, ``views/t32_eco3`` and
+``views/hs_eco3``, each with the manifest of its size and SHA-256 checksums,
+which sign-off's ``rebuilt`` check holds. The GDS, netlists and SPEF stay in
+the build folders.
+
+The releases change the items below against their bases.
+
+* ``tx_dma`` holds 2 x ``OUTSTANDING`` stored-packet records (32, or 64 on
+  release 1.7), and transmit runs at 100% behind 2048-, 128-, 128- and
+  128-byte packets, where the bases run at about 58%.
+* After a core reset alone, ``qcpl`` can still transfer completions at the
+  first three ``qclk`` edges, and after a queue reset alone the core can still
+  take descriptors at the first two ``clk`` edges ("Seacliff-PBUF Port and
+  Register Interface", Section 8).
+* The constraints and views bound only the reset synchronizers' clear pins
+  across the clocks, and the crossing check sees every other register.
+* The bench adds the rate case, the reset-edge cases of both queues and a
+  receive case beside a burst of transmit lookups ("Seacliff-PBUF
+  Specification", Section 16.9).
+* The netlists, GDS, SPEF, timing models and SDC follow the new layouts, and
+  the scan chains hold the mend's flip-flops.
+
+The limitations of Section 3 hold, with the items below.
+
+{LIMITATIONS}
