@@ -38,7 +38,11 @@ E3_VIEWS_eco3        := views/eco3
 E3_IMAGE_eco3        := layout_eco3
 E3_BASE_eco3         :=
 E3_PINS_LEF_eco3     := views/spare/pbuf.lef
-E3_SETTINGS_eco3     := PLACE_INPUTS=views/spare/pbuf.lef PBUF_FROZEN_START=46.1
+# The tapeout base's flow leaves some link and host-bus inputs with their
+# first cell far from the pin, where its Liberty model missed flat timing
+# by up to 12.0 ps on lrx_data (Run 24): as on the derivative, each such
+# input gets a buffer beside its pin on the routed database
+E3_SETTINGS_eco3     := PLACE_INPUTS=views/spare/pbuf.lef PBUF_FROZEN_START=46.1 PIN_BUFFER_UM=$(T32_PIN_BUFFER_UM)
 
 E3_DIR_t32-eco3          := build/t32_eco3
 E3_PATCHES_t32-eco3      := $(T32_PATCHES) eco3/rtl.patch eco3/model.patch $(wildcard eco3/t32_bench.patch)

@@ -149,6 +149,7 @@ pbuf_eco2,wire_length_um,916314
 pbuf_eco3,bench_ack_gap_max_cycles,132
 pbuf_eco3,bench_ack_interval_cycles,132
 pbuf_eco3,bench_aw_latency_cycles,5
+pbuf_eco3,bench_aw_latency_tx_burst_cycles,4
 pbuf_eco3,bench_bank_pair0_busy_pct,100
 pbuf_eco3,bench_bank_pair0_busy_run_pct,66.09
 pbuf_eco3,bench_bank_pair0_host_fill_pct,25
