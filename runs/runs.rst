@@ -151,3 +151,13 @@ under the release bars passed at all six levels. Its record is
 ``r22_release.rst``, with the report lines and own checks in
 ``r22_signoff_excerpt.txt`` and the worst paths in ``r22_worst_paths.txt``.
 
+
+Run 23 laid out the three ECO 3 levels of releases 1.6 to 1.8 from synthesis
+in the working tree and signed off the tapeout base once with ``--record``.
+Its timing is the flow's final report, except for that sign-off's. Its record
+is ``r23_eco3.rst``, with the passes of the three clock trees, and the new
+checks on bad inputs are in ``r23_bad_inputs.txt``.
+
+Run 24 built the three layouts in a fresh clone, rebuilt the bases of the
+frozen tables (releases 1.2 and 1.3) byte for byte, and signed off the three
+levels. Its record is ``r24_release.rst``.
