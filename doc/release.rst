@@ -821,7 +821,7 @@ what changes for the chip.
 =========== ================= ========================= ==================================
 Release     Level             Replaces                  Final DEF, SHA-256 (first 16)
 =========== ================= ========================= ==================================
-1.6         ``pbuf_eco3``     Release 1.5, for tapeout  209a5683deb7d82c
+1.6         ``pbuf_eco3``     Release 1.5, for tapeout  9fbe2885971353ce
 1.7         ``pbuf_t32_eco3`` Release 1.2               0b1c6e44e42c6c3a
 1.8         ``pbuf_hs_eco3``  Release 1.3               6912eb5cd378dc8c
 =========== ================= ========================= ==================================
@@ -834,11 +834,20 @@ copies on release 1.7 and 571 on release 1.8 ("pbuf layout runs", Run 23).
 
 Run 24 in "pbuf layout runs" built the three layouts in a fresh clone of
 commit ab227a2, brought the clone to commit 0e9fe51, which changed no layout
-input, and ran ``make signoff THREADS=8 SIGNOFF_LEVELS="eco3 t32-eco3 hs-eco3"``
-with the release bars on release 1.6 and a first run with ``--record`` on
-releases 1.7 and 1.8. Each layout equals that of Run 23 byte for byte, and the
-bases of the two frozen tables, releases 1.2 and 1.3, rebuilt byte for byte.
-{RUN24_RESULT}
+input, and ran ``make signoff THREADS=8 SIGNOFF_LEVELS="eco3 t32-eco3
+hs-eco3"`` with the release bars on release 1.6 and a first run with
+``--record`` on releases 1.7 and 1.8. Each layout equals that of Run 23 byte
+for byte, and the bases of the two frozen tables, releases 1.2 and 1.3,
+rebuilt byte for byte. Release 1.7 gave ``SIGNOFF PASS pbuf_t32_eco3`` with
+31 checks and passed every project check. Release 1.6's first layout passed
+31 checks and failed the record check on the one figure that the bench had
+printed since the recording run, and the project's model check found its
+models up to 12.0 ps from flat timing on input pins far from their first
+cell. With pin buffers on the routed database (commit e053b27) the same clone
+laid it out again at commit a793c4d and signed it off with ``--record``:
+{E_VERDICT} Release 1.8 then had its first, recording run: {H_VERDICT} The
+release bars were therefore met by no level in this session: they need a
+second run of each level against the figures that these runs recorded.
 
 The table below gives the main figures of Run 24.
 
@@ -872,4 +881,28 @@ The releases change the items below against their bases.
 
 The limitations of Section 3 hold, with the items below.
 
-{LIMITATIONS}
+* No level met the release bars in this session. Releases 1.7 and 1.8 and
+  release 1.6's second layout had only their first run, which records the
+  figures that the release bars compare with.
+* Every power and drop figure rests on the assumed SRAM power, and every path
+  through an SRAM on its typical-only timing view with a 10% derate. The GDS
+  references the SRAM macros by name only, and the layouts have no metal fill.
+* Sign-off's DRC judged its default draw of 112 of the 560 windows on each
+  level, with no marker; the other windows have not been judged.
+* Mutant 91 of the control draw survives on every level. Its unit proof
+  (``make formal-mutant-91``) runs on release 1.0's units, with the
+  four-record queue, and was not repeated on the queue of ECO 3.
+* The starting utilization on the frozen outlines is 47.4%, 48.6% and 47.9%,
+  above the 46% that the freezes set, since the outlines stay fixed.
+* The tree builder copied 732 clock gates on release 1.7 and 571 on release
+  1.8; sign-off's equivalence and RTL checks hold the copies.
+* With ``ltx_ready`` held low for long, the stored-packet queue stops the fill
+  at 2 x ``OUTSTANDING`` - 2 waiting records, before the pages would at the
+  reset cap of 80 transmit pages with minimum-size packets, so the read-ahead
+  is then bounded by the queue. No bench run measures that case, and records
+  of descriptors that failed their checks hold no page.
+* The reset-edge cases model a late arrival at chosen registers across one
+  clock edge on copies of the real units. They do not simulate a flip-flop
+  that samples the edge inside its setup and hold window.
+* Release 1.6's spare plan was not measured for reach against ECO 2's longest
+  net, as release 1.5's was, and scan tests no spare.

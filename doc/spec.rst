@@ -510,9 +510,9 @@ packets.
 
 The stored-packet queue of ``tx_dma``, which holds each packet's record from
 its last filled beat to the end of its read-out, has 2 x ``OUTSTANDING``
-entries, the count that the pages are sized for, so that only the pages and
-the trackers bound the read-ahead (Section 22.2). Changed in releases 1.6 to
-1.8 (ECO 3). In releases 1.0 to 1.5 it has four entries and can stop the fill
+entries, the count that the pages are sized for, so that while ``ltx_ready``
+is high only the pages and the trackers bound the read-ahead (Section 22.2).
+Changed in releases 1.6 to 1.8 (ECO 3). In releases 1.0 to 1.5 it has four entries and can stop the fill
 when short packets follow a long one.
 
 7.2 Transmit beside a receive backlog
@@ -3099,7 +3099,11 @@ packets, as many as the read trackers can have on the host bus and as many
 again filled and waiting for read-out, so that waiting packets never stop a
 read. The queue takes the same count, so that each of those packets has a
 record and the read-ahead is left to the pages and the trackers. It is the one
-size outside those of Section 18.2 that follows ``OUTSTANDING``.
+size outside those of Section 18.2 that follows ``OUTSTANDING``. While the
+link holds ``ltx_ready`` low for long, more minimum-size packets than that can
+fit in the transmit pages (80 at the reset cap), and the queue then stops the
+fill once 2 x ``OUTSTANDING`` - 2 records wait, before the pages would. No
+bench run measures that case.
 
 A long packet followed by short ones shows the need. With descriptors of 2048,
 128, 128 and 128 bytes repeated on one readable entry, every ``ready`` high
@@ -3225,4 +3229,26 @@ on the RTL of the level that it mends and passes on the mended one.
 22.6 Layout and results
 -----------------------
 
-Figures are given in the release note, Section 10.
+Each level was synthesized and laid out with its base's flow. The table below
+gives the flow settings that differ from the base's, each taken for a cause
+that the first passes showed ("pbuf layout runs", Run 23).
+
+================= ================================================================
+Level             Settings beyond the base's
+================= ================================================================
+``pbuf_eco3``     Frozen pins; a BUFx12f of its own for each macro clock pin, a tree
+                  of BUFx12f, BUFx16f and BUFx24 at 50 ps of slew; a buffer beside
+                  each input pin whose first cell lies over 50 um away, on the
+                  routed database (Section 18.8); the spare stage of Section 21
+``pbuf_t32_eco3`` Frozen pins; a buffer of its own for each macro clock pin; the
+                  tree's buffers held in place while the repair's cells are
+                  legalized; copies of clock gates for far groups of registers
+``pbuf_hs_eco3``  The tree's buffers held in place; copies of clock gates; the
+                  macro clock pins aimed 5 to 20 ps ahead of the registers' mean
+================= ================================================================
+
+The mend's cells raise the starting utilization on the frozen outlines to
+47.4% (``pbuf_eco3``), 48.6% (``pbuf_t32_eco3``) and 47.9% (``pbuf_hs_eco3``),
+against the 46.1% of the freezes that fixed them. The floorplan check holds these levels to their
+outlines and reports the start against the freeze's. Section 10 of the release
+note gives the sign-off figures.
