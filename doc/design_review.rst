@@ -504,22 +504,22 @@ Specification" and Interface for "Seacliff-PBUF Port and Register Interface".
 ===== ============================================ ============================================ ===============================================
 ID    Failing case                                 Fix                                          Covered by
 ===== ============================================ ============================================ ===============================================
-F1    With transmit descriptors of 2048, 128, 128  The queue holds 2 x ``OUTSTANDING`` records, The ECO 3 bench runs (Specification, Section
-      and 128 bytes repeated, every ``ready`` high 32 or 64, the minimum-size packets that the  22.5), with the repeated case held to a
-      and the host at the longest round trip of    transmit pages are sized for (Specification, transmit rate of at least 99%
-      full rate, ``ltx`` carries beats in about    Sections 7.1 and 22.2).
+F1    With transmit descriptors of 2048, 128, 128  The queue holds 2 x ``OUTSTANDING`` records, ``tx_long_short``, in the ``length`` run
+      and 128 bytes repeated, every ``ready`` high 32 or 64, the minimum-size packets that the  (Specification, Section 16.9), with the
+      and the host at the longest round trip of    transmit pages are sized for (Specification, repeated case held to a transmit rate of at least
+      full rate, ``ltx`` carries beats in about    Sections 7.1 and 22.2).                      99%
       58% of cycles, and ``m_axi_rready`` falls
       inside read bursts. The stored-packet queue
       of ``tx_dma`` holds four records and takes a
       last beat only while two or fewer are used,
       so about three packets can wait between fill
       and read-out.
-F2    A queue reset alone while a transmit         Each side's registers see the other domain's The ECO 3 bench runs (Specification, Section
-      completion waits in the offer register of    reset only through two clocked stages behind 22.5), with the reset edge reaching two
-      ``tx_dma`` and three descriptors are open.   its synchronizer, at one edge, and the core  receiving registers at different times across a
-      The core side's flush comes from the         can take descriptors for two more cycles,    ``clk`` edge and the drop count held exact.
-      synchronizer's asynchronous output through   whose completions the count drops            Sign-off's timing and crossing checks with the
-      gates, so it can reach ``cpl_gen`` before a  (Specification, Sections 9.2 and 22.3). The  narrowed exceptions
+F2    A queue reset alone while a transmit         Each side's registers see the other domain's ``reset_queue_skew``, in the ``reset_queue``
+      completion waits in the offer register of    reset only through two clocked stages behind run (Specification, Section 16.9), with the
+      ``tx_dma`` and three descriptors are open.   its synchronizer, at one edge, and the core  reset edge reaching two receiving registers at
+      The core side's flush comes from the         can take descriptors for two more cycles,    different times across a ``clk`` edge and the
+      synchronizer's asynchronous output through   whose completions the count drops            drop count held exact. Sign-off's timing and
+      gates, so it can reach ``cpl_gen`` before a  (Specification, Sections 9.2 and 22.3). The  crossing checks with the narrowed exceptions
       ``clk`` edge and the offer register after    reset exceptions name only the
       it. ``cpl_gen`` then counts the completion   synchronizers' clear pins, so timing sees
       and ``tx_dma`` hands it over again, the      any other register that the asynchronous
@@ -529,13 +529,13 @@ F2    A queue reset alone while a transmit         Each side's registers see the
       The opposite order leaves the count one
       high, so a later queue reset drops a fresh
       completion.
-F3    A core reset alone while the queue engine    As F2, on the ``qclk`` side. Completions     The ECO 3 bench runs (Specification, Section
-      takes a completion in every ``qclk`` cycle.  already in the queue can be transferred at   22.5), with the reset edge reaching two
-      The completion queue's read-side flush       the first three ``qclk`` edges after         receiving registers at different times across a
-      reaches the output register's load, its      ``rst_n`` falls, and the one on offer after  ``qclk`` edge and each completion transferred
-      clock gate and the holding flag through      the third is held. ``qdesc_ready`` still     once with its data. The model and bench of
-      gates, so where the edge reaches them at     falls at once (Specification, Section 9.3,   ``eco3/model.patch`` in every reset run
-      different points of a cycle the completion   Interface, Section 8).
+F3    A core reset alone while the queue engine    As F2, on the ``qclk`` side. Completions     ``reset_core_skew``, in the ``reset_core`` run
+      takes a completion in every ``qclk`` cycle.  already in the queue can be transferred at   (Specification, Section 16.9), with the reset
+      The completion queue's read-side flush       the first three ``qclk`` edges after         edge reaching two receiving registers at
+      reaches the output register's load, its      ``rst_n`` falls, and the one on offer after  different times across a ``qclk`` edge and each
+      clock gate and the holding flag through      the third is held. ``qdesc_ready`` still     completion transferred once with its data. The
+      gates, so where the edge reaches them at     falls at once (Specification, Section 9.3,   model and bench of ``eco3/model.patch`` in every
+      different points of a cycle the completion   Interface, Section 8).                       reset run
       just taken is offered and transferred again,
       or the held offer carries part of the next
       word. The queue engine, which is not in
