@@ -189,19 +189,19 @@ pbuf_eco3,bench_tx_rate_table_load_pct,96.97
 pbuf_eco3,bench_w_lag_cycles,2
 pbuf_eco3,bench_workload_end_ns,2343.8
 pbuf_eco3,bench_workload_start_ns,457.8
-pbuf_eco3,cell_area_um2,16016
+pbuf_eco3,cell_area_um2,16018.3
 pbuf_eco3,core_area_um2,53760.2
 pbuf_eco3,die_area_um2,55772.5
 pbuf_eco3,excepted_endpoints,160
 pbuf_eco3,exceptions,8
-pbuf_eco3,hold_slack_ns,0.01346
+pbuf_eco3,hold_slack_ns,0.013459
 pbuf_eco3,max_delays_ns,10.943
 pbuf_eco3,period_ns,0.943
-pbuf_eco3,power_mw,129.701
-pbuf_eco3,setup_slack_ns,0.048864
+pbuf_eco3,power_mw,129.747
+pbuf_eco3,setup_slack_ns,0.048837
 pbuf_eco3,synth_cells,60279
 pbuf_eco3,timed_endpoints,95950
-pbuf_eco3,wire_length_um,923185
+pbuf_eco3,wire_length_um,923209
 pbuf_hs,bench_aw_latency_cycles,5
 pbuf_hs,bench_bank_pair0_busy_pct,100
 pbuf_hs,bench_bank_pair0_busy_run_pct,66.11
@@ -407,3 +407,60 @@ pbuf_t32,setup_slack_ns,0.042208
 pbuf_t32,synth_cells,60969
 pbuf_t32,timed_endpoints,95938
 pbuf_t32,wire_length_um,888010
+pbuf_t32_eco3,bench_aw_latency_cycles,5
+pbuf_t32_eco3,bench_aw_latency_tx_burst_cycles,4
+pbuf_t32_eco3,bench_bank_pair0_busy_pct,100
+pbuf_t32_eco3,bench_bank_pair0_busy_run_pct,74.17
+pbuf_t32_eco3,bench_bank_pair0_host_fill_pct,25
+pbuf_t32_eco3,bench_bank_pair0_host_read_pct,25
+pbuf_t32_eco3,bench_bank_pair0_link_read_pct,25
+pbuf_t32_eco3,bench_bank_pair0_link_write_pct,25
+pbuf_t32_eco3,bench_bank_pair1_busy_pct,100
+pbuf_t32_eco3,bench_bank_pair1_busy_run_pct,74.17
+pbuf_t32_eco3,bench_bank_pair1_host_fill_pct,25
+pbuf_t32_eco3,bench_bank_pair1_host_read_pct,25
+pbuf_t32_eco3,bench_bank_pair1_link_read_pct,25
+pbuf_t32_eco3,bench_bank_pair1_link_write_pct,25
+pbuf_t32_eco3,bench_bank_pair2_busy_pct,100
+pbuf_t32_eco3,bench_bank_pair2_busy_run_pct,74.17
+pbuf_t32_eco3,bench_bank_pair2_host_fill_pct,25
+pbuf_t32_eco3,bench_bank_pair2_host_read_pct,25
+pbuf_t32_eco3,bench_bank_pair2_link_read_pct,25
+pbuf_t32_eco3,bench_bank_pair2_link_write_pct,25
+pbuf_t32_eco3,bench_bank_pair3_busy_pct,100
+pbuf_t32_eco3,bench_bank_pair3_busy_run_pct,74.17
+pbuf_t32_eco3,bench_bank_pair3_host_fill_pct,25
+pbuf_t32_eco3,bench_bank_pair3_host_read_pct,25
+pbuf_t32_eco3,bench_bank_pair3_link_read_pct,25
+pbuf_t32_eco3,bench_bank_pair3_link_write_pct,25
+pbuf_t32_eco3,bench_round_trip_cycles,120
+pbuf_t32_eco3,bench_rx_rate_long_pct,64
+pbuf_t32_eco3,bench_rx_rate_pct,100
+pbuf_t32_eco3,bench_table_read_pct,50
+pbuf_t32_eco3,bench_table_read_run_pct,37.09
+pbuf_t32_eco3,bench_tx_rate_cap111_128_pct,50.47
+pbuf_t32_eco3,bench_tx_rate_cap96_128_pct,94.81
+pbuf_t32_eco3,bench_tx_rate_cap96_pct,47.06
+pbuf_t32_eco3,bench_tx_rate_capped_128_pct,100
+pbuf_t32_eco3,bench_tx_rate_capped_4096_pct,100
+pbuf_t32_eco3,bench_tx_rate_capped_pct,100
+pbuf_t32_eco3,bench_tx_rate_long_pct,64
+pbuf_t32_eco3,bench_tx_rate_long_short_pct,100
+pbuf_t32_eco3,bench_tx_rate_pct,100
+pbuf_t32_eco3,bench_tx_rate_random_sizes_pct,99.8
+pbuf_t32_eco3,bench_w_lag_cycles,2
+pbuf_t32_eco3,bench_workload_end_ns,2524.9
+pbuf_t32_eco3,bench_workload_start_ns,638.9
+pbuf_t32_eco3,cell_area_um2,17861
+pbuf_t32_eco3,core_area_um2,55520.5
+pbuf_t32_eco3,die_area_um2,57525.7
+pbuf_t32_eco3,excepted_endpoints,160
+pbuf_t32_eco3,exceptions,8
+pbuf_t32_eco3,hold_slack_ns,0.012735
+pbuf_t32_eco3,max_delays_ns,10.943
+pbuf_t32_eco3,period_ns,0.943
+pbuf_t32_eco3,power_mw,133.861
+pbuf_t32_eco3,setup_slack_ns,0.037863
+pbuf_t32_eco3,synth_cells,66449
+pbuf_t32_eco3,timed_endpoints,109594
+pbuf_t32_eco3,wire_length_um,967993
