@@ -845,17 +845,32 @@ printed since the recording run, and the project's model check found its
 models up to 12.0 ps from flat timing on input pins far from their first
 cell. With pin buffers on the routed database (commit e053b27) the same clone
 laid it out again at commit a793c4d and signed it off with ``--record``:
-{E_VERDICT} Release 1.8 then had its first, recording run: {H_VERDICT} The
+``SIGNOFF PASS pbuf_eco3`` with 31 checks, and every project check passed,
+the models within 1.46 ps of flat timing. Release 1.8 then had its first, recording run: its sign-off had passed every check up to the power check when
+this note was written, and had not ended. The
 release bars were therefore met by no level in this session: they need a
 second run of each level against the figures that these runs recorded.
 
 The table below gives the main figures of Run 24.
 
-============================ ================= ================= =================
-Figure                       Release 1.6       Release 1.7       Release 1.8
-============================ ================= ================= =================
-{FIGURE_ROWS}
-============================ ================= ================= =================
+============================ ====================== ====================== ======================
+Figure                       Release 1.6            Release 1.7            Release 1.8
+============================ ====================== ====================== ======================
+Setup slack, SS (func)       +48.8 ps               +37.9 ps               not run
+Hold slack, FF               +13.5 ps (FF)          +12.7 ps (FF)          not run
+Shift setup, SS              +5,505 ps              +5,495 ps              not run
+clk skew / insertion         61.4 / 330.0 ps (SS)   57.9 / 330.9 ps (SS)   not run
+qclk skew / insertion        21.7 / 215.2 ps (SS)   23.6 / 216.1 ps (SS)   not run
+Static IR, 1.0 x             2.00%                  2.01%                  not run
+Static IR, 1.25 x            2.42% / 2.50%          2.52% / 1.82%          not run
+Workload power               129.7 mW               133.9 mW               not run
+SLVT, all / logic            2.5% / 2.5%            3.7% / 3.7%            not run
+Cells                        60,279                 66,449                 not run
+Transmit, mixed sizes        100% / 99.97%          100% / 99.80%          not run
+Model against flat           1.46 ps                1.74 ps                not run
+Coverage, lines / branches   99.9% / 99.8%          99.3% / 99.1%          not run
+Mutants, all / control       30 of 30 / 19 of 20    30 of 30 / 19 of 20    not run
+============================ ====================== ====================== ======================
 
 The views of each release are in ``views/eco3``, ``views/t32_eco3`` and
 ``views/hs_eco3``, each with the manifest of its size and SHA-256 checksums,

@@ -35,14 +35,43 @@ moved.
 2. Sign-off
 ===========
 
-{VERDICTS}
+The table below gives the verdicts. Each level's own checks ran after its
+sign-off: scan shift, floorplan, clocks, SLVT share, drop maps, four-state
+runs, models against flat timing, worst paths and the LEF against the base's,
+each check also rejecting its bad input.
+
+================================== ======================================================
+Level and run                      Verdict
+================================== ======================================================
+``pbuf_eco3``, first layout,       ``SIGNOFF FAIL``: 31 passed, record failed on
+``--release``                      ``aw_latency_tx_burst_cycles`` (no row yet); own model
+                                   check failed at 12.0 ps
+``pbuf_t32_eco3``, ``--record``    ``SIGNOFF PASS pbuf_t32_eco3``: 31 passed; every own
+                                   check passed, models within 1.74 ps
+``pbuf_eco3``, pin buffers,        ``SIGNOFF PASS pbuf_eco3``: 31 passed; every own check
+                                   passed, models within 1.46 ps
+``--record``
+``pbuf_hs_eco3``, ``--record``     Not ended when the run was stopped for the landing; every check
+                                   up to the power check had passed
+================================== ======================================================
+
+``signoff_excerpt`` lines of each run are in ``r24_signoff_excerpt.txt``.
 
 3. Figures
 ==========
 
-{FIGURES}
+The release note, Section 10, and the README's second table give the main
+figures of the three levels. The worst paths of each level are in its build
+(``worst_paths.txt``) and were not committed.
 
 4. Not run
 ==========
 
-{NOTRUN}
+* The release bars: a second run of each level against the figures that
+  these runs recorded.
+* The end of release 1.8's sign-off and its own checks that read that
+  sign-off's outputs (drop maps, worst paths). Its scan, floorplan, clock,
+  SLVT and LEF checks passed on the layout beforehand.
+* Sign-off's DRC beyond its default draw of 112 of 560 windows.
+* ``.ci/run`` as one command: each of CI's seven lanes ran separately in a
+  clean clone of 394ba47 and passed.
