@@ -919,5 +919,8 @@ The limitations of Section 3 hold, with the items below.
 * The reset-edge cases model a late arrival at chosen registers across one
   clock edge on copies of the real units. They do not simulate a flip-flop
   that samples the edge inside its setup and hold window.
+* Release 1.8's timing models miss flat timing by 5.5 ps on
+  ``lrx_data[160]`` at SS, over the project's 5 ps, an input whose first cell
+  lies far from its pin; release 1.6 took pin buffers for the same cause.
 * Release 1.6's spare plan was not measured for reach against ECO 2's longest
   net, as release 1.5's was, and scan tests no spare.

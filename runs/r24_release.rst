@@ -71,7 +71,10 @@ figures of the three levels. The worst paths of each level are in its build
   these runs recorded.
 * The end of release 1.8's sign-off and its own checks that read that
   sign-off's outputs (drop maps, worst paths). Its scan, floorplan, clock,
-  SLVT and LEF checks passed on the layout beforehand.
+  SLVT and LEF checks passed on the layout beforehand, and its model check
+  failed: the models miss flat timing by 5.5 ps on ``lrx_data[160]`` at SS,
+  against 5 ps, an input whose first cell lies far from its pin, as on release
+  1.6 before its pin buffers.
 * Sign-off's DRC beyond its default draw of 112 of 560 windows.
 * ``.ci/run`` as one command: each of CI's seven lanes ran separately in a
   clean clone of 394ba47 and passed.
