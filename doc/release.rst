@@ -846,8 +846,9 @@ models up to 12.0 ps from flat timing on input pins far from their first
 cell. With pin buffers on the routed database (commit e053b27) the same clone
 laid it out again at commit a793c4d and signed it off with ``--record``:
 ``SIGNOFF PASS pbuf_eco3`` with 31 checks, and every project check passed,
-the models within 1.46 ps of flat timing. Release 1.8 then had its first, recording run: its sign-off had passed every check up to the power check when
-this note was written, and had not ended. The
+the models within 1.46 ps of flat timing. Release 1.8 then had its first, recording run: its sign-off failed the static drop, VSS at 2.70% at 1.0 times the
+workload against 2.4%, at a clock buffer at (57.5, 143.1) um, after passing
+every check before it, and had not ended at the landing. The
 release bars were therefore met by no level in this session: they need a
 second run of each level against the figures that these runs recorded.
 
@@ -919,6 +920,9 @@ The limitations of Section 3 hold, with the items below.
 * The reset-edge cases model a late arrival at chosen registers across one
   clock edge on copies of the real units. They do not simulate a flip-flop
   that samples the edge inside its setup and hold window.
+* Release 1.8 fails the static drop limit on VSS (2.70% at 1.0 times the
+  workload, against 2.4%), at a clock buffer at (57.5, 143.1) um; the cause
+  was not traced in this session.
 * Release 1.8's timing models miss flat timing by 5.5 ps on
   ``lrx_data[160]`` at SS, over the project's 5 ps, an input whose first cell
   lies far from its pin; release 1.6 took pin buffers for the same cause.

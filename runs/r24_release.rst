@@ -51,8 +51,10 @@ Level and run                      Verdict
 ``pbuf_eco3``, pin buffers,        ``SIGNOFF PASS pbuf_eco3``: 31 passed; every own check
                                    passed, models within 1.46 ps
 ``--record``
-``pbuf_hs_eco3``, ``--record``     Not ended when the run was stopped for the landing; every check
-                                   up to the power check had passed
+``pbuf_hs_eco3``, ``--record``     Failed ``ir``: VSS 2.6964% at 1.0 times the workload against
+                                   2.4%, 18.9 mV at ``clkbuf_leaf_176_clk_trunk_clk_1``
+                                   (57.456, 143.1); every check before it passed;
+                                   not ended at the landing
 ================================== ======================================================
 
 ``signoff_excerpt`` lines of each run are in ``r24_signoff_excerpt.txt``.
@@ -69,7 +71,8 @@ figures of the three levels. The worst paths of each level are in its build
 
 * The release bars: a second run of each level against the figures that
   these runs recorded.
-* The end of release 1.8's sign-off and its own checks that read that
+* The end of release 1.8's sign-off (exceptions, constrained, clocks, sdc,
+  goals, faults) and its own checks that read that
   sign-off's outputs (drop maps, worst paths). Its scan, floorplan, clock,
   SLVT and LEF checks passed on the layout beforehand, and its model check
   failed: the models miss flat timing by 5.5 ps on ``lrx_data[160]`` at SS,
