@@ -82,8 +82,12 @@ $(BUILD)/synth.done: $(KEYS)/synth.key
 # ---------------------------------------------------------------
 floorplan: $(BUILD)/floorplan.done
 
+# FLOOR_FILES names a level's own floorplan scripts, which its flow
+# settings call
+FLOOR_FILES ?=
+
 $(KEYS)/floorplan.key: $(BUILD)/synth.done FORCE
-	@$(call update_key,$@,$(BUILD)/synth/$(TOP).v $(SDC_FILES) $(FLOW_CONFIG_FILES) flow/load_hook.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_rows.tcl tools/tools.mk,)
+	@$(call update_key,$@,$(BUILD)/synth/$(TOP).v $(SDC_FILES) $(FLOW_CONFIG_FILES) flow/load_hook.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_rows.tcl $(FLOOR_FILES) tools/tools.mk,)
 
 $(BUILD)/floorplan.done: $(KEYS)/floorplan.key
 	rm -rf $(BUILD)/orfs

@@ -67,8 +67,15 @@ E3_VIEWS_hs-eco3        := views/hs_eco3
 E3_IMAGE_hs-eco3        := layout_hs_eco3
 E3_BASE_hs-eco3         := hs-final
 E3_PINS_LEF_hs-eco3     := views/eco1/pbuf.lef
+# Its first layout's Liberty model missed flat timing by 5.5 ps on
+# lrx_data (Run 24), as the tapeout base's did by 12.0 ps: each input
+# whose first cell lies far from its pin gets a buffer beside the pin.
+# Its grid takes the via stacks that the builder leaves out beside the
+# banks' halos (flow/pdn_vias.tcl), where its first layout's VSS drop
+# peaked at 2.70% against 2.4%.
 E3_SETTINGS_hs-eco3     := PLACE_INPUTS=views/eco1/pbuf.lef PBUF_FROZEN_START=46.1 PBUF_CLK_PERIOD_PS=$(HS_PERIOD_PS) \
-                           PBUF_QRST_CROSSING_PS=$(HS_QRST_CROSSING_PS)
+                           PBUF_QRST_CROSSING_PS=$(HS_QRST_CROSSING_PS) PIN_BUFFER_UM=$(T32_PIN_BUFFER_UM) \
+                           FLOOR_FILES=flow/pdn_vias.tcl
 
 # The folder of each level's final layout: the spare stage's for the
 # tapeout base, the flow's for the others

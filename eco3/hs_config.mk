@@ -20,3 +20,7 @@ export PBUF_TREE_FIRM = 1
 # and the builder may copy a gate to a group of its registers.
 export PBUF_JOIN_EARLY_PS = 5 20
 export PBUF_TREE_COPY_GATES = 1
+
+# Grid: the M2 to M5 via stacks beside the banks' halos, after the row
+# cuts (flow/pdn_vias.tcl)
+export POST_PDN_TCL = $(PBUF_ROOT)/flow/pdn_vias.tcl
