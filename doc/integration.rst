@@ -1183,4 +1183,6 @@ The items below differ from each level's base.
 * The scan chains' lengths (16.4).
 
 The outline, pins, pin order, LEF, bumps, grid, ports and registers are those
-of the base.
+of the base, except that release 1.8's grid adds 326 M2 to M5 via stacks
+beside the banks' halos inside the outline ("Seacliff-PBUF Specification",
+Section 22.6); its straps, bumps and LEF are release 1.3's.

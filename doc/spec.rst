@@ -3244,8 +3244,28 @@ Level             Settings beyond the base's
                   tree's buffers held in place while the repair's cells are
                   legalized; copies of clock gates for far groups of registers
 ``pbuf_hs_eco3``  The tree's buffers held in place; copies of clock gates; the
-                  macro clock pins aimed 5 to 20 ps ahead of the registers' mean
+                  macro clock pins aimed 5 to 20 ps ahead of the registers' mean;
+                  the pin buffers of ``pbuf_eco3`` (no input qualified); 326 M2 to
+                  M5 via stacks added to the grid beside the banks' halos
 ================= ================================================================
+
+The grid builder leaves out every M2 to M5 via stack of an M5 strap that
+overlaps a bank's halo, since the stack's M4 landing spans the strap and so
+reaches into the halo. In the channels of bank pairs 0 and 2 the first VSS
+strap lies so, and the rails along the bank drew their current over 5.4 um of
+M1 and M2 from the next VSS strap. On ``pbuf_hs_eco3`` clock buffers and gates
+sat at the west end of those rails, and the first layout's VSS drop peaked
+there at 2.70% of the supply at 1.0 times the workload, over the 2.4% limit
+("pbuf layout runs", Run 24). That level's grid now takes the 326 missing
+stacks after the row cuts (``flow/pdn_vias.tcl``), each as the strap has it
+elsewhere, with its M2 to M4 vias moved into the rail where the rail starts
+inside the strap; the straps, rails, bumps and LEF stay as they were. The
+other levels keep their grids without these stacks. Read on their
+floorplans, releases 1.3 and 1.6 lack the same 326, and releases 1.2 and 1.7
+lack 111 along one channel of the derivative's outline; releases 1.0, 1.1,
+1.4 and 1.5 were not read, and their grids come from the same scripts on the
+same outline as release 1.6's. Their drops lie within the limits (Section 10
+of the release note and the earlier sections for each release).
 
 The mend's cells raise the starting utilization on the frozen outlines to
 47.4% (``pbuf_eco3``), 48.6% (``pbuf_t32_eco3``) and 47.9% (``pbuf_hs_eco3``),
