@@ -118,8 +118,9 @@ CI_LANES := flow:3 t32:3 hs:2 function:3 eco3:2 eco3t:2 eco3h:2
 # Flow through placement, equivalence and early sign-off
 CI_LANE_flow := ci-flow equiv ci-early
 
-# Derivative through placement, and mutant 91
-CI_LANE_t32 := ci-t32-early ci-t32-four-state formal-mutant-91
+# Derivative through placement, and mutant 91 on release 1.0's units and
+# on those of releases 1.6 and 1.8
+CI_LANE_t32 := ci-t32-early ci-t32-four-state formal-mutant-91 formal-mutant-91-eco3
 
 # Speed grade through placement, and the high-phase resets
 CI_LANE_hs := ci-hs-early reset-edge-mutant-12 test-reset-edge
@@ -281,3 +282,27 @@ test-formal-mutant-91:
 	    --rtl-patch tests/cases/formal_91/wrong_start.patch --expect-fail axi_rd
 	python3 scripts/mutant_91_units.py --out $(FORMAL_91_OUT)/entry_without_push --name entry_without_push \
 	    --rtl-patch tests/cases/formal_91/entry_without_push.patch --expect-fail tx_dma
+
+# The same proof on the units of the ECO 3 levels, whose stored queue
+# holds 2 x OUTSTANDING records. The derivative's 64-record queue takes
+# about 12 minutes on one thread, so it runs only when named
+# (FORMAL_91_ECO3_LEVELS=t32-eco3).
+FORMAL_91_ECO3_OUT    := $(CI_OUT)/formal_91_eco3
+FORMAL_91_ECO3_LEVELS ?= eco3 hs-eco3
+
+.PHONY: formal-mutant-91-eco3 test-formal-mutant-91-eco3
+
+formal-mutant-91-eco3: $(addsuffix -src,$(FORMAL_91_ECO3_LEVELS))
+	status=0; $(foreach level,$(FORMAL_91_ECO3_LEVELS), \
+	    python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_$(level))/src/rtl \
+	        --out $(FORMAL_91_ECO3_OUT)/$(E3_NAME_$(level)) --name $(E3_NAME_$(level)) || status=1;) \
+	exit $$status
+
+# Each step must fail on its own deliberate fault in pbuf_eco3's units
+test-formal-mutant-91-eco3: eco3-src
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco3)/src/rtl --out $(FORMAL_91_ECO3_OUT)/tag_reloaded \
+	    --name eco3_tag_reloaded --mutant-patch tests/cases/formal_91/tag_reloaded.patch --expect-fail equiv
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco3)/src/rtl --out $(FORMAL_91_ECO3_OUT)/wrong_start \
+	    --name eco3_wrong_start --rtl-patch tests/cases/formal_91/wrong_start.patch --expect-fail axi_rd
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco3)/src/rtl --out $(FORMAL_91_ECO3_OUT)/head_reloaded \
+	    --name eco3_head_reloaded --rtl-patch tests/cases/formal_91/head_reloaded_eco3.patch --expect-fail tx_dma

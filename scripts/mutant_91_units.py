@@ -14,6 +14,10 @@ Three steps, each in its own folder under --out:
 Each proof has a cover run beside it that must reach every cover. A step
 passes only on a proof and fails on a difference or a counterexample.
 Anything else is an error, which no expectation accepts.
+
+The units come from --rtl-dir. A tx_dma with the four-record queue of
+release 1.0 takes formal/tx_dma_stored.sv, and a deeper queue (ECO 3)
+takes formal/tx_dma_stored_deep.sv with the cover task of its depth.
 """
 
 import argparse
@@ -25,6 +29,9 @@ import sys
 
 UNITS = ["pbuf_pkg.sv", "clock_gate.sv", "axi_rd.sv", "tx_dma.sv"]
 CELL_MODEL = "tb/models/ICGx1_ASAP7_75t_L.sv"
+SHALLOW_DEPTH = 4
+SHALLOW_SBY = "formal/stored_start.sby"
+DEEP_SBY = "formal/stored_start_deep.sby"
 
 
 def patch(folder, patch_file):
@@ -32,7 +39,7 @@ def patch(folder, patch_file):
         return subprocess.run(["patch", "-p1", "-s"], cwd=folder, stdin=handle).returncode == 0
 
 
-def prepare(out, rtl_patch, mutant_patch):
+def prepare(out, rtl_dir, rtl_patch, mutant_patch):
     if os.path.exists(out):
         shutil.rmtree(out)
     os.makedirs(os.path.join(out, "rtl"))
@@ -40,9 +47,12 @@ def prepare(out, rtl_patch, mutant_patch):
     os.makedirs(os.path.join(out, "mutant_src", "rtl"))
     os.makedirs(os.path.join(out, "mutant"))
     for name in UNITS:
-        shutil.copy(os.path.join("rtl", name), os.path.join(out, "rtl"))
-    shutil.copy("rtl/axi_rd.sv", os.path.join(out, "mutant_src", "rtl"))
-    shutil.copy(CELL_MODEL, os.path.join(out, "tb", "models"))
+        shutil.copy(os.path.join(rtl_dir, name), os.path.join(out, "rtl"))
+    shutil.copy(os.path.join(rtl_dir, "axi_rd.sv"), os.path.join(out, "mutant_src", "rtl"))
+
+    # The level's own cell model where its sources carry one
+    level_model = os.path.join(os.path.dirname(os.path.normpath(rtl_dir)), CELL_MODEL)
+    shutil.copy(level_model if os.path.exists(level_model) else CELL_MODEL, os.path.join(out, "tb", "models"))
     shutil.copytree("formal", os.path.join(out, "formal"))
     if rtl_patch and not patch(out, os.path.abspath(rtl_patch)):
         return False
@@ -52,6 +62,25 @@ def prepare(out, rtl_patch, mutant_patch):
     text = re.sub(r"^module axi_rd\b", "module axi_rd_mutant", text, count=1, flags=re.M)
     open(os.path.join(out, "mutant", "axi_rd.sv"), "w").write(text)
     return True
+
+
+def stored_depth(out):
+    """STORED_DEPTH of tx_dma, with the sizes of pbuf_pkg put in."""
+    sizes = dict(re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;",
+                            open(os.path.join(out, "rtl", "pbuf_pkg.sv")).read()))
+    found = re.search(r"localparam\s+int\s+STORED_DEPTH\s*=\s*([^;]+);",
+                      open(os.path.join(out, "rtl", "tx_dma.sv")).read())
+    if not found:
+        return None
+    expression = re.sub(r"\b[A-Za-z_]\w*\b", lambda name: sizes.get(name.group(0), "?"), found.group(1))
+    if not re.fullmatch(r"[\d\s()*/+-]+", expression):
+        return None
+    return eval(expression.replace("/", "//"))
+
+
+def sby_tasks(sby_file):
+    text = open(sby_file).read().split("[tasks]", 1)[-1].split("[", 1)[0]
+    return {line.split()[0] for line in text.splitlines() if line.strip()}
 
 
 def equiv_step(out):
@@ -67,8 +96,8 @@ def equiv_step(out):
     return ("pass" if unproven == ["stored_start"] else "fail"), detail
 
 
-def sby_step(out, task):
-    status = subprocess.run(["sby", "-f", "-d", task, "formal/stored_start.sby", task], cwd=out,
+def sby_step(out, task, sby_file=SHALLOW_SBY):
+    status = subprocess.run(["sby", "-f", "-d", task, sby_file, task], cwd=out,
                             stdout=open(os.path.join(out, f"{task}.log"), "w"), stderr=subprocess.STDOUT).returncode
     lines = [line for line in open(os.path.join(out, f"{task}.log"), errors="replace") if "DONE" in line]
     done = lines[-1].split("] ", 1)[-1].strip() if lines else "no DONE line"
@@ -82,24 +111,41 @@ def sby_step(out, task):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rtl-dir", default="rtl", help="folder of the units, as rtl or build/eco3/src/rtl")
     parser.add_argument("--mutant-patch", default="tests/mutants/mutant_91.patch")
     parser.add_argument("--rtl-patch", help="applied to the reference units as a deliberate fault")
     parser.add_argument("--expect-fail", help="the step that must fail: equiv, axi_rd or tx_dma")
     parser.add_argument("--name", default="mutant_91")
     args = parser.parse_args()
 
-    if not prepare(args.out, args.rtl_patch, args.mutant_patch):
+    if not prepare(args.out, args.rtl_dir, args.rtl_patch, args.mutant_patch):
         print(f"formal_91 {args.name} ERROR a patch did not apply")
         return 1
+
+    # Harness for the queue depth
+    depth = stored_depth(args.out)
+    if depth is None:
+        print(f"formal_91 {args.name} ERROR STORED_DEPTH of tx_dma not read")
+        return 1
+    tasks = {"axi_rd": ("axi_rd_prove", "axi_rd_cover", SHALLOW_SBY)}
+    if depth == SHALLOW_DEPTH:
+        tasks["tx_dma"] = ("tx_dma_prove", "tx_dma_cover", SHALLOW_SBY)
+    else:
+        cover_task = f"tx_dma_cover_{depth}"
+        if cover_task not in sby_tasks(os.path.join(args.out, DEEP_SBY)):
+            print(f"formal_91 {args.name} ERROR no harness for a stored queue of {depth} records")
+            return 1
+        tasks["tx_dma"] = ("tx_dma_prove", cover_task, DEEP_SBY)
+        print(f"formal_91 {args.name}: stored queue of {depth} records, {DEEP_SBY}")
 
     # Steps
     # A cover run that misses a cover is an error, since the proof beside
     # it may then hold for want of reachable states.
     results = {}
     results["equiv"] = equiv_step(args.out)
-    for unit in ["axi_rd", "tx_dma"]:
-        proved, detail = sby_step(args.out, f"{unit}_prove")
-        covered, cover_detail = sby_step(args.out, f"{unit}_cover")
+    for unit, (prove_task, cover_task, sby_file) in tasks.items():
+        proved, detail = sby_step(args.out, prove_task, sby_file)
+        covered, cover_detail = sby_step(args.out, cover_task, sby_file)
         result = proved if covered == "pass" else "error"
         results[unit] = (result, f"prove: {detail}; cover: {cover_detail}")
     for step, (result, detail) in results.items():
