@@ -2330,7 +2330,7 @@ Register to register, ``qclk``      1212       1212       1250 less 38, unchange
 Link input and output               535        462        870 less 380 less 28
 AXI input and output                445        372        870 less 470 less 28
 Queue engine input and output       652        652        1250 less 560 less 38, unchanged
-AXI ``ready`` to a register          445        372        One gate and a buffer tree to the output
+AXI ``ready`` to a register         445        372        One gate and a buffer tree to the output
                                                           register's load enable (289 flip-flops on W,
                                                           72 on AW and AR), and two gates to the valid
                                                           bits, the AW queue's 2-bit count and its

@@ -35,8 +35,17 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 18  7ae0d79, release 1.3        GDS, release   +73.7    0        +25.8/+14.0     395      0       14,945 um2, 52.2%
 19  55d79f4, ECO 2 on run 11    GDS, sign-off  +43.0    0        +11.3 (FF)      not run  0       14,830 um2, 52.4%
 20  64fab96, release 1.4        GDS, release   +43.0    0        +11.3 (FF)      not run  0       14,830 um2, 52.4%
-21  c382601, spares and trial  GDS, sign-off  +40.9    0        +11.3 (FF)      not run  0       15,034 um2, 52.8%
+21  c382601, spares and trial   GDS, sign-off  +40.9    0        +11.3 (FF)      not run  0       15,034 um2, 52.8%
 22  c382601, release 1.5        GDS, release   +40.9    0        +11.3 (FF)      not run  0       15,034 um2, 52.8%
+23  pbuf_eco3, working tree     GDS, sign-off  +35.2    0        +13.7 (FF)      238      0       15,812 um2, 53.8%
+23  pbuf_t32_eco3, working tree GDS            +34.5    0        +25.7/+13.2     197      0       17,852 um2, 55.8%
+23  pbuf_hs_eco3, working tree  GDS            +48.3    0        +32.8/+14.1     149      0       15,882 um2, 53.9%
+24  a793c4d, pbuf_eco3 pins     GDS, sign-off  +35.2    0        +31.6/+13.7     238      0       15,812 um2, 53.8%
+24  0e9fe51, pbuf_t32_eco3      GDS, sign-off  +34.5    0        +25.7/+13.2     197      0       17,852 um2, 55.8%
+24  a793c4d, pbuf_hs_eco3       GDS, sign-off  +48.3    0        +32.8/+14.1     149      0       15,882 um2, 53.9%
+25  65c8e12, release 1.6        GDS, release   +35.2    0        +31.6/+13.7     238      0       15,812 um2, 53.8%
+25  65c8e12, release 1.7        GDS, release   +34.5    0        +25.7/+13.2     197      0       17,852 um2, 55.8%
+25  65c8e12, release 1.8 grid   GDS, release   +51.2    0        +28.9/+14.1     206      0       15,863 um2, 53.9%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
