@@ -251,6 +251,58 @@ pbuf_hs,setup_slack_ns,0.082071
 pbuf_hs,synth_cells,58511
 pbuf_hs,timed_endpoints,91704
 pbuf_hs,wire_length_um,911932
+pbuf_hs_eco3,bench_aw_latency_cycles,5
+pbuf_hs_eco3,bench_aw_latency_tx_burst_cycles,4
+pbuf_hs_eco3,bench_bank_pair0_busy_pct,100
+pbuf_hs_eco3,bench_bank_pair0_busy_run_pct,66.04
+pbuf_hs_eco3,bench_bank_pair0_host_fill_pct,25
+pbuf_hs_eco3,bench_bank_pair0_host_read_pct,25
+pbuf_hs_eco3,bench_bank_pair0_link_read_pct,25
+pbuf_hs_eco3,bench_bank_pair0_link_write_pct,25
+pbuf_hs_eco3,bench_bank_pair1_busy_pct,100
+pbuf_hs_eco3,bench_bank_pair1_busy_run_pct,66.04
+pbuf_hs_eco3,bench_bank_pair1_host_fill_pct,25
+pbuf_hs_eco3,bench_bank_pair1_host_read_pct,25
+pbuf_hs_eco3,bench_bank_pair1_link_read_pct,25
+pbuf_hs_eco3,bench_bank_pair1_link_write_pct,25
+pbuf_hs_eco3,bench_bank_pair2_busy_pct,100
+pbuf_hs_eco3,bench_bank_pair2_busy_run_pct,66.04
+pbuf_hs_eco3,bench_bank_pair2_host_fill_pct,25
+pbuf_hs_eco3,bench_bank_pair2_host_read_pct,25
+pbuf_hs_eco3,bench_bank_pair2_link_read_pct,25
+pbuf_hs_eco3,bench_bank_pair2_link_write_pct,25
+pbuf_hs_eco3,bench_bank_pair3_busy_pct,100
+pbuf_hs_eco3,bench_bank_pair3_busy_run_pct,66.04
+pbuf_hs_eco3,bench_bank_pair3_host_fill_pct,25
+pbuf_hs_eco3,bench_bank_pair3_host_read_pct,25
+pbuf_hs_eco3,bench_bank_pair3_link_read_pct,25
+pbuf_hs_eco3,bench_bank_pair3_link_write_pct,25
+pbuf_hs_eco3,bench_rx_rate_pct,100
+pbuf_hs_eco3,bench_table_read_pct,50
+pbuf_hs_eco3,bench_table_read_run_pct,33.02
+pbuf_hs_eco3,bench_tx_rate_cap96_pct,61.54
+pbuf_hs_eco3,bench_tx_rate_capped_128_pct,100
+pbuf_hs_eco3,bench_tx_rate_capped_4096_pct,100
+pbuf_hs_eco3,bench_tx_rate_capped_pct,100
+pbuf_hs_eco3,bench_tx_rate_long_short_pct,100
+pbuf_hs_eco3,bench_tx_rate_pct,100
+pbuf_hs_eco3,bench_tx_rate_random_sizes_pct,99.9
+pbuf_hs_eco3,bench_w_lag_cycles,2
+pbuf_hs_eco3,bench_workload_end_ns,2163.3
+pbuf_hs_eco3,bench_workload_start_ns,423.3
+pbuf_hs_eco3,cell_area_um2,15872.7
+pbuf_hs_eco3,core_area_um2,53760.2
+pbuf_hs_eco3,die_area_um2,55772.5
+pbuf_hs_eco3,excepted_endpoints,160
+pbuf_hs_eco3,exceptions,8
+pbuf_hs_eco3,hold_slack_ns,0.011655
+pbuf_hs_eco3,max_delays_ns,12.12
+pbuf_hs_eco3,period_ns,0.87
+pbuf_hs_eco3,power_mw,141.756
+pbuf_hs_eco3,setup_slack_ns,0.063274
+pbuf_hs_eco3,synth_cells,60845
+pbuf_hs_eco3,timed_endpoints,98740
+pbuf_hs_eco3,wire_length_um,904151
 pbuf_spare,bench_ack_gap_max_cycles,132
 pbuf_spare,bench_ack_interval_cycles,132
 pbuf_spare,bench_aw_latency_cycles,5
