@@ -814,8 +814,8 @@ Section 22). ECO 3 sizes the transmit stored-packet queue at 2 x
 follow a long one, and passes each reset into the other clock's side of the
 two-clock queues through two clocked stages, so that no register of a running
 domain sees the asynchronous edge. Each level was laid out anew from synthesis
-on its base's outline, macro places, bumps, grid and pins, and its LEF equals
-its base's byte for byte. "Seacliff-PBUF Integration Notes", Section 16, give
+on its base's outline, macro places, bumps, grid and pins (release 1.8's
+grid with added via stacks), and its LEF equals its base's byte for byte. "Seacliff-PBUF Integration Notes", Section 16, give
 what changes for the chip.
 
 =========== ================= ========================= ==================================
@@ -823,7 +823,7 @@ Release     Level             Replaces                  Final DEF, SHA-256 (firs
 =========== ================= ========================= ==================================
 1.6         ``pbuf_eco3``     Release 1.5, for tapeout  9fbe2885971353ce
 1.7         ``pbuf_t32_eco3`` Release 1.2               0b1c6e44e42c6c3a
-1.8         ``pbuf_hs_eco3``  Release 1.3               6912eb5cd378dc8c
+1.8         ``pbuf_hs_eco3``  Release 1.3               dd8819d5a9f7ed02
 =========== ================= ========================= ==================================
 
 Release 1.6 carries release 1.5's spare stage on its own layout: 1,803 spares
@@ -832,45 +832,40 @@ moving any cell, and listed in ``views/eco3/spares.txt``. Releases 1.7 and 1.8
 let the tree builder copy clock gates to far groups of their registers, 732
 copies on release 1.7 and 571 on release 1.8 ("pbuf layout runs", Run 23).
 
-Run 24 in "pbuf layout runs" built the three layouts in a fresh clone of
-commit ab227a2, brought the clone to commit 0e9fe51, which changed no layout
-input, and ran ``make signoff THREADS=8 SIGNOFF_LEVELS="eco3 t32-eco3
-hs-eco3"`` with the release bars on release 1.6 and a first run with
-``--record`` on releases 1.7 and 1.8. Each layout equals that of Run 23 byte
-for byte, and the bases of the two frozen tables, releases 1.2 and 1.3,
-rebuilt byte for byte. Release 1.7 gave ``SIGNOFF PASS pbuf_t32_eco3`` with
-31 checks and passed every project check. Release 1.6's first layout passed
-31 checks and failed the record check on the one figure that the bench had
-printed since the recording run, and the project's model check found its
-models up to 12.0 ps from flat timing on input pins far from their first
-cell. With pin buffers on the routed database (commit e053b27) the same clone
-laid it out again at commit a793c4d and signed it off with ``--record``:
-``SIGNOFF PASS pbuf_eco3`` with 31 checks, and every project check passed,
-the models within 1.46 ps of flat timing. Release 1.8 then had its first, recording run: its sign-off failed the static drop, VSS at 2.70% at 1.0 times the
-workload against 2.4%, at a clock buffer at (57.5, 143.1) um, after passing
-every check before it, and had not ended at the landing. The
-release bars were therefore met by no level in this session: they need a
-second run of each level against the figures that these runs recorded.
+Run 25 in "pbuf layout runs" built the three layouts in a fresh clone of
+commit 65c8e12 and ran ``make signoff THREADS=8 SIGNOFF_LEVELS="eco3 t32-eco3
+hs-eco3"`` with the release bars on releases 1.6 and 1.7 and a recording run
+on release 1.8, whose grid had changed; once its figures were recorded, the
+same clone ran release 1.8's sign-off again under the release bars at commit
+79d2549. Each layout equals the working tree's byte for byte, and the bases of
+the two frozen tables, releases 1.2 and 1.3, rebuilt byte for byte. Every
+level gave ``SIGNOFF PASS`` under the release bars with 32 checks
+(``pbuf_eco3``, ``pbuf_t32_eco3``, ``pbuf_hs_eco3``), and every project check
+passed at each level. Release 1.8's grid adds 326 M2 to M5 via stacks where an
+M5 strap crosses a bank's halo ("Seacliff-PBUF Specification", Section 22.6),
+and pin buffers were set on it as on release 1.6: no input lay over 50 um from
+its first cell, so none was added.
 
-The table below gives the main figures of Run 24.
+The table below gives the main figures of Run 25. Those of releases 1.6 and
+1.7 equal Run 24's, as their layouts do.
 
 ============================ ====================== ====================== ======================
 Figure                       Release 1.6            Release 1.7            Release 1.8
 ============================ ====================== ====================== ======================
-Setup slack, SS (func)       +48.8 ps               +37.9 ps               not run
-Hold slack, FF               +13.5 ps (FF)          +12.7 ps (FF)          not run
-Shift setup, SS              +5,505 ps              +5,495 ps              not run
-clk skew / insertion         61.4 / 330.0 ps (SS)   57.9 / 330.9 ps (SS)   not run
-qclk skew / insertion        21.7 / 215.2 ps (SS)   23.6 / 216.1 ps (SS)   not run
-Static IR, 1.0 x             2.00%                  2.01%                  not run
-Static IR, 1.25 x            2.42% / 2.50%          2.52% / 1.82%          not run
-Workload power               129.7 mW               133.9 mW               not run
-SLVT, all / logic            2.5% / 2.5%            3.7% / 3.7%            not run
-Cells                        60,279                 66,449                 not run
-Transmit, mixed sizes        100% / 99.97%          100% / 99.80%          not run
-Model against flat           1.46 ps                1.74 ps                not run
-Coverage, lines / branches   99.9% / 99.8%          99.3% / 99.1%          not run
-Mutants, all / control       30 of 30 / 19 of 20    30 of 30 / 19 of 20    not run
+Setup slack, SS (func)       +48.8 ps               +37.9 ps               +63.3 ps (870 ps)
+Hold slack, FF               +13.5 ps (FF)          +12.7 ps (FF)          +11.7 ps (FF)
+Shift setup, SS              +5,505 ps              +5,495 ps              +5,517 ps
+clk skew / insertion         61.4 / 330.0 ps (SS)   57.9 / 330.9 ps (SS)   45.2 / 327.2 ps (SS)
+qclk skew / insertion        21.7 / 215.2 ps (SS)   23.6 / 216.1 ps (SS)   25.6 / 213.3 ps (SS)
+Static IR, 1.0 x             2.00%                  2.01%                  2.03%
+Static IR, 1.25 x            2.42% / 2.50%          2.52% / 1.82%          2.54% / 2.44%
+Workload power               129.7 mW               133.9 mW               141.8 mW
+SLVT, all / logic            2.5% / 2.5%            3.7% / 3.7%            2.3% / 2.3%
+Cells                        60,279                 66,449                 60,845
+Transmit, mixed sizes        100% / 99.97%          100% / 99.80%          100% / 99.90%
+Model against flat           1.46 ps                1.74 ps                3.36 ps
+Coverage, lines / branches   99.9% / 99.8%          99.3% / 99.1%          99.6% / 99.2%
+Mutants, all / control       30 of 30 / 19 of 20    30 of 30 / 19 of 20    30 of 30 / 19 of 20
 ============================ ====================== ====================== ======================
 
 The views of each release are in ``views/eco3``, ``views/t32_eco3`` and
@@ -897,17 +892,17 @@ The releases change the items below against their bases.
 
 The limitations of Section 3 hold, with the items below.
 
-* No level met the release bars in this session. Releases 1.7 and 1.8 and
-  release 1.6's second layout had only their first run, which records the
-  figures that the release bars compare with.
 * Every power and drop figure rests on the assumed SRAM power, and every path
   through an SRAM on its typical-only timing view with a 10% derate. The GDS
   references the SRAM macros by name only, and the layouts have no metal fill.
 * Sign-off's DRC judged its default draw of 112 of the 560 windows on each
   level, with no marker; the other windows have not been judged.
-* Mutant 91 of the control draw survives on every level. Its unit proof
-  (``make formal-mutant-91``) runs on release 1.0's units, with the
-  four-record queue, and was not repeated on the queue of ECO 3.
+* Mutant 91 of the control draw survives on every level, where sign-off
+  counts it. Its unit proof on the ECO 3 queues (``make
+  formal-mutant-91-eco3``) passes with the 32-record queue of releases 1.6 and
+  1.8, and with the 64-record queue of release 1.7 when that level is named. A
+  fault that shows only with a full 32-record queue ends undecided within the
+  proof's 20 steps, which the target reports as an error.
 * The starting utilization on the frozen outlines is 47.4%, 48.6% and 47.9%,
   above the 46% that the freezes set, since the outlines stay fixed.
 * The tree builder copied 732 clock gates on release 1.7 and 571 on release
@@ -920,11 +915,8 @@ The limitations of Section 3 hold, with the items below.
 * The reset-edge cases model a late arrival at chosen registers across one
   clock edge on copies of the real units. They do not simulate a flip-flop
   that samples the edge inside its setup and hold window.
-* Release 1.8 fails the static drop limit on VSS (2.70% at 1.0 times the
-  workload, against 2.4%), at a clock buffer at (57.5, 143.1) um; the cause
-  was not traced in this session.
-* Release 1.8's timing models miss flat timing by 5.5 ps on
-  ``lrx_data[160]`` at SS, over the project's 5 ps, an input whose first cell
-  lies far from its pin; release 1.6 took pin buffers for the same cause.
+* The grids of releases 1.0 to 1.7 lack the M2 to M5 via stacks where an M5
+  strap crosses a bank's halo (326 or 111 crossings where the floorplans were
+  read: releases 1.2, 1.3, 1.6 and 1.7); their drops are within the limits.
 * Release 1.6's spare plan was not measured for reach against ECO 2's longest
   net, as release 1.5's was, and scan tests no spare.

@@ -3259,7 +3259,9 @@ there at 2.70% of the supply at 1.0 times the workload, over the 2.4% limit
 ("pbuf layout runs", Run 24). That level's grid now takes the 326 missing
 stacks after the row cuts (``flow/pdn_vias.tcl``), each as the strap has it
 elsewhere, with its M2 to M4 vias moved into the rail where the rail starts
-inside the strap; the straps, rails, bumps and LEF stay as they were. The
+inside the strap; the straps, rails, bumps and LEF stay as they were. With
+them the level's drop is 2.03% VDD and 1.95% VSS at 1.0 times the workload
+("pbuf layout runs", Run 25). The
 other levels keep their grids without these stacks. Read on their
 floorplans, releases 1.3 and 1.6 lack the same 326, and releases 1.2 and 1.7
 lack 111 along one channel of the derivative's outline; releases 1.0, 1.1,

@@ -170,3 +170,10 @@ checks on bad inputs are in ``r23_bad_inputs.txt``.
 Run 24 built the three layouts in a fresh clone, rebuilt the bases of the
 frozen tables (releases 1.2 and 1.3) byte for byte, and signed off the three
 levels. Its record is ``r24_release.rst``.
+
+Run 25 built the three layouts in a fresh clone of 65c8e12, each equal to
+the working tree's, and signed off releases 1.6 and 1.7 under the release
+bars and release 1.8 first with ``--record`` and then under the release bars.
+All three gave ``SIGNOFF PASS`` with 32 checks. Its record is
+``r25_release.rst``, with the report lines and own checks in
+``r25_signoff_excerpt.txt``.
