@@ -85,5 +85,16 @@ were not committed.
 ==========
 
 * Sign-off's DRC beyond its default draw of 112 of 560 windows.
-* ``.ci/run`` as one command in that session: only the lane step
-  ``ci-hs-eco3-early`` ran in a clean clone of 65c8e12, and passed.
+* ``.ci/run`` as one command in the session of the run: only the lane step
+  ``ci-hs-eco3-early`` ran then, in a clean clone of 65c8e12, and passed.
+
+5. CI
+=====
+
+``.ci/run`` ran afterwards as one command in a clean clone of e1710b6, with
+the shared documents beside it, on an otherwise idle machine of 15 cores:
+25 steps passed and none failed, in seven lanes, 1,263 s from the first step
+to the last and 21 min 11 s from start to end (``ci-t32-eco3-early`` the
+longest step, 1,057 s). Its first try at the landing of e1710b6 stopped
+after 275 s when the machine's disk filled with earlier runs' builds, which
+were then removed.
