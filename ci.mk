@@ -118,15 +118,17 @@ CI_LANES := flow:3 t32:3 hs:2 function:3 eco3:2 eco3t:2 eco3h:2
 # Flow through placement, equivalence and early sign-off
 CI_LANE_flow := ci-flow equiv ci-early
 
-# Derivative through placement, and mutant 91 on release 1.0's units and
-# on those of releases 1.6 and 1.8
-CI_LANE_t32 := ci-t32-early ci-t32-four-state formal-mutant-91 formal-mutant-91-eco3
+# Derivative through placement, and mutant 91 on release 1.0's units
+CI_LANE_t32 := ci-t32-early ci-t32-four-state formal-mutant-91
 
-# Speed grade through placement, and the high-phase resets
-CI_LANE_hs := ci-hs-early reset-edge-mutant-12 test-reset-edge
+# Speed grade through placement, the high-phase resets, and mutant 91 on
+# the units of release 1.6
+CI_LANE_hs := ci-hs-early reset-edge-mutant-12 test-reset-edge formal-mutant-91-eco3-eco3
 
-# Function of release 1.0, the derivative and the speed grade
-CI_LANE_function := ci-function ci-t32-function ci-hs-function check-four-state test-check-four-state
+# Function of release 1.0, the derivative and the speed grade, and
+# mutant 91 on the units of release 1.8
+CI_LANE_function := ci-function ci-t32-function ci-hs-function check-four-state test-check-four-state \
+                    formal-mutant-91-eco3-hs-eco3
 
 # The steps of ECO 1, ECO 2, release 1.5 and the spare trial
 # (ci-eco1-function, ci-eco1-four-state, ci-eco2-function,
@@ -284,9 +286,11 @@ test-formal-mutant-91:
 	    --rtl-patch tests/cases/formal_91/entry_without_push.patch --expect-fail tx_dma
 
 # The same proof on the units of the ECO 3 levels, whose stored queue
-# holds 2 x OUTSTANDING records. The derivative's 64-record queue takes
-# about 12 minutes on one thread, so it runs only when named
-# (FORMAL_91_ECO3_LEVELS=t32-eco3).
+# holds 2 x OUTSTANDING records, with a bounded run past the full queue
+# beside it (about 3 minutes on the 32-record queue). The derivative's
+# 64-record queue takes about 40 minutes, so it runs only when named
+# (FORMAL_91_ECO3_LEVELS=t32-eco3). formal-mutant-91-eco3-LEVEL runs one
+# level.
 FORMAL_91_ECO3_OUT    := $(CI_OUT)/formal_91_eco3
 FORMAL_91_ECO3_LEVELS ?= eco3 hs-eco3
 
@@ -298,6 +302,10 @@ formal-mutant-91-eco3: $(addsuffix -src,$(FORMAL_91_ECO3_LEVELS))
 	        --out $(FORMAL_91_ECO3_OUT)/$(E3_NAME_$(level)) --name $(E3_NAME_$(level)) || status=1;) \
 	exit $$status
 
+formal-mutant-91-eco3-%: %-src
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_$*)/src/rtl \
+	    --out $(FORMAL_91_ECO3_OUT)/$(E3_NAME_$*) --name $(E3_NAME_$*)
+
 # Each step must fail on its own deliberate fault in pbuf_eco3's units
 test-formal-mutant-91-eco3: eco3-src
 	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco3)/src/rtl --out $(FORMAL_91_ECO3_OUT)/tag_reloaded \
@@ -306,3 +314,5 @@ test-formal-mutant-91-eco3: eco3-src
 	    --name eco3_wrong_start --rtl-patch tests/cases/formal_91/wrong_start.patch --expect-fail axi_rd
 	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco3)/src/rtl --out $(FORMAL_91_ECO3_OUT)/head_reloaded \
 	    --name eco3_head_reloaded --rtl-patch tests/cases/formal_91/head_reloaded_eco3.patch --expect-fail tx_dma
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco3)/src/rtl --out $(FORMAL_91_ECO3_OUT)/head_reloaded_full \
+	    --name eco3_head_reloaded_full --rtl-patch tests/cases/formal_91/head_reloaded_full_eco3.patch --expect-fail tx_dma

@@ -900,9 +900,13 @@ The limitations of Section 3 hold, with the items below.
 * Mutant 91 of the control draw survives on every level, where sign-off
   counts it. Its unit proof on the ECO 3 queues (``make
   formal-mutant-91-eco3``) passes with the 32-record queue of releases 1.6 and
-  1.8, and with the 64-record queue of release 1.7 when that level is named. A
-  fault that shows only with a full 32-record queue ends undecided within the
-  proof's 20 steps, which the target reports as an error.
+  1.8, and with the 64-record queue of release 1.7 when that level is named.
+  The proof's induction runs 20 steps, too few to fill the queue, so a
+  bounded run of the same assertions past the full queue stands beside it
+  (86 steps for 32 records, 150 for 64) and passes on all three levels; a
+  fault that shows only with a full queue leaves the induction undecided and
+  fails the bounded run (at step 69 on release 1.6's units). The bounded run
+  decides only faults that show within its steps.
 * The starting utilization on the frozen outlines is 47.4%, 48.6% and 47.9%,
   above the 46% that the freezes set, since the outlines stay fixed.
 * The tree builder copied 732 clock gates on release 1.7 and 571 on release

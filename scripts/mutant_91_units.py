@@ -17,7 +17,8 @@ Anything else is an error, which no expectation accepts.
 
 The units come from --rtl-dir. A tx_dma with the four-record queue of
 release 1.0 takes formal/tx_dma_stored.sv, and a deeper queue (ECO 3)
-takes formal/tx_dma_stored_deep.sv with the cover task of its depth.
+takes formal/tx_dma_stored_deep.sv with the cover task of its depth and
+a bounded run of the assertions past the full queue.
 """
 
 import argparse
@@ -128,14 +129,18 @@ def main():
         print(f"formal_91 {args.name} ERROR STORED_DEPTH of tx_dma not read")
         return 1
     tasks = {"axi_rd": ("axi_rd_prove", "axi_rd_cover", SHALLOW_SBY)}
+    bounded = {}
     if depth == SHALLOW_DEPTH:
         tasks["tx_dma"] = ("tx_dma_prove", "tx_dma_cover", SHALLOW_SBY)
     else:
+        bmc_task = f"tx_dma_bmc_{depth}"
         cover_task = f"tx_dma_cover_{depth}"
-        if cover_task not in sby_tasks(os.path.join(args.out, DEEP_SBY)):
+        deep_tasks = sby_tasks(os.path.join(args.out, DEEP_SBY))
+        if bmc_task not in deep_tasks or cover_task not in deep_tasks:
             print(f"formal_91 {args.name} ERROR no harness for a stored queue of {depth} records")
             return 1
         tasks["tx_dma"] = ("tx_dma_prove", cover_task, DEEP_SBY)
+        bounded["tx_dma"] = bmc_task
         print(f"formal_91 {args.name}: stored queue of {depth} records, {DEEP_SBY}")
 
     # Steps
@@ -143,11 +148,22 @@ def main():
     # it may then hold for want of reachable states.
     results = {}
     results["equiv"] = equiv_step(args.out)
+    # With a deep queue a bounded run to past the full queue stands beside
+    # the proof: its counterexample fails the step whatever the induction
+    # gave, and the step passes only if it passes too.
     for unit, (prove_task, cover_task, sby_file) in tasks.items():
         proved, detail = sby_step(args.out, prove_task, sby_file)
         covered, cover_detail = sby_step(args.out, cover_task, sby_file)
         result = proved if covered == "pass" else "error"
-        results[unit] = (result, f"prove: {detail}; cover: {cover_detail}")
+        detail = f"prove: {detail}; cover: {cover_detail}"
+        if unit in bounded:
+            checked, bmc_detail = sby_step(args.out, bounded[unit], sby_file)
+            detail += f"; bounded to a full queue: {bmc_detail}"
+            if checked == "fail":
+                result = "fail"
+            elif checked != "pass" and result == "pass":
+                result = "error"
+        results[unit] = (result, detail)
     for step, (result, detail) in results.items():
         print(f"formal_91 {args.name} {step}: {result.upper()} {detail}")
 
