@@ -895,8 +895,10 @@ The limitations of Section 3 hold, with the items below.
 * Every power and drop figure rests on the assumed SRAM power, and every path
   through an SRAM on its typical-only timing view with a 10% derate. The GDS
   references the SRAM macros by name only, and the layouts have no metal fill.
-* Sign-off's DRC judged its default draw of 112 of the 560 windows on each
-  level, with no marker; the other windows have not been judged.
+* Sign-off's DRC, over its default draw and further seeds ("pbuf layout
+  runs", Run 26), judged 280 of the 560 windows on release 1.6, 255 of 609
+  on release 1.7 and 264 of 560 on release 1.8, each with no marker; the
+  other windows have not been judged.
 * Mutant 91 of the control draw survives on every level, where sign-off
   counts it. Its unit proof on the ECO 3 queues (``make
   formal-mutant-91-eco3``) passes with the 32-record queue of releases 1.6 and

@@ -84,7 +84,8 @@ were not committed.
 4. Not run
 ==========
 
-* Sign-off's DRC beyond its default draw of 112 of 560 windows.
+* Sign-off's DRC beyond its default draw of 112 of 560 windows (122 of 609
+  on release 1.7); Run 26 ran further draws.
 * ``.ci/run`` as one command in the session of the run: only the lane step
   ``ci-hs-eco3-early`` ran then, in a clean clone of 65c8e12, and passed.
 

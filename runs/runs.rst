@@ -177,3 +177,9 @@ bars and release 1.8 first with ``--record`` and then under the release bars.
 All three gave ``SIGNOFF PASS`` with 32 checks. Its record is
 ``r25_release.rst``, with the report lines and own checks in
 ``r25_signoff_excerpt.txt``.
+
+Run 26 ran further DRC draws on the three ECO 3 layouts of Run 25, each
+with no marker, and the bounded runs of mutant 91's unit proof past the
+full stored queue. Its record is ``r26_checks.rst``, with the windows
+judged in ``r26_drc_windows_eco3.txt``, ``r26_drc_windows_t32_eco3.txt``
+and ``r26_drc_windows_hs_eco3.txt``.
