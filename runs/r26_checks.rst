@@ -78,7 +78,7 @@ CI runs ``formal-mutant-91-eco3-eco3`` in its speed-grade lane and
 ``.ci/run`` as one command in a clean clone of d26f1b4, which holds the new
 CI lanes, with the shared documents beside it: 26 steps passed and none
 failed, 1,166 s from the first step to the last and 19 min 32 s from start
-to end, while one DRC draw of ``pbuf_t32_eco3`` ran beside it on 3 threads
+to end, with one DRC draw of ``pbuf_t32_eco3`` on 3 threads beside it at first
 (``ci-t32-eco3-early`` the longest step, 972 s). Both per-level steps of
 mutant 91 printed the bounded run's pass (310 s and 317 s). Later commits
 change only documents and run records.
