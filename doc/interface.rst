@@ -514,8 +514,10 @@ after the flush.
 
 Receive accepts one beat per cycle, and transmit sends one beat per cycle, both
 at once, for packets of 128 to 4096 bytes at 32-byte aligned host offsets, while
-the host accepts every beat and the host round trip is within the bound below.
-An unaligned packet may need one more beat on the host bus than on the link, and
+the host accepts every beat and the host round trip is within the bounds at the
+end of this section. When longer packets come among 128-byte ones, transmit
+keeps this rate only within the lower bound given there for that mix. An
+unaligned packet may need one more beat on the host bus than on the link, and
 then the link rate falls by that beat.
 
 In releases 1.0 to 1.5 transmit can fall below this rate when short packets
@@ -567,10 +569,13 @@ release 1.5.
 round trip is counted at the pins, from the AW handshake to the B handshake for
 a write and from the AR handshake to the first R handshake for a read, less any
 time that the response waited for the burst's own W beats or for the R beats of
-earlier reads. A tracker slot is held for the round trip plus at most 8
-cycles. Full rate on 128-byte packets holds while that sum is at most
-``4 * OUTSTANDING`` cycles, so the round trip may be up to
-``4 * OUTSTANDING - 8`` cycles.
+earlier reads. A tracker slot is held for the round trip, any time that its
+response waited for those beats, and at most 8 cycles more. Full rate on
+128-byte packets holds while the round trip is at most ``4 * OUTSTANDING - 8``
+cycles. A read whose data waits behind a longer read's beats keeps its slot
+meanwhile, so with longer packets among the 128-byte ones transmit keeps full
+rate only while the round trip is at most ``4 * OUTSTANDING - 14`` cycles (50
+with 16 trackers, 114 with 32).
 
 9.2 Receive latency
 -------------------

@@ -331,9 +331,10 @@ the grant by one cycle, which moves the AW to edge 5 with the first W beside it.
 
 The limits are AW valid at most 6 cycles after the header transfer and the first
 W valid at most 2 cycles after AW valid ("Seacliff-PBUF Port and Register
-Interface", Section 9.2). The ``latency`` run measured a worst case of 5 and 2
-(``aw_latency_cycles`` and ``w_lag_cycles``, Section 16.3), both in the packets
-behind a packet with an idle cycle inside it.
+Interface", Section 9.2). Behind unaligned packets that need one more host beat
+than link beats, the first limit is 8 cycles. The ``latency`` run measured a
+worst case of 5 and 2 (``aw_latency_cycles`` and ``w_lag_cycles``,
+Section 16.3), both in the packets behind a packet with an idle cycle inside it.
 
 5.2 Byte count and configuration
 --------------------------------
@@ -602,9 +603,10 @@ direction. It may take any value from 16 to 64, and it was set at the first
 synthesis to the value whose cell count came nearest 50,000. That value is 16.
 The derivative ``pbuf_t32`` sets it to 32 (Section 18).
 
-A tracker slot is held for the host round trip at the pins plus the block's own
-overhead. The round trip runs from the AW handshake to the B handshake for a
-write, and from the AR handshake to the first R handshake for a read. The table
+A tracker slot is held for the host round trip, any time that its response
+waited for the burst's own W beats or for the R beats of earlier reads, and the
+block's own overhead. The round trip is counted at the pins and leaves out those
+waits ("Seacliff-PBUF Port and Register Interface", Section 9.1). The table
 below gives the overhead, which is at most 8 cycles in either direction.
 
 ========================================================== ========== ==========
@@ -638,6 +640,8 @@ Beyond the bound, the rate on 128-byte packets falls to about
 ``4 x OUTSTANDING / (round trip + 8)`` of full rate. The workload runs at the
 largest round trip that the chosen value allows, 56 cycles, and its second
 phase at 136 cycles, where the rate must lie between 44.44% and 47.06%.
+Transmit with longer packets among 128-byte ones has a lower bound, given in
+"Seacliff-PBUF Port and Register Interface", Section 9.1.
 
 9. Resets of one domain and the two-clock queues
 ================================================
