@@ -378,6 +378,9 @@ LAYOUTS_spare    := spare-final spare-src
 LAYOUTS_eco3     := eco3-layout eco3-src
 LAYOUTS_t32-eco3 := t32-eco3-layout t32-eco3-src t32-final
 LAYOUTS_hs-eco3  := hs-eco3-layout hs-eco3-src hs-final
+LAYOUTS_eco4     := eco4-layout eco4-src
+LAYOUTS_t32-eco4 := t32-eco4-layout t32-eco4-src t32-final
+LAYOUTS_hs-eco4  := hs-eco4-layout hs-eco4-src hs-final
 SIGNOFF_LAYOUTS  := $(foreach level,$(SIGNOFF_LEVELS),$(LAYOUTS_$(level)))
 
 LEVEL_VARS_pbuf   =
@@ -389,11 +392,14 @@ LEVEL_VARS_spare  = $(SPARE_LEVEL)
 LEVEL_VARS_eco3     = $(ECO3_LEVEL)
 LEVEL_VARS_t32-eco3 = $(T32_ECO3_LEVEL)
 LEVEL_VARS_hs-eco3  = $(HS_ECO3_LEVEL)
+LEVEL_VARS_eco4     = $(ECO4_LEVEL)
+LEVEL_VARS_t32-eco4 = $(T32_ECO4_LEVEL)
+LEVEL_VARS_hs-eco4  = $(HS_ECO4_LEVEL)
 
 level-views-%:
 	$(MAKE) --no-print-directory $(LEVEL_VARS_$*) views
 	if [ "$*" = spare ]; then $(MAKE) --no-print-directory spare-list; fi
-	if [ "$*" = eco3 ]; then $(MAKE) --no-print-directory eco3-spare-list; fi
+	if [ "$*" = eco3 ] || [ "$*" = eco4 ]; then $(MAKE) --no-print-directory $*-spare-list; fi
 
 # SIGNOFF_ARGS_LEVEL, where given, replaces SIGNOFF_ARGS for that level
 # (a level's first run writes its rows with --record)
@@ -662,4 +668,5 @@ include hs.mk
 include eco2.mk
 include spare.mk
 include eco3.mk
+include eco4.mk
 include tools/eco.mk

@@ -113,7 +113,7 @@ ci-early: ci-flow
 # lane. Steps that build the same folder share a lane, and the others
 # are spread so that the lanes' CPU time comes out about even. The
 # number after each lane is its share of the cores.
-CI_LANES := flow:3 t32:3 hs:2 function:3 eco3:2 eco3t:2 eco3h:2
+CI_LANES := flow:3 t32:3 hs:2 function:3 eco4:2 eco4t:2 eco4h:2
 
 # Flow through placement, equivalence and early sign-off
 CI_LANE_flow := ci-flow equiv ci-early
@@ -122,13 +122,13 @@ CI_LANE_flow := ci-flow equiv ci-early
 CI_LANE_t32 := ci-t32-early ci-t32-four-state formal-mutant-91
 
 # Speed grade through placement, the high-phase resets, and mutant 91 on
-# the units of release 1.6
-CI_LANE_hs := ci-hs-early reset-edge-mutant-12 test-reset-edge formal-mutant-91-eco3-eco3
+# the units of release 1.9
+CI_LANE_hs := ci-hs-early reset-edge-mutant-12 test-reset-edge formal-mutant-91-eco4-eco4
 
 # Function of release 1.0, the derivative and the speed grade, and
-# mutant 91 on the units of release 1.8
+# mutant 91 on the units of release 1.11 and on its faults
 CI_LANE_function := ci-function ci-t32-function ci-hs-function check-four-state test-check-four-state \
-                    formal-mutant-91-eco3-hs-eco3
+                    formal-mutant-91-eco4-hs-eco4 test-formal-mutant-91-eco4
 
 # The steps of ECO 1, ECO 2, release 1.5 and the spare trial
 # (ci-eco1-function, ci-eco1-four-state, ci-eco2-function,
@@ -137,11 +137,15 @@ CI_LANE_function := ci-function ci-t32-function ci-hs-function check-four-state 
 # the ECO 3 levels are laid out anew and need none of their stages; they
 # last ran in CI at commit bc7ef47.
 
-# ECO 3: each level through placement with its early sign-off, its
-# lock, design and bench, and its new bench runs on the RTL that it mends
-CI_LANE_eco3  := ci-eco3-early eco3-function eco3-before
-CI_LANE_eco3t := ci-t32-eco3-early t32-eco3-function t32-eco3-before
-CI_LANE_eco3h := ci-hs-eco3-early hs-eco3-function hs-eco3-before
+# ECO 4: each level through placement with its early sign-off, its
+# lock, design and bench, its cases at an OUTSTANDING of 24, and its new
+# cases on the ECO 3 RTL that it mends, which must fail there. The ECO 3
+# levels' steps (ci-LEVEL-early, LEVEL-function and LEVEL-before for
+# eco3, t32-eco3 and hs-eco3) stay defined but out of CI, since the
+# ECO 4 levels are laid out anew; they last ran in CI at commit d26f1b4.
+CI_LANE_eco4  := ci-eco4-early eco4-function eco4-odd eco4-before
+CI_LANE_eco4t := ci-t32-eco4-early t32-eco4-function t32-eco4-odd t32-eco4-before
+CI_LANE_eco4h := ci-hs-eco4-early hs-eco4-function hs-eco4-odd hs-eco4-before
 
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(firstword $(subst :, ,$(lane)))))
 
@@ -156,9 +160,9 @@ CI_LANES_OUT := $(CI_OUT)/lanes
 # lanes start. Every step then takes them as made (make -o), so that an
 # edit during the run cannot have two lanes rebuild sources that a third
 # is reading.
-CI_SOURCES      := t32-src hs-src spare-src eco3-src t32-eco3-src hs-eco3-src
+CI_SOURCES      := t32-src hs-src spare-src eco3-src t32-eco3-src hs-eco3-src eco4-src t32-eco4-src hs-eco4-src
 CI_LANE_sources := ci-sources
-CI_MADE          = $(addprefix -o ,$(CI_SOURCES) $(addsuffix /src.done,$(T32) $(HS) $(SPARE) build/eco3 build/t32_eco3 build/hs_eco3))
+CI_MADE          = $(addprefix -o ,$(CI_SOURCES) $(addsuffix /src.done,$(T32) $(HS) $(SPARE) build/eco3 build/t32_eco3 build/hs_eco3 build/eco4 build/t32_eco4 build/hs_eco4))
 
 ci-sources: $(CI_SOURCES)
 
@@ -316,3 +320,24 @@ test-formal-mutant-91-eco3: eco3-src
 	    --name eco3_head_reloaded --rtl-patch tests/cases/formal_91/head_reloaded_eco3.patch --expect-fail tx_dma
 	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco3)/src/rtl --out $(FORMAL_91_ECO3_OUT)/head_reloaded_full \
 	    --name eco3_head_reloaded_full --rtl-patch tests/cases/formal_91/head_reloaded_full_eco3.patch --expect-fail tx_dma
+
+# ECO 4 levels. The stored queue holds at least 34 records, which is not a
+# power of two on 16 trackers, so the harness takes index sums modulo the
+# depth. The ECO 3 faults apply to the ECO 4 tx_dma unchanged.
+FORMAL_91_ECO4_OUT := $(CI_OUT)/formal_91_eco4
+
+.PHONY: test-formal-mutant-91-eco4
+
+formal-mutant-91-eco4-%: %-src
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_$*)/src/rtl \
+	    --out $(FORMAL_91_ECO4_OUT)/$(E3_NAME_$*) --name $(E3_NAME_$*)
+
+test-formal-mutant-91-eco4: eco4-src
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco4)/src/rtl --out $(FORMAL_91_ECO4_OUT)/tag_reloaded \
+	    --name eco4_tag_reloaded --mutant-patch tests/cases/formal_91/tag_reloaded.patch --expect-fail equiv
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco4)/src/rtl --out $(FORMAL_91_ECO4_OUT)/wrong_start \
+	    --name eco4_wrong_start --rtl-patch tests/cases/formal_91/wrong_start.patch --expect-fail axi_rd
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco4)/src/rtl --out $(FORMAL_91_ECO4_OUT)/head_reloaded \
+	    --name eco4_head_reloaded --rtl-patch tests/cases/formal_91/head_reloaded_eco3.patch --expect-fail tx_dma
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco4)/src/rtl --out $(FORMAL_91_ECO4_OUT)/head_reloaded_full \
+	    --name eco4_head_reloaded_full --rtl-patch tests/cases/formal_91/head_reloaded_full_eco3.patch --expect-fail tx_dma

@@ -88,6 +88,12 @@ E3_PRESENT_eco3     := spare
 E3_PRESENT_t32-eco3 := t32
 E3_PRESENT_hs-eco3  := hs
 ECO3_NEW_RUNS       := tx_long_short reset_queue_skew reset_core_skew
+E3_NEW_RUNS_eco3     := $(ECO3_NEW_RUNS)
+E3_NEW_RUNS_t32-eco3 := $(ECO3_NEW_RUNS)
+E3_NEW_RUNS_hs-eco3  := $(ECO3_NEW_RUNS)
+
+# The build folder of that level, where it is not build/PRESENT
+e3_present_dir = $(or $(E3_PRESENT_DIR_$(1)),build/$(E3_PRESENT_$(1)))
 
 # The make settings that run the top Makefile's rules on a level's
 # layout, and on its flow folder
@@ -124,7 +130,7 @@ $(E3_DIR_$(1))/src.done: $(E3_DIR_$(1))/keys/src.key
 	for patch in $(E3_PATCHES_$(1)); do (cd $(E3_DIR_$(1))/src && patch -p1 -s --no-backup-if-mismatch < $$(CURDIR)/$$$$patch) || exit 1; done
 	touch $$@
 
-$(addprefix $(1)-,synth floorplan place groute ir cts grt drt pinbuf final checks failing-endpoints): $(1)-%: $(1)-src
+$(addprefix $(1)-,synth floorplan place groute ir cts grt drt pinbuf final checks failing-endpoints check-clocks): $(1)-%: $(1)-src
 	$$(MAKE) --no-print-directory $$(call eco3_flow_level,$(1)) $$*
 
 $(addprefix $(1)-,image views check-models): $(1)-%: $(1)-layout
@@ -137,12 +143,12 @@ $(1): $(1)-layout
 # views, then the whole sign-off and own checks
 signoff-$(1): $(1)-layout $(E3_BASE_$(1))
 	$$(MAKE) --no-print-directory $$(call eco3_level,$(1)) views
-	$(if $(filter eco3,$(1)),$$(MAKE) --no-print-directory eco3-spare-list)
+	$(if $(filter eco3 eco4,$(1)),$$(MAKE) --no-print-directory $(1)-spare-list)
 	$$(MAKE) --no-print-directory $$(call eco3_level,$(1)) signoff-run
 
 $(1)-views-update: $(1)-layout
 	$$(MAKE) --no-print-directory $$(call eco3_level,$(1)) views-update
-	$(if $(filter eco3,$(1)),$$(MAKE) --no-print-directory eco3-spare-list && cp $(E3_LAYOUT_eco3)/views/spares.txt $(E3_VIEWS_eco3)/)
+	$(if $(filter eco3 eco4,$(1)),$$(MAKE) --no-print-directory $(1)-spare-list && cp $(E3_LAYOUT_$(1))/views/spares.txt $(E3_VIEWS_$(1))/)
 
 $(1)-ir-views: $(1)-src
 	$$(MAKE) --no-print-directory $$(call eco3_level,$(1)) IR_RUN=build/signoff/$(E3_NAME_$(1)) \
@@ -158,16 +164,16 @@ $(1)-function: $(1)-src
 
 # The new bench runs on the RTL of the level that ECO 3 mends, with the
 # mended level's bench and model: each must fail there
-$(1)-before: $(1)-src $(E3_PRESENT_$(1))-src
+$(1)-before: $(1)-src $(E3_PRESENT_$(1))-src $(E3_BEFORE_ALSO_$(1))
 	rm -rf $(E3_DIR_$(1))/before
 	mkdir -p $(E3_DIR_$(1))/before
-	status=0; for run in $(ECO3_NEW_RUNS); do \
+	status=0; for run in $(E3_NEW_RUNS_$(1)); do \
 	    if python3 scripts/bench_case.py --design $(E3_DESIGN_$(1)) --command "$$(bench_command)" --plusargs "+test=$$$$run" \
-	            --rtl-dir build/$(E3_PRESENT_$(1))/src/rtl --out $(E3_DIR_$(1))/before/$$$$run > $(E3_DIR_$(1))/before/$$$$run.txt; then \
+	            --rtl-dir $(call e3_present_dir,$(1))/src/rtl --out $(E3_DIR_$(1))/before/$$$$run > $(E3_DIR_$(1))/before/$$$$run.txt; then \
 	        cat $(E3_DIR_$(1))/before/$$$$run.txt; \
-	        echo "$(1)-before: $$$$run passed on the RTL of build/$(E3_PRESENT_$(1))"; status=1; \
+	        echo "$(1)-before: $$$$run passed on the RTL of $(call e3_present_dir,$(1))"; status=1; \
 	    else \
-	        echo "$(1)-before: $$$$run failed on the RTL of build/$(E3_PRESENT_$(1)), as it must"; \
+	        echo "$(1)-before: $$$$run failed on the RTL of $(call e3_present_dir,$(1)), as it must"; \
 	        grep -m2 "ERROR" $(E3_DIR_$(1))/before/$$$$run/run.log || { echo "$(1)-before: $$$$run gave no ERROR line"; status=1; }; \
 	    fi; \
 	done; exit $$$$status
