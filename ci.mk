@@ -142,7 +142,7 @@ CI_LANE_function := ci-function ci-t32-function ci-hs-function check-four-state 
 # cases on the ECO 3 RTL that it mends, which must fail there. The ECO 3
 # levels' steps (ci-LEVEL-early, LEVEL-function and LEVEL-before for
 # eco3, t32-eco3 and hs-eco3) stay defined but out of CI, since the
-# ECO 4 levels are laid out anew; they last ran in CI at commit d26f1b4.
+# ECO 4 levels are laid out anew; they last ran in CI at commit d334d91.
 CI_LANE_eco4  := ci-eco4-early eco4-function eco4-odd eco4-before
 CI_LANE_eco4t := ci-t32-eco4-early t32-eco4-function t32-eco4-odd t32-eco4-before
 CI_LANE_eco4h := ci-hs-eco4-early hs-eco4-function hs-eco4-odd hs-eco4-before
@@ -341,3 +341,5 @@ test-formal-mutant-91-eco4: eco4-src
 	    --name eco4_head_reloaded --rtl-patch tests/cases/formal_91/head_reloaded_eco3.patch --expect-fail tx_dma
 	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco4)/src/rtl --out $(FORMAL_91_ECO4_OUT)/head_reloaded_full \
 	    --name eco4_head_reloaded_full --rtl-patch tests/cases/formal_91/head_reloaded_full_eco3.patch --expect-fail tx_dma
+	python3 scripts/mutant_91_units.py --rtl-dir $(E3_DIR_eco4)/src/rtl --out $(FORMAL_91_ECO4_OUT)/index_wrap \
+	    --name eco4_index_wrap --rtl-patch tests/cases/formal_91/index_wrap_eco4.patch --expect-fail tx_dma

@@ -107,12 +107,9 @@ module tx_dma_stored_deep
   // ---------------------------------------------------------------
 
   // The depth is read from the unit, so one harness serves every release.
-  // Indices wrap at a power of two in the unit as here.
+  // It need not be a power of two, as the unit's indices wrap at DEPTH - 1.
   localparam int DEPTH = u_tx.STORED_DEPTH;
   localparam int BITS  = $clog2(DEPTH);
-
-  if (DEPTH != 2 ** BITS)
-    $error("STORED_DEPTH of tx_dma is %0d, not a power of two", DEPTH);
 
   // ---------------------------------------------------------------
   // Entries loaded outside a push
@@ -150,14 +147,24 @@ module tx_dma_stored_deep
   assign read_index  = u_tx.stored_read_index;
   assign write_index = u_tx.stored_write_index;
 
+  // Index sums and differences are taken modulo the depth, one bit wider
+  // than an index, since a BITS-bit wrap is right only for a power of two.
+  logic [BITS:0] write_expected;
+
+  assign write_expected = {1'b0, read_index} + used >= (BITS + 1)'(DEPTH)
+                        ? {1'b0, read_index} + used - (BITS + 1)'(DEPTH)
+                        : {1'b0, read_index} + used;
+
   // An entry is held while its distance from the read index, modulo the
   // depth, is below the used count. No held entry may be loose.
   logic [DEPTH-1:0] held;
-  logic [BITS-1:0]  distance [DEPTH];
+  logic [BITS:0]    distance [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_held
-    assign distance[i] = BITS'(i) - read_index;
-    assign held[i]     = {1'b0, distance[i]} < used;
+    assign distance[i] = (BITS'(i) >= read_index)
+                       ? (BITS + 1)'(i) - {1'b0, read_index}
+                       : (BITS + 1)'(i) + (BITS + 1)'(DEPTH) - {1'b0, read_index};
+    assign held[i]     = distance[i] < used;
   end
 
   // Checked after the first edge in reset. The first two properties are
@@ -167,7 +174,7 @@ module tx_dma_stored_deep
     !(u_tx.read_go && !u_tx.reading) || u_tx.head_valid,
     !u_tx.head_valid || !loose[read_index],
     used <= (BITS + 1)'(DEPTH),
-    write_index == read_index + used[BITS-1:0],
+    {1'b0, read_index} < (BITS + 1)'(DEPTH) && {1'b0, write_index} == write_expected,
     !u_tx.reading || used != '0,
     !stored_ready || used <= (BITS + 1)'(DEPTH - 2),
     !stored_push || used <= (BITS + 1)'(DEPTH - 1),

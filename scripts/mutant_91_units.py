@@ -16,8 +16,9 @@ passes only on a proof and fails on a difference or a counterexample.
 Anything else is an error, which no expectation accepts.
 
 The units come from --rtl-dir. A tx_dma with the four-record queue of
-release 1.0 takes formal/tx_dma_stored.sv, and a deeper queue (ECO 3)
-takes formal/tx_dma_stored_deep.sv with the cover task of its depth and
+release 1.0 takes formal/tx_dma_stored.sv, and a deeper queue (ECO 3 and
+ECO 4, whose depth need not be a power of two) takes
+formal/tx_dma_stored_deep.sv with the cover task of its depth and
 a bounded run of the assertions past the full queue.
 """
 
@@ -65,6 +66,75 @@ def prepare(out, rtl_dir, rtl_patch, mutant_patch):
     return True
 
 
+def evaluate(text, sizes):
+    """Value of a constant of integers and sizes, + - * /, comparisons and ?:."""
+    tokens = re.findall(r"\d+|\w+|[<>=!]=|\S", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take(expected=None):
+        nonlocal position
+        token = peek()
+        if token is None or (expected and token != expected):
+            raise ValueError(f"expected {expected or 'a term'}, found {token}")
+        position += 1
+        return token
+
+    def term():
+        token = take()
+        if token == "(":
+            value = conditional()
+            take(")")
+            return value
+        if token.isdigit():
+            return int(token)
+        if token in sizes:
+            return int(sizes[token])
+        raise ValueError(f"cannot read {token}")
+
+    def product():
+        value = term()
+        while peek() in ("*", "/"):
+            operator = take()
+            right = term()
+            value = value * right if operator == "*" else value // right
+        return value
+
+    def total():
+        value = product()
+        while peek() in ("+", "-"):
+            operator = take()
+            right = product()
+            value = value + right if operator == "+" else value - right
+        return value
+
+    def comparison():
+        compare = {"<": int.__lt__, ">": int.__gt__, "<=": int.__le__,
+                   ">=": int.__ge__, "==": int.__eq__, "!=": int.__ne__}
+        value = total()
+        if peek() in compare:
+            operator = take()
+            value = int(compare[operator](value, total()))
+        return value
+
+    def conditional():
+        value = comparison()
+        if peek() == "?":
+            take("?")
+            chosen = conditional()
+            take(":")
+            other = conditional()
+            value = chosen if value else other
+        return value
+
+    value = conditional()
+    if peek() is not None:
+        raise ValueError(f"cannot read {peek()}")
+    return value
+
+
 def stored_depth(out):
     """STORED_DEPTH of tx_dma, with the sizes of pbuf_pkg put in."""
     sizes = dict(re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;",
@@ -73,10 +143,10 @@ def stored_depth(out):
                       open(os.path.join(out, "rtl", "tx_dma.sv")).read())
     if not found:
         return None
-    expression = re.sub(r"\b[A-Za-z_]\w*\b", lambda name: sizes.get(name.group(0), "?"), found.group(1))
-    if not re.fullmatch(r"[\d\s()*/+-]+", expression):
+    try:
+        return evaluate(found.group(1), sizes)
+    except (ValueError, ZeroDivisionError):
         return None
-    return eval(expression.replace("/", "//"))
 
 
 def sby_tasks(sby_file):
