@@ -257,6 +257,7 @@ views: lib gds lef netlist spef sdc
 VIEWS_COMMITTED ?= views
 
 views-update: views
+	mkdir -p $(VIEWS_COMMITTED)
 	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS) MANIFEST.txt) $(MODELS) $(VIEWS_COMMITTED)/
 
 gds: $(FINAL_DONE)
@@ -352,10 +353,11 @@ OWN            := $(BUILD)/own_checks.txt
 SIGNOFF_ARGS ?=
 
 # By default the levels whose layout and sign-off need no ECO stage on a
-# routed database: release 1.0, the derivative pbuf_t32 and the ECO 3
-# levels of releases 1.6 to 1.8. The ECO levels (eco1, eco2, spare) and
-# the speed grade pbuf_hs, whose frozen table compares with ECO 1's
-# layout, stay out, since the ECO 3 layouts need none of those stages;
+# routed database: release 1.0, the derivative pbuf_t32 and the ECO 4
+# levels of releases 1.9 to 1.11. The ECO levels (eco1, eco2, spare), the
+# ECO 3 levels (eco3, t32-eco3, hs-eco3), which the ECO 4 levels replace,
+# and the speed grade pbuf_hs, whose frozen table compares with ECO 1's
+# layout, stay out, since the ECO 4 layouts need none of those stages;
 # SIGNOFF_LEVELS may name them, or fewer levels. Every layout is built
 # first. The sign-off runs then follow one another, each at 8
 # checks at once, which peaks near 30 GB; two side by side at 4 checks
@@ -364,7 +366,7 @@ SIGNOFF_ARGS ?=
 # checks once its sign-off has ended, which adds a few GB. Each lane's
 # log is in build/pipeline.
 SIGNOFF_THREADS ?= $(THREADS)
-SIGNOFF_LEVELS  ?= pbuf t32 eco3 t32-eco3 hs-eco3
+SIGNOFF_LEVELS  ?= pbuf t32 eco4 t32-eco4 hs-eco4
 PIPELINE        := build/pipeline
 
 # What each level's views and sign-off read: its layout, its patched
