@@ -124,8 +124,11 @@ $(BUILD)/place.done: $(KEYS)/place.key $(BUILD)/floorplan.done
 # ---------------------------------------------------------------
 cts: $(BUILD)/cts.done
 
+# Files that a level's clock-tree hooks read besides the flow's own
+CTS_INPUTS ?=
+
 $(KEYS)/cts.key: $(KEYS)/place.key FORCE
-	@$(call update_key,$@,$(KEYS)/place.key $(SDC_FILES) flow/clock_tree.tcl flow/clock_join.tcl,)
+	@$(call update_key,$@,$(KEYS)/place.key $(SDC_FILES) flow/clock_tree.tcl flow/clock_join.tcl $(CTS_INPUTS),)
 
 $(BUILD)/cts.done: $(KEYS)/cts.key $(BUILD)/place.done
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*

@@ -22,7 +22,7 @@ E3_VIEWS_eco4        := views/eco4
 E3_IMAGE_eco4        := layout_eco4
 E3_BASE_eco4         :=
 E3_PINS_LEF_eco4     := $(E3_PINS_LEF_eco3)
-E3_SETTINGS_eco4     := $(E3_SETTINGS_eco3)
+E3_SETTINGS_eco4     := $(E3_SETTINGS_eco3) CTS_INPUTS=flow/keep_output_buffers.tcl
 
 E3_DIR_t32-eco4          := build/t32_eco4
 E3_PATCHES_t32-eco4      := $(E3_PATCHES_t32-eco3) eco4/rtl.patch $(wildcard eco4/t32_bench.patch)
