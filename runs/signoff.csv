@@ -516,3 +516,62 @@ pbuf_t32_eco3,setup_slack_ns,0.037863
 pbuf_t32_eco3,synth_cells,66449
 pbuf_t32_eco3,timed_endpoints,109594
 pbuf_t32_eco3,wire_length_um,967993
+pbuf_t32_eco4,bench_aw_latency_cycles,5
+pbuf_t32_eco4,bench_aw_latency_tx_burst_cycles,4
+pbuf_t32_eco4,bench_bank_pair0_busy_pct,100
+pbuf_t32_eco4,bench_bank_pair0_busy_run_pct,74.17
+pbuf_t32_eco4,bench_bank_pair0_host_fill_pct,25
+pbuf_t32_eco4,bench_bank_pair0_host_read_pct,25
+pbuf_t32_eco4,bench_bank_pair0_link_read_pct,25
+pbuf_t32_eco4,bench_bank_pair0_link_write_pct,25
+pbuf_t32_eco4,bench_bank_pair1_busy_pct,100
+pbuf_t32_eco4,bench_bank_pair1_busy_run_pct,74.17
+pbuf_t32_eco4,bench_bank_pair1_host_fill_pct,25
+pbuf_t32_eco4,bench_bank_pair1_host_read_pct,25
+pbuf_t32_eco4,bench_bank_pair1_link_read_pct,25
+pbuf_t32_eco4,bench_bank_pair1_link_write_pct,25
+pbuf_t32_eco4,bench_bank_pair2_busy_pct,100
+pbuf_t32_eco4,bench_bank_pair2_busy_run_pct,74.17
+pbuf_t32_eco4,bench_bank_pair2_host_fill_pct,25
+pbuf_t32_eco4,bench_bank_pair2_host_read_pct,25
+pbuf_t32_eco4,bench_bank_pair2_link_read_pct,25
+pbuf_t32_eco4,bench_bank_pair2_link_write_pct,25
+pbuf_t32_eco4,bench_bank_pair3_busy_pct,100
+pbuf_t32_eco4,bench_bank_pair3_busy_run_pct,74.17
+pbuf_t32_eco4,bench_bank_pair3_host_fill_pct,25
+pbuf_t32_eco4,bench_bank_pair3_host_read_pct,25
+pbuf_t32_eco4,bench_bank_pair3_link_read_pct,25
+pbuf_t32_eco4,bench_bank_pair3_link_write_pct,25
+pbuf_t32_eco4,bench_round_trip_cycles,120
+pbuf_t32_eco4,bench_rx_rate_long_pct,64
+pbuf_t32_eco4,bench_rx_rate_pct,100
+pbuf_t32_eco4,bench_table_read_pct,50
+pbuf_t32_eco4,bench_table_read_run_pct,37.09
+pbuf_t32_eco4,bench_tx_rate_4k_short_far_pct,100
+pbuf_t32_eco4,bench_tx_rate_4k_short_pct,100
+pbuf_t32_eco4,bench_tx_rate_cap111_128_pct,50.47
+pbuf_t32_eco4,bench_tx_rate_cap96_128_pct,94.81
+pbuf_t32_eco4,bench_tx_rate_cap96_pct,47.06
+pbuf_t32_eco4,bench_tx_rate_capped_128_pct,100
+pbuf_t32_eco4,bench_tx_rate_capped_4096_pct,100
+pbuf_t32_eco4,bench_tx_rate_capped_pct,100
+pbuf_t32_eco4,bench_tx_rate_long_pct,64
+pbuf_t32_eco4,bench_tx_rate_long_short_pct,100
+pbuf_t32_eco4,bench_tx_rate_pct,100
+pbuf_t32_eco4,bench_tx_rate_random_sizes_pct,99.8
+pbuf_t32_eco4,bench_w_lag_cycles,2
+pbuf_t32_eco4,bench_workload_end_ns,2524.9
+pbuf_t32_eco4,bench_workload_start_ns,638.9
+pbuf_t32_eco4,cell_area_um2,17913.6
+pbuf_t32_eco4,core_area_um2,55520.5
+pbuf_t32_eco4,die_area_um2,57525.7
+pbuf_t32_eco4,excepted_endpoints,160
+pbuf_t32_eco4,exceptions,8
+pbuf_t32_eco4,hold_slack_ns,0.009613
+pbuf_t32_eco4,max_delays_ns,10.943
+pbuf_t32_eco4,period_ns,0.943
+pbuf_t32_eco4,power_mw,134.582
+pbuf_t32_eco4,setup_slack_ns,0.056878
+pbuf_t32_eco4,synth_cells,66623
+pbuf_t32_eco4,timed_endpoints,109970
+pbuf_t32_eco4,wire_length_um,973178
