@@ -126,9 +126,9 @@ CI_LANE_t32 := ci-t32-early ci-t32-four-state formal-mutant-91
 CI_LANE_hs := ci-hs-early reset-edge-mutant-12 test-reset-edge formal-mutant-91-eco4-eco4
 
 # Function of release 1.0, the derivative and the speed grade, and
-# mutant 91 on the units of release 1.11 and on its faults
+# mutant 91 on the faults of release 1.9's units
 CI_LANE_function := ci-function ci-t32-function ci-hs-function check-four-state test-check-four-state \
-                    formal-mutant-91-eco4-hs-eco4 test-formal-mutant-91-eco4
+                    test-formal-mutant-91-eco4
 
 # The steps of ECO 1, ECO 2, release 1.5 and the spare trial
 # (ci-eco1-function, ci-eco1-four-state, ci-eco2-function,
@@ -139,13 +139,14 @@ CI_LANE_function := ci-function ci-t32-function ci-hs-function check-four-state 
 
 # ECO 4: each level through placement with its early sign-off, its
 # lock, design and bench, its cases at an OUTSTANDING of 24, and its new
-# cases on the ECO 3 RTL that it mends, which must fail there. The ECO 3
+# cases on the ECO 3 RTL that it mends, which must fail there, and on the
+# speed grade mutant 91 on the units of release 1.11. The ECO 3
 # levels' steps (ci-LEVEL-early, LEVEL-function and LEVEL-before for
 # eco3, t32-eco3 and hs-eco3) stay defined but out of CI, since the
 # ECO 4 levels are laid out anew; they last ran in CI at commit d334d91.
 CI_LANE_eco4  := ci-eco4-early eco4-function eco4-odd eco4-before
 CI_LANE_eco4t := ci-t32-eco4-early t32-eco4-function t32-eco4-odd t32-eco4-before
-CI_LANE_eco4h := ci-hs-eco4-early hs-eco4-function hs-eco4-odd hs-eco4-before
+CI_LANE_eco4h := ci-hs-eco4-early hs-eco4-function hs-eco4-odd hs-eco4-before formal-mutant-91-eco4-hs-eco4
 
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(firstword $(subst :, ,$(lane)))))
 
