@@ -542,3 +542,35 @@ F3    A core reset alone while the queue engine    As F2, on the ``qclk`` side. 
       reset, retires a descriptor or reports a
       packet twice.
 ===== ============================================ ============================================ ===============================================
+
+9. Findings mended by ECO 4
+===========================
+
+Two faults of ECO 3's stored-packet queue and one gap in the ECO 3 levels'
+sign-off are mended in releases 1.9 to 1.11 ("Seacliff-PBUF Specification",
+Section 23), and releases 1.6 to 1.8 stay as released. The table below gives
+each with its failing case, the fix and what covers it. Specification stands
+for "Seacliff-PBUF Specification".
+
+===== ============================================ ============================================ ===============================================
+ID    Failing case                                 Fix                                          Covered by
+===== ============================================ ============================================ ===============================================
+G1    On 16 trackers, with transmit descriptors of The queue holds 2 x ``OUTSTANDING`` records  ``tx_rate_4k_short_pct`` and
+      4096 bytes and then 31 of 128 bytes          and at least 34: the 32 short packets that   ``tx_rate_4k_short_far_pct`` in the ``length``
+      repeated and every ``ready`` high, ``ltx``   the fill can complete during a 4 KB          run, held to at least 99% at round trips of 2
+      carries beats in about 96.9% of cycles and   read-out, the packet on ``ltx`` and the      cycles and ``4 x OUTSTANDING - 14`` cycles
+      ``m_axi_rready`` falls inside read bursts:   entry kept in hand (Specification, Sections  (Specification, Section 16.10)
+      the fill completes 32 short packets while    7.1 and 23.2)
+      the 4 KB one is read out, and the 32
+      records stop the 31st.
+G2    With ``OUTSTANDING`` at 24 the queue holds   Both indices return to 0 after               ``tx_one_by_one`` and ``length +seed=4`` at an
+      48 records, and its 6-bit indices wrap at    ``STORED_DEPTH - 1`` (Specification,         ``OUTSTANDING`` of 24 in CI (``make
+      64, so the 49th record is written to and     Section 23.2)                                LEVEL-odd``); the unit proof of mutant 91 on
+      read from an index that has no record, and                                                the 34-record queue, whose harness holds each
+      its completion carries another packet's                                                   index below the depth
+      tag and count.
+G3    The sign-off configurations of the ECO 3     Each ECO 4 configuration runs its base       The ``faults`` check of each ECO 4 level
+      levels ran only ECO 3's fault patches, not   release's fault patches beside those of
+      those of release 1.5 (ECO 2's rule) and      ECO 3 and ECO 4 (Specification, Section
+      release 1.2 (the page caps).                 23.1)
+===== ============================================ ============================================ ===============================================

@@ -1186,3 +1186,69 @@ The outline, pins, pin order, LEF, bumps, grid, ports and registers are those
 of the base, except that release 1.8's grid adds 326 M2 to M5 via stacks
 beside the banks' halos inside the outline ("Seacliff-PBUF Specification",
 Section 22.6); its straps, bumps and LEF are release 1.3's.
+
+17. ECO 4 (releases 1.9 to 1.11)
+================================
+
+17.1 Design
+-----------
+
+Releases 1.9, 1.10 and 1.11 are releases 1.6, 1.7 and 1.8 with ECO 4
+("Seacliff-PBUF Specification", Section 23). ECO 4 sizes the transmit
+stored-packet queue at 2 x ``OUTSTANDING`` records and at least 34, so that
+transmit keeps its rate when many short packets follow a 4 KB one, and wraps
+the queue's indices at its depth, so that every ``OUTSTANDING`` from 16 to 64
+works. Each level has the function, ports, registers, clocks, modes, resets
+and port budgets of its ECO 3 level, and what Section 16 and the sections
+before it say of releases 1.6 to 1.8 holds for it with the changes below.
+Release 1.9 is the new tapeout base and carries spare cells as release 1.6
+does. The table below gives the three levels.
+
+======= ================= =============================== ====================
+Release Level             Replaces                        Views
+======= ================= =============================== ====================
+1.9     ``pbuf_eco4``     Release 1.6 (``pbuf_eco3``)     ``views/eco4``
+1.10    ``pbuf_t32_eco4`` Release 1.7 (``pbuf_t32_eco3``) ``views/t32_eco4``
+1.11    ``pbuf_hs_eco4``  Release 1.8 (``pbuf_hs_eco3``)  ``views/hs_eco4``
+======= ================= =============================== ====================
+
+17.2 Outline, pins and LEF
+--------------------------
+
+Each level is laid out anew from synthesis on the outline, macro places,
+bumps, grid and fixed pins of its ECO 3 level, and its LEF is byte for byte
+that of release 1.5, 1.2 or 1.1, as the ECO 3 level's is (Section 16.2).
+Everything inside the outline is new: the netlist, placement, clock tree,
+routing, GDS, SPEF, timing models and SDC, and for release 1.9 the spare list
+(``views/eco4/spares.txt``). A chip timed with the views of an ECO 3 level
+must be timed again with those of its ECO 4 level.
+
+17.3 Scan
+---------
+
+The scan ports, the 16 chains and their clocks are those of the ECO 3 level.
+The chains are stitched anew on each layout, so their lengths follow the new
+netlist; release 1.9 has 15 ``clk`` chains of 1,497 or 1,498 flip-flops and
+one ``qclk`` chain of 455 (Run 27). The spare flip-flops of release 1.9 are
+in no chain.
+
+17.4 Power and timing
+---------------------
+
+The three levels are not yet signed off, and their power and timing figures
+are not yet released ("pbuf layout runs", Run 27).
+
+17.5 What changes for the chip
+------------------------------
+
+The items below differ from each level's ECO 3 level.
+
+* The netlists, GDS, SPEF, timing models and SDC of ``views/eco4``,
+  ``views/t32_eco4`` or ``views/hs_eco4``, and for release 1.9 the spare list.
+* On 16 trackers, transmit keeps its rate when 31 or more 128-byte packets
+  follow a 4 KB one, where releases 1.6 and 1.8 fall to about 96.9%
+  ("Seacliff-PBUF Port and Register Interface", Section 9.1).
+* The scan chains' lengths (17.3).
+
+The outline, pins, pin order, LEF, bumps, grid, ports, registers and reset
+behaviour are those of the ECO 3 level.

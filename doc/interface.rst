@@ -28,6 +28,14 @@ first cycles after a reset of one domain alone. The paragraphs that ECO 3
 changed end with "Changed in releases 1.6 to 1.8 (ECO 3)", and the table rows
 that it added are marked "ECO 3".
 
+This edition also covers releases 1.9, 1.10 and 1.11, which are releases 1.6,
+1.7 and 1.8 with ECO 4 and keep their ports. ECO 4 mends the transmit rate
+when many short packets follow a 4 KB one on 16 trackers, and the transmit
+queue at a value of ``OUTSTANDING`` that is not a power of two. The paragraph
+that ECO 4 changed ends with "Changed in releases 1.9 to 1.11 (ECO 4)", and
+what this edition says of releases 1.6 to 1.8 holds for releases 1.9 to 1.11
+unless that paragraph says otherwise.
+
 1. Conventions
 ==============
 
@@ -522,8 +530,9 @@ then the link rate falls by that beat.
 
 In releases 1.0 to 1.5 transmit can fall below this rate when short packets
 follow a long one, to about 58% of cycles with packets of 2048, 128, 128 and
-128 bytes repeated ("Seacliff-PBUF Specification", Section 22.2). Changed in
-releases 1.6 to 1.8 (ECO 3).
+128 bytes repeated ("Seacliff-PBUF Specification", Section 22.2). In releases
+1.6 and 1.8 it falls to about 96.9% of cycles when 31 or more 128-byte packets
+follow each 4 KB one. Changed in releases 1.9 to 1.11 (ECO 4).
 
 This rate holds for data packets. Each acknowledgement takes about 3 cycles of
 ``ltx`` between transmit packets, for writes and reads alike, as in release 1.0.

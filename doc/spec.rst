@@ -511,10 +511,16 @@ packets.
 
 The stored-packet queue of ``tx_dma``, which holds each packet's record from
 its last filled beat to the end of its read-out, has 2 x ``OUTSTANDING``
-entries, the count that the pages are sized for, so that while ``ltx_ready``
-is high only the pages and the trackers bound the read-ahead (Section 22.2).
-Changed in releases 1.6 to 1.8 (ECO 3). In releases 1.0 to 1.5 it has four entries and can stop the fill
-when short packets follow a long one.
+entries, the count that the pages are sized for, and at least 34: the 32
+minimum-size packets that the fill can complete while a 4 KB packet is read
+out, that packet's record and the entry that the queue keeps in hand. While
+``ltx_ready`` is high only the pages and the trackers then bound the
+read-ahead at every ``OUTSTANDING`` from 16 to 64 (Section 23.2). Changed in
+releases 1.9 to 1.11 (ECO 4). In releases 1.6 to 1.8 it has 2 x
+``OUTSTANDING`` entries, and with 16 trackers it can stop the fill when 31
+or more short packets follow a 4 KB one (Section 22.2). In releases 1.0 to
+1.5 it has four entries and can stop the fill when short packets follow a
+long one.
 
 7.2 Transmit beside a receive backlog
 -------------------------------------
@@ -592,8 +598,9 @@ reads                                                   on the packets that its 
 The last row was seen on the bench with ``ltx_ready`` held low under the
 workload's 128-byte descriptors, and no run of Section 16 prints it. Transmit
 then held about 25 of its 80 pages. These figures are those of a four-entry
-stored-packet queue, and the larger queue of releases 1.6 to 1.8 (Section
-22.2) was not measured in this case. Changed in releases 1.6 to 1.8 (ECO 3).
+stored-packet queue, and the larger queues of releases 1.6 to 1.11 (Sections
+22.2 and 23.2) were not measured in this case. Changed in releases 1.6 to
+1.8 (ECO 3).
 
 8. Host-bus trackers
 ====================
@@ -1867,6 +1874,68 @@ reports a receive completion taken twice. The fault patches
 ``tests/faults/eco3*_stored_depth.patch`` and ``eco3*_async_flush.patch``
 restore each mend alone and fail the ``length`` and ``reset_core`` runs.
 
+16.10 Bench of ECO 4
+--------------------
+
+The bench of each ECO 4 level is its ECO 3 level's, with the level's patch
+(``eco4/bench.patch``, ``eco4/t32_bench.patch`` or ``eco4/hs_bench.patch``),
+which adds the cases of the table below. The two rate cases join the
+``tx_long_short`` case of Section 16.9, so they run in ``length +seed=4``
+under sign-off and in ``tx_long_short`` alone. ``tx_one_by_one`` runs only
+alone.
+
+============================ ==========================================================================
+Case                         Checks
+============================ ==========================================================================
+``tx_rate_4k_short_pct``     One readable entry, 16 descriptors always waiting on ``qdesc``, every
+                             ``ready`` high and R beats back to back: behind descriptors of 4096 bytes
+                             and then 31 of 128 bytes repeated, at a round trip of 2 cycles, ``ltx``
+                             carries beats in at least 99% of cycles
+``tx_rate_4k_short_far_pct`` The same at a round trip of ``4 x OUTSTANDING - 14`` cycles, the bound
+                             of "Seacliff-PBUF Port and Register Interface", Section 9.1, for longer
+                             packets among 128-byte ones
+``tx_one_by_one``            128-byte descriptors at offset 0 of one readable entry, each offered
+                             once the one before has completed, ``4 x OUTSTANDING + 8`` packets, so
+                             that the queue's indices wrap twice: the model checks every packet on
+                             ``ltx`` and every completion, and the count of completions
+============================ ==========================================================================
+
+Each level's RTL also runs with ``OUTSTANDING`` at 24, a stored-packet queue
+of 48 records, in ``make eco4-odd``, ``make t32-eco4-odd`` and ``make
+hs-eco4-odd``: ``tx_one_by_one`` and ``length +seed=4`` must pass there with
+the level's bench and model. ``make eco4-before``, ``make t32-eco4-before``
+and ``make hs-eco4-before`` run the new cases on the RTL of the ECO 3 level
+that each mends, where each must fail: ``tx_long_short`` at 16 trackers, and
+at 24 trackers both runs of the ``odd`` target. The table below gives the
+figures.
+
+===================== ============ ============ ========== ========== =====================================
+Level                 Long, short  Random       4 KB, 2    4 KB, far  On the ECO 3 RTL (4 KB, 2 and far)
+===================== ============ ============ ========== ========== =====================================
+``pbuf_eco4``         100.00       99.97        100.00     100.00     96.87 and 96.93
+``pbuf_t32_eco4``     100.00       99.80        100.00     100.00     100.00 and 100.00 (64 records)
+``pbuf_hs_eco4``      100.00       99.90        100.00     100.00     96.87 and 96.93
+===================== ============ ============ ========== ========== =====================================
+
+The first four columns are the percentages of cycles with a beat on ``ltx``
+that sign-off's bench check recorded (``tx_rate_long_short_pct``,
+``tx_rate_random_sizes_pct``, ``tx_rate_4k_short_pct`` and
+``tx_rate_4k_short_far_pct``, Run 27), and the last gives the two 4 KB cases of
+``tx_long_short`` alone on the ECO 3 level's RTL, from ``make eco4-before``
+and ``make hs-eco4-before``, and for ``pbuf_t32_eco4``, which has no such
+target since release 1.7 holds the case, from the same run by hand. At an
+``OUTSTANDING`` of 24 on the ECO 3 RTL, ``tx_one_by_one`` stops at the 49th
+packet, whose completion never comes (48 of 104 packets complete), and
+``length +seed=4`` stops at the page count's assertion in ``page_alloc``
+with a core control output unknown; on the ECO 4 RTL both pass, with 104 of
+104 packets completed one by one.
+
+The fault patches ``tests/faults/eco4*_stored_depth.patch`` restore the
+32-record queue at 16 trackers (on ``pbuf_t32_eco4`` a depth of
+``OUTSTANDING``) and ``eco4_index_wrap.patch`` and
+``eco4_hs_index_wrap.patch`` the natural wrap at 34 records; each fails the
+``length`` run.
+
 17. ECO 1 on the routed database
 ================================
 
@@ -3121,8 +3190,17 @@ the next 2048-byte burst. Once the long packet has left, the three short ones
 go in 12 cycles, and ``ltx`` idles until the held burst has been filled.
 Transmit then carries beats in about 58% of cycles. With 2 x ``OUTSTANDING``
 records, the 64 cycles of the long packet's read-out can fill at most 16 short
-packets behind it, well below the 30 or 62 records at which ``stored_ready``
-falls, so the records no longer stop the fill.
+packets behind it, below the 30 or 62 records at which ``stored_ready``
+falls, so the records do not stop the fill in this case.
+
+A 4 KB packet's read-out takes 128 cycles, in which the fill can complete 32
+minimum-size packets behind it. With 16 trackers the queue of releases 1.6
+and 1.8 then stops the fill at the 31st, as the four records did behind a
+2048-byte packet: with descriptors of 4096 bytes and then 31 of 128 bytes
+repeated, at a round trip of 2 cycles, ``ltx`` carries beats in about 96.9%
+of cycles (Section 16.10), and ``m_axi_rready`` falls inside read bursts. The 64 records of
+release 1.7 hold the case. Releases 1.9 to 1.11 (ECO 4, Section 23) size
+the queue for it.
 
 22.3 Reset crossings
 --------------------
@@ -3278,3 +3356,110 @@ The mend's cells raise the starting utilization on the frozen outlines to
 against the 46.1% of the freezes that fixed them. The floorplan check holds these levels to their
 outlines and reports the start against the freeze's. Section 10 of the release
 note gives the sign-off figures.
+
+23. ECO 4 (releases 1.9 to 1.11)
+================================
+
+23.1 Purpose and sources
+------------------------
+
+ECO 4 mends two faults of ECO 3's stored-packet queue in ``tx_dma``. With 16
+trackers its 32 records stop the fill when 31 or more minimum-size packets
+follow a 4 KB one (Section 22.2), and at an ``OUTSTANDING`` that is not a
+power of two its indices run past the last record: at 24 the queue holds 48
+records, and the 49th is written to and read from index 48, which has no
+record. The mend is made once in the RTL and applied to the three ECO 3
+levels, each as a level of its own, as the table below gives. Releases 1.0 to
+1.8 build from their own sources and stay as released.
+
+======= ================= ================================ ================ ======================
+Release Level             Base                             Target prefix    Build folder, views
+======= ================= ================================ ================ ======================
+1.9     ``pbuf_eco4``     Release 1.6 (``pbuf_eco3``)      ``eco4-``        ``build/eco4``,
+                                                                            ``views/eco4``
+1.10    ``pbuf_t32_eco4`` Release 1.7 (``pbuf_t32_eco3``)  ``t32-eco4-``    ``build/t32_eco4``,
+                                                                            ``views/t32_eco4``
+1.11    ``pbuf_hs_eco4``  Release 1.8 (``pbuf_hs_eco3``)   ``hs-eco4-``     ``build/hs_eco4``,
+                                                                            ``views/hs_eco4``
+======= ================= ================================ ================ ======================
+
+Each level's sources are its ECO 3 level's, followed by ``eco4/rtl.patch`` and
+the level's bench patch (``eco4/bench.patch``, ``eco4/t32_bench.patch`` or
+``eco4/hs_bench.patch``), copied and patched into its build folder by ``make
+eco4-src``, ``make t32-eco4-src`` or ``make hs-eco4-src`` (``eco4.mk``, which
+runs the rules of ``eco3.mk``). The flow settings are the ECO 3 level's, with
+``eco4/config.mk`` on the tapeout base (Section 23.4), and the sign-off
+configurations are ``signoff/pbuf_eco4.toml``, ``signoff/pbuf_t32_eco4.toml``
+and ``signoff/pbuf_hs_eco4.toml``. Each keeps the limits of its ECO 3 level.
+
+Each configuration runs the fault cases of its ECO 3 level and those of its
+base release beside ECO 4's own, each patch restoring one fault in the level's
+sources: the stored-queue depth and index wrap of ECO 4, the four-record queue
+and the asynchronous reset flush of ECO 3, and on ``pbuf_eco4`` the two forms
+of ECO 2's acknowledgement rule that release 1.5 runs, on ``pbuf_t32_eco4``
+the two page-cap faults of release 1.2.
+
+23.2 Stored packets
+-------------------
+
+``STORED_DEPTH`` is 2 x ``OUTSTANDING``, and at least 34. A 4 KB packet's
+read-out takes 128 cycles, in which the fill completes at most 32
+minimum-size packets behind it. Their 32 records, the record of the packet on
+``ltx`` and the entry that ``stored_ready`` keeps in hand (Section 22.2) make
+34, so a last beat never waits for a record while ``ltx_ready`` is high. From
+17 trackers up, 2 x ``OUTSTANDING`` is at least 34, and the pages' count of
+Section 7.1 sets the depth as in ECO 3.
+
+The depth need not be a power of two, so the read and write indices each
+return to 0 after ``STORED_DEPTH - 1``, as the trackers of ``axi_rd`` and the
+completion slots of ``axi_wr`` do at ``OUTSTANDING - 1``. A search of the RTL
+for ``OUTSTANDING`` finds no other storage sized by it. The table below gives
+the queue's sizes.
+
+=============================== ============ ============ ============ ============
+Item                            16 trackers  24 trackers  32 trackers  64 trackers
+                                (1.9, 1.11)               (1.10)
+=============================== ============ ============ ============ ============
+Records (``STORED_DEPTH``)      34           48           64           128
+Used at most for a last beat    32           46           62           126
+Index and count bits            6 and 7      6 and 7      6 and 7      7 and 8
+Record bits in all              1,700        2,400        3,200        6,400
+Entry clock gates               34           48           64           128
+=============================== ============ ============ ============ ============
+
+Release 1.10 keeps release 1.7's 64 records, and its RTL differs from release
+1.7's only in the index wrap, which at 64 records returns to 0 as the natural
+wrap did. Its netlist still differs, so it is laid out anew with the other
+two.
+
+23.3 Bench
+----------
+
+Section 16.10 gives the bench cases of ECO 4: the transmit rate behind a 4 KB
+packet and 31 short ones at both round-trip bounds, and at an ``OUTSTANDING``
+of 24 the ``length`` run and 128-byte descriptors taken one by one past two
+wraps of the queue. Each fails on the ECO 3 RTL and passes on the mended one.
+
+23.4 Layout and results
+-----------------------
+
+Each level was synthesized and laid out anew with its ECO 3 level's flow,
+outline, macro places, bumps, grid and frozen pins, and its LEF equals its
+base's byte for byte. The tapeout base then takes the spare stage of Section
+21 on its own final database, as release 1.6 does. Two settings of
+``pbuf_eco4`` differ from its ECO 3 level's ("pbuf layout runs", Run 27):
+
+* The clock tree builder may copy a clock gate to a far group of its
+  registers, as on ``pbuf_t32_eco3`` and ``pbuf_hs_eco3``. Without it the
+  two added records' entry gates took the smallest size and their registers
+  reached 364.8 ps of insertion at SS, over the 350 ps limit.
+* Each buffer that drives an output port is set dont_touch before the clock
+  tree (``flow/keep_output_buffers.tcl``). The repair after the tree had
+  rebuilt the cone that held ``m_axi_wvalid``'s buffer, which the setting
+  that keeps port buffers does not stop, and left an AND2 driving the port,
+  which sign-off's check of port buffers failed.
+
+Sign-off of the three levels is open ("pbuf layout runs", Run 27): release
+1.11 failed the drop check at 3.32% on VSS at a ``clk`` leaf buffer near
+(160.2, 58.3) um against the 2.4% limit, and releases 1.9 and 1.10 have no
+release run yet.

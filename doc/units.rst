@@ -12,7 +12,10 @@ This edition describes release 1.1. The signals and behaviour that ECO 1
 (configuration read-back) added are marked "ECO 1" in the tables, and the
 paragraphs that it changed end with the note "Changed in release 1.1 (ECO 1)".
 The paragraphs that ECO 3 changed in releases 1.6 to 1.8 end with "Changed in
-releases 1.6 to 1.8 (ECO 3)".
+releases 1.6 to 1.8 (ECO 3)". Releases 1.9 to 1.11 (ECO 4) have the signals
+and behaviour of releases 1.6 to 1.8, with the larger stored-packet queue
+given in the table of ``tx_dma``'s signals, so what this document says of
+releases 1.6 to 1.8 holds for them.
 
 1. Conventions
 ==============
@@ -290,7 +293,9 @@ Signal                       Dir   Meaning (seen from ``axi_rd``)
 ``stored_push``              out   A record (registered)
 ``stored_ready``             in    Room for two records (registered). The
                                    queue holds four records, 2 x ``OUTSTANDING``
-                                   in releases 1.6 to 1.8 (ECO 3)
+                                   in releases 1.6 to 1.8 (ECO 3), and
+                                   2 x ``OUTSTANDING`` but at least 34 in
+                                   releases 1.9 to 1.11 (ECO 4)
 ``stored_tag[15:0]``         out
 ``stored_count[12:0]``       out
 ``stored_status[3:0]``       out   ``OK``, ``HOSTERR`` or the check result

@@ -46,6 +46,10 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 25  65c8e12, release 1.6        GDS, release   +35.2    0        +31.6/+13.7     238      0       15,812 um2, 53.8%
 25  65c8e12, release 1.7        GDS, release   +34.5    0        +25.7/+13.2     197      0       17,852 um2, 55.8%
 25  65c8e12, release 1.8 grid   GDS, release   +51.2    0        +28.9/+14.1     206      0       15,863 um2, 53.9%
+27  5d05171, pbuf_eco4          GDS, sign-off  +34.5    0        +30.2/+12.8     330      0       15,889 um2, 53.9%
+27  663974e, release 1.9        GDS, record    +36.9    0        +28.4/+14.1     382      0       15,904 um2, 54.0%
+27  5d05171, release 1.10       GDS, record    +44.5    0        +19.7/+10.9     182      0       17,904 um2, 55.9%
+27  5d05171, release 1.11       GDS, sign-off  +48.8    0        +23.1/+14.2     431      0       16,127 um2, 54.4%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -183,3 +187,19 @@ with no marker, and the bounded runs of mutant 91's unit proof past the
 full stored queue. Its record is ``r26_checks.rst``, with the windows
 judged in ``r26_drc_windows_eco3.txt``, ``r26_drc_windows_t32_eco3.txt``
 and ``r26_drc_windows_hs_eco3.txt``.
+
+Run 27 laid out the three ECO 4 levels of releases 1.9 to 1.11 from synthesis
+in a clean clone of 5d05171, with the bases of the two frozen tables
+(releases 1.2 and 1.3), and signed off the tapeout base once with
+``--record``, which failed the port-buffer item of the electrical check on
+``m_axi_wvalid`` and passed every other check (29), its six fault cases
+among them. Release 1.9 was laid out again at 663974e with each output
+buffer kept through the repair after the clock tree (the same final DEF,
+9dbee57ab6f8db11, in the working tree and the clone). The figures of the
+three levels were recorded with ``--record --only
+bench,size,placement,routing,power,slack,constrained,exceptions``. Release
+1.11's run under the release bars failed the drop check (3.32% on VSS at a
+``clk`` leaf buffer near (160.2, 58.3) um, limit 2.4%) and passed its 30 other
+checks; release 1.10's was killed by the memory limit with three sign-offs
+side by side; release 1.9 had no release run. Timing is the flow's final
+report. The report lines are in ``r27_signoff_excerpt.txt``. The ECO 4 levels are not signed off.

@@ -629,3 +629,61 @@ pbuf_hs_eco4,setup_slack_ns,0.053756
 pbuf_hs_eco4,synth_cells,61384
 pbuf_hs_eco4,timed_endpoints,99282
 pbuf_hs_eco4,wire_length_um,960084
+pbuf_eco4,bench_ack_gap_max_cycles,132
+pbuf_eco4,bench_ack_interval_cycles,132
+pbuf_eco4,bench_aw_latency_cycles,5
+pbuf_eco4,bench_aw_latency_tx_burst_cycles,4
+pbuf_eco4,bench_bank_pair0_busy_pct,100
+pbuf_eco4,bench_bank_pair0_busy_run_pct,66.09
+pbuf_eco4,bench_bank_pair0_host_fill_pct,25
+pbuf_eco4,bench_bank_pair0_host_read_pct,25
+pbuf_eco4,bench_bank_pair0_link_read_pct,25
+pbuf_eco4,bench_bank_pair0_link_write_pct,25
+pbuf_eco4,bench_bank_pair1_busy_pct,100
+pbuf_eco4,bench_bank_pair1_busy_run_pct,66.09
+pbuf_eco4,bench_bank_pair1_host_fill_pct,25
+pbuf_eco4,bench_bank_pair1_host_read_pct,25
+pbuf_eco4,bench_bank_pair1_link_read_pct,25
+pbuf_eco4,bench_bank_pair1_link_write_pct,25
+pbuf_eco4,bench_bank_pair2_busy_pct,100
+pbuf_eco4,bench_bank_pair2_busy_run_pct,66.09
+pbuf_eco4,bench_bank_pair2_host_fill_pct,25
+pbuf_eco4,bench_bank_pair2_host_read_pct,25
+pbuf_eco4,bench_bank_pair2_link_read_pct,25
+pbuf_eco4,bench_bank_pair2_link_write_pct,25
+pbuf_eco4,bench_bank_pair3_busy_pct,100
+pbuf_eco4,bench_bank_pair3_busy_run_pct,66.09
+pbuf_eco4,bench_bank_pair3_host_fill_pct,25
+pbuf_eco4,bench_bank_pair3_host_read_pct,25
+pbuf_eco4,bench_bank_pair3_link_read_pct,25
+pbuf_eco4,bench_bank_pair3_link_write_pct,25
+pbuf_eco4,bench_rx_rate_pct,100
+pbuf_eco4,bench_rx_rate_table_load_pct,0.76
+pbuf_eco4,bench_table_read_pct,50
+pbuf_eco4,bench_table_read_run_pct,33.04
+pbuf_eco4,bench_tx_rate_4k_short_far_pct,100
+pbuf_eco4,bench_tx_rate_4k_short_pct,100
+pbuf_eco4,bench_tx_rate_cap96_pct,61.54
+pbuf_eco4,bench_tx_rate_capped_128_pct,100
+pbuf_eco4,bench_tx_rate_capped_4096_pct,100
+pbuf_eco4,bench_tx_rate_capped_pct,100
+pbuf_eco4,bench_tx_rate_long_short_pct,100
+pbuf_eco4,bench_tx_rate_pct,100
+pbuf_eco4,bench_tx_rate_random_sizes_pct,99.97
+pbuf_eco4,bench_tx_rate_table_load_pct,96.97
+pbuf_eco4,bench_w_lag_cycles,2
+pbuf_eco4,bench_workload_end_ns,2343.8
+pbuf_eco4,bench_workload_start_ns,457.8
+pbuf_eco4,cell_area_um2,16120.8
+pbuf_eco4,core_area_um2,53760.2
+pbuf_eco4,die_area_um2,55772.5
+pbuf_eco4,excepted_endpoints,160
+pbuf_eco4,exceptions,8
+pbuf_eco4,hold_slack_ns,0.013206
+pbuf_eco4,max_delays_ns,10.943
+pbuf_eco4,period_ns,0.943
+pbuf_eco4,power_mw,131.586
+pbuf_eco4,setup_slack_ns,0.040535
+pbuf_eco4,synth_cells,60493
+pbuf_eco4,timed_endpoints,98074
+pbuf_eco4,wire_length_um,946892
