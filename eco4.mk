@@ -8,7 +8,8 @@
 #   t32-eco4  pbuf_t32_eco4  the derivative (release 1.7's sources)
 #   hs-eco4   pbuf_hs_eco4   the speed grade (release 1.8's sources)
 # Each level's sources are its ECO 3 level's, then eco4/rtl.patch and the
-# level's bench patch. The rules of eco3.mk run each level.
+# level's bench patch. The rules of eco3.mk run each level. The speed
+# grade's grid joins its added via stacks on M4 (eco4/hs_config.mk).
 
 ECO4_LEVELS := eco4 t32-eco4 hs-eco4
 
@@ -39,8 +40,8 @@ E3_SETTINGS_t32-eco4     := $(E3_SETTINGS_t32-eco3)
 E3_DIR_hs-eco4          := build/hs_eco4
 E3_PATCHES_hs-eco4      := $(E3_PATCHES_hs-eco3) eco4/rtl.patch $(wildcard eco4/hs_bench.patch)
 E3_DESIGN_hs-eco4       := eco4/hs_design.json
-E3_CONFIG_hs-eco4       := $(E3_CONFIG_hs-eco3)
-E3_CONFIG_FILES_hs-eco4 := $(E3_CONFIG_FILES_hs-eco3)
+E3_CONFIG_hs-eco4       := eco4/hs_config.mk
+E3_CONFIG_FILES_hs-eco4 := $(E3_CONFIG_FILES_hs-eco3) eco4/hs_config.mk
 E3_NAME_hs-eco4         := pbuf_hs_eco4
 E3_VIEWS_hs-eco4        := views/hs_eco4
 E3_IMAGE_hs-eco4        := layout_hs_eco4

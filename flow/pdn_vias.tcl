@@ -11,11 +11,35 @@
 # its pair 0 channel). Each such crossing gets the strap's own stack:
 # the M4 to M5 via as the strap has it elsewhere, and the M2 to M4 vias
 # moved east or west, where needed, to land inside the rail.
+#
+# A moved stack's M3 to M4 via and the strap's M4 to M5 via then stand
+# apart, and their M4 landings need not meet. In the pair 2 channel the
+# rails begin 0.12 um short of the first VSS strap's east edge, the
+# landings end 66 nm apart, and the 163 stacks there carried no current
+# in the static drop analysis of pbuf_hs_eco4's first layout, whose VSS
+# drop peaked at that channel's west end ("pbuf layout runs", Run 28).
+# With PBUF_PDN_VIAS_JOIN set to 1, an M4 wire of the landings' height
+# joins the two landings of each such stack. Without it the stacks are
+# built as before, which keeps release 1.8's grid as it was signed off;
+# the script reports how many stacks are left open at M4 either way.
 
 source $::env(PBUF_ROOT)/flow/pdn_rows.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# The box of a block via on one layer, relative to the via's origin
+proc via_layer_box {via layer_name} {
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    error "pdn_vias: via [$via getName] has no $layer_name shape"
+}
+
+set join_m4 [expr {[info exists ::env(PBUF_PDN_VIAS_JOIN)] && $::env(PBUF_PDN_VIAS_JOIN) eq "1"}]
+set m4_layer [[ord::get_db_tech] findLayer M4]
 
 proc via_name {box} {
     set via [$box getBlockVia]
@@ -25,6 +49,8 @@ proc via_name {box} {
 
 set added   0
 set skipped 0
+set joined  0
+set open_m4 0
 foreach net_name {VDD VSS} {
     set straps {}
     set rails  {}
@@ -106,10 +132,25 @@ foreach net_name {VDD VSS} {
             odb::dbSBox_create $swire $via34 $cx $ry STRIPE
             odb::dbSBox_create $swire $via45 $x45 $ry STRIPE
             incr added
+            # Do the two M4 landings meet?
+            lassign [via_layer_box $via34 M4] ax0 ay0 ax1 ay1
+            lassign [via_layer_box $via45 M4] bx0 by0 bx1 by1
+            set ax0 [expr {$cx + $ax0}];  set ax1 [expr {$cx + $ax1}]
+            set bx0 [expr {$x45 + $bx0}]; set bx1 [expr {$x45 + $bx1}]
+            if {$ax0 <= $bx1 && $bx0 <= $ax1} continue
+            if {!$join_m4} {
+                incr open_m4
+                continue
+            }
+            set jy0 [expr {$ry + max($ay0, $by0)}]
+            set jy1 [expr {$ry + min($ay1, $by1)}]
+            odb::dbSBox_create $swire $m4_layer [expr {min($ax0, $bx0)}] $jy0 [expr {max($ax1, $bx1)}] $jy1 STRIPE
+            incr joined
         }
     }
 }
 puts "pdn_vias: $added M2 to M5 stacks added at bank halos, $skipped crossings left without one"
+puts "pdn_vias: $joined stacks joined on M4 to the strap's via, $open_m4 left open at M4"
 if {$skipped} {
     error "pdn_vias: $skipped crossings found no room for a stack"
 }
