@@ -1184,8 +1184,9 @@ The items below differ from each level's base.
 
 The outline, pins, pin order, LEF, bumps, grid, ports and registers are those
 of the base, except that release 1.8's grid adds 326 M2 to M5 via stacks
-beside the banks' halos inside the outline ("Seacliff-PBUF Specification",
-Section 22.6); its straps, bumps and LEF are release 1.3's.
+beside the banks' halos inside the outline, 163 of them open at M4
+("Seacliff-PBUF Specification", Section 22.6); its straps, bumps and LEF are
+release 1.3's.
 
 17. ECO 4 (releases 1.9 to 1.11)
 ================================

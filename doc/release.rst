@@ -924,5 +924,10 @@ The limitations of Section 3 hold, with the items below.
 * The grids of releases 1.0 to 1.7 lack the M2 to M5 via stacks where an M5
   strap crosses a bank's halo (326 or 111 crossings where the floorplans were
   read: releases 1.2, 1.3, 1.6 and 1.7); their drops are within the limits.
+* Of release 1.8's 326 added via stacks, the 163 beside the first VSS strap
+  of the pair 2 channel are open at M4, where their two landings end 66 nm
+  apart; its drop figures are those of the grid with the other 163 stacks
+  ("Seacliff-PBUF Specification", Section 22.6; found in Run 28). Release
+  1.11 joins them.
 * Release 1.6's spare plan was not measured for reach against ECO 2's longest
   net, as release 1.5's was, and scan tests no spare.

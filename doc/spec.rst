@@ -3343,7 +3343,15 @@ stacks after the row cuts (``flow/pdn_vias.tcl``), each as the strap has it
 elsewhere, with its M2 to M4 vias moved into the rail where the rail starts
 inside the strap; the straps, rails, bumps and LEF stay as they were. With
 them the level's drop is 2.03% VDD and 1.95% VSS at 1.0 times the workload
-("pbuf layout runs", Run 25). The
+("pbuf layout runs", Run 25). Of the 326 stacks, the 163 beside the first VSS
+strap of the pair 2 channel are open at M4: there the rails begin 0.12 um
+short of the strap's east edge, so their M2 to M4 vias stand 0.16 um east of
+the strap's M4 to M5 vias, and the two M4 landings end 66 nm apart. The drop
+analysis carries no current through them, and the figures above are those
+of a grid with the other 163 stacks only. This was found on release 1.11's
+first layout and counted on release 1.8's floorplan, where the script reports
+163 stacks left open at M4 ("pbuf layout runs", Run 28). Release 1.8 stays as
+signed off; release 1.11 joins the landings (Section 23.4). The
 other levels keep their grids without these stacks. Read on their
 floorplans, releases 1.3 and 1.6 lack the same 326, and releases 1.2 and 1.7
 lack 111 along one channel of the derivative's outline; releases 1.0, 1.1,
