@@ -616,19 +616,19 @@ pbuf_hs_eco4,bench_tx_rate_random_sizes_pct,99.9
 pbuf_hs_eco4,bench_w_lag_cycles,2
 pbuf_hs_eco4,bench_workload_end_ns,2163.3
 pbuf_hs_eco4,bench_workload_start_ns,423.3
-pbuf_hs_eco4,cell_area_um2,16136.4
+pbuf_hs_eco4,cell_area_um2,16059.4
 pbuf_hs_eco4,core_area_um2,53760.2
 pbuf_hs_eco4,die_area_um2,55772.5
 pbuf_hs_eco4,excepted_endpoints,160
 pbuf_hs_eco4,exceptions,8
-pbuf_hs_eco4,hold_slack_ns,0.013946
+pbuf_hs_eco4,hold_slack_ns,0.012154
 pbuf_hs_eco4,max_delays_ns,12.12
 pbuf_hs_eco4,period_ns,0.87
-pbuf_hs_eco4,power_mw,144.934
-pbuf_hs_eco4,setup_slack_ns,0.053756
+pbuf_hs_eco4,power_mw,144.776
+pbuf_hs_eco4,setup_slack_ns,0.045335
 pbuf_hs_eco4,synth_cells,61384
-pbuf_hs_eco4,timed_endpoints,99282
-pbuf_hs_eco4,wire_length_um,960084
+pbuf_hs_eco4,timed_endpoints,99292
+pbuf_hs_eco4,wire_length_um,955048
 pbuf_eco4,bench_ack_gap_max_cycles,132
 pbuf_eco4,bench_ack_interval_cycles,132
 pbuf_eco4,bench_aw_latency_cycles,5
