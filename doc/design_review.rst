@@ -460,7 +460,7 @@ The questions and their answers follow.
 
 Six findings were raised on release 1.4 and its records after its release.
 The table below gives each with its cause and what was done in release 1.5.
-Release note stands for "Seacliff-PBUF Releases 1.0 to 1.8" and Runs for
+Release note stands for "Seacliff-PBUF Releases 1.0 to 1.11" and Runs for
 "pbuf layout runs".
 
 ===== ============================================ ============================================ ===============================================
@@ -546,8 +546,9 @@ F3    A core reset alone while the queue engine    As F2, on the ``qclk`` side. 
 9. Findings mended by ECO 4
 ===========================
 
-Two faults of ECO 3's stored-packet queue and one gap in the ECO 3 levels'
-sign-off are mended in releases 1.9 to 1.11 ("Seacliff-PBUF Specification",
+Two faults of ECO 3's stored-packet queue, one gap in the ECO 3 levels'
+sign-off and one fault in the speed grade's grid are mended in releases 1.9
+to 1.11 ("Seacliff-PBUF Specification",
 Section 23), and releases 1.6 to 1.8 stay as released. The table below gives
 each with its failing case, the fix and what covers it. Specification stands
 for "Seacliff-PBUF Specification".
@@ -573,4 +574,10 @@ G3    The sign-off configurations of the ECO 3     Each ECO 4 configuration runs
       levels ran only ECO 3's fault patches, not   release's fault patches beside those of
       those of release 1.5 (ECO 2's rule) and      ECO 3 and ECO 4 (Specification, Section
       release 1.2 (the page caps).                 23.1)
+G4    The 163 via stacks that release 1.8's grid   On release 1.11 an M4 wire joins the two     Sign-off's ``ir`` check on release 1.11's new
+      adds beside the pair 2 channel's first VSS   landings of each such stack                  layout (1.84% VSS); ``flow/pdn_vias.tcl``
+      strap are open at M4 (landings 66 nm         (``PBUF_PDN_VIAS_JOIN``, Specification,      reports the stacks joined and those left open
+      apart): on release 1.11's first layout the   Section 23.4); release 1.8 keeps its grid    (163 open on release 1.8's floorplan)
+      channel's clock buffers drew over 5 um of    as signed off
+      rails, and VSS dropped 3.32% against 2.4%.
 ===== ============================================ ============================================ ===============================================

@@ -827,7 +827,7 @@ The items below differ from releases 1.0 and 1.1.
 * The clock insertion delays and port timing of the models (12.3), and the
   timing models, SDC and LEF of ``views/t32``. The SDC views are written as
   sign-off times the clock gates, so their shift-mode reference pins are those
-  of sign-off and Section 5 of "Seacliff-PBUF Releases 1.0 to 1.8" does
+  of sign-off and Section 5 of "Seacliff-PBUF Releases 1.0 to 1.11" does
   not apply to them.
 * The 22 inputs of 12.3 that have a buffer beside their pin load the chip's
   drivers with 0.7 to 1.5 fF in the models, where the layout of the candidate
@@ -1236,8 +1236,11 @@ in no chain.
 17.4 Power and timing
 ---------------------
 
-The three levels are not yet signed off, and their power and timing figures
-are not yet released ("pbuf layout runs", Run 27).
+The power and timing figures of the three levels are given in the release
+note, Section 11 ("pbuf layout runs", Run 28). Release 1.11's VDD drop, 2.36%
+at 1.0 times the workload against 2.4%, leaves the least margin of the three;
+its peak lies at the west end of the rails between the two queue register
+files.
 
 17.5 What changes for the chip
 ------------------------------
@@ -1252,4 +1255,6 @@ The items below differ from each level's ECO 3 level.
 * The scan chains' lengths (17.3).
 
 The outline, pins, pin order, LEF, bumps, grid, ports, registers and reset
-behaviour are those of the ECO 3 level.
+behaviour are those of the ECO 3 level, except that release 1.11's grid joins
+on M4 the 163 via stacks that release 1.8's leaves open ("Seacliff-PBUF
+Specification", Section 23.4).

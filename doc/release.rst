@@ -1,6 +1,6 @@
-=========================================
-Seacliff-PBUF Releases 1.0 to 1.8
-=========================================
+==========================================
+Seacliff-PBUF Releases 1.0 to 1.11
+==========================================
 
 1. Release
 ==========
@@ -931,3 +931,103 @@ The limitations of Section 3 hold, with the items below.
   1.11 joins them.
 * Release 1.6's spare plan was not measured for reach against ECO 2's longest
   net, as release 1.5's was, and scan tests no spare.
+
+11. Releases 1.9 to 1.11
+========================
+
+Releases 1.9, 1.10 and 1.11 hand over ECO 4 on the three ECO 3 releases
+("Seacliff-PBUF Specification", Section 23). ECO 4 sizes the transmit
+stored-packet queue at 2 x ``OUTSTANDING`` records and at least 34, so that
+transmit keeps full rate when 31 or more 128-byte packets follow a 4 KB one
+on 16 trackers, and wraps the queue's indices at its depth, so that an
+``OUTSTANDING`` that is not a power of two reads and writes only records that
+exist. Each level was laid out anew from synthesis on its ECO 3 level's
+outline, macro places, bumps, grid and pins, and its LEF equals its base's
+byte for byte. Release 1.11's grid joins on M4 the 163 via stacks that
+release 1.8's leaves open (Section 10). "Seacliff-PBUF Integration Notes",
+Section 17, give what changes for the chip.
+
+=========== ================= ========================= ==================================
+Release     Level             Replaces                  Final DEF, SHA-256 (first 16)
+=========== ================= ========================= ==================================
+1.9         ``pbuf_eco4``     Release 1.6, for tapeout  9dbee57ab6f8db11
+1.10        ``pbuf_t32_eco4`` Release 1.7               afa4662e3eee780b
+1.11        ``pbuf_hs_eco4``  Release 1.8               4ef2a2bd7f235d4e
+=========== ================= ========================= ==================================
+
+Release 1.9 carries release 1.5's spare stage on its own layout: 1,895 spares
+and 214 tie cells (2,109 cells), placed in fill sites without moving any
+cell, and listed in ``views/eco4/spares.txt``. Its tree builder may copy
+clock gates to far groups of their registers, as releases 1.10 and 1.11 do,
+and each buffer that drives an output port is kept through the repair after
+the tree ("Seacliff-PBUF Specification", Section 23.4).
+
+Run 28 in "pbuf layout runs" built the three layouts and the bases of the two
+frozen tables (releases 1.2 and 1.3) in a fresh clone of commit 251a349 and
+ran ``make signoff THREADS=8 SIGNOFF_LEVELS="eco4 t32-eco4 hs-eco4"
+SIGNOFF_ARGS=--release``; before release 1.11's sign-off the clone was
+brought to commit 0839784, which commits release 1.11's views and recorded
+figures and changes no layout input. Each layout equals the working tree's
+byte for byte, and the bases rebuilt byte for byte. Each level gave
+``SIGNOFF PASS`` with 32 checks passed (antenna and levels not applicable),
+and every own check of each level passed.
+
+========================== ==================== ==================== ====================
+Figure                     Release 1.9          Release 1.10         Release 1.11
+========================== ==================== ==================== ====================
+Setup slack, SS (func)     +40.5 ps             +56.9 ps             +45.3 ps (870 ps)
+Hold slack, FF             +13.2 ps             +9.6 ps              +12.2 ps
+Shift setup, SS            +5,493 ps            +5,520 ps            +5,543 ps
+clk skew / insertion       53.6 / 329.8 ps (SS) 69.8 / 339.0 ps (SS) 64.2 / 340.6 ps (SS)
+qclk skew / insertion      23.1 / 209.7 ps (SS) 17.2 / 217.1 ps (SS) 25.9 / 214.6 ps (SS)
+Static IR, 1.0 x           2.25%                2.25%                2.36%
+Static IR, 1.25 x          2.49% / 2.82%        2.50% / 2.81%        2.95% / 2.30%
+Workload power             131.6 mW             134.6 mW             144.8 mW
+SLVT, all / logic          4.7% / 4.7%          3.4% / 3.4%          4.3% / 4.3%
+Cells                      60,493               66,623               61,384
+Transmit, mixed sizes      100% / 99.97%        100% / 99.80%        100% / 99.90%
+Transmit behind 4 KB       100% / 100%          100% / 100%          100% / 100%
+Model against flat         2.21 ps              2.09 ps              3.33 ps
+Coverage, lines / branches 99.9% / 99.8%        99.3% / 99.1%        99.6% / 99.2%
+Mutants, all / control     30 of 30 / 19 of 20  30 of 30 / 19 of 20  30 of 30 / 19 of 20
+========================== ==================== ==================== ====================
+
+The views of each release are in ``views/eco4``, ``views/t32_eco4`` and
+``views/hs_eco4``, each with the manifest of its size and SHA-256 checksums,
+which sign-off's ``rebuilt`` check holds, and the drop maps of the run. The
+GDS, netlists and SPEF stay in the build folders.
+
+The releases change the items below against their ECO 3 levels.
+
+* ``tx_dma`` holds max(2 x ``OUTSTANDING``, 34) stored-packet records (34 on
+  releases 1.9 and 1.11, 64 on release 1.10), and transmit runs at 100%
+  behind one 4096-byte packet and 31 of 128 bytes at both round-trip bounds,
+  where releases 1.6 and 1.8 run at about 96.9%.
+* Both indices of the queue return to 0 after its last record, so that at an
+  ``OUTSTANDING`` of 24 every packet completes; the bench runs that case.
+* The bench adds the transmit cases behind 4 KB, a case of descriptors taken
+  one by one, and the runs at an ``OUTSTANDING`` of 24 ("Seacliff-PBUF
+  Specification", Section 16.10).
+* The netlists, GDS, SPEF, timing models and SDC follow the new layouts, and
+  the scan chains hold the new records' flip-flops.
+
+The limitations of Sections 3 and 10 hold, with the items below.
+
+* Every power and drop figure rests on the assumed SRAM power, and every path
+  through an SRAM on its typical-only timing view with a 10% derate. The GDS
+  references the SRAM macros by name only, and the layouts have no metal fill.
+* Release 1.11's VDD drop, 2.36% at 1.0 times the workload against 2.4%, is
+  the thinnest margin of the three; its peak lies at the west end of the
+  rails between the two queue register files, about 2.5 um from the only
+  strap stack of that channel.
+* Sign-off's DRC judged only its default draw, 112 of 560 windows on
+  releases 1.9 and 1.11 and 122 of 609 on release 1.10, each with no marker;
+  no further draws were run on the ECO 4 layouts, and the other windows have
+  not been judged.
+* Mutant 91 of the control draw survives on every level, where sign-off
+  counts it. Its unit proof on the ECO 4 queues (``make
+  formal-mutant-91-eco4-LEVEL``) passes with the 34-record queue of releases
+  1.9 and 1.11 and the 64-record queue of release 1.10, with a bounded run of
+  its assertions past the full queue.
+* The starting utilization on the frozen outlines is above the 46% that the
+  freezes set, since the outlines stay fixed.

@@ -3396,7 +3396,8 @@ the level's bench patch (``eco4/bench.patch``, ``eco4/t32_bench.patch`` or
 ``eco4/hs_bench.patch``), copied and patched into its build folder by ``make
 eco4-src``, ``make t32-eco4-src`` or ``make hs-eco4-src`` (``eco4.mk``, which
 runs the rules of ``eco3.mk``). The flow settings are the ECO 3 level's, with
-``eco4/config.mk`` on the tapeout base (Section 23.4), and the sign-off
+``eco4/config.mk`` on the tapeout base and ``eco4/hs_config.mk`` on the speed
+grade (Section 23.4), and the sign-off
 configurations are ``signoff/pbuf_eco4.toml``, ``signoff/pbuf_t32_eco4.toml``
 and ``signoff/pbuf_hs_eco4.toml``. Each keeps the limits of its ECO 3 level.
 
@@ -3467,7 +3468,22 @@ base's byte for byte. The tapeout base then takes the spare stage of Section
   that keeps port buffers does not stop, and left an AND2 driving the port,
   which sign-off's check of port buffers failed.
 
-Sign-off of the three levels is open ("pbuf layout runs", Run 27): release
-1.11 failed the drop check at 3.32% on VSS at a ``clk`` leaf buffer near
-(160.2, 58.3) um against the 2.4% limit, and releases 1.9 and 1.10 have no
-release run yet.
+Release 1.11's first layout failed the drop check under the release bars at
+3.32% on VSS against the 2.4% limit, at a ``clk`` leaf buffer at the west end
+of the pair 2 channel, (160.2, 58.3) um ("pbuf layout runs", Run 27). The grid
+of ECO 3's speed grade (Section 22.6) adds via stacks beside the first VSS
+strap of that channel, but there the rails begin 0.12 um short of the strap's
+east edge, the stacks' M2 to M4 vias stand 0.16 um east of the strap's M4 to
+M5 vias, and the two M4 landings end 66 nm apart. The drop analysis carried no
+current through any of the 163 stacks, and the seven ``clk`` buffers and one
+clock gate that the tree had put within 4 um of the channel's west end drew
+their current over 5 um of rails from the next strap. Release 1.11's grid now
+joins the two landings of each such stack with an M4 wire of their height
+(``PBUF_PDN_VIAS_JOIN`` in ``eco4/hs_config.mk``, read by
+``flow/pdn_vias.tcl``); its outline, straps, bumps and LEF are unchanged. Its
+new layout's VSS drop is 1.84% and its VDD drop 2.36% at 1.0 times the
+workload ("pbuf layout runs", Run 28). Release 1.8 keeps its grid as signed
+off.
+
+All three levels gave ``SIGNOFF PASS`` under the release bars in Run 28, and
+every project check passed; the release note, Section 11, gives the figures.

@@ -50,6 +50,9 @@ Run Commit                      Stage reached  WNS (ps) TNS (ps) Hold SS/FF (ps)
 27  663974e, release 1.9        GDS, record    +36.9    0        +28.4/+14.1     382      0       15,904 um2, 54.0%
 27  5d05171, release 1.10       GDS, record    +44.5    0        +19.7/+10.9     182      0       17,904 um2, 55.9%
 27  5d05171, release 1.11       GDS, sign-off  +48.8    0        +23.1/+14.2     431      0       16,127 um2, 54.4%
+28  251a349, release 1.9        GDS, release   +36.9    0        +28.4/+14.1     382      0       15,904 um2, 54.0%
+28  251a349, release 1.10       GDS, release   +44.5    0        +19.7/+10.9     182      0       17,904 um2, 55.9%
+28  251a349, release 1.11 grid  GDS, release   +34.1    0        +30.6/+14.1     509      0       16,050 um2, 54.2%
 === =========================== ============== ======== ======== =============== ======== ======= =================
 
 Runs 1 and 2 ran from the working tree before the flow's first commit.
@@ -202,4 +205,21 @@ bench,size,placement,routing,power,slack,constrained,exceptions``. Release
 ``clk`` leaf buffer near (160.2, 58.3) um, limit 2.4%) and passed its 30 other
 checks; release 1.10's was killed by the memory limit with three sign-offs
 side by side; release 1.9 had no release run. Timing is the flow's final
-report. The report lines are in ``r27_signoff_excerpt.txt``. The ECO 4 levels are not signed off.
+report. The report lines are in ``r27_signoff_excerpt.txt``. The ECO 4 levels were
+not signed off in this run.
+
+Run 28 found why release 1.11 failed the drop check: the 163 via stacks that
+the speed grade's grid adds beside the pair 2 channel's first VSS strap were
+open at M4, so the channel's rails drew over 5 um from the next strap. With
+the landings joined on M4 (251a349) release 1.11 was laid out again, and a
+drop-only sign-off run gave 1.84% VSS and 2.36% VDD. Its figures were recorded
+with ``--record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` and its
+views rebuilt. A fresh clone of 251a349, brought to 0839784 before release
+1.11's sign-off, then rebuilt the three layouts, each equal to the working
+tree's, and the bases byte for byte, and ran ``make signoff`` under the
+release bars. All three gave ``SIGNOFF PASS`` with 32 checks passed (antenna and
+levels not applicable), and every own check passed: setup +40.5, +56.9 and
++45.3 ps (release 1.11 at 870 ps), hold at FF +13.2, +9.6 and +12.2 ps, and
+static drop 2.25%, 2.25% and 2.36% against 2.4%. Its record is ``r28_release.rst``, with the
+report lines and own checks in ``r28_signoff_excerpt.txt``.
