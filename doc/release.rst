@@ -1020,10 +1020,10 @@ The limitations of Sections 3 and 10 hold, with the items below.
   the thinnest margin of the three; its peak lies at the west end of the
   rails between the two queue register files, about 2.5 um from the only
   strap stack of that channel.
-* Sign-off's DRC judged only its default draw, 112 of 560 windows on
-  releases 1.9 and 1.11 and 122 of 609 on release 1.10, each with no marker;
-  no further draws were run on the ECO 4 layouts, and the other windows have
-  not been judged.
+* Sign-off's DRC, over its default draw and further seeds ("pbuf layout
+  runs", Run 29), judged 281 of the 560 windows on release 1.9, 281 of 609
+  on release 1.10 and 256 of 560 on release 1.11, each with no marker; the
+  other windows have not been judged.
 * Mutant 91 of the control draw survives on every level, where sign-off
   counts it. Its unit proof on the ECO 4 queues (``make
   formal-mutant-91-eco4-LEVEL``) passes with the 34-record queue of releases

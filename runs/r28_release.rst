@@ -98,8 +98,9 @@ The report lines and own checks are in ``r28_signoff_excerpt.txt``.
 4. Not run
 ==========
 
-* Sign-off's DRC beyond its default draw of windows (112 of 560 windows on releases 1.9 and 1.11, 122 of 609 on release 1.10); no
-  further seeds were drawn on the ECO 4 layouts.
+* Sign-off's DRC beyond its default draw of windows (112 of 560 windows on
+  releases 1.9 and 1.11, 122 of 609 on release 1.10). Run 29 drew further
+  seeds on the same layouts (``r29_drc.rst``).
 * ``.ci/run`` ran beside the sign-off runs on a clean clone of 0839784
   (30 steps passed and none failed, 73 min 45 s from start to end, with the
   sign-offs of releases 1.9 and 1.10 running beside it).

@@ -223,3 +223,9 @@ levels not applicable), and every own check passed: setup +40.5, +56.9 and
 +45.3 ps (release 1.11 at 870 ps), hold at FF +13.2, +9.6 and +12.2 ps, and
 static drop 2.25%, 2.25% and 2.36% against 2.4%. Its record is ``r28_release.rst``, with the
 report lines and own checks in ``r28_signoff_excerpt.txt``.
+
+Run 29 ran further DRC draws on the three ECO 4 layouts of Run 28, each with
+no marker: 281 of 560 windows judged on release 1.9, 281 of 609 on release
+1.10 and 256 of 560 on release 1.11. Its record is ``r29_drc.rst``, with the
+windows judged in ``r29_drc_windows_eco4.txt``,
+``r29_drc_windows_t32_eco4.txt`` and ``r29_drc_windows_hs_eco4.txt``.
